@@ -1,0 +1,72 @@
+# gmu: top level of Damietta-GMU, the specification's limits
+
+kind = "block"
+kit  = "asap7"
+
+# planned 14,000 cells of the top's own; the ceiling is twice that
+cells = 28000
+
+[limits]
+# 3% per rail, shared: 2.0% at the top, 1.0% inside a partition
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram_256x128 = 3.0
+
+# clocks by mode
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.952
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["func"]
+period_ns      = 8.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# west edge: the receive pipeline abuts, both directions
+[[timing.port]]
+name      = ["in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+
+# east edge: the transmit pipeline sits across a channel, both directions
+[[timing.port]]
+name      = ["out_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.475]
+output_ns = [0.0, 0.475]
+load_ff   = 10.0
+
+# north edge: 40% of the ring period outside
+[[timing.port]]
+name       = ["ring_*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# every other port and mode, scan shift included
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 4.0
+
+# sustained workload: four input elements accepted every cycle
+[[goal]]
+figure = "bench_input_elements_per_cycle"
+min    = 4.0
