@@ -256,27 +256,27 @@ is not returned.
 The registers are eight bits wide. Reserved bits read as 0 and ignore writes.
 The reset values apply after a ring reset.
 
-=======  ==============  ======  ===========  ====================================
-Addr     Name            Access  Reset        Content
-=======  ==============  ======  ===========  ====================================
-0x00     ``ID``          RO      0x47         block identifier
-0x01     ``K_LO``        RW      0x00         k[7:0]
-0x02     ``K_HI``        RW      0x04         k[10:8] in bits 2:0
-0x03     ``CHUNK``       RW      0x0A         log2 of the chunk size in bits 3:0
-0x04     ``MASK_LO``     RW      0xFF         peer enable mask, peers 7 to 0
-0x05     ``MASK_HI``     RW      all peers    peer enable mask, peers PEERS-1 to 8
-0x06     ``INJECT``      RW      0x00         bit 7 arm, bits 3:2 kind, bits 1:0 lane
-0x07     ``INJECT_PEER`` RW      0x00         peer in bits 3:0
-0x08     ``COMMIT``      RW      0x00         write: commit. Read: bit 0 pending,
-                                              bit 1 refused
-0x09     ``APPLY_LO``    RO      0x00         apply chunk[7:0] of the last commit
-0x0A     ``APPLY_HI``    RO      0x00         apply chunk[9:8] in bits 1:0
-0x10     ``PARITY_LO``   W1C     0x00         parity error, peers 7 to 0
-0x11     ``PARITY_HI``   W1C     0x00         parity error, peers PEERS-1 to 8
-0x12     ``STATUS``      W1C     0x00         bit 0 ``overflow``, 1 ``lane_error``,
-                                              2 ``tag_error``, 3 ``mask_error``,
-                                              4 ``format_error``, 5 ``inject_done``
-=======  ==============  ======  ===========  ====================================
+=======  ===============  ======  ===========  ====================================
+Addr     Name             Access  Reset        Content
+=======  ===============  ======  ===========  ====================================
+0x00     ``ID``           RO      0x47         block identifier
+0x01     ``K_LO``         RW      0x00         k[7:0]
+0x02     ``K_HI``         RW      0x04         k[10:8] in bits 2:0
+0x03     ``CHUNK``        RW      0x0A         log2 of the chunk size in bits 3:0
+0x04     ``MASK_LO``      RW      0xFF         peer enable mask, peers 7 to 0
+0x05     ``MASK_HI``      RW      all peers    peer enable mask, peers PEERS-1 to 8
+0x06     ``INJECT``       RW      0x00         bit 7 arm, bits 3:2 kind, bits 1:0 lane
+0x07     ``INJECT_PEER``  RW      0x00         peer in bits 3:0
+0x08     ``COMMIT``       RW      0x00         write: commit. Read: bit 0 pending,
+                                               bit 1 refused
+0x09     ``APPLY_LO``     RO      0x00         apply chunk[7:0] of the last commit
+0x0A     ``APPLY_HI``     RO      0x00         apply chunk[9:8] in bits 1:0
+0x10     ``PARITY_LO``    W1C     0x00         parity error, peers 7 to 0
+0x11     ``PARITY_HI``    W1C     0x00         parity error, peers PEERS-1 to 8
+0x12     ``STATUS``       W1C     0x00         bit 0 ``overflow``, 1 ``lane_error``,
+                                               2 ``tag_error``, 3 ``mask_error``,
+                                               4 ``format_error``, 5 ``inject_done``
+=======  ===============  ======  ===========  ====================================
 
 The chunk size is a power of two from 16 to 1,024. ``CHUNK`` values below 4
 act as 4 and values above 10 as 10, and the register reads back as written.

@@ -1,0 +1,184 @@
+..
+   ===========================================================================
+   integration.rst : how chip integration uses Damietta-GMU
+   ===========================================================================
+
+===============================
+Damietta-GMU integration notes
+===============================
+
+1 Use in the NIC
+================
+
+The NIC places four copies of ``gmu``, one behind each 200 Gb/s fabric port.
+The copies share no state. Each is wired to its own port's receive and
+transmit pipelines and takes the chip's ``clk``. A copy takes every ring frame
+that reaches it, since a frame carries no block address, so each copy needs a
+ring connection of its own. A copy is a
+hard block of about 405 um west to east by 262 um, with the long axis west to
+east. The receive pipeline abuts its west edge and the transmit pipeline sits
+across a channel from its east edge. Sizes and the floorplan inside the block
+are derived in the Damietta-GMU design specification, section 9.
+
+The block has not been through sign-off yet. Figures in these notes are the
+planned ones and are replaced by the sign-off run.
+
+2 Pin sides and budgets
+=======================
+
+The ports are listed by edge in the Damietta-GMU interface specification,
+section 2. The budgets that the block assumes outside each edge are given
+below, in the ``func`` mode.
+
+======  ======================================  =============  =====================================
+Edge    Ports                                   Outside        Reason
+======  ======================================  =============  =====================================
+west    ``in_*``, both directions               430 ps         the receive pipeline abuts
+east    ``out_*``, both directions              475 ps         the transmit pipeline is across a
+                                                               channel
+north   ``ring_*``                              3.2 ns         40% of the 8 ns ring period
+south   ``clk``, ``rst_n``, ``scan_*``          20% of period  ``clk`` at the middle of the edge
+======  ======================================  =============  =====================================
+
+The handshakes go back to the same neighbour, so ``in_ready`` and
+``in_peer_ready`` carry the west budget and ``out_ready`` the east one. Every
+flit port is registered inside the block beside its pin.
+
+3 Clocks
+========
+
+The block takes two clocks, which must have no assumed phase relation.
+
+=============  =========  ==========  ===========================================
+Clock          func       shift       Notes
+=============  =========  ==========  ===========================================
+``clk``        952 ps     10 ns       core, flit ports, 1.05 GHz
+``ring_clk``   8 ns       10 ns       register ring, asynchronous to ``clk``
+=============  =========  ==========  ===========================================
+
+The block balances its own tree, partitions included, from the ``clk`` pin.
+The chip's tree only has to deliver ``clk`` to that pin with the latency that
+the block's timing views assume.
+
+4 Resets
+========
+
+``rst_n`` and ``ring_rst_n`` are active low. They may be asserted at any time
+and released at any time, since each is synchronized inside the block. Their
+minimum low times are given below, and their derivation is in the
+Damietta-GMU design specification, section 7.
+
+==============  ======================================
+Reset           Minimum low time
+==============  ======================================
+``rst_n``       34 ``clk`` cycles and 32 ns
+``ring_rst_n``  32 ns
+==============  ======================================
+
+What each reset clears and what the block does after it are given in the
+Damietta-GMU interface specification, section 8. After a core reset,
+``in_ready`` and ``in_peer_ready`` stay low until the ring has sent the
+configuration again. A ring reset alone does not stop the input.
+
+5 Sender obligations
+====================
+
+The receive pipeline in front of the block must:
+
+* hold ``in_valid`` and ``in_flit`` until the transfer happens,
+* send each peer's chunk as a run of flits of that chunk alone, in which each
+  flit carries the next element or the end of every lane that the peer has not
+  yet finished (section 4.1),
+* stop offering flits of peer p within four flits of sampling
+  ``in_peer_ready[p]`` low (section 4.3),
+* restart every peer at chunk 0 after a core reset (section 8),
+* start a peer that a commit adds at the commit's apply chunk E, and send a
+  removed peer's chunks before E and none after it (section 7.3).
+
+The sections are those of the Damietta-GMU interface specification. The peers
+may be interleaved in any order that keeps each peer's own order. A sender
+that ignores ``in_peer_ready`` is stalled and not dropped, but it can hold up
+the other peers and deadlock the unit.
+
+6 Ring master obligations
+=========================
+
+The ring master sends three-byte frames as the Damietta-GMU interface
+specification, section 7.1, sets out. It must:
+
+* wait for the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises
+  before the first frame, since a frame before it is dropped and not returned,
+* write the shadow registers, then ``COMMIT``, and poll ``COMMIT`` until
+  bit 0 reads 0 before the next commit,
+* read bit 1 of ``COMMIT`` to see a refused commit (an all-zero peer mask, or
+  a commit written while one was pending),
+* read ``APPLY_LO`` and ``APPLY_HI`` for the apply chunk E, and have the
+  sender start or stop peers at E.
+
+A status bit can show up to three ``ring_clk`` cycles after it was set.
+
+7 Output
+========
+
+The transmit side may drop ``out_ready`` at any time, and the block stalls
+without loss. The tag field of each output flit carries the output chunk
+number modulo 16, which restarts at 0 after a core reset. An output chunk cut
+by a core reset is not completed.
+
+8 Scan
+======
+
+Scan is full, with inverting chains of ``SDFHx1`` flops, and shifts with both
+clocks at 10 ns and ``scan_en`` high. The chains hold 450 flops as planned and
+500 at most. ``SCAN_PORTS`` is planned at 66 (14 chains in each partition and
+10 at the top) and is set by the flop count of the first synthesis. The chain
+count of the delivered netlist is the one to use.
+
+9 Power
+=======
+
+The block carries its own grid up to M9 and expects the chip's supply bumps
+over it on M9. The static IR drop limit of 3% a rail is used inside the block,
+1.0% in the partitions and 2.0% at the top, so the chip's supply network up to
+the bumps has to be budgeted apart from it. The macros are counted at 1.2 mW
+for each of the 64 ``fakeram7_128x64`` and 3 mW for each of the four
+``fakeram_256x128``, 88.8 mW a copy with every macro active.
+
+10 Hand-off views
+=================
+
+The Makefile builds the hand-off views from a clean checkout and the
+installed tools. They are listed below.
+
+===========  ==========================  ==========================================
+View         Corners                     Content
+===========  ==========================  ==========================================
+GDS          none                        top layout with the partitions merged
+LEF          none                        abstracts of ``gmu`` and ``gmu_lane``
+Liberty      SS and FF                   timing models of ``gmu`` and
+                                         ``gmu_lane``, one corner a session,
+                                         written without a driving cell
+netlist      none                        final Verilog of both levels
+SPEF         the kit's one RC set        extracted parasitics of both levels
+SDC          ``func`` and ``shift``      constraints of both levels, by mode
+===========  ==========================  ==========================================
+
+The memory release's macro list is written by the flow's set-up step from the
+installed kit, and it leaves out the withdrawn ``fakeram_256x64``.
+
+11 Buffer read-cycle slack
+==========================
+
+The per-peer buffers are built from two ``fakeram7_128x64`` banked by depth,
+with a bank mux inside the read cycle (Damietta-GMU design specification,
+section 4). The worst read-cycle slack over the rebanked buffers is noted
+below at each corner. The macros have a typical-only timing view, so the
+estimate carries 10% on the macro delay. The measured figures are filled in
+from the sign-off run.
+
+======  =========================  ==========================================
+Corner  Estimate                   Sign-off run
+======  =========================  ==========================================
+SS      about 625 ps               not run yet
+FF      not estimated              not run yet
+======  =========================  ==========================================
