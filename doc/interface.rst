@@ -240,15 +240,19 @@ byte after a cycle with ``ring_in_valid`` low, or right after the third byte of
 the frame before. A frame whose valid falls before its third byte is dropped.
 
 Every frame that is taken is returned on ``ring_out_valid`` and
-``ring_out_data``, each byte two ``ring_clk`` cycles after it arrived. A read
+``ring_out_data``, each byte three ``ring_clk`` cycles after it arrived, so
+that a frame is known to be whole before its first byte goes back. A read
 returns the register's value in the data byte. A write returns its data byte
 unchanged. The returned status byte has bit 0 set (taken) and bit 1 set when
 the address is not implemented or a read-only register was written. A read of
 an address that is not implemented returns 0.
 
-A frame whose address byte arrives while ``ring_rst_n`` is low, or before the
-third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, is dropped and
-is not returned.
+The ring reset takes effect at the third rising edge of ``ring_clk`` after
+``ring_rst_n`` falls, through the reset synchronizer, and ends at the third
+rising edge after it rises. A frame whose address byte arrives in that window
+is dropped and is not returned, and so is a frame that is still being returned
+when the reset takes effect. A frame whose address byte arrives in the two
+cycles before the reset takes effect can be taken or dropped.
 
 7.2 Registers
 -------------
@@ -365,7 +369,8 @@ cut is not completed, and no flit of it follows the reset.
 
 After a ring reset alone, the ring sends the reset values as a commit, which
 takes effect at its apply chunk like any other. Input continues meanwhile
-under the old configuration. ``ring_out_valid`` is low during the ring reset.
+under the old configuration. ``ring_out_valid`` is low from the third
+``ring_clk`` edge after ``ring_rst_n`` falls to the third edge after it rises.
 
 After both, the core waits for the ring's reset values, as after a core reset.
 

@@ -1,0 +1,372 @@
+// ============================================================================
+// gmu_egress.sv
+// Result reader, survivor selection and east output
+// ============================================================================
+
+module gmu_egress
+  import gmu_pkg::*;
+#(
+  parameter int FIFO_DEPTH = 5
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  port_rst_n,
+  input  logic                  write_slot,
+
+  input  logic [9:0]            picked,
+  input  logic [1:0][5:0]       threshold,
+  input  logic [1:0][10:0]      budget,
+  input  logic [3:0][1:0][8:0]  lane_count,
+
+  output logic                  read_go,
+  output logic [7:0]            read_addr,
+  input  logic [3:0][127:0]     read_data,
+  output logic [9:0]            read_chunk,
+  output logic                  read_active,
+  output logic [7:0]            read_word,
+
+  output logic                  out_valid,
+  input  logic                  out_ready,
+  output logic [255:0]          out_flit
+);
+
+  localparam int CREDITS   = FIFO_DEPTH + 1;
+  localparam int PTR_BITS  = $clog2(FIFO_DEPTH);
+  localparam int FLIT_BITS = 204;
+
+  // --------------------------------------------------------------------------
+  // Reader
+  // --------------------------------------------------------------------------
+
+  logic [9:0]      chunk_q;
+  logic            active_q;
+  logic            first_q;
+  logic [7:0]      word_q;
+  logic [7:0]      words_q;
+  logic [3:0][8:0] count_q;
+  logic [5:0]      threshold_q;
+  logic [10:0]     budget_q;
+  logic [3:0]      tag_q;
+  logic            params_busy_q;
+  logic [3:0]      credits_q;
+  logic            start;
+  logic [3:0][8:0] count_now;
+  logic [8:0]      longest;
+  logic [8:0]      positions;
+  logic            params_taken;
+
+  // The four lanes step through their lists together, one word of each
+  // bank per read.
+  for (genvar i = 0; i < 4; i++) begin : g_count
+    assign count_now[i] = lane_count[i][chunk_q[0]];
+  end
+
+  always_comb begin
+    longest = 9'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (count_now[i] > longest) begin
+        longest = count_now[i];
+      end
+    end
+    positions = (longest == 9'd0) ? 9'd1 : longest;
+  end
+
+  // The next chunk's parameters wait until the decision stage has taken
+  // this chunk's copy.
+  assign start   = !active_q && !params_busy_q && picked != chunk_q;
+  assign read_go = active_q && !write_slot && credits_q >= 4'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chunk_q       <= 10'd0;
+      active_q      <= 1'b0;
+      first_q       <= 1'b0;
+      word_q        <= 8'd0;
+      params_busy_q <= 1'b0;
+    end else begin
+      if (start) begin
+        active_q      <= 1'b1;
+        first_q       <= 1'b1;
+        word_q        <= 8'd0;
+        words_q       <= 8'((positions + 9'd1) >> 1);
+        params_busy_q <= 1'b1;
+        threshold_q   <= threshold[chunk_q[0]];
+        budget_q      <= budget[chunk_q[0]];
+        tag_q         <= chunk_q[3:0];
+        count_q       <= count_now;
+      end else if (params_taken) begin
+        params_busy_q <= 1'b0;
+      end
+      if (read_go) begin
+        first_q <= 1'b0;
+        word_q  <= word_q + 8'd1;
+        if (word_q + 8'd1 == words_q) begin
+          active_q <= 1'b0;
+          chunk_q  <= chunk_q + 10'd1;
+        end
+      end
+    end
+  end
+
+  assign read_addr   = {chunk_q[0], word_q[6:0]};
+  assign read_chunk  = chunk_q;
+  assign read_active = active_q;
+  assign read_word   = word_q;
+
+  // --------------------------------------------------------------------------
+  // Read pipeline
+  // --------------------------------------------------------------------------
+
+  logic       issue_valid_q;
+  logic       issue_first_q;
+  logic [6:0] issue_word_q;
+  logic       data_valid_q;
+  logic       data_first_q;
+  logic [6:0] data_word_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid_q <= 1'b0;
+      data_valid_q  <= 1'b0;
+    end else begin
+      issue_valid_q <= read_go;
+      data_valid_q  <= issue_valid_q;
+    end
+    issue_first_q <= first_q;
+    issue_word_q  <= word_q[6:0];
+    data_first_q  <= issue_first_q;
+    data_word_q   <= issue_word_q;
+  end
+
+  assign params_taken = data_valid_q && data_first_q;
+
+  // --------------------------------------------------------------------------
+  // Word stage: rounding and bin compare
+  // --------------------------------------------------------------------------
+
+  logic                  word_valid_q;
+  logic                  word_step_q;
+  logic [3:0][8:0]       decide_count_q;
+  logic [5:0]            decide_threshold_q;
+  logic [10:0]           decide_budget_q;
+  logic [3:0]            decide_tag_q;
+  logic [5:0]            compare_threshold;
+  logic                  decide;
+  logic [10:0]           budget_after;
+
+  assign compare_threshold = data_first_q ? threshold_q : decide_threshold_q;
+  assign decide            = word_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid_q <= 1'b0;
+      word_step_q  <= 1'b0;
+    end else if (data_valid_q) begin
+      word_valid_q <= 1'b1;
+      word_step_q  <= 1'b0;
+    end else if (word_valid_q) begin
+      word_valid_q <= !word_step_q;
+      word_step_q  <= 1'b1;
+    end
+    if (data_valid_q && data_first_q) begin
+      decide_count_q     <= count_q;
+      decide_threshold_q <= threshold_q;
+      decide_budget_q    <= budget_q;
+      decide_tag_q       <= tag_q;
+    end else if (decide) begin
+      decide_budget_q <= budget_after;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Position decision
+  // --------------------------------------------------------------------------
+
+  logic [3:0]   candidate;
+  logic [3:0]   survive;
+  logic [3:0]   slot_last;
+  logic [2:0]   candidates;
+  logic         flit_any;
+  logic [255:0] flit;
+  logic         shift;
+
+  // Position flags are worked out as the word is loaded, and the second
+  // element moves into the first one's place after its turn, so a decision
+  // reads registers only.
+  assign shift = decide && !word_step_q && !data_valid_q;
+
+  // Survivors: every element above T, then elements at T in order of
+  // position and lane while the budget lasts.
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    logic [1:0][31:0] index_q;
+    logic [1:0][15:0] value_q;
+    logic [1:0]       above_q;
+    logic [1:0]       at_q;
+    logic [1:0]       present_q;
+    logic [1:0]       last_q;
+    logic [8:0]       count;
+    logic [2:0]       rank;
+
+    assign count = data_first_q ? count_q[i] : decide_count_q[i];
+
+    logic [1:0][31:0] value;
+    logic [1:0][8:0]  position;
+    logic [1:0]       present;
+    logic [1:0]       last;
+
+    for (genvar e = 0; e < 2; e++) begin : g_element
+      assign value[e]    = read_data[i][64*e +: 32];
+      assign position[e] = {1'b0, data_word_q, 1'(e)};
+      assign present[e]  = position[e] < count;
+      assign last[e]     = present[e] ? position[e] == count - 9'd1 : (position[e] == 9'd0 && count == 9'd0);
+    end
+
+    always_ff @(posedge clk) begin
+      if (data_valid_q) begin
+        index_q[0]   <= read_data[i][63:32];
+        index_q[1]   <= read_data[i][127:96];
+        value_q[0]   <= fp32_to_bf16(value[0]);
+        value_q[1]   <= fp32_to_bf16(value[1]);
+        above_q[0]   <= fp32_bin(value[0]) > compare_threshold;
+        above_q[1]   <= fp32_bin(value[1]) > compare_threshold;
+        at_q[0]      <= fp32_bin(value[0]) == compare_threshold;
+        at_q[1]      <= fp32_bin(value[1]) == compare_threshold;
+        present_q    <= present;
+        last_q       <= last;
+      end else if (shift) begin
+        index_q[0]   <= index_q[1];
+        value_q[0]   <= value_q[1];
+        above_q[0]   <= above_q[1];
+        at_q[0]      <= at_q[1];
+        present_q[0] <= present_q[1];
+        last_q[0]    <= last_q[1];
+      end
+    end
+
+    if (i == 0) begin : g_first
+      assign rank = 3'd0;
+    end else begin : g_next
+      assign rank = g_slot[i-1].rank + 3'(candidate[i-1]);
+    end
+
+    assign candidate[i] = present_q[0] && at_q[0];
+    assign survive[i]   = present_q[0] && (above_q[0] || (candidate[i] && 11'(rank) < decide_budget_q));
+    assign slot_last[i] = last_q[0];
+
+    assign flit[64*i +: 16]    = survive[i] ? value_q[0] : 16'd0;
+    assign flit[64*i+16 +: 32] = survive[i] ? index_q[0] : 32'd0;
+    assign flit[64*i+48]       = survive[i];
+    assign flit[64*i+49]       = slot_last[i];
+
+    if (i < 3) begin : g_reserved
+      assign flit[64*i+50 +: 14] = 14'd0;
+    end else begin : g_reserved_tag
+      assign flit[64*i+50 +: 10] = 10'd0;
+    end
+  end
+
+  assign flit[255:252] = decide_tag_q;
+  assign candidates    = g_slot[3].rank + 3'(candidate[3]);
+  assign flit_any      = decide && (survive != 4'd0 || slot_last != 4'd0);
+  assign budget_after  = (11'(candidates) > decide_budget_q) ? 11'd0 : decide_budget_q - 11'(candidates);
+
+  // --------------------------------------------------------------------------
+  // Output FIFO and east registers
+  // --------------------------------------------------------------------------
+
+  // out_valid falls on the synchronizer's output, a cycle ahead of the
+  // rest, to be low by the third edge of the reset.
+  //
+  // The macro read cannot wait, so each read takes two credits, one per
+  // position. A credit comes back when its flit leaves or when its position
+  // sends none. Every decision writes the entry under the write pointer,
+  // which the credits keep free, and only a flit moves the pointer.
+  logic [FIFO_DEPTH-1:0][FLIT_BITS-1:0] fifo_q;
+  logic [PTR_BITS-1:0]                  fifo_write_ptr_q;
+  logic [PTR_BITS-1:0]                  fifo_read_ptr_q;
+  logic [PTR_BITS:0]                    fifo_count_q;
+  logic                                 fifo_push;
+  logic                                 fifo_pop;
+  logic                                 out_advance;
+  logic                                 out_valid_q;
+  logic [FLIT_BITS-1:0]                 out_flit_q;
+  logic                                 sent;
+  logic [FLIT_BITS-1:0]                 flit_packed;
+
+  function automatic logic [FLIT_BITS-1:0] pack(input logic [255:0] full);
+    return {full[255:252], full[241:192], full[177:128], full[113:64], full[49:0]};
+  endfunction
+
+  function automatic logic [255:0] unpack(input logic [FLIT_BITS-1:0] packed_flit);
+    logic [255:0] full;
+    full          = '0;
+    full[255:252] = packed_flit[203:200];
+    full[241:192] = packed_flit[199:150];
+    full[177:128] = packed_flit[149:100];
+    full[113:64]  = packed_flit[99:50];
+    full[49:0]    = packed_flit[49:0];
+    return full;
+  endfunction
+
+  assign flit_packed = pack(flit);
+  assign out_advance = !out_valid_q || out_ready;
+  assign sent        = out_valid_q && out_ready;
+  assign fifo_pop    = out_advance && fifo_count_q != '0;
+  assign fifo_push   = flit_any && !(out_advance && fifo_count_q == '0);
+
+  function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
+    if (32'(ptr) == FIFO_DEPTH - 1) begin
+      return '0;
+    end
+    return ptr + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write_ptr_q <= '0;
+      fifo_read_ptr_q  <= '0;
+      fifo_count_q     <= '0;
+      out_valid_q      <= 1'b0;
+      credits_q        <= 4'(CREDITS);
+    end else begin
+      if (fifo_push) begin
+        fifo_write_ptr_q <= next_ptr(fifo_write_ptr_q);
+      end
+      if (fifo_pop) begin
+        fifo_read_ptr_q <= next_ptr(fifo_read_ptr_q);
+      end
+      fifo_count_q <= fifo_count_q + (PTR_BITS+1)'(fifo_push) - (PTR_BITS+1)'(fifo_pop);
+      if (!port_rst_n) begin
+        out_valid_q <= 1'b0;
+      end else if (out_advance) begin
+        out_valid_q <= fifo_count_q != '0 || flit_any;
+      end
+      credits_q <= credits_q - (read_go ? 4'd2 : 4'd0) + 4'(sent) + 4'(decide && !flit_any);
+    end
+    if (decide) begin
+      fifo_q[fifo_write_ptr_q] <= flit_packed;
+    end
+    if (out_advance) begin
+      out_flit_q <= (fifo_count_q != '0) ? fifo_q[fifo_read_ptr_q] : flit_packed;
+    end
+  end
+
+  assign out_valid = out_valid_q;
+  assign out_flit  = unpack(out_flit_q);
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(decide && !fifo_pop && 32'(fifo_count_q) == FIFO_DEPTH))
+        else $error("egress: output FIFO overflow");
+      assert (!(data_valid_q && word_valid_q && !word_step_q))
+        else $error("egress: word stage overwritten before its second position");
+      assert (32'(credits_q) <= CREDITS)
+        else $error("egress: credit count above the FIFO size");
+    end
+  end
+
+endmodule
