@@ -1,0 +1,119 @@
+# ============================================================================
+# gmu.toml : signoff configuration of the top level
+# ============================================================================
+
+include = "signoff/gmu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/gmu/synth.v"
+odb   = "build/gmu/results/asap7/gmu/base/6_final.odb"
+gds   = "build/gmu/results/asap7/gmu/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gmu/func.sdc"]
+vars = { scan_en_held = "0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gmu/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and partitions
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macro/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/macro/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "gmu_lane"
+lef  = "build/gmu_lane/abstract/gmu_lane.lef"
+gds  = "build/gmu_lane/results/asap7/gmu_lane/base/6_final.gds"
+
+[macro.lib]
+slow    = "build/gmu_lane/abstract/gmu_lane_slow.lib"
+typical = "build/gmu_lane/abstract/gmu_lane_typical.lib"
+fast    = "build/gmu_lane/abstract/gmu_lane_fast.lib"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bump sites on a 50 um grid, on the M9 straps of the grid script: VSS
+# straps are centred at x = 10 + 50i and VDD straps at x = 35 + 50i, with
+# bump rows at y = 30 + 50j. The VDD strap at x = 485, on the east edge of
+# the die, gets no bump.
+[power]
+sources.VDD = [
+  ["M9",  35.0,  30.0], ["M9",  85.0,  30.0], ["M9", 135.0,  30.0], ["M9", 185.0,  30.0], ["M9", 235.0,  30.0], ["M9", 285.0,  30.0], ["M9", 335.0,  30.0], ["M9", 385.0,  30.0], ["M9", 435.0,  30.0],
+  ["M9",  35.0,  80.0], ["M9",  85.0,  80.0], ["M9", 135.0,  80.0], ["M9", 185.0,  80.0], ["M9", 235.0,  80.0], ["M9", 285.0,  80.0], ["M9", 335.0,  80.0], ["M9", 385.0,  80.0], ["M9", 435.0,  80.0],
+  ["M9",  35.0, 130.0], ["M9",  85.0, 130.0], ["M9", 135.0, 130.0], ["M9", 185.0, 130.0], ["M9", 235.0, 130.0], ["M9", 285.0, 130.0], ["M9", 335.0, 130.0], ["M9", 385.0, 130.0], ["M9", 435.0, 130.0],
+  ["M9",  35.0, 180.0], ["M9",  85.0, 180.0], ["M9", 135.0, 180.0], ["M9", 185.0, 180.0], ["M9", 235.0, 180.0], ["M9", 285.0, 180.0], ["M9", 335.0, 180.0], ["M9", 385.0, 180.0], ["M9", 435.0, 180.0],
+  ["M9",  35.0, 230.0], ["M9",  85.0, 230.0], ["M9", 135.0, 230.0], ["M9", 185.0, 230.0], ["M9", 235.0, 230.0], ["M9", 285.0, 230.0], ["M9", 335.0, 230.0], ["M9", 385.0, 230.0], ["M9", 435.0, 230.0]
+]
+sources.VSS = [
+  ["M9",  10.0,  30.0], ["M9",  60.0,  30.0], ["M9", 110.0,  30.0], ["M9", 160.0,  30.0], ["M9", 210.0,  30.0], ["M9", 260.0,  30.0], ["M9", 310.0,  30.0], ["M9", 360.0,  30.0], ["M9", 410.0,  30.0], ["M9", 460.0,  30.0],
+  ["M9",  10.0,  80.0], ["M9",  60.0,  80.0], ["M9", 110.0,  80.0], ["M9", 160.0,  80.0], ["M9", 210.0,  80.0], ["M9", 260.0,  80.0], ["M9", 310.0,  80.0], ["M9", 360.0,  80.0], ["M9", 410.0,  80.0], ["M9", 460.0,  80.0],
+  ["M9",  10.0, 130.0], ["M9",  60.0, 130.0], ["M9", 110.0, 130.0], ["M9", 160.0, 130.0], ["M9", 210.0, 130.0], ["M9", 260.0, 130.0], ["M9", 310.0, 130.0], ["M9", 360.0, 130.0], ["M9", 410.0, 130.0], ["M9", 460.0, 130.0],
+  ["M9",  10.0, 180.0], ["M9",  60.0, 180.0], ["M9", 110.0, 180.0], ["M9", 160.0, 180.0], ["M9", 210.0, 180.0], ["M9", 260.0, 180.0], ["M9", 310.0, 180.0], ["M9", 360.0, 180.0], ["M9", 410.0, 180.0], ["M9", 460.0, 180.0],
+  ["M9",  10.0, 230.0], ["M9",  60.0, 230.0], ["M9", 110.0, 230.0], ["M9", 160.0, 230.0], ["M9", 210.0, 230.0], ["M9", 260.0, 230.0], ["M9", 310.0, 230.0], ["M9", 360.0, 230.0], ["M9", 410.0, 230.0], ["M9", 460.0, 230.0]
+]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin passes a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset pins reach no flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.ring_run*", "u_ring.commit_req*", "u_ring.clear_req*"]
+to     = ["u_config.u_ring_sync.meta_q*", "u_config.u_req_sync.meta_q*", "u_config.u_clear_sync.meta_q*"]
+reason = "ring run flag, commit request and clear request, each a level held until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.commit_k*", "u_ring.commit_chunk*", "u_ring.commit_mask*", "u_ring.commit_arm*",
+          "u_ring.commit_kind*", "u_ring.commit_lane*", "u_ring.commit_peer*", "u_ring.clear_mask*"]
+reason = "configuration word and clear mask, held while their request is high and taken once it is synchronized"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n_q*", "u_config.commit_ack*", "u_config.clear_ack*", "u_config.status*"]
+to     = ["u_ring.u_core_sync.meta_q*", "u_ring.u_ack_sync.meta_q*", "u_ring.u_clear_ack_sync.meta_q*", "u_ring.u_status_sync.meta_q*"]
+reason = "core run flag, both acknowledges and the sticky status bits, each a level that stays until the ring has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.commit_apply*", "u_config.commit_accepted*"]
+reason = "apply chunk and accepted flag, held while the acknowledge is high and taken once it is synchronized"
