@@ -5,7 +5,7 @@
 
 module gmu_lane #(
   parameter int PEERS       = 8,
-  parameter int SCAN_CHAINS = 14
+  parameter int SCAN_CHAINS = 17
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -42,14 +42,19 @@ module gmu_lane #(
 
   // Each FIFO is one entry deeper than its credit loop. The leaf loop runs
   // pop, credit, address, macro, leaf register and head (five cycles), and
-  // the node loop runs pop, credit, two adder stages and head (four).
+  // the node loop runs pop, credit, two adder stages and head (four). The
+  // boundary registers feed the buffers' write side and are in neither loop.
   localparam int LEAF_DEPTH = 6;
   localparam int NODE_DEPTH = 5;
 
-  // For PEERS below a power of two the tree is that power's binary tree
-  // with the missing leaves left out. A node that would see one present
-  // input becomes a wire, so PEERS-1 nodes remain and the sum order is that
-  // of the full tree.
+  // The tree is the full binary tree of the next power of two, so every
+  // leaf is equally far from the root. A node waits for both inputs, and a
+  // shorter branch would hold the root for the deeper one at the start of
+  // every chunk that finds the tree empty (two cycles a chunk at PEERS = 6).
+  // A missing leaf, and a subtree without leaves, is a constant end-only
+  // stream, as from a peer whose list is always empty. A node fed by one
+  // passes its other input through with a node's latency and the same sum
+  // order, and synthesis removes its comparator and adder.
   localparam int LEAF_BASE = 1 << $clog2(PEERS);
   localparam int POSITIONS = 2 * LEAF_BASE;
 
@@ -80,6 +85,43 @@ module gmu_lane #(
   end
 
   // --------------------------------------------------------------------------
+  // Boundary registers
+  // --------------------------------------------------------------------------
+
+  // in_* and cfg_* pass one flop beside their pins before any logic, in the
+  // same stage, so the configuration still reaches the leaves no later than
+  // the words of its chunk. out_ready is the exception. It selects the load
+  // of the east output register, because a registered source that waited for
+  // a registered copy of ready would send a word twice or run at half rate.
+  logic             in_valid_q;
+  logic             in_elem_q;
+  logic             in_last_q;
+  logic [3:0]       in_peer_q;
+  logic [31:0]      in_index_q;
+  logic [15:0]      in_value_q;
+  logic [PEERS-1:0] cfg_peer_mask_q;
+  logic [9:0]       cfg_mask_chunk_q;
+  logic [9:0]       cfg_chunk_begun_q;
+  logic             cfg_inject_en_q;
+  logic [3:0]       cfg_inject_peer_q;
+  logic [1:0]       cfg_inject_kind_q;
+
+  always_ff @(posedge clk) begin
+    in_valid_q        <= in_valid;
+    in_elem_q         <= in_elem;
+    in_last_q         <= in_last;
+    in_peer_q         <= in_peer;
+    in_index_q        <= in_index;
+    in_value_q        <= in_value;
+    cfg_peer_mask_q   <= cfg_peer_mask;
+    cfg_mask_chunk_q  <= cfg_mask_chunk;
+    cfg_chunk_begun_q <= cfg_chunk_begun;
+    cfg_inject_en_q   <= cfg_inject_en;
+    cfg_inject_peer_q <= cfg_inject_peer;
+    cfg_inject_kind_q <= cfg_inject_kind;
+  end
+
+  // --------------------------------------------------------------------------
   // Input
   // --------------------------------------------------------------------------
 
@@ -93,17 +135,17 @@ module gmu_lane #(
   ) u_input (
     .clk              (clk),
     .rst_n            (rst_n_q),
-    .in_valid         (in_valid),
+    .in_valid         (in_valid_q),
     .in_ready         (in_ready),
-    .in_elem          (in_elem),
-    .in_last          (in_last),
-    .in_peer          (in_peer),
-    .in_index         (in_index),
-    .in_value         (in_value),
+    .in_elem          (in_elem_q),
+    .in_last          (in_last_q),
+    .in_peer          (in_peer_q),
+    .in_index         (in_index_q),
+    .in_value         (in_value_q),
     .in_peer_ready    (in_peer_ready),
-    .cfg_inject_en    (cfg_inject_en),
-    .cfg_inject_peer  (cfg_inject_peer),
-    .cfg_inject_kind  (cfg_inject_kind),
+    .cfg_inject_en    (cfg_inject_en_q),
+    .cfg_inject_peer  (cfg_inject_peer_q),
+    .cfg_inject_kind  (cfg_inject_kind_q),
     .stat_inject_done (stat_inject_done),
     .buffer_full      (buffer_full),
     .read_issue       (read_issue),
@@ -160,9 +202,9 @@ module gmu_lane #(
       ) u_leaf (
         .clk             (clk),
         .rst_n           (rst_n_q),
-        .cfg_enable      (cfg_peer_mask[p]),
-        .cfg_mask_chunk  (cfg_mask_chunk),
-        .cfg_chunk_begun (cfg_chunk_begun),
+        .cfg_enable      (cfg_peer_mask_q[p]),
+        .cfg_mask_chunk  (cfg_mask_chunk_q),
+        .cfg_chunk_begun (cfg_chunk_begun_q),
         .word_valid      (word_valid),
         .word            (word),
         .head_valid      (tree_valid[LEAF_BASE + p]),
@@ -175,9 +217,9 @@ module gmu_lane #(
         .parity_error    (stat_parity_error[p])
       );
     end else begin : g_absent
-      assign tree_valid[LEAF_BASE + p] = 1'b0;
+      assign tree_valid[LEAF_BASE + p] = 1'b1;
       assign tree_elem[LEAF_BASE + p]  = 1'b0;
-      assign tree_last[LEAF_BASE + p]  = 1'b0;
+      assign tree_last[LEAF_BASE + p]  = 1'b1;
       assign tree_index[LEAF_BASE + p] = 32'd0;
       assign tree_value[LEAF_BASE + p] = 32'd0;
     end
@@ -188,7 +230,7 @@ module gmu_lane #(
   // --------------------------------------------------------------------------
 
   for (genvar k = 1; k < LEAF_BASE; k++) begin : g_tree
-    if (present(2 * k + 1)) begin : g_node
+    if (present(k)) begin : g_node
       logic        push;
       logic        elem;
       logic        last;
@@ -246,18 +288,10 @@ module gmu_lane #(
       assign tree_last[k]  = head[64];
       assign tree_index[k] = head[63:32];
       assign tree_value[k] = head[31:0];
-    end else if (present(2 * k)) begin : g_wire
-      assign tree_valid[k]         = tree_valid[2 * k];
-      assign tree_elem[k]          = tree_elem[2 * k];
-      assign tree_last[k]          = tree_last[2 * k];
-      assign tree_index[k]         = tree_index[2 * k];
-      assign tree_value[k]         = tree_value[2 * k];
-      assign tree_pop[2 * k]       = tree_pop[k];
-      assign tree_pop[2 * k + 1]   = 1'b0;
     end else begin : g_absent
-      assign tree_valid[k]         = 1'b0;
+      assign tree_valid[k]         = 1'b1;
       assign tree_elem[k]          = 1'b0;
-      assign tree_last[k]          = 1'b0;
+      assign tree_last[k]          = 1'b1;
       assign tree_index[k]         = 32'd0;
       assign tree_value[k]         = 32'd0;
       assign tree_pop[2 * k]       = 1'b0;

@@ -9,6 +9,7 @@ module gmu_lane_input #(
   input  logic             clk,
   input  logic             rst_n,
 
+  // in_* from the boundary registers
   input  logic             in_valid,
   output logic             in_ready,
   input  logic             in_elem,
@@ -29,17 +30,19 @@ module gmu_lane_input #(
   output logic [63:0]      write_data
 );
 
-  localparam int USED_LIMIT = 256 - 16;
-
+  // A transfer at the pin reaches this point one cycle later, so the ready
+  // that was driven with it is kept for one more cycle.
+  logic offered_q;
   logic accept;
 
-  assign accept = in_valid && in_ready;
+  assign accept = in_valid && offered_q;
 
   // --------------------------------------------------------------------------
-  // Input register and skid entry
+  // Input queue
   // --------------------------------------------------------------------------
 
-  // The peer is kept one-hot, so each buffer sees its request from a flop.
+  // The peer is kept one-hot and is zero in an empty entry, so each buffer
+  // takes its write request straight from a flop of the queue head.
   typedef struct packed {
     logic [PEERS-1:0] select;
     logic             elem;
@@ -49,18 +52,13 @@ module gmu_lane_input #(
   } held_word_t;
 
   held_word_t incoming;
-  held_word_t main_q;
-  held_word_t skid_q;
-  logic       main_valid_q;
-  logic       skid_valid_q;
-  logic       ready_q;
+  held_word_t head;
+  logic       head_valid;
   logic       drain;
-  logic       main_free;
-  logic       skid_valid_next;
 
   always_comb begin
     incoming        = '0;
-    incoming.select = PEERS'(1) << in_peer;
+    incoming.select = accept ? (PEERS'(1) << in_peer) : '0;
     incoming.elem   = in_elem;
     incoming.last   = in_last;
     incoming.index  = in_index;
@@ -68,35 +66,50 @@ module gmu_lane_input #(
   end
 
   // A word without a peer below PEERS cannot be written and is dropped.
-  assign drain           = main_valid_q && (((main_q.select & ~buffer_full) != '0) || (main_q.select == '0));
-  assign main_free       = !main_valid_q || drain;
-  assign skid_valid_next = skid_valid_q ? !main_free : (accept && !main_free);
+  assign drain = head_valid && (((head.select & ~buffer_full) != '0) || (head.select == '0));
+
+  // Ready is registered, and a transfer reaches the queue a cycle after the
+  // pin. Ready therefore stays high only while at most one word is held, so
+  // that the word that brings the queue to two and the one behind it both
+  // fit. The queue holds its head and two more.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic queue_more;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  gmu_lane_fifo #(
+    .WIDTH ($bits(held_word_t)),
+    .DEPTH (3)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (accept),
+    .push_data  (incoming),
+    .pop        (drain),
+    .head_valid (head_valid),
+    .head_data  (head),
+    .more       (queue_more)
+  );
+
+  logic [1:0] held_q;
+  logic [1:0] held_next;
+  logic       ready_q;
+
+  assign held_next = held_q + {1'b0, accept} - {1'b0, drain};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      ready_q      <= 1'b0;
+      held_q    <= 2'd0;
+      ready_q   <= 1'b0;
+      offered_q <= 1'b0;
     end else begin
-      if (main_free) begin
-        main_valid_q <= skid_valid_q || accept;
-      end
-      skid_valid_q <= skid_valid_next;
-      ready_q      <= !skid_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_q <= skid_valid_q ? skid_q : incoming;
-    end
-    if (accept && !main_free) begin
-      skid_q <= incoming;
+      held_q    <= held_next;
+      ready_q   <= (held_next <= 2'd1);
+      offered_q <= ready_q;
     end
   end
 
   assign in_ready      = ready_q;
-  assign write_request = main_valid_q ? main_q.select : '0;
+  assign write_request = head.select;
 
   // --------------------------------------------------------------------------
   // Error injection
@@ -108,15 +121,15 @@ module gmu_lane_input #(
   logic inject;
   logic inject_done_q;
 
-  assign inject_hit = ((main_q.select & (PEERS'(1) << cfg_inject_peer)) != '0);
+  assign inject_hit = ((head.select & (PEERS'(1) << cfg_inject_peer)) != '0);
 
   always_comb begin
     inject = 1'b0;
     if (armed_q && drain && inject_hit) begin
       case (cfg_inject_kind)
         2'd0:    inject = 1'b1;
-        2'd1:    inject = main_q.last;
-        2'd2:    inject = main_q.last;
+        2'd1:    inject = head.last;
+        2'd2:    inject = head.last;
         default: inject = 1'b0;
       endcase
     end
@@ -150,7 +163,7 @@ module gmu_lane_input #(
   logic [54:0] flip;
   logic [54:0] write_word_q;
 
-  assign stored = {main_q.elem, main_q.last, main_q.elem, main_q.last, main_q.elem, main_q.last, ^{main_q.index, main_q.value}, main_q.index, main_q.value};
+  assign stored = {head.elem, head.last, head.elem, head.last, head.elem, head.last, ^{head.index, head.value}, head.index, head.value};
   assign flip   = !inject ? 55'd0 : (cfg_inject_kind == 2'd1) ? (55'd1 << 49) : (55'd1 << 48);
 
   always_ff @(posedge clk) begin
@@ -165,8 +178,15 @@ module gmu_lane_input #(
   // Peer credit
   // --------------------------------------------------------------------------
 
-  // A word counts as used from its transfer at in_ until its buffer read is
-  // issued, which frees its slot.
+  // A word counts as used from the cycle it stands in the boundary register
+  // until its buffer read is issued, which frees its slot. After the word
+  // that leaves fewer than 16 free, up to 11 more can arrive: three while the
+  // news passes the boundary, credit and top registers, four from the top's
+  // input pipeline and four that the sender may still offer. At least 4 of
+  // the 256 words stay free.
+  localparam int RESERVE    = 16;
+  localparam int USED_LIMIT = 256 - RESERVE;
+
   logic [8:0]       used_q [PEERS];
   logic [PEERS-1:0] peer_ready_q;
 
@@ -189,5 +209,15 @@ module gmu_lane_input #(
   end
 
   assign in_peer_ready = peer_ready_q;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  empty_head_writes_nothing: assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid || (head.select == '0));
+
+  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    !((held_q == 2'd3) && accept && !drain));
 
 endmodule
