@@ -3,10 +3,13 @@
 // Damietta-GMU top level
 // ============================================================================
 
+// The top's chains hold 450 flops, and the ring_clk flops have chains of
+// their own. The flow's synthesized netlist has 6,443 clk flops and 248
+// ring_clk flops, which take 15 chains (up to 6,750 flops) and 1 chain.
 module gmu #(
   parameter int PEERS       = 8,
-  parameter int LANE_CHAINS = 14,
-  parameter int TOP_CHAINS  = 10,
+  parameter int LANE_CHAINS = 17,
+  parameter int TOP_CHAINS  = 16,
   localparam int SCAN_PORTS = TOP_CHAINS + 4 * LANE_CHAINS
 ) (
   input  logic                  in_valid,
@@ -81,18 +84,20 @@ module gmu #(
   logic             clear_ack;
   logic [PEERS+5:0] status;
 
-  logic             landed;
+  logic             offer;
+  logic [PEERS-1:0] offer_mask;
+  logic             land;
+  logic             land_first;
+  logic             land_replace;
+  logic             collapse;
+  logic [9:0]       land_apply;
+  logic [PEERS-1:0] land_mask_new;
   logic [9:0]       apply_chunk;
   logic [10:0]      k_old;
   logic [10:0]      k_new;
   logic [3:0]       chunk_old;
   logic [3:0]       chunk_new;
-  logic [PEERS-1:0] mask_old;
-  logic [PEERS-1:0] mask_new;
-  logic             reenable_valid;
-  logic [PEERS-1:0] reenable_mask;
   logic [9:0]       begun;
-  logic             landing_block;
   logic [9:0]       picked;
   logic [9:0]       cleared;
 
@@ -161,8 +166,14 @@ module gmu #(
     .clear_ack        (clear_ack),
     .status           (status),
     .begun            (begun),
-    .landing_block    (landing_block),
-    .picked           (picked),
+    .land             (land),
+    .land_first       (land_first),
+    .land_replace     (land_replace),
+    .collapse         (collapse),
+    .land_apply       (land_apply),
+    .land_mask_new    (land_mask_new),
+    .offer            (offer),
+    .offer_mask       (offer_mask),
     .parity_set       (parity_set),
     .overflow_set     (overflow != 4'd0),
     .lane_error_set   (lane_error),
@@ -170,16 +181,11 @@ module gmu #(
     .mask_error_set   (mask_error),
     .format_error_set (format_error),
     .inject_done_set  (inject_done_set),
-    .landed           (landed),
     .apply_chunk      (apply_chunk),
     .k_old            (k_old),
     .k_new            (k_new),
     .chunk_old        (chunk_old),
     .chunk_new        (chunk_new),
-    .mask_old         (mask_old),
-    .mask_new         (mask_new),
-    .reenable_valid   (reenable_valid),
-    .reenable_mask    (reenable_mask),
     .cfg_peer_mask    (cfg_peer_mask),
     .cfg_mask_chunk   (cfg_mask_chunk),
     .cfg_chunk_begun  (cfg_chunk_begun),
@@ -211,14 +217,16 @@ module gmu #(
     .in_ready        (in_ready),
     .in_flit         (in_flit),
     .in_peer_ready   (in_peer_ready),
-    .landed          (landed),
-    .apply_chunk     (apply_chunk),
-    .mask_old        (mask_old),
-    .mask_new        (mask_new),
-    .reenable_valid  (reenable_valid),
-    .reenable_mask   (reenable_mask),
+    .offer           (offer),
+    .offer_mask      (offer_mask),
+    .picked          (picked),
+    .land            (land),
+    .land_first      (land_first),
+    .land_replace    (land_replace),
+    .collapse        (collapse),
+    .apply_chunk     (land_apply),
+    .mask_new        (land_mask_new),
     .begun           (begun),
-    .landing_block   (landing_block),
     .tag_error       (tag_error),
     .mask_error      (mask_error),
     .format_error    (format_error),
@@ -297,7 +305,9 @@ module gmu #(
       .stat_parity_error (parity_error[i])
     );
 
-    gmu_writer u_writer (
+    gmu_writer #(
+      .LANE (i)
+    ) u_writer (
       .clk         (clk),
       .rst_n       (core_rst_n_q),
       .part_valid  (merged_valid[i]),

@@ -29,8 +29,14 @@ module gmu_config
   output logic [PEERS+5:0] status,
 
   input  logic [9:0]       begun,
-  input  logic             landing_block,
-  input  logic [9:0]       picked,
+  input  logic             land,
+  input  logic             land_first,
+  input  logic             land_replace,
+  input  logic             collapse,
+  input  logic [9:0]       land_apply,
+  input  logic [PEERS-1:0] land_mask_new,
+  output logic             offer,
+  output logic [PEERS-1:0] offer_mask,
 
   input  logic [PEERS-1:0] parity_set,
   input  logic             overflow_set,
@@ -40,16 +46,11 @@ module gmu_config
   input  logic             format_error_set,
   input  logic             inject_done_set,
 
-  output logic             landed,
   output logic [9:0]       apply_chunk,
   output logic [10:0]      k_old,
   output logic [10:0]      k_new,
   output logic [3:0]       chunk_old,
   output logic [3:0]       chunk_new,
-  output logic [PEERS-1:0] mask_old,
-  output logic [PEERS-1:0] mask_new,
-  output logic             reenable_valid,
-  output logic [PEERS-1:0] reenable_mask,
 
   output logic [PEERS-1:0] cfg_peer_mask,
   output logic [9:0]       cfg_mask_chunk,
@@ -106,70 +107,36 @@ module gmu_config
   logic [1:0]       capture_lane_q;
   logic [3:0]       capture_peer_q;
 
-  logic             landed_q;
   logic [9:0]       apply_q;
   logic [10:0]      k_old_q;
   logic [10:0]      k_new_q;
   logic [3:0]       chunk_old_q;
   logic [3:0]       chunk_new_q;
-  logic [PEERS-1:0] mask_old_q;
   logic [PEERS-1:0] mask_new_q;
+  logic             offer_q;
 
   logic             hold_valid;
   logic             refuse;
-  logic             take_first;
-  logic             take_normal;
-  logic             take_replace;
-  logic             take;
-  logic             collapse;
-  logic             refresh;
-  logic [9:0]       begun_distance;
 
   assign hold_valid = state_q == COMMIT_HOLD && req_seen && ring_ok;
   assign refuse     = hold_valid && capture_mask_q == '0;
 
-  // The previous commit has taken effect once the threshold of the chunk
-  // before its apply chunk is picked. If no flit of the apply chunk has come
-  // yet, the new commit replaces it. A flit in the ingress check stage that
-  // may open chunk begun holds the decision for a cycle.
-  always_comb begin
-    take_first   = hold_valid && !refuse && !landed_q;
-    take_normal  = hold_valid && !refuse && landed_q && !landing_block && at_or_after(picked, apply_q);
-    take_replace = hold_valid && !refuse && landed_q && !landing_block && !take_normal && begun == apply_q;
-    take         = take_first || take_normal || take_replace;
-  end
-
-  // Once every chunk before the apply chunk is picked, the old configuration
-  // is the new one. The apply chunk is then moved up to begun every 256
-  // chunks, because the at-or-after test only reaches 511 chunks.
-  assign begun_distance = begun - apply_q;
-  assign collapse       = landed_q && !take && at_or_after(picked, apply_q);
-  assign refresh        = collapse && !landing_block && begun_distance[9:8] != 2'd0;
-
-  always_comb begin
-    reenable_valid = take;
-    reenable_mask  = '0;
-    if (take_first) begin
-      reenable_mask = capture_mask_q;
-    end
-    if (take_normal) begin
-      reenable_mask = capture_mask_q & ~mask_new_q;
-    end
-    if (take_replace) begin
-      reenable_mask = capture_mask_q & ~mask_old_q;
-    end
-  end
-
+  // The ingress lands the commit and reports it on land a cycle later. The
+  // offer falls at the edge after that report, and the ingress ignores it
+  // in between.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q         <= COMMIT_IDLE;
+      offer_q         <= 1'b0;
       commit_ack      <= 1'b0;
       commit_apply    <= 10'd0;
       commit_accepted <= 1'b0;
     end else if (!ring_ok) begin
       state_q    <= COMMIT_IDLE;
+      offer_q    <= 1'b0;
       commit_ack <= 1'b0;
     end else begin
+      offer_q <= hold_valid && !refuse && !land;
       case (state_q)
         COMMIT_IDLE: begin
           if (req_seen) begin
@@ -190,11 +157,11 @@ module gmu_config
             state_q         <= COMMIT_ACK;
             commit_ack      <= 1'b1;
             commit_accepted <= 1'b0;
-          end else if (take) begin
+          end else if (land) begin
             state_q         <= COMMIT_ACK;
             commit_ack      <= 1'b1;
             commit_accepted <= 1'b1;
-            commit_apply    <= take_replace ? apply_q : begun;
+            commit_apply    <= land_apply;
           end
         end
         default: begin
@@ -207,56 +174,49 @@ module gmu_config
     end
   end
 
-  // Configuration of the chunks before and from the apply chunk
+  // The mask is gated rather than passed straight out, so that its register
+  // keeps the capture_ name that the crossing constraints select.
+  assign offer      = offer_q;
+  assign offer_mask = capture_mask_q & {PEERS{offer_q}};
+
+  // Configuration before and from the apply chunk, a cycle behind the
+  // ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landed_q    <= 1'b0;
       apply_q     <= 10'd0;
+      mask_new_q  <= '1;
       k_old_q     <= 11'd1024;
       k_new_q     <= 11'd1024;
       chunk_old_q <= 4'd10;
       chunk_new_q <= 4'd10;
-      mask_old_q  <= '1;
-      mask_new_q  <= '1;
-    end else if (take_first) begin
-      landed_q    <= 1'b1;
-      apply_q     <= begun;
-      k_old_q     <= capture_k_q;
-      k_new_q     <= capture_k_q;
-      chunk_old_q <= capture_chunk_q;
-      chunk_new_q <= capture_chunk_q;
-      mask_old_q  <= capture_mask_q;
-      mask_new_q  <= capture_mask_q;
-    end else if (take_normal) begin
-      apply_q     <= begun;
-      k_old_q     <= k_new_q;
-      k_new_q     <= capture_k_q;
-      chunk_old_q <= chunk_new_q;
-      chunk_new_q <= capture_chunk_q;
-      mask_old_q  <= mask_new_q;
-      mask_new_q  <= capture_mask_q;
-    end else if (take_replace) begin
-      k_new_q     <= capture_k_q;
-      chunk_new_q <= capture_chunk_q;
-      mask_new_q  <= capture_mask_q;
-    end else if (collapse) begin
-      k_old_q     <= k_new_q;
-      chunk_old_q <= chunk_new_q;
-      mask_old_q  <= mask_new_q;
-      if (refresh) begin
-        apply_q <= begun;
+    end else begin
+      apply_q    <= land_apply;
+      mask_new_q <= land_mask_new;
+      if (land && land_first) begin
+        k_old_q     <= capture_k_q;
+        k_new_q     <= capture_k_q;
+        chunk_old_q <= capture_chunk_q;
+        chunk_new_q <= capture_chunk_q;
+      end else if (land && !land_replace) begin
+        k_old_q     <= k_new_q;
+        k_new_q     <= capture_k_q;
+        chunk_old_q <= chunk_new_q;
+        chunk_new_q <= capture_chunk_q;
+      end else if (land) begin
+        k_new_q     <= capture_k_q;
+        chunk_new_q <= capture_chunk_q;
+      end else if (collapse) begin
+        k_old_q     <= k_new_q;
+        chunk_old_q <= chunk_new_q;
       end
     end
   end
 
-  assign landed      = landed_q;
   assign apply_chunk = apply_q;
   assign k_old       = k_old_q;
   assign k_new       = k_new_q;
   assign chunk_old   = chunk_old_q;
   assign chunk_new   = chunk_new_q;
-  assign mask_old    = mask_old_q;
-  assign mask_new    = mask_new_q;
 
   // --------------------------------------------------------------------------
   // Error injection
@@ -270,7 +230,7 @@ module gmu_config
 
   always_comb begin
     armed_next = armed_q && !inject_done_set;
-    if (take) begin
+    if (land) begin
       armed_next = capture_arm_q;
     end
   end
@@ -283,7 +243,7 @@ module gmu_config
       inject_peer_q <= 4'd0;
     end else begin
       armed_q <= armed_next;
-      if (take) begin
+      if (land) begin
         inject_lane_q <= capture_lane_q;
         inject_kind_q <= capture_kind_q;
         inject_peer_q <= capture_peer_q;
@@ -308,10 +268,10 @@ module gmu_config
       cfg_mask_chunk  <= apply_q;
       cfg_chunk_begun <= begun;
       for (int i = 0; i < 4; i++) begin
-        cfg_inject_en[i] <= armed_next && (take ? capture_lane_q : inject_lane_q) == 2'(i);
+        cfg_inject_en[i] <= armed_next && (land ? capture_lane_q : inject_lane_q) == 2'(i);
       end
-      cfg_inject_peer <= take ? capture_peer_q : inject_peer_q;
-      cfg_inject_kind <= take ? capture_kind_q : inject_kind_q;
+      cfg_inject_peer <= land ? capture_peer_q : inject_peer_q;
+      cfg_inject_kind <= land ? capture_kind_q : inject_kind_q;
     end
   end
 

@@ -32,7 +32,7 @@ module gmu_egress
 
   localparam int CREDITS   = FIFO_DEPTH + 1;
   localparam int PTR_BITS  = $clog2(FIFO_DEPTH);
-  localparam int FLIT_BITS = 204;
+  localparam int FLIT_BITS = 196;
 
   // --------------------------------------------------------------------------
   // Reader
@@ -51,9 +51,9 @@ module gmu_egress
   logic [3:0]      credits_q;
   logic            start;
   logic [3:0][8:0] count_now;
-  logic [8:0]      longest;
-  logic [8:0]      positions;
+  logic [1:0][7:0] words_ready_q;
   logic            params_taken;
+  logic            sent;
 
   // The four lanes step through their lists together, one word of each
   // bank per read.
@@ -61,20 +61,33 @@ module gmu_egress
     assign count_now[i] = lane_count[i][chunk_q[0]];
   end
 
-  always_comb begin
-    longest = 9'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (count_now[i] > longest) begin
-        longest = count_now[i];
+  // Word count of each bank half, registered ahead of the start to keep the
+  // four-way compare out of it. A count is final long before its threshold
+  // is picked, and the writer of chunk + 2 rewrites it only after this chunk
+  // has started.
+  for (genvar h = 0; h < 2; h++) begin : g_words
+    logic [8:0] longest;
+    logic [8:0] positions;
+
+    always_comb begin
+      longest = 9'd0;
+      for (int i = 0; i < 4; i++) begin
+        if (lane_count[i][h] > longest) begin
+          longest = lane_count[i][h];
+        end
       end
+      positions = (longest == 9'd0) ? 9'd1 : longest;
     end
-    positions = (longest == 9'd0) ? 9'd1 : longest;
+
+    always_ff @(posedge clk) begin
+      words_ready_q[h] <= 8'((positions + 9'd1) >> 1);
+    end
   end
 
   // The next chunk's parameters wait until the decision stage has taken
   // this chunk's copy.
   assign start   = !active_q && !params_busy_q && picked != chunk_q;
-  assign read_go = active_q && !write_slot && credits_q >= 4'd2;
+  assign read_go = active_q && !write_slot && (credits_q >= 4'd2 || (credits_q == 4'd1 && sent));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,7 +101,7 @@ module gmu_egress
         active_q      <= 1'b1;
         first_q       <= 1'b1;
         word_q        <= 8'd0;
-        words_q       <= 8'((positions + 9'd1) >> 1);
+        words_q       <= words_ready_q[chunk_q[0]];
         params_busy_q <= 1'b1;
         threshold_q   <= threshold[chunk_q[0]];
         budget_q      <= budget[chunk_q[0]];
@@ -198,7 +211,7 @@ module gmu_egress
   // Survivors: every element above T, then elements at T in order of
   // position and lane while the budget lasts.
   for (genvar i = 0; i < 4; i++) begin : g_slot
-    logic [1:0][31:0] index_q;
+    logic [1:0][29:0] index_q;
     logic [1:0][15:0] value_q;
     logic [1:0]       above_q;
     logic [1:0]       at_q;
@@ -223,8 +236,8 @@ module gmu_egress
 
     always_ff @(posedge clk) begin
       if (data_valid_q) begin
-        index_q[0]   <= read_data[i][63:32];
-        index_q[1]   <= read_data[i][127:96];
+        index_q[0]   <= read_data[i][63:34];
+        index_q[1]   <= read_data[i][127:98];
         value_q[0]   <= fp32_to_bf16(value[0]);
         value_q[1]   <= fp32_to_bf16(value[1]);
         above_q[0]   <= fp32_bin(value[0]) > compare_threshold;
@@ -254,7 +267,7 @@ module gmu_egress
     assign slot_last[i] = last_q[0];
 
     assign flit[64*i +: 16]    = survive[i] ? value_q[0] : 16'd0;
-    assign flit[64*i+16 +: 32] = survive[i] ? index_q[0] : 32'd0;
+    assign flit[64*i+16 +: 32] = survive[i] ? {index_q[0], 2'(i)} : 32'd0;
     assign flit[64*i+48]       = survive[i];
     assign flit[64*i+49]       = slot_last[i];
 
@@ -280,39 +293,62 @@ module gmu_egress
   // The macro read cannot wait, so each read takes two credits, one per
   // position. A credit comes back when its flit leaves or when its position
   // sends none. Every decision writes the entry under the write pointer,
-  // which the credits keep free, and only a flit moves the pointer.
+  // which the credits keep free.
+  //
+  // out_ready steers only the hold of the east registers, and every other
+  // use takes out_ready_q. The FIFO pointers and count therefore learn a
+  // cycle late whether the east registers moved, and catch up from what was
+  // offered to them. A credit returned by a flit that left in the last cycle
+  // can be spent at once, so the credit loop and the FIFO depth stay as
+  // they were.
   logic [FIFO_DEPTH-1:0][FLIT_BITS-1:0] fifo_q;
   logic [PTR_BITS-1:0]                  fifo_write_ptr_q;
   logic [PTR_BITS-1:0]                  fifo_read_ptr_q;
   logic [PTR_BITS:0]                    fifo_count_q;
-  logic                                 fifo_push;
-  logic                                 fifo_pop;
-  logic                                 out_advance;
+  logic                                 out_ready_q;
+  logic                                 shown_q;
+  logic                                 took_fifo_q;
+  logic                                 took_decision_q;
+  logic                                 wrote_q;
   logic                                 out_valid_q;
   logic [FLIT_BITS-1:0]                 out_flit_q;
-  logic                                 sent;
   logic [FLIT_BITS-1:0]                 flit_packed;
+  logic                                 moved;
+  logic                                 popped;
+  logic                                 pushed;
+  logic [PTR_BITS-1:0]                  fifo_read_ptr;
+  logic [PTR_BITS-1:0]                  fifo_write_ptr;
+  logic [PTR_BITS:0]                    fifo_count;
+  logic                                 from_fifo;
+  logic                                 from_decision;
+  logic                                 out_advance;
 
+  // Stored flit: the tag and, per lane, {last, valid, index[31:2], value}.
+  // Index bits 1:0 of a valid slot are the lane number, so they are rebuilt
+  // from the slot's valid bit and leave the east registers as plain wires.
   function automatic logic [FLIT_BITS-1:0] pack(input logic [255:0] full);
-    return {full[255:252], full[241:192], full[177:128], full[113:64], full[49:0]};
+    logic [FLIT_BITS-1:0] packed_flit;
+    packed_flit[195:192] = full[255:252];
+    for (int i = 0; i < 4; i++) begin
+      packed_flit[48*i +: 48] = {full[64*i+18 +: 32], full[64*i +: 16]};
+    end
+    return packed_flit;
   endfunction
 
   function automatic logic [255:0] unpack(input logic [FLIT_BITS-1:0] packed_flit);
     logic [255:0] full;
+    logic [1:0]   lane;
     full          = '0;
-    full[255:252] = packed_flit[203:200];
-    full[241:192] = packed_flit[199:150];
-    full[177:128] = packed_flit[149:100];
-    full[113:64]  = packed_flit[99:50];
-    full[49:0]    = packed_flit[49:0];
+    full[255:252] = packed_flit[195:192];
+    for (int i = 0; i < 4; i++) begin
+      lane                 = 2'(i);
+      full[64*i+18 +: 32]  = packed_flit[48*i+16 +: 32];
+      full[64*i +: 16]     = packed_flit[48*i +: 16];
+      full[64*i+16]        = lane[0] && packed_flit[48*i+46];
+      full[64*i+17]        = lane[1] && packed_flit[48*i+46];
+    end
     return full;
   endfunction
-
-  assign flit_packed = pack(flit);
-  assign out_advance = !out_valid_q || out_ready;
-  assign sent        = out_valid_q && out_ready;
-  assign fifo_pop    = out_advance && fifo_count_q != '0;
-  assign fifo_push   = flit_any && !(out_advance && fifo_count_q == '0);
 
   function automatic logic [PTR_BITS-1:0] next_ptr(input logic [PTR_BITS-1:0] ptr);
     if (32'(ptr) == FIFO_DEPTH - 1) begin
@@ -321,33 +357,56 @@ module gmu_egress
     return ptr + 1'b1;
   endfunction
 
+  assign flit_packed = pack(flit);
+
+  // east registers at the last edge
+  assign moved  = !shown_q || out_ready_q;
+  assign popped = moved && took_fifo_q;
+  assign pushed = wrote_q && !(moved && took_decision_q);
+  assign sent   = shown_q && out_ready_q;
+
+  // FIFO state now
+  assign fifo_read_ptr  = popped ? next_ptr(fifo_read_ptr_q) : fifo_read_ptr_q;
+  assign fifo_write_ptr = pushed ? next_ptr(fifo_write_ptr_q) : fifo_write_ptr_q;
+  assign fifo_count     = fifo_count_q - (PTR_BITS+1)'(popped) + (PTR_BITS+1)'(pushed);
+
+  // next flit, the FIFO head or else this decision
+  assign from_fifo     = fifo_count != '0;
+  assign from_decision = fifo_count == '0 && flit_any;
+  assign out_advance   = !out_valid_q || out_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write_ptr_q <= '0;
       fifo_read_ptr_q  <= '0;
       fifo_count_q     <= '0;
+      shown_q          <= 1'b0;
+      took_fifo_q      <= 1'b0;
+      took_decision_q  <= 1'b0;
+      wrote_q          <= 1'b0;
       out_valid_q      <= 1'b0;
       credits_q        <= 4'(CREDITS);
     end else begin
-      if (fifo_push) begin
-        fifo_write_ptr_q <= next_ptr(fifo_write_ptr_q);
-      end
-      if (fifo_pop) begin
-        fifo_read_ptr_q <= next_ptr(fifo_read_ptr_q);
-      end
-      fifo_count_q <= fifo_count_q + (PTR_BITS+1)'(fifo_push) - (PTR_BITS+1)'(fifo_pop);
+      fifo_write_ptr_q <= fifo_write_ptr;
+      fifo_read_ptr_q  <= fifo_read_ptr;
+      fifo_count_q     <= fifo_count;
+      shown_q          <= out_valid_q;
+      took_fifo_q      <= from_fifo;
+      took_decision_q  <= from_decision;
+      wrote_q          <= flit_any;
       if (!port_rst_n) begin
         out_valid_q <= 1'b0;
       end else if (out_advance) begin
-        out_valid_q <= fifo_count_q != '0 || flit_any;
+        out_valid_q <= from_fifo || from_decision;
       end
       credits_q <= credits_q - (read_go ? 4'd2 : 4'd0) + 4'(sent) + 4'(decide && !flit_any);
     end
+    out_ready_q <= out_ready;
     if (decide) begin
-      fifo_q[fifo_write_ptr_q] <= flit_packed;
+      fifo_q[fifo_write_ptr] <= flit_packed;
     end
     if (out_advance) begin
-      out_flit_q <= (fifo_count_q != '0) ? fifo_q[fifo_read_ptr_q] : flit_packed;
+      out_flit_q <= from_fifo ? fifo_q[fifo_read_ptr] : flit_packed;
     end
   end
 
@@ -360,11 +419,11 @@ module gmu_egress
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(decide && !fifo_pop && 32'(fifo_count_q) == FIFO_DEPTH))
+      assert (!(decide && 32'(fifo_count) == FIFO_DEPTH && !out_advance))
         else $error("egress: output FIFO overflow");
       assert (!(data_valid_q && word_valid_q && !word_step_q))
         else $error("egress: word stage overwritten before its second position");
-      assert (32'(credits_q) <= CREDITS)
+      assert (32'(credits_q) + 32'(sent) <= CREDITS)
         else $error("egress: credit count above the FIFO size");
     end
   end

@@ -17,14 +17,16 @@ module gmu_ingress
   input  logic [255:0]          in_flit,
   output logic [PEERS-1:0]      in_peer_ready,
 
-  input  logic                  landed,
-  input  logic [9:0]            apply_chunk,
-  input  logic [PEERS-1:0]      mask_old,
-  input  logic [PEERS-1:0]      mask_new,
-  input  logic                  reenable_valid,
-  input  logic [PEERS-1:0]      reenable_mask,
+  input  logic                  offer,
+  input  logic [PEERS-1:0]      offer_mask,
+  input  logic [9:0]            picked,
+  output logic                  land,
+  output logic                  land_first,
+  output logic                  land_replace,
+  output logic                  collapse,
+  output logic [9:0]            apply_chunk,
+  output logic [PEERS-1:0]      mask_new,
   output logic [9:0]            begun,
-  output logic                  landing_block,
 
   output logic                  tag_error,
   output logic                  mask_error,
@@ -41,35 +43,47 @@ module gmu_ingress
   input  logic [3:0][PEERS-1:0] lane_peer_ready
 );
 
-  // lane word: {elem, last, peer, index, value}
-  localparam int WORD_BITS = 54;
+  // lane word: {elem, last, peer, index[31:2], value}
+  // The low index bits are the lane number in every word that carries an
+  // element, since the lane check drops the others, so they are not stored.
+  localparam int WORD_BITS = 52;
 
   // --------------------------------------------------------------------------
   // Edge register
   // --------------------------------------------------------------------------
 
+  logic         in_valid_q;
   logic         in_ready_q;
-  logic         flit_valid_q;
+  logic         offered_q;
+  logic         stays_q;
   logic [255:0] flit_q;
-  logic         accept;
+  logic         flit_valid;
   logic         advance;
   logic         flit_free;
   logic [3:0]   skid_room;
 
-  assign accept    = in_valid && in_ready_q;
-  assign advance   = flit_valid_q && (skid_room == 4'hF);
-  assign flit_free = !flit_valid_q || advance;
+  // in_valid goes to a register without reset, and in_flit to one that
+  // loads whenever it is free, so neither pin meets logic of its own. A
+  // transfer is known a cycle later from in_valid_q and the in_ready that
+  // was shown with it.
+  assign flit_valid = (in_valid_q && offered_q) || stays_q;
+  assign advance    = flit_valid && (skid_room == 4'hF);
+  assign flit_free  = !flit_valid || advance;
 
-  // The flit register loads whenever it is free, so the pin goes straight
-  // to its data input.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      flit_valid_q <= 1'b0;
-    end else begin
-      flit_valid_q <= accept || (flit_valid_q && !advance);
-    end
+    in_valid_q <= in_valid;
     if (flit_free) begin
       flit_q <= in_flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offered_q <= 1'b0;
+      stays_q   <= 1'b0;
+    end else begin
+      offered_q <= in_ready_q;
+      stays_q   <= flit_valid && !advance;
     end
   end
 
@@ -80,13 +94,30 @@ module gmu_ingress
   logic [PEERS-1:0][9:0] rx_chunk_q;
   logic [PEERS-1:0][3:0] ended_q;
   logic [9:0]            begun_q;
-  logic [PEERS-1:0]      peer_on;
+  logic [PEERS-1:0]      peer_on_q;
   logic [PEERS-1:0]      peer_at_begun;
+  logic [PEERS-1:0]      after_now;
+  logic [PEERS-1:0]      after_next;
+  logic [PEERS-1:0]      begun_next;
 
+  logic                  landed_q;
+  logic [9:0]            apply_q;
+  logic [PEERS-1:0]      mask_old_q;
+  logic [PEERS-1:0]      mask_new_q;
+
+  // Whether each peer's input chunk is at or after the apply chunk, and
+  // whether it is at begun, now and once the chunk ends. A peer's chunk
+  // never runs ahead of begun.
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
-      peer_on[p]       = at_or_after(rx_chunk_q[p], apply_chunk) ? mask_new[p] : mask_old[p];
-      peer_at_begun[p] = rx_chunk_q[p] == begun_q;
+      logic [9:0] to_apply;
+      logic [9:0] to_begun;
+      to_apply         = rx_chunk_q[p] - apply_q;
+      to_begun         = begun_q - rx_chunk_q[p];
+      after_now[p]     = !to_apply[9];
+      after_next[p]    = !to_apply[9] || to_apply == 10'h3FF;
+      peer_at_begun[p] = to_begun == 10'd0;
+      begun_next[p]    = to_begun == 10'd1;
     end
   end
 
@@ -120,7 +151,7 @@ module gmu_ingress
     at_begun  = 1'b0;
     for (int p = 0; p < PEERS; p++) begin
       if (tag == 4'(p)) begin
-        enabled   = peer_on[p];
+        enabled   = peer_on_q[p];
         ended_now = ended_q[p];
         at_begun  = peer_at_begun[p];
       end
@@ -144,9 +175,144 @@ module gmu_ingress
     chunk_end = ended_next == 4'hF;
   end
 
+  // --------------------------------------------------------------------------
+  // Configuration landing
+  // --------------------------------------------------------------------------
+
+  // A commit lands here, beside the per-peer state that it changes, because
+  // the decision and its fan-out would otherwise cross the die twice in one
+  // cycle. The configuration unit follows a cycle later. Its users see the
+  // new apply chunk two cycles before any flit of that chunk can reach a
+  // partition.
+  logic [9:0]       picked_q;
+  logic             land_q;
+  logic             land_first_q;
+  logic             land_replace_q;
+  logic             collapse_q;
+  logic             landing_block;
+  logic             picked_past;
+  logic             take_first;
+  logic             take_normal;
+  logic             take_replace;
+  logic             take;
+  logic             collapse_now;
+  logic             refresh;
+  logic [9:0]       begun_distance;
+  logic [PEERS-1:0] reenable;
+
   // A flit in the check stage that may open chunk begun delays a landing,
   // so the apply chunk stays beyond every accepted flit.
-  assign landing_block = flit_valid_q && tag_ok && at_begun;
+  assign landing_block = flit_valid && tag_ok && at_begun;
+
+  // The previous commit has taken effect once the threshold of the chunk
+  // before its apply chunk is picked. If no flit of the apply chunk has come
+  // yet, the new commit replaces it. An offer is not taken again while its
+  // landing is on the way to the configuration unit.
+  assign picked_past  = at_or_after(picked_q, apply_q);
+  assign take_first   = offer && !land_q && !landed_q;
+  assign take_normal  = offer && !land_q && landed_q && !landing_block && picked_past;
+  assign take_replace = offer && !land_q && landed_q && !landing_block && !picked_past && begun_q == apply_q;
+  assign take         = take_first || take_normal || take_replace;
+
+  // Once every chunk before the apply chunk is picked, the old configuration
+  // is the new one. The apply chunk is then moved up to begun every 256
+  // chunks, because the at-or-after test only reaches 511 chunks.
+  assign begun_distance = begun_q - apply_q;
+  assign collapse_now   = landed_q && !take && picked_past;
+  assign refresh        = collapse_now && !landing_block && begun_distance[9:8] != 2'd0;
+
+  always_comb begin
+    reenable = '0;
+    if (take_first) begin
+      reenable = offer_mask;
+    end
+    if (take_normal) begin
+      reenable = offer_mask & ~mask_new_q;
+    end
+    if (take_replace) begin
+      reenable = offer_mask & ~mask_old_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked_q       <= 10'd0;
+      land_q         <= 1'b0;
+      land_first_q   <= 1'b0;
+      land_replace_q <= 1'b0;
+      collapse_q     <= 1'b0;
+      landed_q       <= 1'b0;
+      apply_q        <= 10'd0;
+      mask_old_q     <= '1;
+      mask_new_q     <= '1;
+    end else begin
+      picked_q       <= picked;
+      land_q         <= take;
+      land_first_q   <= take_first;
+      land_replace_q <= take_replace;
+      collapse_q     <= collapse_now;
+      if (take_first) begin
+        landed_q   <= 1'b1;
+        apply_q    <= begun_q;
+        mask_old_q <= offer_mask;
+        mask_new_q <= offer_mask;
+      end else if (take_normal) begin
+        apply_q    <= begun_q;
+        mask_old_q <= mask_new_q;
+        mask_new_q <= offer_mask;
+      end else if (take_replace) begin
+        mask_new_q <= offer_mask;
+      end else if (collapse_now) begin
+        mask_old_q <= mask_new_q;
+        if (refresh) begin
+          apply_q <= begun_q;
+        end
+      end
+    end
+  end
+
+  // Each peer's enable is registered for the next cycle, to keep the chunk
+  // compares out of the check stage. It changes only when the peer's chunk
+  // ends or a commit lands. A collapse or a refresh leaves it alone, since
+  // a peer before the apply chunk is then off in both masks.
+  logic [PEERS-1:0] peer_on_next;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      logic ends;
+      logic at_begun_then;
+      ends          = taken && tag == 4'(p) && chunk_end;
+      at_begun_then = reenable[p] || (ends ? begun_next[p] : peer_at_begun[p]);
+      if (take_first) begin
+        peer_on_next[p] = offer_mask[p];
+      end else if (take_normal) begin
+        peer_on_next[p] = at_begun_then ? offer_mask[p] : mask_new_q[p];
+      end else if (take_replace) begin
+        peer_on_next[p] = at_begun_then ? offer_mask[p] : mask_old_q[p];
+      end else begin
+        peer_on_next[p] = (ends ? after_next[p] : after_now[p]) ? mask_new_q[p] : mask_old_q[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_on_q <= '1;
+    end else begin
+      peer_on_q <= peer_on_next;
+    end
+  end
+
+  assign land         = land_q;
+  assign land_first   = land_first_q;
+  assign land_replace = land_replace_q;
+  assign collapse     = collapse_q;
+  assign apply_chunk  = apply_q;
+  assign mask_new     = mask_new_q;
+
+  // --------------------------------------------------------------------------
+  // Per-peer state update
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +321,7 @@ module gmu_ingress
       begun_q    <= 10'd0;
     end else begin
       for (int p = 0; p < PEERS; p++) begin
-        if (reenable_valid && reenable_mask[p]) begin
+        if (reenable[p]) begin
           rx_chunk_q[p] <= begun_q;
           ended_q[p]    <= 4'd0;
         end else if (taken && tag == 4'(p)) begin
@@ -206,7 +372,7 @@ module gmu_ingress
     logic [WORD_BITS-1:0] out_word_q;
     logic [WORD_BITS-1:0] word_in;
 
-    assign word_in            = {word_elem[i], slot_last[i], tag, flit_q[64*i+16 +: 32], flit_q[64*i +: 16]};
+    assign word_in            = {word_elem[i], slot_last[i], tag, flit_q[64*i+18 +: 30], flit_q[64*i +: 16]};
     assign skid_room[i]       = skid_count_q != 2'd2;
     assign skid_pop           = skid_count_q != 2'd0 && (!out_valid_q || lane_ready[i]);
     assign skid_count_next[i] = skid_count_q + 2'(word_write[i]) - 2'(skid_pop);
@@ -237,10 +403,10 @@ module gmu_ingress
     end
 
     assign lane_valid[i] = out_valid_q;
-    assign lane_elem[i]  = out_word_q[53];
-    assign lane_last[i]  = out_word_q[52];
-    assign lane_peer[i]  = out_word_q[51:48];
-    assign lane_index[i] = out_word_q[47:16];
+    assign lane_elem[i]  = out_word_q[51];
+    assign lane_last[i]  = out_word_q[50];
+    assign lane_peer[i]  = out_word_q[49:46];
+    assign lane_index[i] = {out_word_q[45:16], 2'(i)};
     assign lane_value[i] = out_word_q[15:0];
 
     always_ff @(posedge clk) begin
@@ -257,8 +423,10 @@ module gmu_ingress
 
   // Every lane holds at most four words between the pin and the partition:
   // the flit register, two skid entries and the partition register. The
-  // flit register counts in every lane. Both outcomes of the pin's transfer
-  // are worked out ahead, so in_valid only steers the last mux.
+  // flit register counts in every lane. While in_ready is high a transfer is
+  // assumed, because in_valid is not seen until its register has it. That
+  // costs nothing while the sender obeys in_peer_ready, since the lanes then
+  // never hold more than three words.
   logic [3:0][2:0] held_if_accept;
   logic [3:0][2:0] held_if_idle;
   logic            room_if_accept;
@@ -266,7 +434,7 @@ module gmu_ingress
   logic            flit_stays;
   logic [PEERS-1:0] peer_ready_all;
 
-  assign flit_stays = flit_valid_q && !advance;
+  assign flit_stays = flit_valid && !advance;
 
   always_comb begin
     room_if_accept = 1'b1;
@@ -281,8 +449,8 @@ module gmu_ingress
   end
 
   always_ff @(posedge clk) begin
-    in_ready_q    <= port_rst_n && rst_n && landed && (accept ? room_if_accept : room_if_idle);
-    in_peer_ready <= (port_rst_n && rst_n && landed) ? peer_ready_all : '0;
+    in_ready_q    <= port_rst_n && rst_n && landed_q && (in_ready_q ? room_if_accept : room_if_idle);
+    in_peer_ready <= (port_rst_n && rst_n && landed_q) ? peer_ready_all : '0;
   end
 
   assign in_ready = in_ready_q;
@@ -293,8 +461,12 @@ module gmu_ingress
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(accept && flit_stays))
+      assert (!(in_valid_q && offered_q && stays_q))
         else $error("ingress: flit accepted while the flit register is held");
+      for (int p = 0; p < PEERS; p++) begin
+        assert (peer_on_q[p] == (after_now[p] ? mask_new_q[p] : mask_old_q[p]))
+          else $error("ingress: registered enable of peer %0d differs from its chunk", p);
+      end
     end
   end
 

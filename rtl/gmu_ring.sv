@@ -102,42 +102,46 @@ module gmu_ring #(
   // Frame receive
   // --------------------------------------------------------------------------
 
-  logic       raw_valid_q;
-  logic       live_q;
-  logic       in_valid;
+  logic       in_valid_q;
   logic [7:0] in_data_q;
+  logic       arrive_ok_q;
   logic [1:0] in_pos_q;
   logic [1:0] next_pos;
+  logic       addr_live_q;
   logic [7:0] addr_q;
   logic [7:0] data_q;
+  logic       frame_open;
+  logic [1:0] out_pos_q;
   logic       execute;
 
-  // in_pos_q is the position in its frame of the byte held in in_data_q.
+  // in_pos_q is the position in its frame of the byte held in in_data_q,
+  // and arrive_ok_q is low if that byte arrived during the ring reset.
   // Positions follow the pin's valid even in reset, so the rest of a frame
-  // whose address byte was dropped is never taken for a new frame. A frame
-  // lives if its address byte came at the third edge after the reset or
-  // later, and only while the reset stays away.
-  assign next_pos = (raw_valid_q && in_pos_q != 2'd2) ? in_pos_q + 2'd1 : 2'd0;
-  assign in_valid = raw_valid_q && live_q;
+  // whose address byte was dropped is never taken for a new frame.
+  assign next_pos = (in_valid_q && in_pos_q != 2'd2) ? in_pos_q + 2'd1 : 2'd0;
 
   always_ff @(posedge ring_clk) begin
-    raw_valid_q <= ring_in_valid;
-    live_q      <= ring_in_valid && ring_ok && (next_pos == 2'd0 || live_q);
+    in_valid_q  <= ring_in_valid;
     in_data_q   <= ring_in_data;
+    arrive_ok_q <= ring_ok;
     in_pos_q    <= next_pos;
   end
 
   always_ff @(posedge ring_clk) begin
-    if (in_valid && in_pos_q == 2'd0) begin
-      addr_q <= in_data_q;
+    if (in_valid_q && in_pos_q == 2'd0) begin
+      addr_q      <= in_data_q;
+      addr_live_q <= arrive_ok_q;
     end
-    if (in_valid && in_pos_q == 2'd1) begin
+    if (in_valid_q && in_pos_q == 2'd1) begin
       data_q <= in_data_q;
     end
   end
 
-  // A frame acts when its third byte is in.
-  assign execute = ring_ok && in_valid && in_pos_q == 2'd2;
+  // two bytes of a live frame in, the third at the pin
+  assign frame_open = in_valid_q && in_pos_q == 2'd1 && addr_live_q;
+
+  // A frame acts while its address byte is on the way back.
+  assign execute = ring_ok && ring_out_valid && out_pos_q == 2'd0;
 
   // --------------------------------------------------------------------------
   // Register map
@@ -260,20 +264,29 @@ module gmu_ring #(
   // Frame return
   // --------------------------------------------------------------------------
 
-  // Each byte goes back one edge after it is sampled. The first two bytes
-  // of a frame leave before its third byte is seen, so a frame cut short
-  // returns those bytes without a status byte and does nothing.
+  // The address byte goes back at the edge that samples the third byte, so
+  // ring_in_valid passes through logic into ring_out_valid. No other pin
+  // meets logic ahead of its register. Without it a byte could not return
+  // three cycles after it arrived while a cut frame is dropped whole, and
+  // the pin has about 4.8 ns of the 8 ns period for it.
   always_ff @(posedge ring_clk) begin
     if (!ring_ok) begin
       ring_out_valid <= 1'b0;
       ring_out_data  <= 8'd0;
+      out_pos_q      <= 2'd0;
     end else begin
-      ring_out_valid <= in_valid;
-      case (in_pos_q)
-        2'd0:    ring_out_data <= in_data_q;
-        2'd1:    ring_out_data <= is_write ? in_data_q : read_value;
-        default: ring_out_data <= {6'd0, !implemented || (is_write && read_only), 1'b1};
-      endcase
+      ring_out_valid <= (frame_open && ring_in_valid) || (ring_out_valid && out_pos_q != 2'd2);
+      if (frame_open) begin
+        out_pos_q     <= 2'd0;
+        ring_out_data <= addr_q;
+      end else begin
+        out_pos_q <= out_pos_q + 2'(ring_out_valid);
+        if (out_pos_q == 2'd0) begin
+          ring_out_data <= is_write ? data_q : read_value;
+        end else begin
+          ring_out_data <= {6'd0, !implemented || (is_write && read_only), 1'b1};
+        end
+      end
     end
   end
 

@@ -5,7 +5,9 @@
 
 module gmu_writer
   import gmu_pkg::*;
-(
+#(
+  parameter int LANE = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -39,8 +41,9 @@ module gmu_writer
   output logic [1:0][8:0] count
 );
 
-  // merged word: {elem, last, bin, index, value}
-  localparam int WORD_BITS = 72;
+  // merged word: {elem, last, bin, index[31:2], value}
+  // The low index bits of every element are the lane number.
+  localparam int WORD_BITS = 70;
 
   // --------------------------------------------------------------------------
   // Receive FIFO
@@ -79,7 +82,7 @@ module gmu_writer
       part_ready_q <= fifo_count_next <= 2'd1;
     end
     if (push) begin
-      fifo_q[fifo_write_ptr_q] <= {part_elem, part_last, part_bin, part_index, part_value};
+      fifo_q[fifo_write_ptr_q] <= {part_elem, part_last, part_bin, part_index[31:2], part_value};
     end
   end
 
@@ -104,7 +107,14 @@ module gmu_writer
   logic         head_last;
   logic [5:0]   head_bin;
   logic [63:0]  head_element;
-  logic [8:0]   capacity;
+  logic [8:0]   capacity_q;
+  logic         bank_ok_q;
+  logic         count_ok_q;
+  logic         bank_ok_this;
+  logic         bank_ok_next;
+  logic         count_ok_this;
+  logic         count_ok_next;
+  logic         chunk_done;
   logic         kept;
   logic [8:0]   position_after;
   logic         need_buffer;
@@ -118,22 +128,45 @@ module gmu_writer
   logic         old_word_free;
 
   assign head_valid   = fifo_count_q != 2'd0;
-  assign head_elem    = head[71];
-  assign head_last    = head[70];
-  assign head_bin     = head[69:64];
-  assign head_element = head[63:0];
+  assign head_elem    = head[69];
+  assign head_last    = head[68];
+  assign head_bin     = head[67:62];
+  assign head_element = {head[61:32], 2'(LANE), head[31:0]};
 
-  assign capacity       = lane_capacity(at_or_after(chunk_q, apply_chunk) ? chunk_new : chunk_old);
-  assign kept           = head_elem && position_q < capacity;
+  assign kept           = head_elem && position_q < capacity_q;
   assign position_after = position_q + 9'(kept);
 
   // The histogram bank of this chunk's parity is free once chunk - 2 is
   // cleared. The bank half is free below the reader's word while the reader
   // is on chunk - 2, and all free once it has left it.
+  //
+  // Both tests are registered for the chunk of the next cycle, and the
+  // capacity for this one, to keep them out of the pop decision, which fans
+  // out to the 192 bits of the buffers. The cleared and read counts are then
+  // a cycle old, which can only delay a pop. The capacity may lag a chunk
+  // change by a cycle, because the first element of a chunk is kept at any
+  // capacity and a chunk's size never changes while it is written.
   assign clear_distance = chunk_q - clear_chunk;
   assign read_distance  = chunk_q - read_chunk;
-  assign bank_ok        = clear_distance[9:1] == 9'd0;
-  assign count_ok       = read_distance[9:1] == 9'd0 || (read_distance == 10'd2 && read_active);
+  assign bank_ok_this   = clear_distance[9:1] == 9'd0;
+  assign bank_ok_next   = clear_distance == 10'd0;
+  assign count_ok_this  = read_distance[9:1] == 9'd0 || (read_distance == 10'd2 && read_active);
+  assign count_ok_next  = read_distance == 10'd0 || (read_distance == 10'd1 && read_active);
+  assign chunk_done     = pop && head_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_ok_q  <= 1'b0;
+      count_ok_q <= 1'b0;
+    end else begin
+      bank_ok_q  <= chunk_done ? bank_ok_next : bank_ok_this;
+      count_ok_q <= chunk_done ? count_ok_next : count_ok_this;
+    end
+    capacity_q <= lane_capacity(at_or_after(chunk_q, apply_chunk) ? chunk_new : chunk_old);
+  end
+
+  assign bank_ok  = bank_ok_q;
+  assign count_ok = count_ok_q;
 
   function automatic logic half_free(input logic [9:0] word_chunk, input logic [6:0] word);
     logic [9:0] distance;
@@ -223,6 +256,8 @@ module gmu_writer
     if (rst_n) begin
       assert (!(push && part_elem && part_bin != fp32_bin(part_value)))
         else $error("writer: partition bin differs from its value");
+      assert (!(push && part_elem && part_index[1:0] != 2'(LANE)))
+        else $error("writer: element index outside its lane");
       assert (!(push && fifo_count_q == 2'd2 && !pop))
         else $error("writer: receive FIFO overflow");
       assert (!(write_slot && issued_q))

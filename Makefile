@@ -1,0 +1,235 @@
+# ============================================================================
+# Makefile : Damietta-GMU implementation flow on OpenROAD-flow-scripts
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := help
+MAKEFLAGS   += --no-builtin-rules
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 4
+PYTHON      ?= python3
+
+export FLOW_HOME
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
+# overwrites DONT_USE_CELLS, so it goes on make's command line.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Longest scan chain of each level; stitching stops when the RTL declares
+# too few chains for it
+SCAN_CHAIN_LIMIT_gmu_lane ?= 500
+SCAN_CHAIN_LIMIT_gmu      ?= 500
+
+BUILD       := build
+RELEASE     := $(BUILD)/release/macros.txt
+RTL         := $(sort $(wildcard rtl/*.sv))
+
+FORCE:
+.PHONY: FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# $(call content_sum,FILES,SETTINGS) writes the hash of the files and the
+# settings to the target, and touches it only when they changed. A stage
+# that depends on the sum is rerun when its inputs' content changes, never
+# because of a file's date.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's| .*/| |'; echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F:.sum=) changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+LANE        := gmu_lane
+TOP         := gmu
+
+# The functional mode's SDC is the flow's. It leaves scan_en free, so that
+# shift paths get hold repair too.
+sdc_of       = $(abspath constraints/$(1)/func.sdc)
+
+orfs_of      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+               WORK_HOME=$(abspath $(BUILD)/$(1)) \
+               SDC_FILE=$(call sdc_of,$(1)) \
+               NUM_CORES=$(NUM_CORES) \
+               DONT_USE_CELLS='$(DONT_USE)' \
+               SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT_$(1)) \
+               LANE_VIEWS=$(abspath $(BUILD)/$(LANE)/abstract)
+
+results_of   = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports_of   = $(BUILD)/$(1)/reports/asap7/$(1)/base
+stamp_of     = $(BUILD)/$(1)/stamps
+
+report_of    = $(call orfs_of,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
+               RUN_LOG_NAME_STEM=3_report REPORT_STAGE=place REPORT_DIR=$(abspath $(BUILD)/$(1)/reports)
+
+LANE_ORFS   := $(call orfs_of,$(LANE))
+LANE_STAMP  := $(call stamp_of,$(LANE))
+LANE_SDC    := $(call sdc_of,$(LANE))
+LANE_VIEWS  := $(BUILD)/$(LANE)/abstract
+
+SETTINGS    := DONT_USE=$(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+
+.PHONY: help
+help:
+	@echo "Damietta-GMU flow targets (NUM_CORES=$(NUM_CORES), at most two runs at once)"
+	@echo ""
+	@echo "  macros              release macro list, $(RELEASE)"
+	@echo "  check-macros        netlists and databases use released macros only"
+	@echo "  check-macros-fault  the check must fail on tests/cases/withdrawn_macro.v"
+	@echo ""
+	@echo "  synth-lane          Yosys netlist of gmu_lane, $(BUILD)/$(LANE)/synth.v"
+	@echo "  floorplan-lane      outline, macros, pins, taps, grid, scan swap"
+	@echo "  place-lane          global and detailed placement, scan stitching, timing report"
+	@echo "  report-lane         timing, cell mix, utilization and checks of the placed partition"
+	@echo "  check-lane          constraints, supplies, grid and legality of the placed partition"
+	@echo "  abstract-lane       LEF and slow/fast Liberty of the placed partition"
+	@echo ""
+	@echo "  synth-top           Yosys netlist of gmu, partitions as their Liberty cells"
+	@echo "  floorplan-top       outline, partitions and banks, pins, taps, grid, scan swap"
+	@echo "  place-top           global and detailed placement, scan stitching, timing report"
+	@echo "  report-top          timing, cell mix, utilization and checks of the placed top"
+	@echo "  check-top           constraints, supplies, grid and legality of the placed top"
+	@echo ""
+	@echo "  clean-lane, clean-top  remove a level's build folder"
+
+# ----------------------------------------------------------------------------
+# Memory release
+# ----------------------------------------------------------------------------
+
+.PHONY: macros check-macros check-macros-fault
+macros: $(RELEASE)
+
+$(BUILD)/release/kit.sum: scripts/release_macros.py FORCE
+	$(call content_sum,scripts/release_macros.py $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef) \
+	  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/fake*.lib),)
+
+$(RELEASE): $(BUILD)/release/kit.sum
+	$(PYTHON) scripts/release_macros.py --output $@
+
+# Every netlist and database built so far; at least the two netlists
+check-macros: $(RELEASE) $(BUILD)/$(LANE)/synth.v $(BUILD)/$(TOP)/synth.v
+	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) \
+	  $(wildcard $(BUILD)/$(LANE)/synth.v $(BUILD)/$(LANE)/floorplan.odb $(BUILD)/$(LANE)/place.odb \
+	             $(BUILD)/$(TOP)/synth.v $(BUILD)/$(TOP)/floorplan.odb $(BUILD)/$(TOP)/place.odb)
+
+# The withdrawn shape must be caught with exit code 1 and the master named
+check-macros-fault: $(RELEASE)
+	@set +e; out=$$($(PYTHON) scripts/check_macros.py --list $(RELEASE) tests/cases/withdrawn_macro.v); rc=$$?; \
+	echo "$$out"; \
+	if [ $$rc -eq 1 ] && grep -q "u_bank uses fakeram_256x64" <<< "$$out"; then \
+	  echo "check-macros-fault: the withdrawn macro was caught, as expected"; \
+	else \
+	  echo "check-macros-fault: expected exit 1 naming fakeram_256x64, got exit $$rc"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# $(1) design, $(2) short name, $(3) views of hardened blocks inside it
+define level_rules
+
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) report-$(2) check-$(2) clean-$(2)
+synth-$(2): $(BUILD)/$(1)/synth.v
+floorplan-$(2): $(BUILD)/$(1)/floorplan.odb
+place-$(2): $(BUILD)/$(1)/place.odb
+
+# synthesis: RTL to canonical RTLIL, then to the netlist only if that changed
+$(BUILD)/$(1)/stamps/rtl.sum: $(3) FORCE
+	$$(call content_sum,$(RTL) $(call sdc_of,$(1)) flow/$(1)/config.mk $(3),$(SETTINGS))
+
+$(BUILD)/$(1)/stamps/canon.done: $(BUILD)/$(1)/stamps/rtl.sum
+	$(call orfs_of,$(1)) do-yosys-canonicalize
+	touch $$@
+
+$(BUILD)/$(1)/stamps/synth.sum: $(BUILD)/$(1)/stamps/canon.done FORCE
+	$$(call content_sum,$(call results_of,$(1))/1_1_yosys_canonicalize.rtlil \
+	  $(call sdc_of,$(1)) flow/$(1)/config.mk $(3),$(SETTINGS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sum $(RELEASE)
+	$(call orfs_of,$(1)) do-yosys
+	cp $(call results_of,$(1))/1_2_yosys.v $$@
+	cp $(call reports_of,$(1))/synth_stat.txt $(BUILD)/$(1)/synth_stat.txt
+	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $$@
+
+# floorplan: database, outline, macros, pins, scan swap, taps, grid
+$(BUILD)/$(1)/stamps/floorplan.sum: $(BUILD)/$(1)/synth.v $(3) FORCE
+	$$(call content_sum,$(BUILD)/$(1)/synth.v $(call sdc_of,$(1)) flow/$(1)/config.mk \
+	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl flow/$(1)/pins.tcl \
+	             flow/$(1)/pdn.tcl) flow/common/scan.tcl flow/common/pins.tcl $(3),$(SETTINGS))
+
+# OpenSTA's write_sdc drops the -to list of set_max_delay and of
+# set_false_path -hold, which turns them into blanket exceptions. Each
+# stage's SDC is therefore the committed file, copied in after the steps
+# that would write their own.
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sum
+	$(call orfs_of,$(1)) do-1_synth
+	cp $(call sdc_of,$(1)) $(call results_of,$(1))/1_synth.sdc
+	$(call orfs_of,$(1)) do-2_1_floorplan
+	cp $(call sdc_of,$(1)) $(call results_of,$(1))/2_1_floorplan.sdc
+	$(call orfs_of,$(1)) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
+	  do-2_floorplan do-2_floorplan.sdc
+	cp $(call results_of,$(1))/2_floorplan.odb $$@
+	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $$@
+
+# placement: global placement, scan stitching, repair, detailed placement
+$(BUILD)/$(1)/stamps/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call content_sum,$(BUILD)/$(1)/floorplan.odb flow/$(1)/config.mk \
+	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/place.tcl) flow/common/scan.tcl,$(SETTINGS) \
+	  SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT_$(1)))
+
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place.sum
+	$(call orfs_of,$(1)) do-place
+	cp $(call results_of,$(1))/3_place.odb $$@
+	$(call report_of,$(1))
+
+report-$(2):
+	$(call report_of,$(1))
+
+# Unconstrained endpoints, SDC objects that match nothing, open supply
+# pins, grid faults and illegal placement each fail the level
+check-$(2): $(BUILD)/$(1)/place.odb
+	@awk '$$$$1 ~ /^(check_setup_items|open_supply_pins|grid_faults|placement_faults)$$$$/ { \
+	  print "$(1):", $$$$1, $$$$2; if ($$$$2 != 0) failed = 1 } END { exit failed }' \
+	  $(BUILD)/$(1)/reports/place_summary.txt
+	@unmatched=$$$$(grep -c "WARNING STA-.* not found" $(BUILD)/$(1)/logs/asap7/$(1)/base/3_report.log || true); \
+	echo "$(1): sdc_unmatched $$$$unmatched"; test "$$$$unmatched" = 0
+
+clean-$(2):
+	rm -rf $(BUILD)/$(1)
+
+endef
+
+$(eval $(call level_rules,$(LANE),lane,))
+$(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_fast.lib))
+
+# ----------------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------------
+
+# Each Liberty corner is written in a session of its own, from the SDC
+# without set_driving_cell (writing_views), because write_timing_model
+# counts the clock port's driver into every arc.
+.PHONY: abstract-lane
+abstract-lane: $(LANE_VIEWS)/$(LANE).lef
+
+$(LANE_STAMP)/abstract.sum: $(BUILD)/$(LANE)/place.odb FORCE
+	$(call content_sum,$(BUILD)/$(LANE)/place.odb $(LANE_SDC) flow/$(LANE)/abstract.tcl,$(SETTINGS))
+
+$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_fast.lib &: $(LANE_STAMP)/abstract.sum
+	for corner in slow fast; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LANE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(LANE_VIEWS)) VIEW_SDC=$(LANE_SDC); \
+	done

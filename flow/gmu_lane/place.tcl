@@ -1,0 +1,32 @@
+# ============================================================================
+# place.tcl : gmu_lane scan stitching and setup repair after placement
+# ============================================================================
+
+source $::env(GMU_FLOW)/common/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The partition has no clock crossing, so no chain end is avoided
+scan_stitch $::env(SCAN_CHAIN_LIMIT) {}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The stock place stage repairs slew and load only. Setup is repaired here
+# on placed wires, ahead of the tree, and the moved cells are legalized.
+# The detailed placement session sets no dont-use list of its own.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_5_place_check.rpt
+utl::info FLW 913 "placement legal after repair"
+
+# Cells added by repair get their supplies from the grid's rules
+global_connect
+estimate_parasitics -placement

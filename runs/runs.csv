@@ -1,0 +1,9 @@
+run,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow_pct,drc,area_um2
+lane-1,gmu_lane,place,-203.5,-459661.0,-16.1,,,12548
+lane-2,gmu_lane,place,-154.1,-226450.7,-15.6,,,12553
+lane-3,gmu_lane,place,-68.1,-290572.6,-14.8,,,12627
+lane-4,gmu_lane,place,-68.6,-278843.3,-15.5,,,12609
+lane-5,gmu_lane,place,-72.6,-289180.5,-15.9,2.5,,12612
+top-1,gmu,place,-2363.1,-44153.2,,,,106899
+top-2,gmu,place,-152.6,-28244.2,-16.1,69.4,,107042
+top-3,gmu,place,-0.4,-0.5,-15.7,68.6,,109184

@@ -1,0 +1,1682 @@
+// ===========================================================================
+// gmu_tb.sv : self-checking top-level testbench of Damietta-GMU
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module gmu_tb;
+
+  // =========================================================================
+  // Constants
+  // =========================================================================
+
+  localparam int  PEERS             = 8;
+  localparam int  TAGS              = 16;
+  localparam real RING_PERIOD       = 8.0;
+  localparam int  RING_RETURN       = 3;
+  localparam real RING_RESET_NS     = 32.0;
+  localparam int  CORE_RESET_CYCLES = 34;
+  localparam real CORE_RESET_NS     = 32.0;
+
+  localparam logic [6:0] REG_ID          = 7'h00;
+  localparam logic [6:0] REG_K_LO        = 7'h01;
+  localparam logic [6:0] REG_K_HI        = 7'h02;
+  localparam logic [6:0] REG_CHUNK       = 7'h03;
+  localparam logic [6:0] REG_MASK_LO     = 7'h04;
+  localparam logic [6:0] REG_MASK_HI     = 7'h05;
+  localparam logic [6:0] REG_INJECT      = 7'h06;
+  localparam logic [6:0] REG_INJECT_PEER = 7'h07;
+  localparam logic [6:0] REG_COMMIT      = 7'h08;
+  localparam logic [6:0] REG_APPLY_LO    = 7'h09;
+  localparam logic [6:0] REG_APPLY_HI    = 7'h0A;
+  localparam logic [6:0] REG_PARITY_LO   = 7'h10;
+  localparam logic [6:0] REG_PARITY_HI   = 7'h11;
+  localparam logic [6:0] REG_STATUS      = 7'h12;
+
+  localparam logic [7:0] STATUS_TAG_ERROR = 8'h04;
+
+  localparam int ORDER_ROUND_ROBIN = 0;
+  localparam int ORDER_RANDOM      = 1;
+  localparam int ORDER_LEAD        = 2;
+
+  // =========================================================================
+  // Clocks, ports and design
+  // =========================================================================
+
+  logic             clk            = 1'b0;
+  logic             ring_clk       = 1'b0;
+  logic             rst_n          = 1'b0;
+  logic             ring_rst_n     = 1'b0;
+  logic             in_valid       = 1'b0;
+  logic [255:0]     in_flit        = '0;
+  logic             in_ready;
+  logic [PEERS-1:0] in_peer_ready;
+  logic             out_valid;
+  logic             out_ready      = 1'b0;
+  logic [255:0]     out_flit;
+  logic             ring_in_valid  = 1'b0;
+  logic [7:0]       ring_in_data   = 8'h00;
+  logic             ring_out_valid;
+  logic [7:0]       ring_out_data;
+
+  real   clk_period = 0.952;
+  string test_name  = "workload";
+  string case_root  = "tests/cases";
+  int    seed       = 1;
+
+  gmu dut (
+    .in_valid       (in_valid),
+    .in_ready       (in_ready),
+    .in_flit        (in_flit),
+    .in_peer_ready  (in_peer_ready),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_flit       (out_flit),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      clk_period = text.atoreal();
+    #0.25;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at an odd offset so that its edges drift across
+  // the core clock's.
+  initial begin
+    #1.37;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  int core_low_edges  = 0;
+  int core_high_edges = 0;
+  bit in_ready_seen   = 1'b0;
+
+  // =========================================================================
+  // Verdict
+  // =========================================================================
+
+  bit     failed   = 1'b0;
+  longint watchdog = 200000;
+
+  function automatic void fail(string text);
+    if (!failed)
+      $display("BENCH FAIL %s: %s (%0t ps, cycle %0d)", test_name, text, $time, cycle);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  always @(posedge clk)
+    if (cycle > watchdog)
+      fail($sformatf("watchdog, the run did not finish within %0d cycles", watchdog));
+
+  // =========================================================================
+  // Case files
+  // =========================================================================
+
+  typedef struct {
+    byte          kind;
+    int           peer;
+    int           chunk;
+    int           apply;
+    int           k;
+    int           chunk_log2;
+    int           mask;
+    int           inject;
+    int           inject_peer;
+    int           cycles;
+    logic [255:0] flit;
+  } stim_line_t;
+
+  typedef struct {
+    int           chunk;
+    logic [255:0] flit;
+  } out_line_t;
+
+  typedef struct {
+    logic [255:0] flit;
+    int           peer;
+    int           chunk;
+  } queued_flit_t;
+
+  string        case_name;
+  stim_line_t   stim[$];
+  out_line_t    expect_lines[$];
+  logic [7:0]   expect_status;
+  logic [15:0]  expect_parity;
+
+  function automatic bit comment_line(string line);
+    return line.len() == 0 || line[0] == "#" || line[0] == "\n" || line[0] == " ";
+  endfunction
+
+  task automatic load_case(input string name);
+    int           fd;
+    int           count;
+    int           line_number;
+    int           status_lines;
+    string        line;
+    string        path;
+    stim_line_t   entry;
+    out_line_t    out_entry;
+    int           status_value;
+    int           parity_value;
+
+    case_name = name;
+    stim.delete();
+    expect_lines.delete();
+
+    path = {case_root, "/", name, "/stimulus.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail({"cannot open ", path});
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (comment_line(line))
+        continue;
+      entry = '{default: 0, flit: '0};
+      entry.kind = line[0];
+      case (line[0])
+        "I": count = $sscanf(line, "I %d %d %h", entry.k, entry.chunk_log2, entry.mask) == 3;
+        "F": count = $sscanf(line, "F %d %d %h", entry.peer, entry.chunk, entry.flit) == 3;
+        "C": count = $sscanf(line, "C %d %d %d %h %h %d", entry.apply, entry.k, entry.chunk_log2,
+                             entry.mask, entry.inject, entry.inject_peer) == 6;
+        "P": count = $sscanf(line, "P %d", entry.cycles) == 1;
+        default: count = 0;
+      endcase
+      if (count == 0)
+        fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+      if ((entry.kind == "I") != (stim.size() == 0))
+        fail($sformatf("%s must hold exactly one I line, first", path));
+      if (entry.kind == "F" && (entry.peer < 0 || entry.peer >= TAGS))
+        fail($sformatf("%s line %0d has peer %0d", path, line_number, entry.peer));
+      stim.push_back(entry);
+    end
+    $fclose(fd);
+    if (stim.size() == 0)
+      fail({path, " is empty"});
+
+    path = {case_root, "/", name, "/expect.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fail({"cannot open ", path});
+    line_number = 0;
+    status_lines = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      if (comment_line(line))
+        continue;
+      if (status_lines != 0)
+        fail($sformatf("%s line %0d follows the S line", path, line_number));
+      if (line[0] == "O") begin
+        if ($sscanf(line, "O %d %h", out_entry.chunk, out_entry.flit) != 2)
+          fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+        expect_lines.push_back(out_entry);
+      end else if (line[0] == "S") begin
+        if ($sscanf(line, "S %h %h", status_value, parity_value) != 2)
+          fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+        expect_status = status_value[7:0];
+        expect_parity = parity_value[15:0];
+        status_lines++;
+      end else begin
+        fail($sformatf("%s line %0d cannot be read: %s", path, line_number, line));
+      end
+    end
+    $fclose(fd);
+    if (status_lines != 1)
+      fail({path, " must end with one S line"});
+
+    $display("case %s: %0d stimulus lines, %0d output flits", name, stim.size(), expect_lines.size());
+  endtask
+
+  // =========================================================================
+  // Register ring master
+  // =========================================================================
+
+  typedef struct {
+    bit         valid;
+    logic [7:0] data;
+  } ring_byte_t;
+
+  typedef struct {
+    longint     cycle;
+    logic [7:0] data;
+  } ring_seen_t;
+
+  ring_byte_t ring_send[$];
+  ring_seen_t ring_sent[$];
+  ring_seen_t ring_returned[$];
+  longint     ring_cycle     = 0;
+  int         ring_low_edges = 0;
+  bit         ring_reset_done = 1'b0;
+
+  // Every byte is driven on one edge and arrives at the next, so the byte's
+  // arrival cycle is recorded one ahead of the edge that drives it. The node
+  // drives a returned byte on the second edge after its arrival, so this
+  // master samples it on the third (RING_RETURN).
+  ring_byte_t ring_next;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
+    if (ring_low_edges >= 4)
+      ring_reset_done = 1'b1;
+    if (ring_low_edges >= 4 && ring_out_valid !== 1'b0)
+      fail("ring_out_valid is not low during the ring reset");
+    if (ring_out_valid === 1'b1 && ring_reset_done)
+      ring_returned.push_back('{ring_cycle, ring_out_data});
+    if (ring_send.size() != 0) begin
+      ring_next = ring_send.pop_front();
+      ring_in_valid <= ring_next.valid;
+      ring_in_data  <= ring_next.valid ? ring_next.data : 8'h00;
+      if (ring_next.valid)
+        ring_sent.push_back('{ring_cycle + 1, ring_next.data});
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= 8'h00;
+    end
+  end
+
+  task automatic ring_tick(input int count = 1);
+    repeat (count) begin
+      @(posedge ring_clk);
+      #0.2;
+    end
+  endtask
+
+  // frames of the next transfer
+  bit         frame_write[$];
+  logic [6:0] frame_address[$];
+  logic [7:0] frame_data[$];
+  logic [7:0] frame_read[$];
+
+  function automatic void frame_add(input bit write, input logic [6:0] address, input logic [7:0] data);
+    frame_write.push_back(write);
+    frame_address.push_back(address);
+    frame_data.push_back(data);
+  endfunction
+
+  function automatic bit register_exists(input logic [6:0] address);
+    return address <= REG_APPLY_HI || (address >= REG_PARITY_LO && address <= REG_STATUS);
+  endfunction
+
+  function automatic bit register_error(input bit write, input logic [6:0] address);
+    if (!register_exists(address))
+      return 1'b1;
+    return write && (address == REG_ID || address == REG_APPLY_LO || address == REG_APPLY_HI);
+  endfunction
+
+  function automatic void ring_check_quiet(input string where);
+    if (ring_returned.size() != 0)
+      fail($sformatf("%s: the ring returned %0d bytes that no frame asked for (first %02h)",
+                     where, ring_returned.size(), ring_returned[0].data));
+  endfunction
+
+  // Sends the queued frames back to back and checks every returned byte.
+  task automatic ring_transfer_body();
+    int     count = frame_address.size();
+    longint deadline;
+
+    ring_check_quiet("before a frame");
+    ring_sent.delete();
+    frame_read.delete();
+    for (int i = 0; i < count; i++) begin
+      ring_send.push_back('{1'b1, {frame_write[i], frame_address[i]}});
+      ring_send.push_back('{1'b1, frame_data[i]});
+      ring_send.push_back('{1'b1, 8'h00});
+    end
+    deadline = ring_cycle + 3 * count + RING_RETURN + 8;
+    while (ring_returned.size() < 3 * count) begin
+      ring_tick();
+      if (ring_cycle > deadline)
+        fail($sformatf("ring returned %0d of %0d bytes (first frame address %02h)",
+                       ring_returned.size(), 3 * count, frame_address[0]));
+    end
+
+    for (int j = 0; j < 3 * count; j++)
+      if (ring_returned[j].cycle != ring_sent[j].cycle + RING_RETURN)
+        fail($sformatf("ring byte %02h arrived in cycle %0d and returned in cycle %0d",
+                       ring_sent[j].data, ring_sent[j].cycle, ring_returned[j].cycle));
+
+    for (int i = 0; i < count; i++) begin
+      logic [7:0] address_byte = ring_returned[3 * i].data;
+      logic [7:0] data_byte    = ring_returned[3 * i + 1].data;
+      logic [7:0] status_byte  = ring_returned[3 * i + 2].data;
+      bit         error        = register_error(frame_write[i], frame_address[i]);
+      string      what = $sformatf("%s of %02h", frame_write[i] ? "write" : "read", frame_address[i]);
+
+      if (address_byte !== {frame_write[i], frame_address[i]})
+        fail($sformatf("%s returned address byte %02h", what, address_byte));
+      if (status_byte !== {6'b0, error, 1'b1})
+        fail($sformatf("%s returned status %02h, expected %02h", what, status_byte, {6'b0, error, 1'b1}));
+      if (frame_write[i] && data_byte !== frame_data[i])
+        fail($sformatf("%s returned data %02h, sent %02h", what, data_byte, frame_data[i]));
+      if (!frame_write[i] && !register_exists(frame_address[i]) && data_byte !== 8'h00)
+        fail($sformatf("%s of an unimplemented address returned %02h", what, data_byte));
+      frame_read.push_back(data_byte);
+    end
+
+    ring_returned.delete();
+    ring_sent.delete();
+    frame_write.delete();
+    frame_address.delete();
+    frame_data.delete();
+  endtask
+
+  // Every task that waits is inlined at each call by the simulator, so each
+  // long task runs in a process of its own and its callers only hand over.
+  // This keeps the compiled bench small.
+  bit ring_busy = 1'b0;
+
+  initial forever begin
+    wait (ring_busy);
+    ring_transfer_body();
+    ring_busy = 1'b0;
+  end
+
+  task automatic ring_transfer();
+    ring_busy = 1'b1;
+    wait (!ring_busy);
+  endtask
+
+  task automatic ring_write(input logic [6:0] address, input logic [7:0] data);
+    frame_add(1'b1, address, data);
+    ring_transfer();
+  endtask
+
+  task automatic ring_read(input logic [6:0] address, output logic [7:0] data);
+    frame_add(1'b0, address, 8'h00);
+    ring_transfer();
+    data = frame_read[0];
+  endtask
+
+  task automatic ring_expect(input logic [6:0] address, input logic [7:0] value, input string where);
+    logic [7:0] data;
+    ring_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: register %02h reads %02h, expected %02h", where, address, data, value));
+  endtask
+
+  // Bytes already on their way must not come back.
+  task automatic ring_expect_dropped(input string where);
+    ring_tick(3 + RING_RETURN + 8);
+    ring_check_quiet(where);
+    ring_sent.delete();
+  endtask
+
+  // =========================================================================
+  // Commit
+  // =========================================================================
+
+  logic [7:0] poll_result;
+  bit         poll_busy = 1'b0;
+
+  initial forever begin
+    wait (poll_busy);
+    for (int poll = 0; poll < 400; poll++) begin
+      ring_read(REG_COMMIT, poll_result);
+      if (poll_result[0] === 1'b0)
+        break;
+    end
+    if (poll_result[0] !== 1'b0)
+      fail("COMMIT bit 0 stays set, the commit never lands");
+    poll_busy = 1'b0;
+  end
+
+  task automatic commit_poll(output logic [7:0] commit_value);
+    poll_busy = 1'b1;
+    wait (!poll_busy);
+    commit_value = poll_result;
+  endtask
+
+  task automatic read_apply(output int apply);
+    logic [7:0] low;
+    logic [7:0] high;
+    frame_add(1'b0, REG_APPLY_LO, 8'h00);
+    frame_add(1'b0, REG_APPLY_HI, 8'h00);
+    ring_transfer();
+    low  = frame_read[0];
+    high = frame_read[1];
+    if (high[7:2] !== 6'b0)
+      fail($sformatf("APPLY_HI reads %02h, reserved bits set", high));
+    apply = {high[1:0], low};
+  endtask
+
+  int         commit_argument[5];
+  int         commit_apply;
+  logic [7:0] commit_result;
+  bit         commit_busy = 1'b0;
+
+  task automatic commit_body();
+    int k           = commit_argument[0];
+    int chunk_log2  = commit_argument[1];
+    int mask        = commit_argument[2];
+    int inject      = commit_argument[3];
+    int inject_peer = commit_argument[4];
+    frame_add(1'b1, REG_K_LO, k[7:0]);
+    frame_add(1'b1, REG_K_HI, 8'(k >> 8));
+    frame_add(1'b1, REG_CHUNK, chunk_log2[7:0]);
+    frame_add(1'b1, REG_MASK_LO, mask[7:0]);
+    frame_add(1'b1, REG_MASK_HI, 8'(mask >> 8));
+    frame_add(1'b1, REG_INJECT, inject[7:0]);
+    frame_add(1'b1, REG_INJECT_PEER, inject_peer[7:0]);
+    frame_add(1'b1, REG_COMMIT, 8'h01);
+    ring_transfer();
+    commit_poll(commit_result);
+    read_apply(commit_apply);
+  endtask
+
+  initial forever begin
+    wait (commit_busy);
+    commit_body();
+    commit_busy = 1'b0;
+  end
+
+  task automatic commit_config(input int k, input int chunk_log2, input int mask,
+                               input int inject, input int inject_peer,
+                               output int apply, output logic [7:0] commit_value);
+    commit_argument = '{k, chunk_log2, mask, inject, inject_peer};
+    commit_busy = 1'b1;
+    wait (!commit_busy);
+    apply = commit_apply;
+    commit_value = commit_result;
+  endtask
+
+  task automatic commit_expect(input int k, input int chunk_log2, input int mask,
+                               input int inject, input int inject_peer, input int apply_expected);
+    int         apply;
+    logic [7:0] commit_value;
+    commit_config(k, chunk_log2, mask, inject, inject_peer, apply, commit_value);
+    if (commit_value[1] !== 1'b0)
+      fail($sformatf("commit of k %0d, chunk_log2 %0d, mask %0h refused (COMMIT %02h)",
+                     k, chunk_log2, mask, commit_value));
+    if (apply != apply_expected)
+      fail($sformatf("commit of k %0d, chunk_log2 %0d, mask %0h applies at chunk %0d, expected %0d",
+                     k, chunk_log2, mask, apply, apply_expected));
+  endtask
+
+  // =========================================================================
+  // Flit sender
+  // =========================================================================
+
+  queued_flit_t peer_queue[TAGS][$];
+  int           queued_count      = 0;
+  bit           send_enable       = 1'b0;
+  bit           send_flush        = 1'b0;
+  int           send_order        = ORDER_ROUND_ROBIN;
+  int           send_idle_percent = 0;
+  bit           force_request     = 1'b0;
+  queued_flit_t force_flit;
+  bit           offering          = 1'b0;
+  queued_flit_t offered;
+  int           last_peer         = TAGS - 1;
+
+  // accepted flits, for the rates
+  int     accepted_total = 0;
+  longint accepted_cycle[$];
+  int     accepted_chunk[$];
+  int     accepted_elements[$];
+  int     accepted_max_chunk = -1;
+  longint gated_cycles = 0;
+
+  function automatic int slot_count(input logic [255:0] flit);
+    return int'(flit[48]) + int'(flit[112]) + int'(flit[176]) + int'(flit[240]);
+  endfunction
+
+  function automatic bit peer_may_send(input int peer);
+    return peer >= PEERS || in_peer_ready[peer] === 1'b1;
+  endfunction
+
+  function automatic int pick_peer();
+    int candidates[$];
+    for (int p = 0; p < TAGS; p++)
+      if (peer_queue[p].size() != 0 && peer_may_send(p))
+        candidates.push_back(p);
+    if (candidates.size() == 0)
+      return -1;
+    case (send_order)
+      ORDER_RANDOM:
+        return candidates[$urandom_range(candidates.size() - 1)];
+      ORDER_LEAD: begin
+        // peers 1 and up run ahead, peer 0 only fills the gaps
+        for (int step = 1; step <= TAGS; step++) begin
+          int p = (last_peer + step) % TAGS;
+          if (p != 0 && peer_queue[p].size() != 0 && peer_may_send(p))
+            return p;
+        end
+        return 0;
+      end
+      default: begin
+        for (int step = 1; step <= TAGS; step++) begin
+          int p = (last_peer + step) % TAGS;
+          if (peer_queue[p].size() != 0 && peer_may_send(p))
+            return p;
+        end
+        return -1;
+      end
+    endcase
+  endfunction
+
+  int send_peer;
+
+  always @(posedge clk) begin
+    if (in_valid && in_ready === 1'b1) begin
+      accepted_total++;
+      accepted_cycle.push_back(cycle);
+      accepted_chunk.push_back(offered.chunk);
+      accepted_elements.push_back(slot_count(offered.flit));
+      if (offered.chunk > accepted_max_chunk && offered.peer < PEERS)
+        accepted_max_chunk = offered.chunk;
+      queued_count--;
+      offering = 1'b0;
+    end
+
+    for (int p = 0; p < PEERS; p++)
+      if (peer_queue[p].size() != 0 && in_peer_ready[p] !== 1'b1) begin
+        gated_cycles++;
+        break;
+      end
+
+    if (send_flush) begin
+      for (int p = 0; p < TAGS; p++)
+        peer_queue[p].delete();
+      offering = 1'b0;
+      queued_count = 0;
+      send_flush = 1'b0;
+    end
+
+    if (force_request) begin
+      offered = force_flit;
+      offering = 1'b1;
+      queued_count++;
+      force_request = 1'b0;
+    end else if (!offering && send_enable && queued_count != 0 && rst_n &&
+                 (send_idle_percent == 0 || $urandom_range(99) >= send_idle_percent)) begin
+      send_peer = pick_peer();
+      if (send_peer >= 0) begin
+        offered = peer_queue[send_peer].pop_front();
+        offering = 1'b1;
+        last_peer = send_peer;
+      end
+    end
+
+    in_valid <= offering;
+    in_flit  <= offering ? offered.flit : '0;
+  end
+
+  function automatic void queue_flit(input int peer, input int chunk, input logic [255:0] flit);
+    peer_queue[peer].push_back('{flit, peer, chunk});
+    queued_count++;
+  endfunction
+
+  function automatic void clear_accepted();
+    accepted_total = 0;
+    accepted_cycle.delete();
+    accepted_chunk.delete();
+    accepted_elements.delete();
+    accepted_max_chunk = -1;
+    gated_cycles = 0;
+  endfunction
+
+  // Waits until every queued flit is accepted, or until stop_at flits of
+  // the case have been accepted.
+  int wait_stop_at;
+  bit wait_stopped;
+  bit wait_busy = 1'b0;
+
+  task automatic wait_input_body();
+    int     stop_at    = wait_stop_at;
+    int     last_total = accepted_total;
+    longint last_move  = cycle;
+    wait_stopped = 1'b0;
+    while (queued_count != 0) begin
+      if (stop_at >= 0 && accepted_total >= stop_at) begin
+        wait_stopped = 1'b1;
+        return;
+      end
+      @(posedge clk);
+      #0.3;
+      if (accepted_total != last_total) begin
+        last_total = accepted_total;
+        last_move = cycle;
+      end else if (cycle - last_move > 20000) begin
+        fail($sformatf("input stalled with %0d flits waiting (in_ready %b, in_peer_ready %b)",
+                       queued_count, in_ready, in_peer_ready));
+      end
+    end
+  endtask
+
+  initial forever begin
+    wait (wait_busy);
+    wait_input_body();
+    wait_busy = 1'b0;
+  end
+
+  task automatic wait_input(input int stop_at, output bit stopped);
+    wait_stop_at = stop_at;
+    wait_busy = 1'b1;
+    wait (!wait_busy);
+    stopped = wait_stopped;
+  endtask
+
+  // =========================================================================
+  // Flit receiver
+  // =========================================================================
+
+  out_line_t    expect_queue[$];
+  logic [255:0] received[$];
+  longint       received_cycle[$];
+  bit           hold_unexpected = 1'b0;
+  int           compared_total  = 0;
+  int           compared_case   = 0;
+  int           ready_percent   = 100;
+  int           ready_low_left  = 0;
+  bit           stall_seen      = 1'b0;
+  logic [255:0] stall_flit;
+
+  // compared flits, for the output rate
+  longint       compared_cycle[$];
+  int           compared_chunk[$];
+  logic [255:0] output_log[$];
+
+  function automatic string slot_text(input logic [255:0] flit);
+    string text = $sformatf("tag %0d", flit[255:252]);
+    for (int i = 0; i < 4; i++)
+      text = {text, $sformatf(" | lane %0d last %b valid %b index %08h value %04h", i,
+                              flit[64*i+49], flit[64*i+48], flit[64*i+16 +: 32], flit[64*i +: 16])};
+    return text;
+  endfunction
+
+  function automatic void compare_outputs();
+    while (received.size() != 0) begin
+      if (expect_queue.size() == 0) begin
+        if (hold_unexpected)
+          return;
+        fail($sformatf("%s: unexpected output flit %064h (%s)", case_name, received[0], slot_text(received[0])));
+      end
+      if (received[0] !== expect_queue[0].flit) begin
+        $display("%s: output flit %0d of the case (chunk %0d) differs", case_name, compared_case,
+                 expect_queue[0].chunk);
+        $display("  expected %064h", expect_queue[0].flit);
+        $display("           %s", slot_text(expect_queue[0].flit));
+        $display("  received %064h", received[0]);
+        $display("           %s", slot_text(received[0]));
+        fail($sformatf("%s: output flit %0d mismatch", case_name, compared_case));
+      end
+      compared_cycle.push_back(received_cycle[0]);
+      compared_chunk.push_back(expect_queue[0].chunk);
+      output_log.push_back(received[0]);
+      received.pop_front();
+      received_cycle.pop_front();
+      expect_queue.pop_front();
+      compared_total++;
+      compared_case++;
+    end
+  endfunction
+
+  // nothing is judged before the core reset has acted
+  bit core_reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n && core_low_edges >= 3)
+      core_reset_done = 1'b1;
+    if (out_valid === 1'b1 && out_ready && core_reset_done) begin
+      received.push_back(out_flit);
+      received_cycle.push_back(cycle);
+      compare_outputs();
+    end
+
+    if (stall_seen && rst_n && (out_valid !== 1'b1 || out_flit !== stall_flit))
+      fail("out_valid or out_flit changed while out_ready was low");
+    stall_seen = out_valid === 1'b1 && !out_ready;
+    stall_flit = out_flit;
+
+    if (!core_reset_done) begin
+      out_ready <= 1'b0;
+    end else if (ready_percent >= 100) begin
+      out_ready <= 1'b1;
+    end else if (ready_low_left > 0) begin
+      ready_low_left--;
+      out_ready <= 1'b0;
+    end else if ($urandom_range(999) < 4) begin
+      ready_low_left = $urandom_range(255, 16);
+      out_ready <= 1'b0;
+    end else begin
+      out_ready <= $urandom_range(99) < ready_percent;
+    end
+  end
+
+  function automatic void expect_from_case(input int chunk_from, input int chunk_to);
+    foreach (expect_lines[i])
+      if (expect_lines[i].chunk >= chunk_from && expect_lines[i].chunk < chunk_to)
+        expect_queue.push_back(expect_lines[i]);
+  endfunction
+
+  function automatic void clear_outputs();
+    expect_queue.delete();
+    received.delete();
+    received_cycle.delete();
+    compared_cycle.delete();
+    compared_chunk.delete();
+    output_log.delete();
+    compared_case = 0;
+  endfunction
+
+  // =========================================================================
+  // Port rules around resets
+  // =========================================================================
+
+
+  // in_ready may fall only when a sender ignores in_peer_ready, which this
+  // bench does only before in_ready first rises after a reset.
+  always @(posedge clk) begin
+    core_low_edges  = rst_n ? 0 : core_low_edges + 1;
+    core_high_edges = rst_n ? core_high_edges + 1 : 0;
+    if (core_low_edges >= 4) begin
+      if (in_ready !== 1'b0)
+        fail("in_ready is not low during the core reset");
+      if (in_peer_ready !== '0)
+        fail("in_peer_ready is not low during the core reset");
+      if (out_valid !== 1'b0)
+        fail("out_valid is not low during the core reset");
+    end
+    if (core_high_edges == 1 && (in_ready !== 1'b0 || in_peer_ready !== '0))
+      fail("in_ready or in_peer_ready is high in the first cycle after the core reset");
+    if (!rst_n)
+      in_ready_seen = 1'b0;
+    else if (in_ready === 1'b1)
+      in_ready_seen = 1'b1;
+    else if (in_ready_seen)
+      fail("in_ready fell although the sender obeys in_peer_ready");
+  end
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  function automatic real core_reset_length();
+    real length = CORE_RESET_CYCLES * clk_period;
+    return length > CORE_RESET_NS ? length : CORE_RESET_NS;
+  endfunction
+
+  // Pulses the chosen resets at their minimum length. With the ring reset,
+  // a read frame arrives inside the reset and a write of K_LO right behind
+  // it, in the first ring_clk cycle after the reset, and neither may return.
+  // The read starts on the second edge of the reset because the node sees
+  // the pin only through its synchronizer. With first_flit, that flit is
+  // offered in the first clk cycle after rst_n rises.
+  bit           reset_core;
+  bit           reset_ring;
+  bit           reset_first_flit;
+  queued_flit_t reset_flit;
+  bit           reset_busy = 1'b0;
+
+  task automatic pulse_reset_body();
+    bit           core       = reset_core;
+    bit           ring       = reset_ring;
+    bit           first_flit = reset_first_flit;
+    queued_flit_t flit       = reset_flit;
+    real          fall_time;
+    real rise_time;
+
+    if (ring) begin
+      ring_check_quiet("before the ring reset");
+      ring_tick();
+      ring_send.push_back('{1'b0, 8'h00});
+      ring_send.push_back('{1'b1, {1'b0, REG_ID}});
+      ring_send.push_back('{1'b1, 8'h00});
+      ring_send.push_back('{1'b1, 8'h00});
+      ring_send.push_back('{1'b1, {1'b1, REG_K_LO}});
+      ring_send.push_back('{1'b1, 8'h5A});
+      ring_send.push_back('{1'b1, 8'h00});
+      ring_tick();
+    end else begin
+      @(posedge clk);
+      #0.3;
+    end
+
+    fall_time = $realtime;
+    rise_time = fall_time + core_reset_length();
+    if (core) begin
+      rst_n = 1'b0;
+      send_enable = 1'b0;
+      send_flush = 1'b1;
+    end
+    if (ring)
+      ring_rst_n = 1'b0;
+
+    fork
+      if (core) begin
+        #(core_reset_length());
+        rst_n = 1'b1;
+      end
+      if (ring) begin
+        #(RING_RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+      // flits of the third cycle and earlier still belong to the old chunks
+      if (core) begin
+        repeat (3) @(posedge clk);
+        #0.3;
+        clear_outputs();
+      end
+      if (core && first_flit) begin
+        forever begin
+          @(posedge clk);
+          #0.3;
+          if ($realtime - 0.3 + clk_period < rise_time && $realtime - 0.3 + 2.0 * clk_period >= rise_time) begin
+            force_flit = flit;
+            force_request = 1'b1;
+            break;
+          end
+        end
+      end
+    join
+
+    if (ring)
+      ring_expect_dropped("frames during and right after the ring reset");
+  endtask
+
+  initial forever begin
+    wait (reset_busy);
+    pulse_reset_body();
+    reset_busy = 1'b0;
+  end
+
+  task automatic pulse_reset(input bit core, input bit ring, input bit first_flit,
+                             input queued_flit_t flit);
+    reset_core = core;
+    reset_ring = ring;
+    reset_first_flit = first_flit;
+    reset_flit = flit;
+    reset_busy = 1'b1;
+    wait (!reset_busy);
+  endtask
+
+  task automatic wait_in_ready(input string where);
+    longint start = cycle;
+    while (in_ready !== 1'b1) begin
+      @(posedge clk);
+      #0.3;
+      if (cycle - start > 20000)
+        fail({"in_ready does not rise after ", where});
+    end
+  endtask
+
+  // =========================================================================
+  // Case runs
+  // =========================================================================
+
+  // Resets both domains, commits the case's I line and loads its output.
+  string start_name;
+  bit    start_busy = 1'b0;
+
+  task automatic start_case_body();
+    load_case(start_name);
+    clear_accepted();
+    clear_outputs();
+    pulse_reset(1'b1, 1'b1, 1'b0, '{default: 0, flit: '0});
+    ring_tick(4);
+    wait_in_ready("both resets");
+    commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, 0);
+    expect_from_case(0, 1024);
+    send_enable = 1'b1;
+  endtask
+
+  initial forever begin
+    wait (start_busy);
+    start_case_body();
+    start_busy = 1'b0;
+  end
+
+  task automatic start_case(input string name);
+    start_name = name;
+    start_busy = 1'b1;
+    wait (!start_busy);
+  endtask
+
+  // Plays the stimulus from line first_line on, the flits of chunks below
+  // chunk_limit only. Returns early once stop_at flits are accepted.
+  int drive_argument[3];
+  bit drive_stopped;
+  bit drive_busy = 1'b0;
+
+  task automatic drive_case_body();
+    int first_line  = drive_argument[0];
+    int chunk_limit = drive_argument[1];
+    int stop_at     = drive_argument[2];
+    bit stopped     = 1'b0;
+    drive_stopped = 1'b0;
+    for (int i = first_line; i <= stim.size(); i++) begin
+      if (i < stim.size() && stim[i].kind == "F") begin
+        if (chunk_limit < 0 || stim[i].chunk < chunk_limit)
+          queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
+        continue;
+      end
+
+      wait_input(stop_at, stopped);
+      drive_stopped = stopped;
+      if (stopped || i == stim.size())
+        return;
+
+      if (stim[i].kind == "C") begin
+        if (chunk_limit >= 0)
+          return;
+        commit_expect(stim[i].k, stim[i].chunk_log2, stim[i].mask,
+                      stim[i].inject, stim[i].inject_peer, stim[i].apply);
+      end else if (stim[i].kind == "P") begin
+        repeat (stim[i].cycles) @(posedge clk);
+        #0.3;
+      end
+    end
+  endtask
+
+  initial forever begin
+    wait (drive_busy);
+    drive_case_body();
+    drive_busy = 1'b0;
+  end
+
+  task automatic drive_case(input int first_line, input int chunk_limit, input int stop_at,
+                            output bit stopped);
+    drive_argument = '{first_line, chunk_limit, stop_at};
+    drive_busy = 1'b1;
+    wait (!drive_busy);
+    stopped = drive_stopped;
+  endtask
+
+  task automatic drain_outputs_body();
+    int     last_count = compared_total;
+    longint last_move  = cycle;
+    while (expect_queue.size() != 0) begin
+      @(posedge clk);
+      #0.3;
+      if (compared_total != last_count) begin
+        last_count = compared_total;
+        last_move = cycle;
+      end else if (cycle - last_move > 20000) begin
+        fail($sformatf("%s: %0d output flits missing, next of chunk %0d", case_name,
+                       expect_queue.size(), expect_queue[0].chunk));
+      end
+    end
+    repeat (300) @(posedge clk);
+    #0.3;
+    compare_outputs();
+    if (received.size() != 0)
+      fail($sformatf("%s: %0d output flits beyond the expected ones", case_name, received.size()));
+  endtask
+
+  bit drain_busy = 1'b0;
+
+  initial forever begin
+    wait (drain_busy);
+    drain_outputs_body();
+    drain_busy = 1'b0;
+  end
+
+  task automatic drain_outputs();
+    drain_busy = 1'b1;
+    wait (!drain_busy);
+  endtask
+
+  task automatic check_status(input logic [7:0] status, input logic [15:0] parity, input string where);
+    logic [7:0] low;
+    logic [7:0] high;
+    logic [7:0] value;
+    frame_add(1'b0, REG_STATUS, 8'h00);
+    frame_add(1'b0, REG_PARITY_LO, 8'h00);
+    frame_add(1'b0, REG_PARITY_HI, 8'h00);
+    ring_transfer();
+    value = frame_read[0];
+    low   = frame_read[1];
+    high  = frame_read[2];
+    if (value !== status || {high, low} !== parity)
+      fail($sformatf("%s: STATUS %02h PARITY %04h, expected %02h %04h", where, value, {high, low},
+                     status, parity));
+  endtask
+
+  string run_name;
+  bit    run_busy = 1'b0;
+
+  task automatic run_case_body();
+    string  name = run_name;
+    bit     stopped;
+    longint start = cycle;
+    start_case(name);
+    drive_case(1, -1, -1, stopped);
+    drain_outputs();
+    check_status(expect_status, expect_parity, name);
+    $display("case %s passed: %0d output flits in %0d cycles", name, compared_case, cycle - start);
+  endtask
+
+  initial forever begin
+    wait (run_busy);
+    run_case_body();
+    run_busy = 1'b0;
+  end
+
+  task automatic run_case(input string name);
+    run_name = name;
+    run_busy = 1'b1;
+    wait (!run_busy);
+  endtask
+
+  // =========================================================================
+  // Rates
+  // =========================================================================
+
+  // Accepted input from the first flit of chunk_from to the last flit.
+  task automatic input_rate(input int chunk_from, output real elements_per_cycle,
+                            output real flits_per_cycle);
+    int     first = -1;
+    longint elements = 0;
+    longint span;
+    foreach (accepted_chunk[i])
+      if (first < 0 && accepted_chunk[i] >= chunk_from)
+        first = i;
+    if (first < 0)
+      fail($sformatf("no flit of chunk %0d was accepted", chunk_from));
+    for (int i = first; i < accepted_cycle.size(); i++)
+      elements += accepted_elements[i];
+    span = accepted_cycle[accepted_cycle.size() - 1] - accepted_cycle[first] + 1;
+    elements_per_cycle = real'(elements) / real'(span);
+    flits_per_cycle = real'(accepted_cycle.size() - first) / real'(span);
+  endtask
+
+  // =========================================================================
+  // Expected output under the reset values
+  // =========================================================================
+
+  // With k = 1024 and no index shared between peers every merged element is
+  // sent unchanged, so the output follows from the input flits alone.
+  function automatic void expect_all_sent(input int chunk_from, input int chunk_to);
+    if (stim[0].chunk_log2 != 10)
+      fail({case_name, " does not use chunks of 1024"});
+    for (int chunk = chunk_from; chunk < chunk_to; chunk++) begin
+      logic [47:0] lane_list[4][$];
+      int          positions = 0;
+      foreach (stim[i])
+        if (stim[i].kind == "F" && stim[i].chunk == chunk && stim[i].peer < PEERS)
+          for (int lane = 0; lane < 4; lane++)
+            if (stim[i].flit[64*lane+48])
+              lane_list[lane].push_back(stim[i].flit[64*lane +: 48]);
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_list[lane].sort();
+        for (int j = 1; j < lane_list[lane].size(); j++)
+          if (lane_list[lane][j][47:16] == lane_list[lane][j-1][47:16])
+            fail($sformatf("%s chunk %0d shares index %08h", case_name, chunk, lane_list[lane][j][47:16]));
+        if (lane_list[lane].size() > 256)
+          fail($sformatf("%s chunk %0d overflows lane %0d", case_name, chunk, lane));
+        if (lane_list[lane].size() > positions)
+          positions = lane_list[lane].size();
+      end
+      for (int j = 0; j < (positions > 0 ? positions : 1); j++) begin
+        out_line_t line;
+        line.chunk = chunk;
+        line.flit = '0;
+        line.flit[255:252] = chunk[3:0];
+        for (int lane = 0; lane < 4; lane++) begin
+          int length = lane_list[lane].size();
+          if (length == 0 && j == 0) begin
+            line.flit[64*lane+49] = 1'b1;
+          end else if (j < length) begin
+            logic [15:0] value = lane_list[lane][j][15:0];
+            if (value[14:7] == 8'hFF && value[6:0] != 0)
+              value = 16'h7FC0;
+            line.flit[64*lane +: 16] = value;
+            line.flit[64*lane+16 +: 32] = lane_list[lane][j][47:16];
+            line.flit[64*lane+48] = 1'b1;
+            line.flit[64*lane+49] = j == length - 1;
+          end
+        end
+        expect_queue.push_back(line);
+      end
+    end
+  endfunction
+
+  // =========================================================================
+  // Runs
+  // =========================================================================
+
+  task automatic run_workload();
+    real elements_per_cycle;
+    real flits_per_cycle;
+    run_case("workload");
+    input_rate(2, elements_per_cycle, flits_per_cycle);
+    $display("workload: %0d flits accepted, %0d cycles of back-pressure on a waiting peer",
+             accepted_total, gated_cycles);
+    $display("FIGURE input_elements_per_cycle %.3f", elements_per_cycle);
+  endtask
+
+  task automatic run_single();
+    real    elements_per_cycle;
+    real    flits_per_cycle;
+    real    worst_output = 1.0e9;
+    int     worst_chunk = -1;
+    run_case("single");
+    input_rate(1, elements_per_cycle, flits_per_cycle);
+    $display("single: %.3f input flits a cycle from chunk 1 on", flits_per_cycle);
+    if (flits_per_cycle < 0.99)
+      fail($sformatf("one peer streams %.3f flits a cycle, not one element a lane a cycle", flits_per_cycle));
+
+    // An output flit's list position is the flit of peer 0 that carried
+    // its elements, because one peer's lists merge unchanged.
+    for (int chunk = 0; chunk < 1024; chunk++) begin
+      int     position_of[logic [33:0]];
+      int     flit_number = 0;
+      int     first_position = -1;
+      int     last_position = -1;
+      longint first_cycle = -1;
+      longint last_cycle = -1;
+      real    rate;
+      foreach (stim[i])
+        if (stim[i].kind == "F" && stim[i].chunk == chunk) begin
+          for (int lane = 0; lane < 4; lane++)
+            if (stim[i].flit[64*lane+48] || stim[i].flit[64*lane+49])
+              position_of[{lane[1:0], stim[i].flit[64*lane+16 +: 32]}] = flit_number;
+          flit_number++;
+        end
+      if (flit_number == 0)
+        break;
+      foreach (compared_chunk[i])
+        if (compared_chunk[i] == chunk) begin
+          logic [255:0] flit = output_log[i];
+          int           position = -1;
+          for (int lane = 0; lane < 4 && position < 0; lane++)
+            if (flit[64*lane+48] || flit[64*lane+49])
+              if (position_of.exists({lane[1:0], flit[64*lane+16 +: 32]}))
+                position = position_of[{lane[1:0], flit[64*lane+16 +: 32]}];
+          if (position < 0)
+            fail($sformatf("single: output flit of chunk %0d matches no input position", chunk));
+          if (first_cycle < 0) begin
+            first_cycle = compared_cycle[i];
+            first_position = position;
+          end
+          last_cycle = compared_cycle[i];
+          last_position = position;
+        end
+      if (first_cycle < 0)
+        continue;
+      rate = real'(last_position - first_position + 1) / real'(last_cycle - first_cycle + 1);
+      $display("single: chunk %0d sends positions %0d to %0d at %.3f a cycle", chunk,
+               first_position, last_position, rate);
+      if (last_position - first_position >= 16 && rate < worst_output) begin
+        worst_output = rate;
+        worst_chunk = chunk;
+      end
+    end
+    if (worst_chunk < 0)
+      fail("single: no chunk spans 16 positions or more");
+    if (worst_output < 0.99)
+      fail($sformatf("single: chunk %0d leaves at %.3f positions a cycle", worst_chunk, worst_output));
+  endtask
+
+  task automatic run_short();
+    real elements_per_cycle;
+    real flits_per_cycle;
+    int  chunk_flits = 0;
+    real chunk_cycles;
+
+    run_case("short16");
+    input_rate(2, elements_per_cycle, flits_per_cycle);
+    $display("short16: %.3f flits a cycle from chunk 2 on", flits_per_cycle);
+    if (flits_per_cycle < 0.99)
+      fail($sformatf("short16: %.3f flits a cycle, not the full rate", flits_per_cycle));
+
+    run_case("short8");
+    foreach (stim[i])
+      if (stim[i].kind == "F" && stim[i].chunk == 0)
+        chunk_flits++;
+    input_rate(2, elements_per_cycle, flits_per_cycle);
+    chunk_cycles = real'(chunk_flits) / flits_per_cycle;
+    $display("short8: %0d flits a chunk, one chunk every %.2f cycles", chunk_flits, chunk_cycles);
+    if (chunk_cycles > 16.25)
+      fail($sformatf("short8: one chunk every %.2f cycles, slower than one every 16", chunk_cycles));
+  endtask
+
+  task automatic run_lead();
+    send_order = ORDER_LEAD;
+    run_case("lead");
+    $display("lead: %0d cycles with a waiting peer held off by in_peer_ready", gated_cycles);
+  endtask
+
+  task automatic run_random(input string name);
+    send_order = ORDER_RANDOM;
+    send_idle_percent = 15;
+    ready_percent = 70;
+    run_case(name);
+  endtask
+
+  task automatic run_parity();
+    run_case("parity");
+
+    // both registers clear by writing ones
+    ring_write(REG_PARITY_LO, 8'hFF);
+    ring_write(REG_PARITY_HI, 8'hFF);
+    ring_write(REG_STATUS, 8'hFF);
+    ring_tick(12);
+    check_status(8'h00, 16'h0000, "after clearing PARITY and STATUS");
+  endtask
+
+  task automatic run_mask();
+    run_case("mask");
+    run_case("skew");
+    run_case("errors");
+    run_case("overflow");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Register ring
+  // -------------------------------------------------------------------------
+
+  function automatic logic [255:0] end_only_flit(input int tag);
+    logic [255:0] flit = '0;
+    for (int lane = 0; lane < 4; lane++)
+      flit[64*lane+49] = 1'b1;
+    flit[255:252] = tag[3:0];
+    return flit;
+  endfunction
+
+  task automatic send_flit(input int peer, input int chunk, input logic [255:0] flit);
+    bit stopped;
+    queue_flit(peer, chunk, flit);
+    wait_input(-1, stopped);
+  endtask
+
+  task automatic expect_register_values(input string where);
+    ring_expect(REG_ID,          8'h47, where);
+    ring_expect(REG_K_LO,        8'h00, where);
+    ring_expect(REG_K_HI,        8'h04, where);
+    ring_expect(REG_CHUNK,       8'h0A, where);
+    ring_expect(REG_MASK_LO,     8'hFF, where);
+    ring_expect(REG_MASK_HI,     8'h00, where);
+    ring_expect(REG_INJECT,      8'h00, where);
+    ring_expect(REG_INJECT_PEER, 8'h00, where);
+    ring_expect(REG_PARITY_LO,   8'h00, where);
+    ring_expect(REG_PARITY_HI,   8'h00, where);
+    ring_expect(REG_STATUS,      8'h00, where);
+  endtask
+
+  task automatic run_ring();
+    logic [7:0] value;
+    logic [7:0] commit_value;
+    int         apply;
+    logic [7:0] patterns[4] = '{8'h00, 8'hFF, 8'h55, 8'hAA};
+    logic [6:0] writable[7] = '{REG_K_LO, REG_K_HI, REG_CHUNK, REG_MASK_LO, REG_MASK_HI,
+                               REG_INJECT, REG_INJECT_PEER};
+    logic [7:0] kept[7]     = '{8'hFF, 8'h07, 8'h0F, 8'hFF, 8'h00, 8'h8F, 8'h0F};
+
+    case_name = "ring";
+    pulse_reset(1'b1, 1'b1, 1'b0, '{default: 0, flit: '0});
+    ring_tick(4);
+    wait_in_ready("both resets");
+    send_enable = 1'b1;
+
+    // reset values
+    commit_poll(commit_value);
+    if (commit_value !== 8'h00)
+      fail($sformatf("COMMIT reads %02h after reset", commit_value));
+    expect_register_values("after reset");
+    read_apply(apply);
+    if (apply != 0)
+      fail($sformatf("APPLY reads %0d after reset", apply));
+
+    // unimplemented addresses, read and written
+    for (int address = 0; address < 128; address++)
+      if (!register_exists(address[6:0])) begin
+        frame_add(1'b0, address[6:0], 8'h00);
+        frame_add(1'b1, address[6:0], 8'hA5);
+      end
+    ring_transfer();
+
+    // read-only registers
+    frame_add(1'b1, REG_ID, 8'hFF);
+    frame_add(1'b1, REG_APPLY_LO, 8'hFF);
+    frame_add(1'b1, REG_APPLY_HI, 8'hFF);
+    ring_transfer();
+    ring_expect(REG_ID, 8'h47, "after writing ID");
+    read_apply(apply);
+    if (apply != 0)
+      fail($sformatf("APPLY reads %0d after writes to it", apply));
+    expect_register_values("after writes to unimplemented and read-only addresses");
+
+    // read and write, reserved bits read 0, the later of two writes holds
+    foreach (patterns[n]) begin
+      foreach (writable[r]) begin
+        frame_add(1'b1, writable[r], ~patterns[n]);
+        frame_add(1'b1, writable[r], patterns[n]);
+      end
+      ring_transfer();
+      foreach (writable[r])
+        ring_expect(writable[r], patterns[n] & kept[r], $sformatf("pattern %02h", patterns[n]));
+    end
+
+    // W1C registers hold nothing to clear
+    frame_add(1'b1, REG_PARITY_LO, 8'hFF);
+    frame_add(1'b1, REG_PARITY_HI, 8'hFF);
+    frame_add(1'b1, REG_STATUS, 8'hFF);
+    ring_transfer();
+    check_status(8'h00, 16'h0000, "after writing ones to clear registers");
+
+    // a commit with no peer is refused and changes nothing
+    commit_config(16, 4, 0, 0, 0, apply, commit_value);
+    if (commit_value !== 8'h02)
+      fail($sformatf("commit with an empty mask: COMMIT reads %02h, expected 02", commit_value));
+    if (apply != 0)
+      fail($sformatf("refused commit moved APPLY to %0d", apply));
+
+    // an accepted commit clears the refusal
+    commit_expect(16, 4, 8'h03, 0, 0, 0);
+    ring_expect(REG_COMMIT, 8'h00, "after an accepted commit");
+
+    // status set by a bad tag, then cleared
+    send_flit(15, -1, end_only_flit(15));
+    for (int poll = 0; poll < 8; poll++) begin
+      ring_read(REG_STATUS, value);
+      if (value === STATUS_TAG_ERROR)
+        break;
+    end
+    if (value !== STATUS_TAG_ERROR)
+      fail($sformatf("STATUS reads %02h after a bad tag, expected %02h", value, STATUS_TAG_ERROR));
+    ring_write(REG_STATUS, 8'hFB);
+    ring_tick(8);
+    ring_expect(REG_STATUS, STATUS_TAG_ERROR, "after clearing the other bits");
+    ring_write(REG_STATUS, STATUS_TAG_ERROR);
+    for (int poll = 0; poll < 8; poll++) begin
+      ring_read(REG_STATUS, value);
+      if (value === 8'h00)
+        break;
+    end
+    if (value !== 8'h00)
+      fail($sformatf("STATUS reads %02h after its clear", value));
+
+    // a clear against a bad tag in every cycle leaves the bit set
+    for (int n = 0; n < 400; n++)
+      queue_flit(PEERS + n % (TAGS - PEERS), -1, end_only_flit(PEERS + n % (TAGS - PEERS)));
+    repeat (20) @(posedge clk);
+    ring_write(REG_STATUS, STATUS_TAG_ERROR);
+    ring_tick(8);
+    ring_expect(REG_STATUS, STATUS_TAG_ERROR, "clear against a set in every cycle");
+    begin
+      bit stopped;
+      wait_input(-1, stopped);
+    end
+    ring_tick(4);
+    ring_expect(REG_STATUS, STATUS_TAG_ERROR, "after the bad tags stopped");
+    ring_write(REG_STATUS, STATUS_TAG_ERROR);
+    ring_tick(8);
+    ring_expect(REG_STATUS, 8'h00, "after the final clear");
+
+    // A commit waits while chunk 1 lacks peer 1 and chunk 2 has begun, so a
+    // second COMMIT write meets it pending.
+    send_flit(0, 0, end_only_flit(0));
+    send_flit(0, 1, end_only_flit(0));
+    commit_expect(8, 4, 8'h03, 0, 0, 2);
+    send_flit(0, 2, end_only_flit(0));
+    frame_add(1'b1, REG_K_LO, 8'd4);
+    frame_add(1'b1, REG_K_HI, 8'd0);
+    frame_add(1'b1, REG_COMMIT, 8'h01);
+    ring_transfer();
+    ring_tick(20);
+    ring_expect(REG_COMMIT, 8'h01, "commit held by an unfinished chunk");
+    ring_write(REG_COMMIT, 8'h01);
+    ring_expect(REG_COMMIT, 8'h03, "second COMMIT write while pending");
+
+    // A frame whose valid falls after two bytes writes nothing. Its bytes
+    // can be returned before the node sees valid fall, so only a third
+    // byte is wrong.
+    ring_send.push_back('{1'b1, {1'b1, REG_K_LO}});
+    ring_send.push_back('{1'b1, 8'h77});
+    ring_tick(3 + RING_RETURN + 8);
+    if (ring_returned.size() > 2)
+      fail($sformatf("a frame of two bytes returned %0d bytes", ring_returned.size()));
+    ring_returned.delete();
+    ring_sent.delete();
+    ring_expect(REG_K_LO, 8'd4, "after a frame of two bytes");
+
+    // peer 1 completes chunks 0 to 2, which releases the commit
+    clear_outputs();
+    for (int chunk = 0; chunk < 3; chunk++)
+      expect_queue.push_back('{chunk, end_only_flit(chunk)});
+    send_flit(1, 0, end_only_flit(1));
+    send_flit(1, 1, end_only_flit(1));
+    send_flit(1, 2, end_only_flit(1));
+    commit_poll(commit_value);
+    if (commit_value !== 8'h00)
+      fail($sformatf("COMMIT reads %02h after the held commit landed", commit_value));
+    read_apply(apply);
+    if (apply != 3)
+      fail($sformatf("held commit applies at chunk %0d, expected 3", apply));
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "end of the ring run");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Resets
+  // -------------------------------------------------------------------------
+
+  function automatic queued_flit_t first_case_flit();
+    for (int i = 0; i < stim.size(); i++)
+      if (stim[i].kind == "F")
+        return '{stim[i].flit, stim[i].peer, stim[i].chunk};
+    fail({case_name, " has no flit"});
+    return '{default: 0, flit: '0};
+  endfunction
+
+  // Queues every flit of the case but the first, which the reset offers.
+  function automatic void queue_after_first(input int chunk_limit);
+    bit first = 1'b1;
+    foreach (stim[i])
+      if (stim[i].kind == "F" && (chunk_limit < 0 || stim[i].chunk < chunk_limit)) begin
+        if (first)
+          first = 1'b0;
+        else
+          queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
+      end
+  endfunction
+
+  task automatic workload_resets();
+    bit           stopped;
+    int           apply;
+    int           chunk_before;
+    int           chunk_after;
+    logic [7:0]   commit_value;
+    queued_flit_t first;
+
+    // core reset alone in the fourth chunk
+    start_case("workload");
+    first = first_case_flit();
+    drive_case(1, -1, 900 + $urandom_range(100), stopped);
+    if (!stopped)
+      fail("workload ended before the core reset");
+    pulse_reset(1'b1, 1'b0, 1'b1, first);
+    $display("resets: core reset alone after %0d flits, restart at chunk 0", accepted_total);
+
+    // The ring resends k of the case, so chunk 0 restarts without a commit.
+    // Output is held until the ring reset below fixes the apply chunk.
+    clear_accepted();
+    hold_unexpected = 1'b1;
+    queue_after_first(-1);
+    send_enable = 1'b1;
+    wait_input(900 + $urandom_range(100), stopped);
+    if (!stopped)
+      fail("workload ended before the ring reset");
+
+    // ring reset alone with input flowing
+    chunk_before = accepted_max_chunk;
+    pulse_reset(1'b0, 1'b1, 1'b0, first);
+    ring_tick(2);
+    expect_register_values("after the ring reset");
+    commit_poll(commit_value);
+    read_apply(apply);
+    chunk_after = accepted_max_chunk;
+    $display("resets: ring reset alone in chunk %0d, reset values apply at chunk %0d", chunk_before, apply);
+    if (apply < chunk_before + 1 || apply > chunk_after + 1)
+      fail($sformatf("reset values apply at chunk %0d, input was at chunks %0d to %0d",
+                     apply, chunk_before, chunk_after));
+    if (apply > 7)
+      fail("the ring reset came too late to check the reset values");
+    expect_from_case(0, apply);
+    expect_all_sent(apply, 8);
+    hold_unexpected = 1'b0;
+    compare_outputs();
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "workload after both resets");
+  endtask
+
+  task automatic random_resets();
+    bit           stopped;
+    int           total;
+    queued_flit_t first;
+
+    // core reset alone from random traffic, then a whole case
+    start_case("random_a");
+    total = 0;
+    foreach (stim[i])
+      if (stim[i].kind == "F")
+        total++;
+    drive_case(1, -1, $urandom_range(total * 3 / 4, total / 4), stopped);
+    pulse_reset(1'b1, 1'b0, 1'b0, '{default: 0, flit: '0});
+    $display("resets: core reset alone after %0d of %0d random_a flits", accepted_total, total);
+    wait_in_ready("the core reset");
+    load_case("short16");
+    clear_accepted();
+    commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, 0);
+    expect_from_case(0, 1024);
+    send_enable = 1'b1;
+    drive_case(1, -1, -1, stopped);
+    drain_outputs();
+    check_status(expect_status, expect_parity, "short16 after the core reset");
+
+    // both resets from random traffic, then two chunks under the reset values
+    start_case("random_b");
+    total = 0;
+    foreach (stim[i])
+      if (stim[i].kind == "F")
+        total++;
+    drive_case(1, -1, $urandom_range(total * 3 / 4, total / 4), stopped);
+    load_case("workload");
+    first = first_case_flit();
+    pulse_reset(1'b1, 1'b1, 1'b1, first);
+    $display("resets: both resets from random_b traffic");
+    ring_tick(2);
+    expect_register_values("after both resets");
+    clear_accepted();
+    queue_after_first(2);
+    expect_all_sent(0, 2);
+    send_enable = 1'b1;
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "after both resets");
+  endtask
+
+  // rst_n falls in each clk cycle of one commit transfer, and the unit is
+  // checked on two chunks of short16 after each reset.
+  task automatic commit_resets(input int offsets);
+    bit         stopped;
+    logic [7:0] commit_value;
+
+    load_case("short16");
+    for (int offset = 0; offset < offsets; offset++) begin
+      real arrival;
+
+      ring_check_quiet("before the swept commit");
+      frame_add(1'b1, REG_K_LO, 8'(offset + 1));
+      frame_add(1'b1, REG_K_HI, 8'h00);
+      ring_transfer();
+
+      // the address byte of COMMIT arrives two ring edges after this point
+      ring_tick();
+      arrival = $realtime - 0.2 + 2.0 * RING_PERIOD;
+      fork
+        ring_write(REG_COMMIT, 8'h01);
+        begin
+          #(arrival - $realtime + offset * clk_period);
+          pulse_reset(1'b1, 1'b0, 1'b0, '{default: 0, flit: '0});
+        end
+      join
+      commit_poll(commit_value);
+      wait_in_ready($sformatf("a core reset %0d cycles into a commit", offset));
+
+      clear_accepted();
+      commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, 0);
+      expect_from_case(0, 2);
+      send_enable = 1'b1;
+      drive_case(1, 2, -1, stopped);
+      drain_outputs();
+    end
+    $display("resets: %0d core resets across a commit passed", offsets);
+  endtask
+
+  task automatic run_resets();
+    send_order = ORDER_RANDOM;
+    send_idle_percent = 10;
+    ready_percent = 80;
+    watchdog = 400000;
+    workload_resets();
+    random_resets();
+    send_idle_percent = 0;
+    ready_percent = 100;
+    commit_resets(84);
+  endtask
+
+  // =========================================================================
+  // Main
+  // =========================================================================
+
+  initial begin
+    longint start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period);
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #100;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    case (test_name)
+      "workload": run_workload();
+      "random_a": run_random("random_a");
+      "random_b": run_random("random_b");
+      "lead":     run_lead();
+      "single":   run_single();
+      "crowded":  run_case("crowded");
+      "short":    run_short();
+      "ring":     run_ring();
+      "parity":   run_parity();
+      "kchange":  run_case("kchange");
+      "mask":     run_mask();
+      "resets":   run_resets();
+      default:    run_case(test_name);
+    endcase
+
+    if (compared_total == 0)
+      fail("no output flit was compared");
+    $display("test %s: %0d output flits compared in %0d cycles", test_name, compared_total, cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
