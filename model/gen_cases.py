@@ -185,7 +185,7 @@ def random_lane(rng, lane, size, count, base):
 def case_lead():
     rng = random.Random(404)
     case = Case('lead', 128, 10, 0xFF)
-    for chunk in range(8):
+    for chunk in range(24):
         lists = {}
         for peer in range(PEERS):
             count = 64 if peer == 0 else 16
