@@ -415,6 +415,66 @@ def case_overflow():
     return case
 
 
+# =============================================================================
+# Adder and vote cases
+# =============================================================================
+
+def adder_value(rng, exponent):
+    """BF16 values around one exponent, with the specials that the add must handle."""
+    draw = rng.random()
+    sign = rng.choice((0, 0x8000))
+    if draw < 0.03:
+        return sign | 0x7F80
+    if draw < 0.04:
+        return 0x7FC0 | rng.randrange(0, 0x40)
+    if draw < 0.07:
+        return sign | rng.randrange(1, 0x80)
+    if draw < 0.10:
+        return sign | 0x7F00 | rng.randrange(0, 0x80)
+    shift = rng.choice((0, 0, 0, 1, 7, 8, 9, 15, 16, 17, 23, 24, 25, 30))
+    biased = max(1, min(254, exponent - shift))
+    return sign | biased << 7 | rng.randrange(0, 0x80)
+
+
+def case_sums():
+    """Indices shared by pairs, quads and all peers, so every node of every lane adds."""
+    rng = random.Random(1515)
+    case = Case('sums', 1024, 10, 0xFF)
+    groups = [[2 * pair, 2 * pair + 1] for pair in range(PEERS // 2)]
+    groups += [list(range(4 * quad, 4 * quad + 4)) for quad in range(PEERS // 4)]
+    groups += [list(range(PEERS))]
+    for chunk in range(4):
+        lists = {peer: [[] for _ in range(LANES)] for peer in range(PEERS)}
+        for lane in range(LANES):
+            for slot in range(224):
+                index = (chunk << 12) + 4 * slot + lane
+                members = groups[slot % len(groups)]
+                exponent = rng.randrange(100, 140)
+                for peer in members:
+                    lists[peer][lane].append((index, adder_value(rng, exponent)))
+        case.send_chunk(lists)
+    return case
+
+
+def case_votes():
+    """A last-flag copy flipped in every buffer of every lane, which the vote must hide."""
+    rng = random.Random(1616)
+    case = Case('votes', 1024, 6, 0xFF)
+    chunk = 0
+    for lane in range(LANES):
+        for peer in range(PEERS):
+            case.pause(16)
+            case.commit(1024, 6, 0xFF, 0x80 | 1 << 2 | lane, peer)
+            lists = {}
+            for sender in range(PEERS):
+                lists[sender] = [[((chunk << 8) + 4 * (2 * sender + slot) + lane_number, gradient(rng))
+                                  for slot in range(2)] for lane_number in range(LANES)]
+            case.send_chunk(lists)
+            chunk += 1
+    case.commit(1024, 6, 0xFF)
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     lambda: random_case('random_a', 202, False),
@@ -430,6 +490,8 @@ CASE_BUILDERS = [
     case_skew,
     case_errors,
     case_overflow,
+    case_sums,
+    case_votes,
 ]
 
 

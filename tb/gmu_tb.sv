@@ -1274,6 +1274,14 @@ module gmu_tb;
     check_status(8'h00, 16'h0000, "after clearing PARITY and STATUS");
   endtask
 
+  // Exact k in a crowded bin, then adds at every node and the flag vote of
+  // every buffer
+  task automatic run_datapath();
+    run_case("crowded");
+    run_case("sums");
+    run_case("votes");
+  endtask
+
   task automatic run_mask();
     run_case("mask");
     run_case("skew");
@@ -1661,7 +1669,7 @@ module gmu_tb;
       "random_b": run_random("random_b");
       "lead":     run_lead();
       "single":   run_single();
-      "crowded":  run_case("crowded");
+      "crowded":  run_datapath();
       "short":    run_short();
       "ring":     run_ring();
       "parity":   run_parity();
