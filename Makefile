@@ -228,8 +228,10 @@ abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 $(LANE_STAMP)/abstract.sum: $(BUILD)/$(LANE)/place.odb FORCE
 	$(call content_sum,$(BUILD)/$(LANE)/place.odb $(LANE_SDC) flow/$(LANE)/abstract.tcl,$(SETTINGS))
 
-$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_fast.lib &: $(LANE_STAMP)/abstract.sum
-	for corner in slow fast; do \
+# The typical view serves the top's power and typical corner only
+$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib $(LANE_VIEWS)/$(LANE)_fast.lib &: $(LANE_STAMP)/abstract.sum
+	for corner in slow typical fast; do \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LANE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(LANE_VIEWS)) VIEW_SDC=$(LANE_SDC); \
 	done

@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/gmu/config.mk",
     "sdc": [
-      "constraints/gmu/func.sdc",
-      "constraints/gmu/shift.sdc"
+      "constraints/gmu/func.sdc"
     ]
   },
   "goal": {

@@ -74,8 +74,7 @@
   "flow": {
     "config": "flow/gmu_lane/config.mk",
     "sdc": [
-      "constraints/gmu_lane/func.sdc",
-      "constraints/gmu_lane/shift.sdc"
+      "constraints/gmu_lane/func.sdc"
     ]
   },
   "goal": {

@@ -445,9 +445,11 @@ def case_sums():
     groups += [list(range(PEERS))]
     for chunk in range(4):
         lists = {peer: [[] for _ in range(LANES)] for peer in range(PEERS)}
+        # every index bit toggles across the chunks
+        base = rng.randrange(0, 1 << 22) << 10
         for lane in range(LANES):
             for slot in range(224):
-                index = (chunk << 12) + 4 * slot + lane
+                index = base + 4 * slot + lane
                 members = groups[slot % len(groups)]
                 exponent = rng.randrange(100, 140)
                 for peer in members:
@@ -457,20 +459,21 @@ def case_sums():
 
 
 def case_votes():
-    """A last-flag copy flipped in every buffer of every lane, which the vote must hide."""
+    """In every buffer of every lane, a last-flag copy flipped, which the vote
+    must hide, then the parity of a final element, which must end the list."""
     rng = random.Random(1616)
     case = Case('votes', 1024, 6, 0xFF)
-    chunk = 0
     for lane in range(LANES):
         for peer in range(PEERS):
-            case.pause(16)
-            case.commit(1024, 6, 0xFF, 0x80 | 1 << 2 | lane, peer)
-            lists = {}
-            for sender in range(PEERS):
-                lists[sender] = [[((chunk << 8) + 4 * (2 * sender + slot) + lane_number, gradient(rng))
-                                  for slot in range(2)] for lane_number in range(LANES)]
-            case.send_chunk(lists)
-            chunk += 1
+            for kind in (1, 2):
+                case.pause(16)
+                case.commit(1024, 6, 0xFF, 0x80 | kind << 2 | lane, peer)
+                base = rng.randrange(0, 1 << 24) << 8
+                lists = {}
+                for sender in range(PEERS):
+                    lists[sender] = [[(base + 4 * (2 * sender + slot) + lane_number, gradient(rng))
+                                      for slot in range(2)] for lane_number in range(LANES)]
+                case.send_chunk(lists)
     case.commit(1024, 6, 0xFF)
     return case
 

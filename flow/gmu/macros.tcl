@@ -26,7 +26,7 @@ proc micron { dbu value } {
 # Macros found by master and lane index
 # ----------------------------------------------------------------------------
 
-# Lane i's instances are g_lane[i].u_lane and g_lane[i].u_bank.u_sram.u_macro
+# Lane i's instances are u_lane<i> and g_lane[i].u_bank.u_sram.u_macro
 set lanes [dict create]
 set banks [dict create]
 foreach inst [$block getInsts] {
@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if { ![regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane] } {
+  if { ![regexp {(?:g_lane\\?\[|u_lane)(\d+)} $name -> lane] } {
     utl::error FLW 920 "macros: $name belongs to no lane"
   }
   switch [$master getName] {
