@@ -213,7 +213,7 @@ clean-$(2):
 endef
 
 $(eval $(call level_rules,$(LANE),lane,))
-$(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_fast.lib))
+$(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib $(LANE_VIEWS)/$(LANE)_fast.lib))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -235,3 +235,54 @@ $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_t
 	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(LANE_VIEWS)) VIEW_SDC=$(LANE_SDC); \
 	done
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF     ?= signoff
+SIGNOFF_JOBS ?= 8
+PYTEST      ?= $(PYTHON) -m pytest
+CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
+                  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+.PHONY: ci ci-model ci-function ci-flow ci-early check-floorplan-lane check-floorplan-top check-floorplan-fault
+ci: ci-model ci-function ci-flow ci-early
+	@echo "ci: every landing check passed"
+
+# Reference model tests and the generated cases
+ci-model:
+	$(PYTEST) -q model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# Testbench and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/gmu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu
+	$(SIGNOFF) run signoff/gmu_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu_lane
+
+# The partition through placement, held to the floorplan and scan targets
+ci-flow: check-macros-fault check-lane check-floorplan-lane check-floorplan-fault
+
+check-floorplan-lane: $(BUILD)/$(LANE)/place.odb
+	$(call CHECK_FLOORPLAN,$(LANE),$<)
+
+check-floorplan-top: $(BUILD)/$(TOP)/place.odb
+	$(call CHECK_FLOORPLAN,$(TOP),$<)
+
+# A deliberately damaged partition must fail the floorplan check
+check-floorplan-fault: $(BUILD)/$(LANE)/place.odb
+	CHECK_ODB=$< FAULT_ODB=$(BUILD)/$(LANE)/fault.odb $(OPENROAD) -exit -no_splash tests/faults/floorplan_fault.tcl
+	@set +e; out=$$($(call CHECK_FLOORPLAN,$(LANE),$(BUILD)/$(LANE)/fault.odb) 2>&1); rc=$$?; \
+	echo "$$out" | grep MISS; \
+	if [ $$rc -ne 0 ] && grep -q "is MX, not R0" <<< "$$out" && grep -q "in_valid is on the east edge" <<< "$$out"; then \
+	  echo "check-floorplan-fault: the damaged floorplan was caught, as expected"; \
+	else \
+	  echo "check-floorplan-fault: expected both faults reported, got exit $$rc"; exit 1; \
+	fi
+
+# Constraints and taps of both levels, the partition on its placed
+# database and the top on its netlist over the partition's views
+ci-early: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/synth.v
+	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $(BUILD)/$(TOP)/synth.v
+	$(SIGNOFF) run signoff/gmu_lane.toml --early $(BUILD)/$(LANE)/place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu_lane
+	$(SIGNOFF) run signoff/gmu.toml --early $(BUILD)/$(TOP)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu

@@ -17,39 +17,42 @@ a rule of the Damietta-GMU interface specification, whose section the table
 names.
 
 The table below gives, for each finding, the failing case, its severity, the
-fix or the reason for none, and the test or run that covers it. Tests are
-runs of the top-level testbench, named by their plusargs. A check that does
-not exist yet is marked planned. The table records what covers a finding and
-no result. Results are kept with the run records.
+fix or the reason for none, and the run or check that covers it. Runs of the
+top-level testbench are named by their plusargs, and a case of the reference
+model's case list that a run plays is named in parentheses. Flow checks are
+named by their make target, and those marked "in CI" are part of
+``make ci``. A check that does not exist yet is marked planned. The table
+records what covers a finding and no result. Results are kept with the run
+records.
 
-====  ==========================================  ========  ==========================================  ========================
+====  ==========================================  ========  ==========================================  ==================================
 ID    Failing case                                Severity  Fix, or reason for none                     Covered by
-====  ==========================================  ========  ==========================================  ========================
-R1    One ``in_ready`` over per-peer buffers.     serious   Registered ``in_peer_ready``, one bit a     test=lead
-      Peer 1 runs four chunks ahead and fills               peer. The sender offers a flit of a peer
-      its buffer, ``in_ready`` falls, peer 0's              only while its bit is high.
-      next chunk cannot enter and leaf 0 runs
+====  ==========================================  ========  ==========================================  ==================================
+R1    One ``in_ready`` over per-peer buffers.     serious   Registered ``in_peer_ready``, one bit a     test=lead (24 chunks, peers 1 to 7
+      Peer 1 runs four chunks ahead and fills               peer. The sender offers a flit of a peer    run ahead and are held by
+      its buffer, ``in_ready`` falls, peer 0's              only while its bit is high.                 ``in_peer_ready`` while peer 0
+      next chunk cannot enter and leaf 0 runs                                                           lags)
       dry.
 
-R2    With a separate end token the root pops     serious   Last rides on the final element, and an     test=workload,
-      257 times per 256-cycle chunk, so the                 end token is sent only for an empty list.   test=single
+R2    With a separate end token the root pops     serious   Last rides on the final element, and an     test=workload, test=single
+      257 times per 256-cycle chunk, so the                 end token is sent only for an empty list.
       input settles at 3.98 elements a cycle. A             Each FIFO is one entry deeper than its
       leaf loop of five cycles on four credits              credit loop.
       runs one peer at 4/5.
 
-R3    The whole threshold bin is kept. With a k   serious   Every bin above T is sent, then bin T in    test=crowded
+R3    The whole threshold bin is kept. With a k   serious   Every bin above T is sent, then bin T in    test=crowded (crowded case)
       of 100, 5 elements in bins 63 to 41 and               order of list position and lane until k
       300 in bin 40, 305 elements are sent.                 elements have gone. The egress lanes step
                                                             together.
 
-R4    A threshold scan of 64 cycles. Chunk n+2    serious   Eight bins a cycle, so T is known within    test=short
-      waits for chunk n's scan, so 128-position             12 cycles. Full rate for chunks of 16
+R4    A threshold scan of 64 cycles. Chunk n+2    serious   Eight bins a cycle, so T is known within    test=short (chunks of 64 and of 32
+      waits for chunk n's scan, so 128-position             12 cycles. Full rate for chunks of 16       positions)
       chunks merge at 0.5 element a lane a cycle            flits or more, one chunk every 16 cycles
       and 16-position chunks at 1/16.                       below that.
 
-R5    The bank mux select is one read late.       serious   The mux is selected by the bank bit         test=single, and an RTL
-      Reading addresses 6 then 7, word 5 is                 registered a second time, in step with the  assertion on the
-      taken twice with good parity and word 6 is            macro output.                               two-cycle read
+R5    The bank mux select is one read late.       serious   The mux is selected by the bank bit         test=single, and the assertion
+      Reading addresses 6 then 7, word 5 is                 registered a second time, in step with the  ``mux_follows_read`` in every run
+      taken twice with good parity and word 6 is            macro output.
       lost.
 
 R6    A core reset alone while peer 0 has sent    serious   The core reset discards every chunk in      test=resets
@@ -57,54 +60,56 @@ R6    A core reset alone while peer 0 has sent    serious   The core reset disca
       0 resumes with n+1 and peer 1 with the                at chunk 0. A cut output chunk is not
       rest of n, and they are merged together.              completed.
 
-R7    Peer 7 is masked out and ``rst_n`` pulses   serious   After a core reset the ring sends the       test=resets
-      alone. The core's mask returns to its                 committed configuration, and ``in_ready``
-      default and leaf 7 waits for a last that              stays low until it lands. A frame that
-      never comes. A ring write just after                  arrives in reset or before the third
-      ``ring_rst_n`` rises is lost without                  ``ring_clk`` edge is dropped and not
-      trace.                                                returned. S5 refines this.
+R7    Peer 7 is masked out and ``rst_n`` pulses   serious   After a core reset the ring sends the       test=resets, test=ring (frames
+      alone. The core's mask returns to its                 committed configuration, and ``in_ready``   sent during and right after each
+      default and leaf 7 waits for a last that              stays low until it lands. A frame whose     ring reset)
+      never comes. A ring write just after                  address byte arrives between the third
+      ``ring_rst_n`` rises is lost without                  ``ring_clk`` edge after ``ring_rst_n``
+      trace.                                                falls and the third edge after it rises is
+                                                            dropped and not returned. S5 refines this.
 
-R8    Peer 2's final lane-1 word has its last     serious   The flags are stored three times and        test=parity
-      bit flipped. The word is dropped with last            voted, and parity covers index and value.
-      taken as 0, and the lane stays a chunk                A failing word keeps its voted last.
+R8    Peer 2's final lane-1 word has its last     serious   The flags are stored three times and        test=parity, test=crowded (votes
+      bit flipped. The word is dropped with last            voted, and parity covers index and value.   case: a flag copy and then the
+      taken as 0, and the lane stays a chunk                A failing word keeps its voted last.        parity flipped in every buffer)
       ahead until reset.
 
-R9    k moves from 255 to 256 by two byte         serious   Shadow registers and one ``COMMIT`` write,  test=kchange
+R9    k moves from 255 to 256 by two byte         serious   Shadow registers and one ``COMMIT`` write,  test=kchange, test=ring
       writes, and the chunks between run with a             which crosses in one handshake and applies
       k of 0 or 511.                                        at one chunk.
 
-R10   Ten scan chains a partition. About 5,300    serious   Chains derived from the synthesized flop    planned: scan shift
-      flops a partition (6,700 with ten peers)              count at 450 a chain, about 14 a partition  simulation and
-      and 3,400 at the top exceed 500 a chain.              and 10 at the top.                          chain-length check, at
-                                                                                                        scan stitching
+R10   Ten scan chains a partition. About 5,300    serious   Chains derived from the synthesized flop    make check-floorplan-lane (chains,
+      flops a partition (6,700 with ten peers)              count at about 450 a chain. A partition     in CI). Planned: scan shift
+      and 3,400 at the top exceed 500 a chain.              has 17 chains of 454 or 455 flops, and the  simulation at scan stitching
+                                                            top has 16, one of them for ``ring_clk``.
 
-R11   A 60 ps SRAM clock lead set at SS is about  minor     The lead is set at FF, at least 45 ps       planned: hold at FF on
-      36 ps at FF, against 50 ps of macro hold              (about 75 ps at SS), and setup is           every SRAM input after
-      and 10 ps of uncertainty, which leaves 2              rechecked at the far bank inputs.           the clock tree (sign-off
-      to 7 ps.                                                                                          timing)
+R11   A 60 ps SRAM clock lead set at SS is about  minor     The lead is set at FF, at least 45 ps       planned: hold at FF on every SRAM
+      36 ps at FF, against 50 ps of macro hold              (about 75 ps at SS), and setup is           input after the clock tree
+      and 10 ps of uncertainty, which leaves 2              rechecked at the far bank inputs.           (sign-off timing)
+      to 7 ps.
 
-R12   About 5,300 scan flops of 0.365 um2 take    minor     The outline is derived from the flop        planned: floorplan check
-      60% of the 3,240 um2 budgeted for all                 count, 315 um by 60 um at 51.5%, and is     of 52% utilization in CI
-      cells, and the partition reaches 54%.                 replaced by the first synthesis.
+R12   About 5,300 scan flops of 0.365 um2 take    minor     The outline is derived from the             make check-floorplan-lane
+      60% of the 3,240 um2 budgeted for all                 synthesized netlist after the scan swap,    (utilization 48 to 57%, in CI)
+      cells, and the partition reaches 54%.                 403.92 um by 60.48 um at 52.1% after
+                                                            placement.
 
-S1    A commit enables peer 1 while lane 3 runs   serious   Chunks are numbered. A commit applies at    test=mask
+S1    A commit enables peer 1 while lane 3 runs   serious   Chunks are numbered. A commit applies at    test=mask (mask case)
       a chunk ahead of lane 0, so the change                one apply chunk E in every lane, later
       lands in different chunks in different                than any chunk begun or buffered, and E is
       lanes.                                                read in ``APPLY``. The ingress drops flits
                                                             of a peer in a chunk where it is disabled
                                                             (sections 4.2 and 7.3).
 
-S2    Last on the final survivor. The egress      serious   Last goes at the lane's final list          test=crowded,
-      cannot know within six cycles of the bank             position, on the element if it is sent,     test=workload
+S2    Last on the final survivor. The egress      serious   Last goes at the lane's final list          test=crowded, test=workload
+      cannot know within six cycles of the bank             position, on the element if it is sent,
       read that no later element survives.                  else in an end-only slot (section 6.2).
 
-S3    The eight-word reserve is shorter than the  serious   ``gmu_lane`` drives ``in_peer_ready`` per   test=lead,
-      ``in_peer_ready`` round trip, and                     peer. The reserve is 16 words against at    test=random_a,
-      ``gmu_lane`` had no port for its buffer               most 10 in flight, and the sender stops     test=random_b
-      space.                                                within four flits (sections 4.3 and 11).
+S3    The eight-word reserve is shorter than the  serious   ``gmu_lane`` drives ``in_peer_ready`` per   test=lead, test=random_a,
+      ``in_peer_ready`` round trip, and                     peer. The reserve is 16 words against at    test=random_b
+      ``gmu_lane`` had no port for its buffer               most 11 in flight, and the sender stops
+      space.                                                within four flits (section 4.3).
 
-S4    Peer 0 sends a long lane-0 list before      serious   Every flit of a peer carries the next       test=random_a,
-      ending its empty lane 1, and peer 1 the               element or the end of each unfinished       test=random_b
+S4    Peer 0 sends a long lane-0 list before      serious   Every flit of a peer carries the next       test=mask (skew and errors cases),
+      ending its empty lane 1, and peer 1 the               element or the end of each unfinished       test=random_a, test=random_b
       reverse. Each lane waits for an end that              lane, so an empty lane ends in the chunk's
       sits behind the other peer's full buffer.             first flit. A flit that breaks this is a
                                                             format error (sections 4.1 and 4.2).
@@ -115,8 +120,17 @@ S5    A ring reset alone in mid-chunk.            serious   ``in_ready`` is held
       held input cannot reach, so the input                 as an ordinary commit at its apply chunk
       stops for good.                                       while input continues (section 8).
 
-S6    No mapping from magnitude to bin. The       serious   bin = clamp(e - 80, 0, 63) of the FP32      test=crowded and every
-      partition, the egress and the model can               biased exponent, one power of two a bin,    run with exact output
+S6    No mapping from magnitude to bin. The       serious   bin = clamp(e - 80, 0, 63) of the FP32      test=crowded and every run with
+      partition, the egress and the model can               biased exponent, one power of two a bin,    exact output
       bin one value differently and send another            used by the partition, the egress and the
       set than the k largest.                               model (section 5.3).
-====  ==========================================  ========  ==========================================  ========================
+====  ==========================================  ========  ==========================================  ==================================
+
+``make check-floorplan-lane`` holds the placed partition to its utilization,
+macro keep-outs, pin sides, macro places, scan chains and routing layers.
+The flow checks are themselves tested in CI. ``make check-floorplan-fault``
+turns a buffer macro of the placed partition upside down and moves
+``in_valid`` to the east edge, and passes only when the floorplan check
+fails on that database and reports both faults. ``make check-macros-fault``
+passes only when the release check rejects a netlist that instantiates the
+withdrawn ``fakeram_256x64``.

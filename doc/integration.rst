@@ -14,14 +14,15 @@ The NIC places four copies of ``gmu``, one behind each 200 Gb/s fabric port.
 The copies share no state. Each is wired to its own port's receive and
 transmit pipelines and takes the chip's ``clk``. A copy takes every ring frame
 that reaches it, since a frame carries no block address, so each copy needs a
-ring connection of its own. A copy is a
-hard block of about 405 um west to east by 262 um, with the long axis west to
-east. The receive pipeline abuts its west edge and the transmit pipeline sits
-across a channel from its east edge. Sizes and the floorplan inside the block
-are derived in the Damietta-GMU design specification, section 9.
+ring connection of its own. A copy is a hard block of 494.64 um west to east
+by 262.44 um, with the long axis west to east. The receive pipeline abuts its
+west edge and the transmit pipeline sits across a channel from its east edge.
+Sizes and the floorplan inside the block are derived in the Damietta-GMU
+design specification, section 9.
 
-The block has not been through sign-off yet. Figures in these notes are the
-planned ones and are replaced by the sign-off run.
+Both levels have been synthesized and placed. The block has not been through
+the clock tree, routing or sign-off yet, so the timing figures in these notes
+are the budgets and are replaced by the sign-off run.
 
 2 Pin sides and budgets
 =======================
@@ -41,8 +42,14 @@ south   ``clk``, ``rst_n``, ``scan_*``          20% of period  ``clk`` at the mi
 ======  ======================================  =============  =====================================
 
 The handshakes go back to the same neighbour, so ``in_ready`` and
-``in_peer_ready`` carry the west budget and ``out_ready`` the east one. Every
-flit port is registered inside the block beside its pin.
+``in_peer_ready`` carry the west budget and ``out_ready`` the east one. The
+scan ports are timed against the clock of the chain they reach, 191 ps
+outside for ``clk`` chains and 1.6 ns for the ``ring_clk`` chain.
+
+Every port is registered inside the block beside its pin, with two
+exceptions. ``out_ready`` selects the hold of the east output registers, and
+``ring_in_valid`` reaches the ``ring_out_valid`` register through the frame
+logic.
 
 3 Clocks
 ========
@@ -56,17 +63,19 @@ Clock          func       shift       Notes
 ``ring_clk``   8 ns       10 ns       register ring, asynchronous to ``clk``
 =============  =========  ==========  ===========================================
 
-The block balances its own tree, partitions included, from the ``clk`` pin.
-The chip's tree only has to deliver ``clk`` to that pin with the latency that
-the block's timing views assume.
+The block balances its own tree, partitions included, from the ``clk`` pin
+at the middle of its south edge. The chip's tree only has to deliver ``clk``
+to that pin with the latency that the block's timing views assume.
 
 4 Resets
 ========
 
 ``rst_n`` and ``ring_rst_n`` are active low. They may be asserted at any time
-and released at any time, since each is synchronized inside the block. Their
-minimum low times are given below, and their derivation is in the
-Damietta-GMU design specification, section 7.
+and released at any time, since each is synchronized inside the block. Each
+takes effect at the third rising edge of its clock after the pin falls and
+ends at the third rising edge after it rises. Their minimum low times are
+given below, and their derivation is in the Damietta-GMU design
+specification, section 7.
 
 ==============  ======================================
 Reset           Minimum low time
@@ -97,17 +106,20 @@ The receive pipeline in front of the block must:
 
 The sections are those of the Damietta-GMU interface specification. The peers
 may be interleaved in any order that keeps each peer's own order. A sender
-that ignores ``in_peer_ready`` is stalled and not dropped, but it can hold up
+that obeys ``in_peer_ready`` leaves at least 4 of each buffer's 256 words
+free. A sender that ignores it is stalled and not dropped, but it can hold up
 the other peers and deadlock the unit.
 
 6 Ring master obligations
 =========================
 
 The ring master sends three-byte frames as the Damietta-GMU interface
-specification, section 7.1, sets out. It must:
+specification, section 7.1, sets out, and receives each byte back three
+``ring_clk`` cycles after it arrived. It must:
 
 * wait for the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises
-  before the first frame, since a frame before it is dropped and not returned,
+  before the first frame, since a frame whose address byte arrives earlier is
+  dropped and not returned,
 * write the shadow registers, then ``COMMIT``, and poll ``COMMIT`` until
   bit 0 reads 0 before the next commit,
 * read bit 1 of ``COMMIT`` to see a refused commit (an all-zero peer mask, or
@@ -115,7 +127,10 @@ specification, section 7.1, sets out. It must:
 * read ``APPLY_LO`` and ``APPLY_HI`` for the apply chunk E, and have the
   sender start or stop peers at E.
 
-A status bit can show up to three ``ring_clk`` cycles after it was set.
+A status bit can show up to three ``ring_clk`` cycles after it was set. A
+frame that is still being returned when a ring reset takes effect is dropped,
+and a frame whose address byte arrives in the two cycles before that can be
+taken or dropped.
 
 7 Output
 ========
@@ -129,26 +144,30 @@ by a core reset is not completed.
 ======
 
 Scan is full, with inverting chains of ``SDFHx1`` flops, and shifts with both
-clocks at 10 ns and ``scan_en`` high. The chains hold 450 flops as planned and
-500 at most. ``SCAN_PORTS`` is planned at 66 (14 chains in each partition and
-10 at the top) and is set by the flop count of the first synthesis. The chain
-count of the delivered netlist is the one to use.
+clocks at 10 ns and ``scan_en`` high. The chains hold 500 flops at most.
+Each partition has 17 chains of 454 or 455 flops, and the top has 15
+``clk`` chains and one ``ring_clk`` chain. ``SCAN_PORTS`` is therefore
+16 + 4 x 17 = 84 scan inputs and as many outputs. The chain count of the
+delivered netlist is the one to use.
 
 9 Power
 =======
 
 The block carries its own grid up to M9 and expects the chip's supply bumps
-over it on M9. The static IR drop limit of 3% a rail is used inside the block,
-1.0% in the partitions and 2.0% at the top, so the chip's supply network up to
-the bumps has to be budgeted apart from it. The macros are counted at 1.2 mW
-for each of the 64 ``fakeram7_128x64`` and 3 mW for each of the four
-``fakeram_256x128``, 88.8 mW a copy with every macro active.
+over it on M9, at the bump sites of its sign-off configuration (a 50 um grid
+on the M9 straps). The static IR drop limit of 3% a rail is used inside the
+block, 1.0% in the partitions and 2.0% at the top, so the chip's supply
+network up to the bumps has to be budgeted apart from it. The macros are
+counted at 1.2 mW for each of the 64 ``fakeram7_128x64`` and 3 mW for each of
+the four ``fakeram_256x128``, 88.8 mW a copy with every macro active.
 
 10 Hand-off views
 =================
 
-The Makefile builds the hand-off views from a clean checkout and the
-installed tools. They are listed below.
+The Makefile builds both levels from a clean checkout and the installed
+tools through placement, and writes the partition's LEF and its slow, typical
+and fast Liberty views for the top. The hand-off views below are planned for
+the end of the flow.
 
 ===========  ==========================  ==========================================
 View         Corners                     Content
@@ -163,8 +182,8 @@ SPEF         the kit's one RC set        extracted parasitics of both levels
 SDC          ``func`` and ``shift``      constraints of both levels, by mode
 ===========  ==========================  ==========================================
 
-The memory release's macro list is written by the flow's set-up step from the
-installed kit, and it leaves out the withdrawn ``fakeram_256x64``.
+The memory release's macro list is written by the flow's ``macros`` target
+from the installed kit, and it leaves out the withdrawn ``fakeram_256x64``.
 
 11 Buffer read-cycle slack
 ==========================

@@ -15,8 +15,8 @@ NIC. For each gradient chunk, up to ``PEERS`` fabric peers send sparse lists
 of 48-bit elements (32-bit index, BF16 value). The unit merges the lists by
 index, adds the values of equal indices in FP32, keeps the k elements of
 largest magnitude and sends them east, rounded to BF16, in the input flit
-format. ``PEERS`` is 8 in this release and may be set from 6 to 10 after the
-first synthesis.
+format. ``PEERS`` is 8 in this release. The RTL accepts any value from 6 to
+10, and section 9.3 gives the reason for keeping 8.
 
 The NIC carries four copies of the unit, one for each 200 Gb/s fabric port.
 The copies share nothing. Each is built in ASAP7 and closed at 1.05 GHz
@@ -33,78 +33,101 @@ Module         Copies  Function                                      Macros
 
 With ``PEERS`` = 8 a copy holds 4 x 16 + 4 = 68 SRAM macros. Ports,
 registers and the rules seen at them are given in the Damietta-GMU interface
-specification. This document describes how the unit is built. Figures marked
-"estimate" rest on the planned cell counts or on the macros' typical-only
-timing views, and are replaced by the first synthesis or the first sign-off
-run.
+specification. This document describes how the unit is built. Sizes and
+counts are those of the first synthesis and placement of both levels. Figures
+marked "estimate" rest on the macros' typical-only timing views or on the
+plan, and are replaced by the sign-off run.
 
 2 Partition gmu_lane
 ====================
 
-The lane pipeline runs west to east: input register, eight per-peer buffers,
-leaf controllers and leaf FIFOs, a tournament tree of seven merge nodes, and
-the output stage. All outputs of the partition are registered, and its reset
-is the top's synchronized ``rst_n``, registered once more inside the
-partition.
+The lane pipeline runs west to east: boundary registers, input queue, eight
+per-peer buffers, leaf controllers and leaf FIFOs, a tournament tree of seven
+merge nodes, and the output stage. The partition's reset is the top's
+synchronized ``rst_n``, registered once more inside the partition.
 
-2.1 Input register and word format
-----------------------------------
+2.1 Boundary registers
+----------------------
 
-The input register takes one word a cycle from the top and writes it to the
-buffer of its peer. Elements and end-only tokens are both written. The stored
-word uses 55 of the macro's 64 bits, as follows.
+Every input of the partition except ``out_ready`` passes one flop beside its
+pin before it meets any logic. The ``in_*`` and ``cfg_*`` inputs are
+registered in the same stage, so the configuration still reaches the leaves
+no later than the words of its chunk. ``out_ready`` selects the load of the
+east output register (section 2.9), because a registered source that waited
+for a registered copy of ready would send a word twice or run at half rate.
+Every output of the partition is driven from a register.
+
+2.2 Input queue and word format
+-------------------------------
+
+A word in the boundary register is taken into a three-entry input queue in
+the following cycle, because ``in_ready`` is registered and a transfer is
+known only once it has been registered. ``in_ready`` is high while the queue
+holds at most one word, which leaves room for the word that brings it to two
+and the word behind it. The queue stores the peer one-hot, so each buffer
+takes its write request from a flop of the queue head. A word whose peer is
+not below ``PEERS`` is dropped at the head.
+
+The head is written to the buffer of its peer. Elements and end-only tokens
+are both written. The stored word uses 55 of the macro's 64 bits, as follows.
 
 ==========  =====  ===================================================
 Field       Bits   Content
 ==========  =====  ===================================================
-flags       6      {elem, last}, stored three times
-parity      1      even parity over index and value
-index       32     element index
-value       16     BF16 value
+flags       6      {elem, last}, stored three times (bits 54 to 49)
+parity      1      even parity over index and value (bit 48)
+index       32     element index (bits 47 to 16)
+value       16     BF16 value (bits 15 to 0)
 unused      9      written as zero
 ==========  =====  ===================================================
 
-The peer is not stored, because each buffer holds one peer. A word whose
-buffer is full waits in the input register with ``in_ready`` low. This only
-happens when the sender ignores ``in_peer_ready``.
+The peer is not stored, because each buffer holds one peer. A head whose
+buffer is full stays in the queue, and ``in_ready`` falls once a second word
+is held. This happens only when the sender ignores ``in_peer_ready``.
 
-2.2 Per-peer buffers
+Error injection acts on the head as it is written. Kind 1 flips copy 0 of
+the last flag, and kinds 0 and 2 flip the parity bit.
+
+2.3 Per-peer buffers
 --------------------
 
 Each peer has a buffer of 256 words, built from two ``fakeram7_128x64``
-macros banked by depth. Even word addresses are in bank 0 and odd addresses in
-bank 1, and the macro address is the word address shifted right by one. Only
-the addressed bank is enabled. All macro pins are driven from registers.
+macros banked by depth. Even word addresses are in bank 0 and odd addresses
+in bank 1, and the macro address is the word address shifted right by one.
+Only the addressed bank is enabled. The address, enable and write enable of
+each bank and the write data are driven from registers.
 
 A write and a read of one buffer proceed in the same cycle when they fall in
 different banks. When they fall in the same bank, the write goes first and
 the read waits one cycle. The write pointer has then moved to the other bank,
 so the two stay apart while both stream. A collision can recur only after the
-writer has paused, and the pause has left the reader one word less to fetch,
-so the reads of a buffer keep pace with its writes. A read may be started for a
-word once its write has been registered on an earlier edge.
+writer has paused, and the pause has left the reader one word less to fetch.
+The reads of a buffer therefore keep pace with its writes.
 
-2.3 Two-cycle read
+2.4 Two-cycle read
 ------------------
 
-A buffer read takes two cycles. In cycle 1 the registered address and bank
-select drive the macros. In cycle 2 the macro output passes the 2:1 bank mux
-and is captured in the leaf register. The mux select is the bank bit
-registered a second time, in step with the macro output, because the first
-copy already belongs to the next read. An assertion in the RTL checks that
-the select used at the mux is the bank of the read started two cycles before.
+A buffer read takes two cycles after it is started. In cycle 1 the registered
+address and bank enable drive the macro. In cycle 2 the macro output passes
+the 2:1 bank mux and is captured in the leaf register. The mux select is the
+bank bit registered a second time, in step with the macro output, because
+the first copy already belongs to the next read. The assertion
+``mux_follows_read`` checks that the select used at the mux is the bank of
+the read started two cycles before.
 
-2.4 Leaf controller and leaf FIFO
+2.5 Leaf controller and leaf FIFO
 ---------------------------------
 
-The leaf controller starts reads ahead against the credit of the leaf FIFO,
-one read a cycle at most. At the FIFO output the three copies of the flags
-are voted and parity is checked over index and value. A word that fails
-parity loses its element, keeps its voted last flag and pulses
-``stat_parity_error[p]``. A parity error on a word that carries last
-therefore ends the list at that word and cannot move a chunk boundary.
+The buffer starts reads ahead against the credit of the leaf FIFO, one read
+a cycle at most. As a word enters the leaf FIFO, the three copies of its
+flags are voted and parity is checked over index and value. A word that
+fails parity loses its element and keeps its voted last flag, and
+``stat_parity_error[p]`` pulses when it leaves the FIFO. A parity error on a
+word that carries last therefore ends the list at that word and cannot move a
+chunk boundary. A word left with neither element nor last is dropped by the
+leaf without reaching the node.
 
-2.5 Mask rule at the leaf output
+2.6 Mask rule at the leaf output
 --------------------------------
 
 Each leaf counts the chunks it has delivered to its node (c, modulo 1,024,
@@ -112,126 +135,154 @@ Each leaf counts the chunks it has delivered to its node (c, modulo 1,024,
 bit p of ``cfg_peer_mask`` if c is at or after ``cfg_mask_chunk``, and keeps
 its enable of the previous chunk otherwise. The decision for chunk c is taken
 only when the leaf FIFO holds a word or chunk c has begun at the input (c is
-before ``cfg_chunk_begun``). An enabled leaf presents FIFO words until it has
-presented the one with last. A disabled leaf presents one end-only token for
-chunk c without popping its FIFO. After reset the enable bits are 1, and the
-top drives the committed mask with ``cfg_mask_chunk`` = 0 before any word
-arrives.
+before ``cfg_chunk_begun``). The next chunk is decided in the cycle that ends
+the current one, so a chunk boundary costs no cycle. An enabled leaf presents
+FIFO words until it has presented the one with last. A disabled leaf presents
+one end-only token for chunk c without popping its FIFO. After reset the
+enable bits are 1, and the top drives the committed mask with
+``cfg_mask_chunk`` = 0 before any word arrives.
 
 Because the apply chunk of a commit is later than any chunk begun or
 buffered, no leaf has decided that chunk when the new mask arrives, and all
 four lanes change in the same chunk (Damietta-GMU interface specification,
 section 7.3).
 
-2.6 Tournament tree and node loop
+2.7 Tournament tree and node loop
 ---------------------------------
 
-Seven two-input merge nodes form a tree of four, two and one for
-``PEERS`` = 8, with leaves 2k and 2k+1 feeding level-1 node k. Each node has
-a FIFO after it. An element head has the key {0, index}. An input whose list
-has ended in this chunk (its final element has been popped, or its head is an
-end-only token) presents the key {1, 32'b0}. A node acts only when its output
-FIFO has credit and both inputs are known.
+The tree is the full binary tree of the next power of two at or above
+``PEERS``, so every leaf is equally far from the root. Streams are numbered
+as a heap, with the root at 1, the children of k at 2k and 2k+1, and leaf p
+at ``LEAF_BASE`` + p. For ``PEERS`` = 8 the tree has seven nodes in levels of
+four, two and one. Each node has a FIFO after it.
 
-The node pops the input with the smaller key, and on equal element keys pops
-both and adds the values. The element it emits carries last only when both
-inputs have ended after the pop. When both inputs have ended and no element
-is left, the node emits one end-only token. The last flag thus rides on a
-list's final element, and an end-only token appears only for an empty list or
-when a sibling's end arrives after the final element.
+A missing leaf, and a subtree without leaves, is a constant end-only stream,
+as from a peer whose list is always empty. A node fed by one passes its other
+input with a node's latency and the same sum order, and synthesis removes its
+comparator and adder. Without the padding a shorter branch would hold the
+root at the start of every chunk that finds the tree empty, two cycles a
+chunk at ``PEERS`` = 6. Every ``PEERS`` from 6 to 10 therefore merges at one
+element a cycle.
 
-The 33-bit compare, the equal test, the pop and the head mux form a loop of
-one cycle, which sets the rate of one element a cycle. Pipelining cannot
-split it, so the head registers sit beside the comparator and nothing else
-enters the loop.
+A node acts only when its output FIFO has credit and both inputs are known.
+An input whose list has ended in this chunk keeps an ended bit, and its head
+already belongs to the next chunk. The node pops the input with the smaller
+index, and on equal indices pops both and adds the values. An element carries
+last only when both inputs have ended after the pop. When both inputs have
+ended and no element is left, the node emits one end-only token. The last
+flag thus rides on a list's final element, and an end-only token appears only
+for an empty list or when a sibling's end arrives after the final element.
 
-2.7 FP32 adder
+The two index compares, the pop and the head mux form a loop of one cycle,
+which sets the rate of one element a cycle. Pipelining cannot split it. Every
+other term of the pop comes from registers through a few gates, so each pop is
+one AND-OR after the comparators.
+
+2.8 FP32 adder
 --------------
 
-The adder runs in two stages behind the node loop. The first aligns the
-operands and the second adds, normalizes and rounds. An element that meets no
-equal index passes through both stages unchanged, so the order of a node's
-output is kept. BF16 values enter the tree widened to FP32 by sixteen low
-zero bits. Rounding, flushing and the special values follow the
-Damietta-GMU interface specification, section 5.2.
+The adder runs in two stages behind the node loop. The operands are put in
+magnitude order in the merge cycle, beside the index compare. The first stage
+aligns and adds, with a separate subtractor for exponents at most one apart
+that also gives the leading-zero count. The second stage normalizes and
+rounds. An element that meets no equal index passes through both stages
+unchanged, so the order of a node's output is kept. BF16 values enter the
+tree widened to FP32 by sixteen low zero bits. Rounding, flushing and the
+special values follow the Damietta-GMU interface specification, section 5.2.
 
-2.8 FIFO depths
+2.9 FIFO depths
 ---------------
 
-Each FIFO, the leaf FIFO included, is one entry deeper than its credit loop.
-A loop of L cycles needs L credits for one stream to run at one element a
-cycle, and the extra entry absorbs a one-cycle read delay after a bank
-collision. The planned loops are given below, and the RTL sets each depth
-from the loop it builds, by this rule.
+Each FIFO of the tree, the leaf FIFO included, is one entry deeper than its
+credit loop. A loop of L cycles needs L credits for one stream to run at one
+element a cycle, and the extra entry absorbs a one-cycle read delay after a
+bank collision. The loops and depths of the RTL are given below. The boundary
+registers and the input queue feed the buffers' write side and are in
+neither loop.
 
 ==========  ====================================================  =====  =====
 FIFO        Loop                                                  Loop   Depth
 ==========  ====================================================  =====  =====
-leaf        read start, address register, macro read into the     5      6
-            leaf register, FIFO write, pop and credit return
-node        pop, adder stage 1, adder stage 2 and FIFO write,     4      5
-            parent pop, credit return
+leaf        pop, credit, address register, macro read, leaf       5      6
+            register and head
+node        pop, credit, adder stage 1, adder stage 2 and head    4      5
 ==========  ====================================================  =====  =====
 
-2.9 Output stage and bin
-------------------------
+2.10 Output stage and bin
+-------------------------
 
-The output stage converts the root's stream into ``out_``, computes
-``out_bin`` from the FP32 value and registers both at the east edge. The
-mapping from exponent to bin is the one of the Damietta-GMU interface
-specification, section 5.3, which the egress and the reference model use as
-well. An end-only token has bin 0. A two-entry skid buffer
-takes ``out_ready``, so no combinational path runs from ``out_ready`` to
-``out_valid``.
+The output stage takes the root's stream into the east output register and
+computes ``out_bin`` from the FP32 value. The mapping from exponent to bin is
+the one of the Damietta-GMU interface specification, section 5.3, which the
+egress and the reference model use as well. An end-only token leaves with
+zero index, value and bin. A skid entry beside the output register takes a
+word popped from the root while ``out_ready`` is low, and the root is popped
+only while the skid entry is empty. ``out_ready`` therefore only selects the
+load of the output register and reaches no other logic.
 
 3 Top gmu
 =========
 
-The top has seven units. The ingress is placed on the west strip, the
-partitions in a column east of it, and the selection and egress in the east
-region (section 9).
+The top has seven units: ingress, configuration, four result writers and
+banks, histogram, threshold picker, egress and the ring node. The partitions
+stand in a column between the ingress strip and the east region (section 9).
 
 3.1 Ingress
 -----------
 
-The ingress registers ``in_flit`` and ``in_valid`` beside the west pins and
-runs the tag, mask, format and lane checks (Damietta-GMU interface
-specification, section 4.2). It keeps, for each peer, an ended bit per lane
-and the input chunk number, and it keeps ``begun``, which is 1 + the highest
-input chunk number of any flit that has passed the tag and mask checks. Each
-accepted flit is split into four lane words, and a blank or ignored slot makes
-no word. Each lane has a two-entry skid buffer and a register stage to its
-partition's ``in_`` port. Between ``in_flit`` and a partition there are
-therefore four words of storage a lane at most (edge register, two skid
-entries, output register), which the reserve of section 5.5 counts.
+``in_valid`` goes to a register without reset, and ``in_flit`` to one that
+loads whenever it is free, so neither pin meets logic of its own. A transfer
+is known a cycle later from the registered valid and the ``in_ready`` that was
+shown with it. The ingress then runs the tag, mask, format and lane checks
+(Damietta-GMU interface specification, section 4.2). It keeps, for each peer,
+an ended bit per lane and the input chunk number, and it keeps ``begun``,
+which is 1 + the highest input chunk number of any flit that has passed the
+tag and mask checks. Each accepted flit is split into four lane words, and a
+blank or ignored slot makes no word. Each lane has a two-entry skid buffer and
+a register stage to its partition's ``in_`` port. Between ``in_flit`` and a
+partition there are therefore four words of storage a lane at most (flit
+register, two skid entries, partition register), which the reserve of
+section 5.5 counts.
 
-``in_ready`` is registered. Bit p of ``in_peer_ready`` is the registered AND
-of bit p of the four partitions, forced low in reset and until the
-configuration has landed after a core reset. When a commit enables a peer
-that was disabled, the peer's input chunk number is set to the apply chunk.
+``in_ready`` is registered. While it is high a transfer is assumed, because
+``in_valid`` is not seen until its register has it. Bit p of
+``in_peer_ready`` is the registered AND of bit p of the four partitions. Both
+are forced low in reset and until the configuration has landed after a core
+reset.
+
+A commit lands in the ingress, beside the per-peer state that it changes,
+and the configuration unit follows a cycle later. When a commit enables a
+peer that was disabled, the peer's input chunk number is set to the apply
+chunk. A flit in the check stage that may open chunk ``begun`` delays a
+landing, so the apply chunk stays beyond every accepted flit.
 
 3.2 Result writer
 -----------------
 
 Each lane has a writer and a ``fakeram_256x128`` result bank. The writer
-packs two merged elements of 64 bits ({index, FP32 value}) into a 128-bit
-word, position 2w in the low half and 2w+1 in the high half, and writes word
-w to the bank half that the chunk's parity selects (address
+takes the partition's output into a two-entry receive FIFO, because its
+``out_ready`` is registered and one word can follow a full FIFO's ready
+falling. It packs two merged elements of 64 bits ({index, FP32 value}) into a
+128-bit word, position 2w in the low half and 2w+1 in the high half, and
+writes word w to the bank half that the chunk's parity selects (address
 {chunk parity, w[6:0]}). A lane holds at most chunk size / 4 elements of a
-chunk, 256 at the largest size, which fill 128 words. One half therefore holds
-a chunk and a bank holds two.
+chunk, 256 at the largest size, which fill 128 words. One half therefore
+holds a chunk and a bank holds two.
 
 The bank is single-port. A free-running cycle-parity bit gives even cycles to
 the writer and odd cycles to the egress reader. The writer needs one access
 in two cycles at one element a cycle, and the reader needs one in two cycles
-at one flit a cycle, so both run at full rate and do not meet.
+at one flit a cycle, so both run at full rate and do not meet. The macro
+pins are driven from the bank port's registers, except the write data, which
+the writer holds until the write ends.
 
 The writer of chunk n+2 may start in the half that chunk n is still leaving.
 It waits, holding ``out_ready`` low to its partition, while its word address
 is not below the reader's, and until its histogram bank has been cleared.
-Elements beyond chunk size / 4 are dropped and set ``overflow``, and the last
-kept position carries last. The writer records each chunk's element count
-and sends each kept element's bin to the histogram.
+Both tests are registered a cycle ahead, which can only delay a pop. Elements
+beyond chunk size / 4 are dropped and set ``overflow``, and the last kept
+position carries last. The writer records each chunk's element count and
+sends each kept element's bin to the histogram.
 
 3.3 Histogram
 -------------
@@ -240,19 +291,19 @@ The histogram has two banks of 64 counters of 11 bits (2 x 64 x 11 = 1,408
 flops), selected by chunk parity. A chunk holds at most 1,024 merged
 elements, which needs 11 bits. The histogram takes four updates a cycle, one
 from each lane, and the lanes may be in different chunks. Updates to one bin
-in one cycle all count. A chunk is complete when all four lanes have written
-their last.
+in one cycle all count. A chunk is complete when all four writers have moved
+past it.
 
 3.4 Threshold picker
 --------------------
 
-The picker sums a complete bank from bin 63 downwards, eight bins a cycle,
-and finds the threshold bin T and the number of bin-T elements that may still
-be sent (Damietta-GMU interface specification, section 6.1). The scan takes
-64 / 8 = 8 cycles, which leaves 4 of the 12 cycles for the last update to
-land and for T and the budget to be registered. T is therefore known within
-12 cycles of the chunk's end in the last lane. The picker then clears the
-bank.
+The picker reads a complete bank from bin 63 downwards, eight bins a cycle,
+forms the prefix sums of each group in three adder levels and finds the
+threshold bin T and the number of bin-T elements that may still be sent
+(Damietta-GMU interface specification, section 6.1). The eight group reads
+take eight cycles, and the start, the prefix stage and the search add three
+more. T is therefore registered within 12 cycles of the chunk's end in the
+last lane. The bank is cleared as its last group is read.
 
 3.5 Egress
 ----------
@@ -266,36 +317,47 @@ flits are built as the Damietta-GMU interface specification, section 6.2,
 sets out. The last flag goes at each lane's final list position, found from
 the writer's count, so no look-ahead over later survivors is needed.
 
-The path from a bank read to ``out_flit`` is six cycles at most. The planned
-split is given below.
+The stages from the start of a bank read to ``out_flit`` are given below,
+counted in clock edges.
 
 =====  ===================================================================
-Cycle  Work
+Edge   Work
 =====  ===================================================================
-1      bank access, data registered at the bank pins
-2      bin of each element, compare with T, bin-T budget over the lanes
-3      BF16 rounding
-4      flit assembly (last, end-only slots, positions without a flit)
-5      write to the output FIFO
-6      ``out_flit`` and ``out_valid`` registered at the east edge
+1      read address and enable registered at the bank pins
+2      macro access
+3      BF16 rounding and bin compares of both positions, registered
+4      survivors, bin-T budget and flit of position 2w, loaded into the
+       east registers, or into the output FIFO while it holds flits
+5      the same for position 2w+1
 =====  ===================================================================
 
-A bank read in flight cannot be stopped, so reads are started against the
-credit of the output FIFO, which takes the stall when ``out_ready`` is low.
-``out_ready`` is registered at the east edge.
+A flit therefore leaves within five cycles of its read when the output FIFO
+is empty, inside the six cycles that the interface specification allows. A
+bank read in flight cannot be stopped, so each read takes two credits of the
+output FIFO, one per position, and the FIFO takes the stall when
+``out_ready`` is low. ``out_ready`` selects only the hold of the east
+registers, and every other use takes a registered copy.
 
 3.6 Ring node and crossings
 ---------------------------
 
-The ring node runs on ``ring_clk`` in the north-east corner, under its pins.
-It takes and returns the three-byte frames, holds the shadow registers, and
-keeps a transfer register that holds the committed configuration stable for
-the whole handshake. The register map and frame rules are those of the
-Damietta-GMU interface specification, section 7.
+The ring node runs on ``ring_clk``. Its pins are on the north edge near the
+north-east corner. It takes and returns the three-byte frames, holds the
+shadow registers, and keeps a transfer register that holds the committed
+configuration stable for the whole handshake. The register map and frame
+rules are those of the Damietta-GMU interface specification, section 7.
+
+Each byte of a frame is returned three ``ring_clk`` cycles after it arrived,
+so a frame is known to be whole before its first byte goes back. The address
+byte goes back at the edge that samples the third byte, which makes
+``ring_in_valid`` the one input that passes through logic into an output
+register (``ring_out_valid``). The pin has about 4.8 ns of the 8 ns period
+for it. A frame acts while its address byte is on the way back.
 
 Signals cross between the clocks in two ways only:
 
-* levels through a two-flop synchronizer wrapper,
+* levels through a two-flop synchronizer wrapper (``gmu_sync``,
+  ``gmu_reset_sync``),
 * data held stable and qualified by a synchronized four-phase request and
   acknowledge.
 
@@ -314,9 +376,8 @@ the other domain's reset and returns to idle while that domain is in reset.
 ``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer of their own
 clock. The synchronized core reset is registered once more and drives the
 partitions' ``rst_n``. No flop has an asynchronous reset, because the scan
-flop has none. Synchronizers and clock gates are instantiated through
-wrappers, and a clock gate is an ``ICGx1`` with SE on ``scan_en``. The clocks
-and resets are given in sections 6 and 7.
+flop has none. The RTL has no clock gates, and the flow keeps ``ICG`` cells
+out of synthesis. The clocks and resets are given in sections 6 and 7.
 
 4 Memory release
 ================
@@ -340,20 +401,23 @@ The buffers are two ``fakeram7_128x64`` banked by depth, for three reasons:
 * Each buffer is written by the input and read by its leaf in the same cycle.
   Split by width, both macros take each access, so a write and a read still
   collide in each cycle. Banked by depth, they proceed together whenever they
-  fall in different banks, and streaming pointers stay apart (section 2.2).
+  fall in different banks, and streaming pointers stay apart (section 2.3).
 * Only the addressed bank is enabled, so an access costs one macro's power
   and not two.
-* Two 21.6 um banks and a 16.8 um band fill the 60 um partition height, which
-  puts each bank beside the logic slice of its buffer (section 9.2).
+* Two 21.6 um banks and a 17.28 um band fill the 60.48 um partition height,
+  which puts each bank beside the logic slice of its buffer (section 9.2).
 
 The cost is 20.1 um2 a buffer (2.9%) and a 2:1 mux in the read cycle. The
 read still reaches its leaf in two cycles, with the mux inside cycle 2
-(section 2.3), and its slack is estimated in section 11.
+(section 2.4), and its slack is estimated in section 11.
 
-The flow's set-up step writes the release's macro list from the installed kit,
-without the withdrawn shape, and the build fails when any netlist or
-floorplan uses a macro that is not on that list. The check must reject a
-small netlist that instantiates ``fakeram_256x64``.
+The flow's ``macros`` target writes the release's macro list from the
+installed kit, without the withdrawn shape. Synthesis, floorplan and
+``make check-macros`` fail when a netlist or database uses a macro that is
+not on that list, the partition ``gmu_lane`` aside at the top.
+``make check-macros-fault`` runs the check on a small netlist that
+instantiates ``fakeram_256x64`` and passes only when the check exits with 1
+and names that macro.
 
 5 Throughput
 ============
@@ -369,11 +433,12 @@ cycle is one flit a cycle, and one word a cycle into each lane.
 5.2 Merge rate
 --------------
 
-Each lane merges one element a cycle, set by the node loop (section 2.6).
+Each lane merges one element a cycle, set by the node loop (section 2.7).
 With disjoint indices each input word becomes one merged element, so the
 lane takes one word a cycle, and equal indices only reduce the output. A
 chunk of 1,024 positions with indices spread evenly gives 256 elements a lane
-and takes 256 cycles. The rate does not depend on ``PEERS``.
+and takes 256 cycles. The padded tree makes the rate independent of
+``PEERS`` from 6 to 10.
 
 Two details keep the rate:
 
@@ -382,7 +447,7 @@ Two details keep the rate:
   The last flag rides on the final element instead, and an end-only token is
   sent only for an empty list.
 * With the leaf FIFO as deep as its loop of five cycles, one peer's stream
-  runs at 4/5. Each FIFO is one entry deeper than its loop (section 2.8).
+  runs at 4/5. Each FIFO is one entry deeper than its loop (section 2.9).
 
 Buffer reads take two cycles but are pipelined, one started a cycle, so they
 add latency and no loss of rate.
@@ -391,42 +456,44 @@ add latency and no loss of rate.
 ------------------
 
 A histogram bank and a result-bank half serve chunk n and then chunk n+2.
-T is known within 12 cycles of chunk n's end and the bank is cleared after
-it. At one flit a cycle, a chunk of 16 flits takes at least 16 cycles at the
+T is known within 12 cycles of chunk n's end and the bank is cleared by then.
+At one flit a cycle, a chunk of 16 flits takes at least 16 cycles at the
 input, so chunk n+1 covers the 12 cycles and chunk n+2 does not wait for
 selection over a run of chunks. Back-to-back chunks of 16 flits or more
 therefore run at the full rate. Shorter chunks are accepted at one chunk
 every 16 cycles without loss (Damietta-GMU interface specification,
-section 10). Short stalls of a lane's merge, when it gets
-ahead of selection, are taken up by the per-peer buffers.
+section 10). Short stalls of a lane's merge, when it gets ahead of
+selection, are taken up by the per-peer buffers.
 
 5.4 Egress rate
 ---------------
 
 The egress reads one bank word in two cycles and each word holds two
-positions, so it sends one flit a cycle. The path from a bank read to
-``out_flit`` is six cycles at most (section 3.5). This bounds latency and
-does not limit the rate, but it is the reason the result banks are placed at
-the east edge.
+positions, so it sends one flit a cycle. A flit leaves within five cycles of
+its bank read while the output FIFO is empty (section 3.5). This bounds
+latency and does not limit the rate, but it is the reason the result banks
+are placed at the east edge.
 
 5.5 Reserve behind in_peer_ready
 --------------------------------
 
-Bit p of ``in_peer_ready`` is high while buffer p of every lane has at least
-16 free words. The words that can still arrive after a buffer's free space
-falls below 16 are counted below.
+A partition counts a word as used from the cycle it stands in the boundary
+register until its buffer read is started, which frees its slot. Bit p of
+``in_peer_ready`` is high while buffer p of every lane has at least 16 free
+words by that count. The words that can still arrive after the word that
+leaves fewer than 16 free are counted below.
 
 =============================================================  =====
 Source                                                         Words
 =============================================================  =====
-flits taken while the news reaches the pin (two registers)     2
+the news passes the boundary, credit and top registers         3
 words already in the top's input pipeline                      4
 flits the sender may offer after sampling the bit low          4
-total in flight                                                10
+total in flight                                                11
 =============================================================  =====
 
-At most 10 words follow a buffer that has 15 free, so at least 5 words stay
-free. A sender that ignores the bit is stalled and not dropped.
+At most 11 words follow a buffer that has 15 free, so at least 4 of its 256
+words stay free. A sender that ignores the bit is stalled and not dropped.
 
 6 Clocks
 ========
@@ -436,33 +503,38 @@ The clocks are given below.
 =============  =========  =========  =============================================
 Clock          Period     Mode       Enters
 =============  =========  =========  =============================================
-``clk``        952 ps     func       middle of the south edge
+``clk``        952 ps     func       middle of the south edge, on M5
 ``ring_clk``   8 ns       func       north edge, asynchronous to ``clk``
 both           10 ns      shift      as in func
 =============  =========  =========  =============================================
 
 Setup uncertainty is 30 ps and hold uncertainty 10 ps. The top tree drives
 the ingress, the four partition clock pins, the east region and the four
-result banks. The partitions' insertion delay, taken from their timing views,
-is balanced by the top tree. Clock wires are estimated on M5 (19 ohm/um,
-against the platform's default of 51 ohm/um).
+result banks. Each partition's clock pin is at the middle of its south edge,
+where the top reaches it through the channel below the partition, and the
+partition's own tree starts there. The partitions' insertion delay, taken
+from their timing views, is to be balanced by the top tree. Clock wires are
+estimated on M5 (19 ohm/um, against the platform's default of 51 ohm/um).
 
-In both levels the SRAM clock pins hang on the register tree ahead of the
-registers that drive them. The lead is set at FF, at least 45 ps there, which
-is about 75 ps at SS. The macros need 50 ps of hold and 10 ps of uncertainty
-is added. The registers' clock-to-output and wire at FF give 26 to 31 ps
-(estimate), so the hold margin at the macro inputs is 45 + 26 - 60 = 11 ps to
-45 + 31 - 60 = 16 ps, without strings of hold buffers. A lead of 60 ps set at
-SS would shrink to about 36 ps at FF and leave 2 to 7 ps. The lead adds about
-75 ps to the read cycle at SS and takes it from the cycle into the macro
-(section 11).
+The SRAM clock pins are planned to hang on the register tree ahead of the
+registers that drive them, in both levels. The lead is to be set at FF, at
+least 45 ps there, which is about 75 ps at SS. The macros need 50 ps of hold
+and 10 ps of uncertainty is added. The registers' clock-to-output and wire at
+FF give 26 to 31 ps (estimate), so the hold margin at the macro inputs is
+45 + 26 - 60 = 11 ps to 45 + 31 - 60 = 16 ps, without strings of hold
+buffers. A lead of 60 ps set at SS would shrink to about 36 ps at FF and
+leave 2 to 7 ps. The lead adds about 75 ps to the read cycle at SS and takes
+it from the cycle into the macro (section 11). Until the clock tree stage the
+macro clock pins stay on the register net, and hold at the macro inputs is
+read with ideal clocks only.
 
 7 Resets
 ========
 
 Both resets are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer of its own clock, and all flops are reset
-synchronously. What
+synchronously. A reset takes effect at the third rising edge of its clock
+after the pin falls and ends at the third rising edge after it rises. What
 each reset clears, and what follows it, is given in the Damietta-GMU
 interface specification, section 8. The minimum lengths are derived below.
 
@@ -479,35 +551,42 @@ The ring side must see a core reset through its synchronizer, which can
 take up to three ``ring_clk`` periods. Four periods leave one edge to spare.
 The ``clk`` side reaches the flops of a partition within five edges
 (two synchronizer flops, the top's register, the partition's register and the
-flop itself), far inside 34 cycles. A ring reset is seen by the ``clk`` side
-within three ``clk`` cycles, so four ``ring_clk`` periods cover both sides.
+flop itself), far inside 34 cycles. A ring reset reaches the ring's flops at
+the third ``ring_clk`` edge, and the ``clk`` side sees it within three ``clk``
+cycles after that, so four ``ring_clk`` periods cover both sides.
 
 8 Scan
 ======
 
-Scan is full, with ``SDFHx1`` flops. The cell has only a QN output, so each
-chain inverts. Chains stay inside one partition or the top, hold 450 flops as
-planned and 500 at most, and ``ring_clk`` flops are on chains of their own.
-No chain ends on the first stage of a synchronizer. Both clocks shift at
-10 ns, so a chain of 450 flops loads in 4.5 us. A scan shift simulation
-through every chain and a check of the chain lengths are planned for the scan
-stitching stage.
+Scan is full, with ``SDFHx1`` flops swapped in ahead of the floorplan and
+stitched after global placement. The cell has only a QN output, so each chain
+inverts. Chains stay inside one partition or the top, hold 500 flops at most
+and about 450 as planned, and ``ring_clk`` flops are on chains of their own.
+No chain ends on the first stage of a synchronizer. The flow stops stitching
+when the RTL declares too few chains for 500 a chain. Both clocks shift at
+10 ns, so a chain of 455 flops loads in 4.55 us.
 
-The chain counts below are derived from the estimated flop counts and are
-replaced by the first synthesis.
+The chain counts below follow from the flop counts of the first synthesis.
 
-=================  ===============  ==========================  ======  =========
-Level              Flops            Chains at 450               Chains  Per chain
-=================  ===============  ==========================  ======  =========
-``gmu_lane``       5,900 (est.)     5,900 / 450 = 13.1          14      421
-``gmu``, clk       3,640 (est.)     3,640 / 450 = 8.1           9       404
-``gmu``, ring_clk  160 (est.)       own chain                   1       160
-=================  ===============  ==========================  ======  =========
+=================  ========  ======================  ===========================  =========
+Level              Flops     Chains at 450           Declared in the RTL          Per chain
+=================  ========  ======================  ===========================  =========
+``gmu_lane``       7,725     7,725 / 450 = 17.2      17 (``SCAN_CHAINS``)         454, 455
+``gmu``, clk       6,484     6,484 / 450 = 14.4      15 (``TOP_CHAINS`` = 16)     432, 433
+``gmu``, ring_clk  248       own chain               1                            248
+=================  ========  ======================  ===========================  =========
 
-The top has 10 chains, so ``SCAN_PORTS`` = 10 + 4 x 14 = 66 scan inputs and
-as many outputs. The top's ten chains hold only if fewer than
-about 200 of its 3,800 flops run on ``ring_clk``. At ``PEERS`` = 10 a
-partition reaches about 6,700 flops, which needs 15 chains.
+The partition declares 17 chains. At 450 a chain its flops would need 18,
+and 17 chains of 454 or 455 flops are the current figure, under the limit of
+500. The top has 16 chains, so ``SCAN_PORTS`` = 16 + 4 x 17 = 84 scan inputs
+and as many outputs. A change of ``PEERS`` or of the flop count must be
+followed by the chain parameters of both levels.
+
+``make check-floorplan-lane`` follows every chain of the placed partition
+from its ``scan_in`` port to a ``scan_out`` port and fails when a chain holds
+more than 500 flops, mixes clock nets, ends on a synchronizer's first stage,
+or when a scan flop is on no chain. A scan shift simulation through every
+chain is planned for the scan stitching stage.
 
 9 Floorplan
 ===========
@@ -515,111 +594,139 @@ partition reaches about 6,700 flops, which needs 15 chains.
 9.1 Die and regions
 -------------------
 
-The die is a rectangle of about 405 um west to east by 262 um, with origin at
-the south-west corner. The sizes follow from the estimates of section 9.3 and
-are replaced by the first synthesis. The regions are given below.
+The die is 494.64 um west to east by 262.44 um, with origin at the
+south-west corner. The steps are multiples of 2.16 um, which keeps every
+partition on the row and M4 track grids. The placed macros and the regions
+are given below.
 
-=====================  ===============  ===============  ======================
-Region                 x (um)           y (um)           Holds
-=====================  ===============  ===============  ======================
-ingress strip          0 to 15          0 to 262         ingress, west pins
-partition lane 0       15 to 330        3.5 to 63.5      ``u_lane0``
-partition lane 1       15 to 330        68.5 to 128.5    ``u_lane1``
-partition lane 2       15 to 330        133.5 to 193.5   ``u_lane2``
-partition lane 3       15 to 330        198.5 to 258.5   ``u_lane3``
-histogram column       330 to 351.6     0 to 262         histogram, threshold
-even-lane banks        351.6 to 368.3   24 to 108,       lanes 0 and 2
-                                        154 to 238
-writer channel         368.3 to 388.3   24 to 108,       writers, egress
-                                        154 to 238
-odd-lane banks         388.3 to 405     24 to 108,       lanes 1 and 3
-                                        154 to 238
-ring node              351.6 to 405     238 to 262       ring node, north pins
-=====================  ===============  ===============  ======================
+=====================  ===================  ===================  ======================
+Region                 x (um)               y (um)               Holds
+=====================  ===================  ===================  ======================
+ingress strip          0 to 15.12           0 to 262.44          ingress, west pins
+partition lane 0       15.12 to 419.04      4.32 to 64.80        ``u_lane0``
+partition lane 1       15.12 to 419.04      69.12 to 129.60      ``u_lane1``
+partition lane 2       15.12 to 419.04      133.92 to 194.40     ``u_lane2``
+partition lane 3       15.12 to 419.04      198.72 to 259.20     ``u_lane3``
+histogram column       419.04 to 441.18     0 to 262.44          histogram, threshold
+even-lane banks        441.18 to 457.90     24.84 to 108.84,     lanes 0 and 2
+                                            154.44 to 238.44
+writer channel         457.90 to 477.90     as the banks         writers, egress
+odd-lane banks         477.90 to 494.64     as the banks         lanes 1 and 3
+=====================  ===================  ===================  ======================
 
-The width is 15 + 315 + 75 = 405 um. The height is 4 x 60 + 3 x 5 = 255 um of
-partitions and channels, with 3.5 um strips at the south and north edges for
-the top's rows and routing. The 5 um channels are inside the 12 um limit.
+The width is 15.12 + 403.92 + 75.6 = 494.64 um. The height is
+4.32 + 4 x 60.48 + 3 x 4.32 + 3.24 = 262.44 um, with the partitions starting
+4.32 um above the south edge and 4.32 um channels between them. The channels
+are inside the 12 um limit. The rows of both levels stop one row (0.27 um)
+short of the north and south die edges, because a rail on the die edge loses
+its vias to the straps.
 
 The east region holds the histogram column beside the partitions' east edges
 and the result banks in two facing pairs. The ``fakeram_256x128`` is
-16.72 um by 84 um, so the region is 21.56 + 16.72 + 20 + 16.72 = 75 um. Lanes
-0 and 1 share the southern pair, beside partitions 0 and 1, and lanes 2 and 3
-the northern one. In each pair the even lane's bank is mirrored so that its
-pins face east, and the odd lane's bank faces west with its back on the east
-edge. Their writers and egress stages fill the 20 um channel between them,
-which keeps the six-cycle egress path short. The ring node sits in the
-north-east corner, above the northern pair and under its pins.
+16.72 um by 84 um, so the region is 22.14 + 16.72 + 20 + 16.72 = 75.6 um,
+to the site grid. Lanes 0 and 1 share the southern pair, centred on
+partitions 0 and 1, and lanes 2 and 3 the northern one. In each pair the even
+lane's bank is mirrored (``MY``) so that its pins face east, and the odd
+lane's bank faces west with its back on the east edge. Their writers and
+egress stages sit in the 20 um channel between them, which keeps the egress
+path short. The ring pins are on the north edge, 37.8 um west of the
+north-east corner.
+
+The standard cells of the top are not fenced into these regions. Placement
+puts them in the east region, the ingress strip and the channels, where they
+spill westwards along the channels, and the top's congestion follows from its
+cell count against the east region.
 
 9.2 Partition
 -------------
 
-A partition is 315 um by 60 um. Its sixteen macros stand in eight columns,
-one per buffer, with bank 0 flush with the north edge and bank 1 flush with
-the south edge, both unrotated with their pins facing west. A logic slice of
-20 um west of each column holds that buffer's write and read control, bank
-mux and leaf FIFO. The column pitch is 20 + 16.72 = 36.72 um, so eight
-columns take 293.76 um and leave 21.24 um at the east edge for the root's
-output stage. The band between the macro rows is 60 - 2 x 21.6 = 16.8 um and
-carries the write bus and the tree, with the level-1 nodes between their
-leaves, the level-2 nodes between those, and the root at the east. ``PEERS``
-sets the number of columns, so at ``PEERS`` = 10 the partition grows to about
-388 um.
+A partition is 403.92 um by 60.48 um. Its sixteen macros stand in eight
+columns, one per buffer, with bank 0 flush with the north edge and bank 1
+flush with the south edge, both unrotated with their pins facing west. An
+8 um strip without macros along the east edge holds the output stage and
+gives the east pins free access. The column pitch is
+(403.92 - 8) / 8 = 49.49 um, with each column at the east end of its pitch.
+The logic slice of 49.49 - 16.72 = 32.77 um west of each column holds that
+buffer's write and read control, bank mux and leaf FIFO. The band between the
+macro rows is 60.48 - 2 x 21.6 = 17.28 um and carries the input queue, the
+write bus and the tree. The west pins are centred on that band. ``PEERS``
+sets the number of columns, and the outline is derived again from the
+netlist when it changes.
 
 9.3 Area
 --------
 
-The outlines are sized from the estimates below, at 0.365 um2 for a scan flop
-(``SDFHx1``), 0.085 um2 for another cell, and the macros' LEF outlines of
-361.2 um2 (``fakeram7_128x64``) and 1,404.5 um2 (``fakeram_256x128``). The
-cell counts are estimates and are replaced by the first synthesis.
+The outlines are derived from the first synthesis at 52% of the rows, as the
+run record "Synthesis of both levels", section 3, sets out. The measured
+figures are given below beside the plan's estimates. Cell counts are Yosys's
+before the scan swap and count standard cells only.
 
-==================  ===================================  ===================================
-Item                ``gmu_lane``                         ``gmu`` (top cells)
-==================  ===================================  ===================================
-flops               5,900 x 0.365 = 2,153.5 um2          3,800 x 0.365 = 1,387.0 um2
-other cells         21,100 x 0.085 = 1,793.5 um2         10,200 x 0.085 = 867.0 um2
-macros              16 x 361.2 = 5,779.2 um2             4 x 1,404.5 = 5,618.0 um2
-total               9,726.2 um2                          7,872.0 um2
-area at 52%         9,726.2 / 0.52 = 18,704 um2          not sized by utilization
-outline             315 x 60 = 18,900 um2                405 x 262 - 4 x 18,900 = 30,510 um2
-utilization         9,726.2 / 18,900 = 51.5%             7,872.0 / 30,510 = 25.8%
-==================  ===================================  ===================================
+==========================  ==================  ==================  ==================  ==================
+Item                        ``gmu_lane`` plan   ``gmu_lane`` built  ``gmu`` plan        ``gmu`` built
+==========================  ==================  ==================  ==================  ==================
+standard cells              27,000              50,687              14,000              41,848
+flops                       5,900               7,725               3,800               6,732
+cell area                   3,947 um2           6,115 um2           2,254 um2           5,055 um2
+macros                      5,779 um2           5,778 um2           5,618 um2           5,618 um2
+outline                     315 x 60 um         403.92 x 60.48 um   405 x 262 um        494.64 x 262.44 um
+utilization after placing   51.5%               52.1%               not sized           84.3%
+==========================  ==================  ==================  ==================  ==================
 
-The partition holds 27,000 cells and the top 14,000. The top's area is set by
-the partition column, the result banks and the ingress pins, not by its cell
-count. The die of 106,110 um2 holds 4 x 9,726.2 + 7,872.0 = 46,777 um2 of
-cells and macros (44%).
+The plan's cell area assumed 0.365 um2 a scan flop and 0.085 um2 for
+another cell. The scan swap takes the partition's cells to 6,678 um2, and
+its area with taps and macros is then 12,586 um2, which needs 24,204 um2 of
+rows at 52%. At 59.94 um of rows this is 403.8 um wide, and the outline is
+rounded up to 403.92 um, a multiple of 0.432 um that lies on both the site
+grid and the M5 track grid. The top's
+utilization counts the partitions and banks.
+
+Both levels are well above their planned cell counts. The partition is at
+1.9 times its 27,000 cells and the top at 3.0 times its 14,000. The locked
+limits set 54,000 and 28,000 cells, and the synthesized netlist is held to
+1.5 times that, 81,000 and 42,000 cells. Both netlists meet these ceilings, the
+partition at 63% and the top at 99.6% (152 cells under). Placement repair
+brings the placed netlists to 50,188 and 42,468 cells, and the clock tree
+will add more, so the top has no room left for growth in its RTL.
+
+``PEERS`` stays 8. Lowering the fan-in to approach the planned cell count
+would shrink the design to fit a budget, while the sustained workload and the
+release's 68 macros are defined for eight peers.
 
 9.4 Pins
 --------
 
 The pins of the top and of the partition are counted by edge below, for
-``PEERS`` = 8.
+``PEERS`` = 8 and the declared chains.
 
 ============  ============================================  ======  ===========
 Edge          Ports                                         Pins    Edge (um)
 ============  ============================================  ======  ===========
-top west      ``in_*``                                      266     262
-top east      ``out_*``                                     258     262
-top north     ``ring_*``                                    20      405
-top south     ``clk``, ``rst_n``, ``scan_*``                135     405
-lane west     ``in_*``                                      64      60
-lane east     ``out_*``, ``cfg_*``, ``stat_*``, ``clk``,    149     60
-              ``rst_n``, ``scan_*``
+top west      ``in_*``                                      266     262.44
+top east      ``out_*``                                     258     262.44
+top north     ``ring_*``                                    20      494.64
+top south     ``clk``, ``rst_n``, ``scan_*``                171     494.64
+lane west     ``in_*``                                      64      60.48
+lane east     ``out_*``, ``cfg_*``, ``stat_*``, ``rst_n``,  154     60.48
+              ``scan_*``
+lane south    ``clk``                                       1       403.92
 ============  ============================================  ======  ===========
 
 The pins of flit slot i sit on the west edge beside partition i, so no lane
-crosses another on its way in. The partition's clock pin is
-on its east edge, where the top tree reaches it from the east region.
+crosses another on its way in, and the handshake pins sit between
+partitions 1 and 2. On the partition's east edge the output pins are centred,
+with ``cfg_*`` and ``stat_*`` above them and ``rst_n`` and ``scan_*`` below.
+``make check-floorplan-lane`` fails when a port of the placed partition is
+off its planned edge.
 
 10 Power grid
 =============
 
-Each partition routes its supplies on M1 to M6, with its supply pins on M6.
-The macros' supply rails are on M4 and are crossed by the partition's straps
-above them. The top carries its grid on M8 and M9, fed from bump sites on M9,
-and reaches the partitions' M6 pins through M7.
+Each partition carries M1 and M2 rails under its rows and M5 and M6 straps at
+a 5.4 um pitch, with its supply pins on the M6 straps. The macros' supply
+rails are M4 stripes, which the M5 straps pick up. The top repeats the rails
+and the M5 and M6 straps outside the partitions, crosses the partitions with
+M7 straps that pick up their M6 pins, and carries M8 straps and M9 straps
+50 um apart under the bump rows.
 
 The static IR drop of 3% per rail is shared between the levels, since their
 drops add. The shares are given below, at the nominal 0.7 V.
@@ -644,8 +751,8 @@ bound.
 
 The main paths at SS (0.63 V, 100 C) are budgeted below, with 952 ps of
 period, 30 ps of setup uncertainty and 5% derate on cells and nets. The
-macros have only a typical view, so their delays carry a further 10% and the
-figures that rest on them are estimates.
+macros have only a typical view, so their delays carry 10% and the figures
+that rest on them are estimates.
 
 ======================  =========  ===============================================
 Path                    Budget     Derivation
@@ -654,38 +761,49 @@ west inputs             492 ps     952 - 430 outside - 30, ``in_*`` to a registe
                                    beside the pin
 west outputs            492 ps     952 - 430 - 30, ``in_ready`` and
                                    ``in_peer_ready`` from a register beside the pin
-east input              447 ps     952 - 475 outside - 30, ``out_ready`` to a
-                                   register at the east edge
+east input              447 ps     952 - 475 outside - 30, ``out_ready`` to the
+                                   hold of the east registers and a register
 east outputs            447 ps     952 - 475 - 30, ``out_valid`` and ``out_flit``
                                    from a register at the east edge
-ring pins               4,770 ps   8,000 x 60% - 30, registered at the north edge
-merge node loop         600 ps     33-bit compare, pop and head mux, planned.
+ring pins               4,770 ps   8,000 - 3,200 outside - 30, including
+                                   ``ring_in_valid`` to ``ring_out_valid``
+partition boundary      541 ps     952 - 381 outside (40%) - 30 inside the
+                                   partition, pin to register. The top keeps
+                                   381 ps for its register and the wire.
+partition scan ports    351 ps     952 - 571 outside (60%) - 30
+merge node loop         600 ps     two index compares, pop and head mux, planned.
                                    With 5% derate 630 ps, 292 ps under 922
 buffer read cycle       625 ps     952 - 30 - 240 access (218 + 10%) + 75 lead
                         slack      - 130 mux, wire and setup (estimate)
 macro input cycle       792 ps     952 - 30 - 75 lead - 55 setup (50 + 10%),
                                    for clock-to-output and wire
-partition boundary      922 ps     registered on both sides, a full cycle for the
-                                   wire
 ======================  =========  ===============================================
 
-Without the clock lead the buffer read cycle has about 550 ps of slack, as
-first planned. The read of the far bank is the one that counts, and its slack
-at each corner is measured at sign-off.
+The partition's outside share covers the top register's clock-to-output
+(55 ps), up to 260 um of repeated wire from the ring node to lane 0 (270 ps)
+and 30 ps of tree mismatch, 355 ps in all. Without the clock lead the buffer
+read cycle has about 550 ps of slack, as first planned. The read of the far
+bank is the one that counts, and its slack at each corner is measured at
+sign-off. Placement timing of both levels, with ideal clocks, is kept in the
+run records "Placement of gmu_lane" and "Placement of gmu".
 
 12 Cells and layers
 ===================
 
-The cells are the kit's LVT and SLVT cells. LVT is named first, so flops and
-clock buffers are LVT. SLVT is at most 25% of the cells at each level, which
-is about 6,750 cells in a partition and 3,500 at the top (estimate). The
-routing layers are given below.
+The cells are the kit's LVT and SLVT cells. LVT is named first, so flops,
+ties and clock buffers are LVT. Synthesis leaves out the x1p and xp sizes,
+the clock gates, the scan flops, which the flow swaps in at the floorplan,
+and ``DFFHQx4``, which has no scan twin. SLVT is at most 25% of the cells at
+each level. The routing layers are given below.
 
 ==============  ============  ================  ==================================
 Level           Signals       Power grid        Notes
 ==============  ============  ================  ==================================
-``gmu_lane``    M1 to M6      M1 to M6          signal pins on the west and east
-                                                edges, supply pins on M6
-``gmu``         M1 to M7      M8 and M9         crosses the partitions on M7,
+``gmu_lane``    M1 to M6      M1 to M6          signal pins on the west, east and
+                                                south edges, supply pins on M6
+``gmu``         M1 to M7      M1 to M9          crosses the partitions on M7,
                                                 fed from bump sites on M9
 ==============  ============  ================  ==================================
+
+``make check-floorplan-lane`` fails when the partition's ``MAX_ROUTING_LAYER``
+is not M6.
