@@ -459,13 +459,15 @@ def case_sums():
 
 
 def case_votes():
-    """In every buffer of every lane, a last-flag copy flipped, which the vote
-    must hide, then the parity of a final element, which must end the list."""
+    """In every buffer of every lane, the parity of a final element flipped,
+    which must end the list, then a last-flag copy, which the vote must hide.
+    The visible kind comes first, so an injection left in the previous lane
+    shows at the output."""
     rng = random.Random(1616)
     case = Case('votes', 1024, 6, 0xFF)
     for lane in range(LANES):
         for peer in range(PEERS):
-            for kind in (1, 2):
+            for kind in (2, 1):
                 case.pause(16)
                 case.commit(1024, 6, 0xFF, 0x80 | kind << 2 | lane, peer)
                 base = rng.randrange(0, 1 << 24) << 8
