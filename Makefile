@@ -10,6 +10,7 @@ MAKEFLAGS   += --no-builtin-rules
 FLOW_HOME   ?= /opt/orfs/flow
 NUM_CORES   ?= 4
 PYTHON      ?= python3
+OPENROAD    ?= openroad
 
 export FLOW_HOME
 
