@@ -24,20 +24,19 @@ The final run gave the figures below (``build/gmu/reports``).
 =========================  ===================  ================================
 Figure                     Value                Note
 =========================  ===================  ================================
-logic cells                42,468               ceiling 28,000, before the tree
-flops                      6,732                15 clk chains of 432/433, one
+logic cells                41,902               ceiling 28,000, before the tree
+flops                      6,615                15 clk chains of 424/425, one
                                                 ring_clk chain of 248
-SLVT cells                 1,632 (3.8%)         limit 25%
-utilization                84.3%                partitions and banks included
-setup WNS                  -0.4 ps              2 endpoints, TNS -0.5 ps
-hold WNS (ideal clocks)    -15.7 ps             bank inputs, 50 ps macro hold
+SLVT cells                 1,675 (4.0%)         limit 25%
+utilization                84.2%                partitions and banks included
+setup WNS                  +0.7 ps              no failing endpoint
+hold WNS (ideal clocks)    -15.9 ps             bank inputs, 50 ps macro hold
 placement overflow         68.6% of tiles       see 2
 checks                     0                    unconstrained, supplies, grid, legality
 =========================  ===================  ================================
 
-The worst setup endpoints are ``u_ingress.g_lane[1].skid_q[0][13]`` and
-``[14]`` at -0.4 and -0.1 ps. The scan enable meets its 191 ps budget here
-with 16 ps to spare at the ring flops. The worst hold paths end at the
+The closest setup path is the scan enable into the ``ring_clk`` flops, which
+meets its bound with 57.8 ps to spare. The worst hold paths end at the
 result banks' data inputs, 60 ps of macro hold and uncertainty against
 44 ps of clock-to-output with ideal clocks. That is the case for hanging
 the bank clocks ahead of the writer registers on the tree.
@@ -47,7 +46,7 @@ the bank clocks ahead of the writer registers on the tree.
 
 Global placement ends with 68.6% of its routability tiles overflowed,
 against 2.5% in the partition. The partitions block M1 to M6 over 75% of
-the die, and the top's 42,468 cells, three times the plan, are packed into
+the die, and the top's 41,902 cells, three times the plan, are packed into
 the 75.6 um east region, the 15.12 um ingress strip and the 4.32 um
 channels, where they spill westwards along the channels. This has not been
 checked with the global router. It is the largest risk for routing the
@@ -63,7 +62,10 @@ Run  Change                                        WNS (ps)   TNS (ps)   Hold WN
 ===  ============================================  =========  =========  =========  ======
 1    ORFS's canonical SDC                          -2,363.1   -44,153    none       40,432
 2    committed SDC in every step                   -152.6     -28,244    -16.1      42,035
-3    current RTL and SDC, 403.92 um partitions     -0.4       -0.5       -15.7      42,468
+3    RTL and SDC of the next landing               -0.4       -0.5       -15.7      42,468
+4    ingress RTL in change                         -90.8      -30,952    -15.4      42,058
+5    tag pins moved to the middle of the column    -161.0     -86,342    -15.4      42,133
+6    tag pins back with lane 3, later ingress RTL  +0.7       0.0        -15.9      41,902
 ===  ============================================  =========  =========  =========  ======
 
 Run 1 timed every ``ring_clk`` path against 952 ps and reported no hold
@@ -83,6 +85,16 @@ Run 2's worst path (-152.6 ps) was the crossing from
 covered. Its next paths ran from ``u_ingress.apply_chunk`` to the
 registered ``in_ready`` (-59.1 ps). Run 3 took the RTL and SDC as they
 stood later, in which both are gone.
+
+Runs 4 to 6 were made while the ingress RTL was being changed, so each
+also took a different ``gmu_ingress.sv``. In run 4 the tag register
+``u_ingress.flit_q[255]`` beside partition 3 fed the skid buffers of lane 0
+at the south end through about 300 ps of repeated wire (-90.8 ps). Run 5
+placed the tag pins in the middle of the column, and the worst path then
+ran from ``flit_q[252]`` to ``u_ingress.ended_q[4]`` (-161.0 ps) through
+two long wires as before. With the RTL of run 6 the tag pins are back with
+lane 3's slot and every endpoint meets. The pin move is therefore not kept,
+and its effect alone was not measured.
 
 4 Not done
 ==========

@@ -7,3 +7,6 @@ lane-5,gmu_lane,place,-72.6,-289180.5,-15.9,2.5,,12612
 top-1,gmu,place,-2363.1,-44153.2,,,,106899
 top-2,gmu,place,-152.6,-28244.2,-16.1,69.4,,107042
 top-3,gmu,place,-0.4,-0.5,-15.7,68.6,,109184
+top-4,gmu,place,-90.8,-30952.1,-15.4,68.9,,109132
+top-5,gmu,place,-161.0,-86341.6,-15.4,68.6,,109138
+top-6,gmu,place,0.7,0.0,-15.9,68.6,,109085

@@ -44,12 +44,12 @@ the placed databases were built from. They count standard cells only
 =====================  ==============  ==============
 Figure                 ``gmu_lane``    ``gmu``
 =====================  ==============  ==============
-standard cells         50,687          41,848
-flops (DFFHQNx1)       7,725           6,732
-buffers                3,108           2,627
-inverters              5,124           5,987
-SLVT cells             4,849 (9.6%)    3,330 (8.0%)
-cell area              6,115 um2       5,055 um2
+standard cells         50,687          41,301
+flops (DFFHQNx1)       7,725           6,615
+buffers                3,108           2,584
+inverters              5,124           6,060
+SLVT cells             4,849 (9.6%)    3,415 (8.3%)
+cell area              6,115 um2       4,975 um2
 macros                 16 x 128x64     4 x 256x128
 partitions             none            4 x ``gmu_lane``
 planned cells          27,000          14,000
@@ -100,19 +100,19 @@ The chain count follows from the flop count at 450 flops a chain.
 Level              Flops     Chains at 450           Declared in the RTL
 =================  ========  ======================  =============================
 ``gmu_lane``       7,725     18 (17 keep 455)        17 (``SCAN_CHAINS``)
-``gmu``            6,732     15, ring_clk apart      16 (``TOP_CHAINS``), 15 + 1
+``gmu``            6,615     15, ring_clk apart      16 (``TOP_CHAINS``), 15 + 1
 =================  ========  ======================  =============================
 
 4 Open points
 =============
 
 - Both levels are far above their planned size: the partition's netlist is
-  at 94% of its cell ceiling, the top's at 149%. Placement repair brings
-  them to 50,188 and 42,468 cells, and the tree will add more, so the cell
+  at 94% of its cell ceiling, the top's at 148%. Placement repair brings
+  them to 50,188 and 41,902 cells, and the tree will add more, so the cell
   count of the RTL or the ceilings must change.
 - 39 of the partition's flops and one of the top's drive only unnamed
   wires, so Yosys gives them no register name (``_85025_`` and the like).
   Every other flop keeps its RTL name.
-- The SLVT share is 9.6% and 8.0% here. Global placement removes Yosys's
+- The SLVT share is 9.6% and 8.3% here. Global placement removes Yosys's
   buffers and repair rebuilds them on placed wires, so the placed databases
-  hold 5.3% and 3.8%. The share is measured on each placed database.
+  hold 5.3% and 4.0%. The share is measured on each placed database.
