@@ -4,7 +4,7 @@
 // ============================================================================
 
 // The top's chains hold 450 flops, and the ring_clk flops have chains of
-// their own. The flow's synthesized netlist has 6,443 clk flops and 248
+// their own. The flow's synthesized netlist has 6,367 clk flops and 248
 // ring_clk flops, which take 15 chains (up to 6,750 flops) and 1 chain.
 module gmu #(
   parameter int PEERS       = 8,

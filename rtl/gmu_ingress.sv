@@ -95,7 +95,8 @@ module gmu_ingress
   logic [PEERS-1:0][3:0] ended_q;
   logic [9:0]            begun_q;
   logic [PEERS-1:0]      peer_on_q;
-  logic [PEERS-1:0]      peer_at_begun;
+  logic [PEERS-1:0]      peer_at_begun_q;
+  logic [PEERS-1:0]      at_begun_now;
   logic [PEERS-1:0]      after_now;
   logic [PEERS-1:0]      after_next;
   logic [PEERS-1:0]      begun_next;
@@ -116,7 +117,7 @@ module gmu_ingress
       to_begun         = begun_q - rx_chunk_q[p];
       after_now[p]     = !to_apply[9];
       after_next[p]    = !to_apply[9] || to_apply == 10'h3FF;
-      peer_at_begun[p] = to_begun == 10'd0;
+      at_begun_now[p]  = to_begun == 10'd0;
       begun_next[p]    = to_begun == 10'd1;
     end
   end
@@ -153,7 +154,7 @@ module gmu_ingress
       if (tag == 4'(p)) begin
         enabled   = peer_on_q[p];
         ended_now = ended_q[p];
-        at_begun  = peer_at_begun[p];
+        at_begun  = peer_at_begun_q[p];
       end
     end
   end
@@ -181,9 +182,9 @@ module gmu_ingress
 
   // A commit lands here, beside the per-peer state that it changes, because
   // the decision and its fan-out would otherwise cross the die twice in one
-  // cycle. The configuration unit follows a cycle later. Its users see the
-  // new apply chunk two cycles before any flit of that chunk can reach a
-  // partition.
+  // cycle. The configuration unit follows a cycle later, and the partitions
+  // still get the new mask a cycle before the first flit of its apply chunk
+  // can reach them.
   logic [9:0]       picked_q;
   logic             land_q;
   logic             land_first_q;
@@ -271,18 +272,29 @@ module gmu_ingress
     end
   end
 
-  // Each peer's enable is registered for the next cycle, to keep the chunk
-  // compares out of the check stage. It changes only when the peer's chunk
-  // ends or a commit lands. A collapse or a refresh leaves it alone, since
-  // a peer before the apply chunk is then off in both masks.
+  // Each peer's enable and its at-begun flag are registered for the next
+  // cycle, to keep the chunk compares out of the check stage. The enable
+  // changes only when the peer's chunk ends or a commit lands. A collapse or
+  // a refresh leaves it alone, since a peer before the apply chunk is then
+  // off in both masks.
   logic [PEERS-1:0] peer_on_next;
+  logic [PEERS-1:0] at_begun_next;
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
       logic ends;
+      logic opens;
       logic at_begun_then;
-      ends          = taken && tag == 4'(p) && chunk_end;
-      at_begun_then = reenable[p] || (ends ? begun_next[p] : peer_at_begun[p]);
+      ends  = taken && tag == 4'(p) && chunk_end;
+      opens = taken && at_begun;
+      if (reenable[p]) begin
+        at_begun_then = 1'b1;
+      end else if (ends == opens) begin
+        at_begun_then = at_begun_now[p];
+      end else begin
+        at_begun_then = ends && begun_next[p];
+      end
+      at_begun_next[p] = at_begun_then;
       if (take_first) begin
         peer_on_next[p] = offer_mask[p];
       end else if (take_normal) begin
@@ -297,9 +309,11 @@ module gmu_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      peer_on_q <= '1;
+      peer_on_q       <= '1;
+      peer_at_begun_q <= '1;
     end else begin
-      peer_on_q <= peer_on_next;
+      peer_on_q       <= peer_on_next;
+      peer_at_begun_q <= at_begun_next;
     end
   end
 
@@ -394,7 +408,10 @@ module gmu_ingress
         skid_count_q <= skid_count_next[i];
         out_valid_q  <= out_valid_next[i];
       end
-      if (word_write[i]) begin
+      // The entry under the write pointer is free whenever the flit
+      // advances, so it is loaded then and only the pointer waits for the
+      // peer checks.
+      if (advance) begin
         skid_q[skid_write_ptr_q] <= word_in;
       end
       if (skid_pop) begin
@@ -466,6 +483,8 @@ module gmu_ingress
       for (int p = 0; p < PEERS; p++) begin
         assert (peer_on_q[p] == (after_now[p] ? mask_new_q[p] : mask_old_q[p]))
           else $error("ingress: registered enable of peer %0d differs from its chunk", p);
+        assert (peer_at_begun_q[p] == at_begun_now[p])
+          else $error("ingress: registered at-begun flag of peer %0d is wrong", p);
       end
     end
   end
