@@ -13,9 +13,9 @@ keeps exactly k elements and sends them east in BF16. An 8-bit register ring
 on its own clock holds the configuration. The target is ASAP7 at 1.05 GHz
 (952 ps), 68 SRAM macros in all.
 
-![Placement density of the top, run top-3](runs/pictures/gmu_place.png)
+![Placement density of the top, run top-6](runs/pictures/gmu_place.png)
 
-The picture shows the placement density of the top (run top-3): the four
+The picture shows the placement density of the top (run top-6): the four
 partitions in a column, the result banks in facing pairs at the east edge.
 The partition's own picture is `runs/pictures/gmu_lane_place.png` (run
 lane-5). Both are written by `scripts/layout_picture.tcl` from the placed
@@ -28,23 +28,23 @@ the designed floorplan. The clock trees, routing, GDS and a whole `signoff`
 run have not been done yet. The RTL is not frozen.
 
 The table gives each target against what was measured. Placement figures are
-from runs lane-5 and top-3 (`runs/runs.csv`) at the slow corner with ideal
+from runs lane-5 and top-6 (`runs/runs.csv`) at the slow corner with ideal
 clocks and placement parasitics; the function figures are from `signoff run
 --only bench,mutants` on commit 45a77bd.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Sustained input | 4 elements a cycle | 4.000 (test=workload) | met in simulation |
-| Core clock, setup at SS | 952 ps, WNS >= 0 | lane -29.1 ps, top -0.4 ps on data pins, placed | open (no tree, no routing) |
+| Core clock, setup at SS | 952 ps, WNS >= 0 | lane -29.1 ps, top +0.7 ps on data pins, placed | open (no tree, no routing) |
 | Scan enable paths in the flow's func timing | | lane -72.6 ps at SE pins | open, see below |
-| Hold at FF | >= 0 | -15.9 ps lane, -15.7 ps top with ideal clocks | open (repaired after the tree) |
+| Hold at FF | >= 0 | -15.9 ps at both levels with ideal clocks | open (repaired after the tree) |
 | Cells, partition | about 27,000 planned | 50,188 placed (synthesis 50,687) | above plan, under the 81,000 ceiling |
-| Cells, top's own | about 14,000 planned | 42,468 placed (synthesis 41,848) | above plan, at the 42,000 ceiling |
+| Cells, top's own | about 14,000 planned | 41,902 placed (synthesis 41,309) | above plan, 691 under the 42,000 ceiling |
 | SRAM macros | 68 | 68 (4 x 16 + 4) | met |
-| SLVT share | at most 25% | 5.3% lane, 3.8% top | met at placement |
+| SLVT share | at most 25% | 5.3% lane, 4.0% top | met at placement |
 | Partition utilization | 52% | 52.1% | met |
 | Channels | at most 12 um | 4.32 um | met |
-| Scan chains | at most 500 flops | lane 17 of 454-455, top 15 of 432-433 and one ring_clk chain of 248 | met at placement |
+| Scan chains | at most 500 flops | lane 17 of 454-455, top 15 of 424-425 and one ring_clk chain of 248 | met at placement |
 | Mutants | 85% of 30, 70% of 20 control | top 80% and 80%, lane 83.3% and 80% | open, listed in signoff/pending |
 | Static IR drop | 1.0% lane, 2.0% top | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
