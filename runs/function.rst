@@ -22,7 +22,7 @@ The results of the last runs are listed below.
 Figure                                 ``gmu``              ``gmu_lane``
 =====================================  ===================  ===================
 bench runs passed                      12 of 12             12 of 12
-bench wall time, all runs             about 21 s           about 21 s
+bench wall time, all runs              about 21 s           about 21 s
 input elements a cycle (workload)      4.000                4.000
 mutants caught, all modules            77 to 80% of 30      83.3% of 30
 mutants caught, control logic          at least 70% of 20   at least 70% of 20
