@@ -29,8 +29,7 @@ run have not been done yet. The RTL is not frozen.
 
 The table gives each target against what was measured. Placement figures are
 from runs lane-5 and top-6 (`runs/runs.csv`) at the slow corner with ideal
-clocks and placement parasitics; the function figures are from `signoff run
---only bench,mutants` on commit 45a77bd.
+clocks and placement parasitics; the function figures are from the `make ci` run on commit 9798f16.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -45,7 +44,7 @@ clocks and placement parasitics; the function figures are from `signoff run
 | Partition utilization | 52% | 52.1% | met |
 | Channels | at most 12 um | 4.32 um | met |
 | Scan chains | at most 500 flops | lane 17 of 454-455, top 15 of 424-425 and one ring_clk chain of 248 | met at placement |
-| Mutants | 85% of 30, 70% of 20 control | top 80% and 80%, lane 83.3% and 80% | open, listed in signoff/pending |
+| Mutants | 85% of 30, 70% of 20 in control logic | top 76.7% (23 of 30) and 75%, lane 83.3% (25 of 30) and 80% | control met, all modules open (signoff/pending) |
 | Static IR drop | 1.0% lane, 2.0% top | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
