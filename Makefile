@@ -56,7 +56,7 @@ TOP         := gmu
 sdc_of       = $(abspath constraints/$(1)/func.sdc)
 
 orfs_of      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+               DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(if $(2),$(2),config.mk) \
                WORK_HOME=$(abspath $(BUILD)/$(1)) \
                SDC_FILE=$(call sdc_of,$(1)) \
                NUM_CORES=$(NUM_CORES) \
@@ -95,13 +95,18 @@ help:
 	@echo "  place-lane          global and detailed placement, scan stitching, timing report"
 	@echo "  report-lane         timing, cell mix, utilization and checks of the placed partition"
 	@echo "  check-lane          constraints, supplies, grid and legality of the placed partition"
-	@echo "  abstract-lane       LEF and slow/fast Liberty of the placed partition"
+	@echo "  cts-lane            clock tree, macro clocks, port budgets, repair"
+	@echo "  grt-lane            global route with repair"
+	@echo "  route-lane          detailed route and filler cells"
+	@echo "  final-lane          metal fill, extraction, final report, GDS"
+	@echo "  abstract-lane       LEF and slow/typical/fast Liberty of the routed partition"
 	@echo ""
 	@echo "  synth-top           Yosys netlist of gmu, partitions as their Liberty cells"
 	@echo "  floorplan-top       outline, partitions and banks, pins, taps, grid, scan swap"
 	@echo "  place-top           global and detailed placement, scan stitching, timing report"
 	@echo "  report-top          timing, cell mix, utilization and checks of the placed top"
 	@echo "  check-top           constraints, supplies, grid and legality of the placed top"
+	@echo "  cts-top, grt-top, route-top, final-top   as for the partition"
 	@echo ""
 	@echo "  clean-lane, clean-top  remove a level's build folder"
 
@@ -208,13 +213,51 @@ check-$(2): $(BUILD)/$(1)/place.odb
 	@unmatched=$$$$(grep -c "WARNING STA-.* not found" $(BUILD)/$(1)/logs/asap7/$(1)/base/3_report.log || true); \
 	echo "$(1): sdc_unmatched $$$$unmatched"; test "$$$$unmatched" = 0
 
+# clock tree: macro clocks off, tree, macro clocks ahead of the registers,
+# port budgets again, repair. write_sdc loses the budgets' reference to the
+# tree and the exceptions' -to lists, so each later stage reads flow.sdc.
+.PHONY: cts-$(2) grt-$(2) route-$(2) final-$(2)
+cts-$(2): $(BUILD)/$(1)/cts.odb
+grt-$(2): $(BUILD)/$(1)/grt.odb
+route-$(2): $(BUILD)/$(1)/route.odb
+final-$(2): $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/stamps/cts.sum: $(BUILD)/$(1)/place.odb FORCE
+	$$(call content_sum,$(BUILD)/$(1)/place.odb flow/$(1)/config.mk flow/$(1)/clock_route.mk flow/common/clock.tcl \
+	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/*.sdc),$(SETTINGS))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/stamps/cts.sum
+	$(call orfs_of,$(1),clock_route.mk) do-cts
+	cp constraints/$(1)/flow.sdc $(call results_of,$(1))/4_cts.sdc
+	cp $(call results_of,$(1))/4_cts.odb $$@
+
+# global route with repair on its parasitics
+$(BUILD)/$(1)/stamps/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call content_sum,$(BUILD)/$(1)/cts.odb flow/$(1)/config.mk flow/$(1)/clock_route.mk $(wildcard flow/$(1)/route.tcl),$(SETTINGS))
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/stamps/grt.sum
+	$(call orfs_of,$(1),clock_route.mk) do-5_1_grt
+	cp constraints/$(1)/flow.sdc $(call results_of,$(1))/5_1_grt.sdc
+	cp $(call results_of,$(1))/5_1_grt.odb $$@
+
+# detailed route and filler cells
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb
+	$(call orfs_of,$(1),clock_route.mk) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(call results_of,$(1))/5_route.odb $$@
+
+# metal fill, final report with extracted parasitics, GDS
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
+	$(call orfs_of,$(1),clock_route.mk) do-finish
+	$(call orfs_of,$(1),clock_route.mk) do-gds
+	cp $(call results_of,$(1))/6_final.odb $$@
+
 clean-$(2):
 	rm -rf $(BUILD)/$(1)
 
 endef
 
 $(eval $(call level_rules,$(LANE),lane,))
-$(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib $(LANE_VIEWS)/$(LANE)_fast.lib))
+$(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib $(LANE_VIEWS)/$(LANE)_fast.lib $(LANE_VIEWS)/$(LANE)_slow_insertion.txt))
 
 # ----------------------------------------------------------------------------
 # Partition views for the top
@@ -226,11 +269,13 @@ $(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(L
 .PHONY: abstract-lane
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 
-$(LANE_STAMP)/abstract.sum: $(BUILD)/$(LANE)/place.odb FORCE
-	$(call content_sum,$(BUILD)/$(LANE)/place.odb $(LANE_SDC) flow/$(LANE)/abstract.tcl,$(SETTINGS))
+$(LANE_STAMP)/abstract.sum: $(BUILD)/$(LANE)/final.odb FORCE
+	$(call content_sum,$(BUILD)/$(LANE)/final.odb $(LANE_SDC) flow/$(LANE)/abstract.tcl,$(SETTINGS))
 
-# The typical view serves the top's power and typical corner only
-$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib $(LANE_VIEWS)/$(LANE)_fast.lib &: $(LANE_STAMP)/abstract.sum
+# The typical view serves the top's power and typical corner only. Each
+# session also writes the partition's mean register arrival behind its
+# clock pin, to which the top's tree is balanced.
+$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib $(LANE_VIEWS)/$(LANE)_fast.lib $(LANE_VIEWS)/$(LANE)_slow_insertion.txt &: $(LANE_STAMP)/abstract.sum
 	for corner in slow typical fast; do \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LANE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
@@ -287,3 +332,9 @@ ci-early: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/synth.v
 	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $(BUILD)/$(TOP)/synth.v
 	$(SIGNOFF) run signoff/gmu_lane.toml --early $(BUILD)/$(LANE)/place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu_lane
 	$(SIGNOFF) run signoff/gmu.toml --early $(BUILD)/$(TOP)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu
+
+# ----------------------------------------------------------------------------
+# Own checks: scan shift, four-state reset, flat timing, targets, clocks
+# ----------------------------------------------------------------------------
+
+include $(sort $(wildcard mk/*.mk))

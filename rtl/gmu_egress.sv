@@ -66,14 +66,19 @@ module gmu_egress
   // is picked, and the writer of chunk + 2 rewrites it only after this chunk
   // has started.
   for (genvar h = 0; h < 2; h++) begin : g_words
+    logic [8:0] half_count [4];
     logic [8:0] longest;
     logic [8:0] positions;
+
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      assign half_count[i] = lane_count[i][h];
+    end
 
     always_comb begin
       longest = 9'd0;
       for (int i = 0; i < 4; i++) begin
-        if (lane_count[i][h] > longest) begin
-          longest = lane_count[i][h];
+        if (half_count[i] > longest) begin
+          longest = half_count[i];
         end
       end
       positions = (longest == 9'd0) ? 9'd1 : longest;

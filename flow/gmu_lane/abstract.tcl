@@ -12,16 +12,22 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The SDC leaves out set_driving_cell while writing_views is set
 set ::writing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name gmu_lane_$corner -cell_name gmu_lane $dir/gmu_lane_$corner.lib
+
+# Mean register arrival behind the clock pin, which the top's tree balances
+set insertion_file [open $dir/gmu_lane_${corner}_insertion.txt w]
+puts $insertion_file [format %.1f [mean_clock_arrival clk]]
+close $insertion_file
 
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $dir/gmu_lane.lef
