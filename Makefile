@@ -108,6 +108,7 @@ help:
 	@echo "  check-top           constraints, supplies, grid and legality of the placed top"
 	@echo "  cts-top, grt-top, route-top, final-top   as for the partition"
 	@echo ""
+	@echo "  signoff             both levels to GDS, signoff on each, the own checks"
 	@echo "  clean-lane, clean-top  remove a level's build folder"
 
 # ----------------------------------------------------------------------------
@@ -338,3 +339,36 @@ ci-early: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/synth.v
 # ----------------------------------------------------------------------------
 
 include $(sort $(wildcard mk/*.mk))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the signoff command on each, then the project's own
+# checks. Every step runs even after a failure, and the target fails if
+# any did. The verdicts stand in $(BUILD)/signoff/summary.txt.
+OWN_CHECKS := scan-sim-lane scan-sim-top scan-sim-fault fourstate fourstate-fault \
+              flat-timing check-targets-lane check-targets-top check-targets-fault \
+              clock-report-lane clock-report-top clock-report-fault
+
+.PHONY: signoff signoff-lane signoff-top
+signoff-lane: $(BUILD)/$(LANE)/final.odb
+	$(SIGNOFF) run signoff/gmu_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu_lane
+
+signoff-top: $(BUILD)/$(TOP)/final.odb
+	$(SIGNOFF) run signoff/gmu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu
+
+signoff: $(BUILD)/$(TOP)/final.odb
+	@mkdir -p $(BUILD)/signoff
+	@: > $(BUILD)/signoff/summary.txt
+	@failed=0; \
+	for step in signoff-lane signoff-top $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; failed=1; \
+	  fi; \
+	  last=$$(grep -h "^SIGNOFF " $(BUILD)/signoff/$$step.log | tail -1); \
+	  printf "%-22s %-5s %s\n" $$step $$verdict "$$last" | tee -a $(BUILD)/signoff/summary.txt; \
+	done; \
+	exit $$failed

@@ -100,9 +100,12 @@ utl::info FLW 923 "macros: 4 partitions and 4 result banks placed"
 # The channels between partitions have routing only on M2, M4 and M6
 # sideways, since the partitions block M1 to M6 and M7 runs north-south.
 # Without a blockage the placer fills them with east-region logic up to
-# 75 um from their mouths, and global routing overflows there. Cells are
-# kept out of every channel and out of the strip north of the column.
-set column_east [expr { $column_x + [micron $dbu [[dict get $lanes 0] getMaster] getWidth]] }]
+# 75 um from their mouths, and global routing overflows there. Soft
+# blockages keep the global placer out of every channel and of the strip
+# north of the column. Repair buffers on wires along a channel may still
+# stand there, since a hard blockage would leave them no legal site.
+set lane_width [micron $dbu [[[dict get $lanes 0] getMaster] getWidth]]
+set column_east [expr { $column_x + $lane_width }]
 set strips {}
 for { set lane 0 } { $lane < 3 } { incr lane } {
   lappend strips [list [lindex [dict get $lane_span $lane] 1] [lindex [dict get $lane_span [expr { $lane + 1 }]] 0]]
@@ -110,7 +113,8 @@ for { set lane 0 } { $lane < 3 } { incr lane } {
 lappend strips [list [lindex [dict get $lane_span 3] 1] $height]
 foreach strip $strips {
   lassign $strip low high
-  odb::dbBlockage_create $block [expr { round($column_x * $dbu) }] [expr { round($low * $dbu) }] \
-    [expr { round($column_east * $dbu) }] [expr { round($high * $dbu) }]
+  set blockage [odb::dbBlockage_create $block [expr { round($column_x * $dbu) }] [expr { round($low * $dbu) }] \
+    [expr { round($column_east * $dbu) }] [expr { round($high * $dbu) }]]
+  $blockage setSoft
 }
-utl::info FLW 924 "macros: [llength $strips] channel blockages between and above the partitions"
+utl::info FLW 926 "macros: [llength $strips] channel blockages between and above the partitions"
