@@ -302,10 +302,10 @@ ci-model:
 	$(PYTEST) -q model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
-# Testbench and mutants at both levels
+# Testbench, coverage and mutants at both levels
 ci-function:
-	$(SIGNOFF) run signoff/gmu.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu
-	$(SIGNOFF) run signoff/gmu_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu_lane
+	$(SIGNOFF) run signoff/gmu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu
+	$(SIGNOFF) run signoff/gmu_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu_lane
 
 # The partition through placement, held to the floorplan and scan targets
 ci-flow: check-macros-fault check-lane check-floorplan-lane check-floorplan-fault

@@ -11,8 +11,8 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from gmu_model import (BLANK, END, LANES, PEERS, Model, element, float_to_bf16,
-                       flits_from_columns, peer_flits, replay)
+from gmu_model import (BLANK, CHUNK_MODULO, END, LANES, PEERS, Model, element,
+                       float_to_bf16, flits_from_columns, peer_flits, replay)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -32,11 +32,12 @@ class Case:
     def flit(self, flit):
         chunk = self.model.flit(flit)
         tag = flit >> 252
-        self.lines.append(f'F {tag} {chunk} {flit:064x}')
+        written = chunk % CHUNK_MODULO if chunk >= 0 else chunk
+        self.lines.append(f'F {tag} {written} {flit:064x}')
 
     def commit(self, k, chunk_log2, mask, inject=0, inject_peer=0):
         apply = self.model.commit(k, chunk_log2, mask, inject, inject_peer)
-        self.lines.append(f'C {apply} {k} {chunk_log2} {mask:02x} {inject:02x} {inject_peer}')
+        self.lines.append(f'C {apply % CHUNK_MODULO} {k} {chunk_log2} {mask:02x} {inject:02x} {inject_peer}')
         return apply
 
     def pause(self, cycles):
@@ -199,6 +200,13 @@ def case_single():
     case = Case('single', 256, 10, 0x01)
     for chunk in range(4):
         case.send_chunk(disjoint_lists(rng, chunk, 10, [0]))
+
+    # every other leaf streams alone in the same way
+    for peer in range(1, PEERS):
+        case.comment(f'peer {peer} alone')
+        apply = case.commit(256, 10, 1 << peer)
+        for chunk in range(apply, apply + 4):
+            case.send_chunk(disjoint_lists(rng, chunk, 10, [peer]))
     return case
 
 
@@ -288,8 +296,37 @@ def case_parity():
     isolate(lists, 6, 3, (3 << 16) + 255, gradient(rng))
     case.send_chunk(lists)
 
-    case.commit(1024, 8, 0xFF)
+    case.comment('kind 3 on peer 4 in lane 0 corrupts nothing and stays armed')
+    case.pause(64)
+    case.commit(1024, 8, 0xFF, 0x80 | 3 << 2 | 0, 4)
     case.send_chunk(parity_lists(rng, 4))
+
+    case.comment('kind 0 on peer 4 in lane 0 replaces it')
+    case.pause(64)
+    case.commit(1024, 8, 0xFF, 0x80 | 0 << 2 | 0, 4)
+    case.send_chunk(parity_lists(rng, 5))
+
+    case.commit(1024, 8, 0xFF)
+    case.send_chunk(parity_lists(rng, 6))
+    return case
+
+
+def case_disarm():
+    """Kind 3 armed, then a commit without injection, after which no word
+    may be corrupted."""
+    rng = random.Random(1818)
+    case = Case('disarm', 1024, 8, 0xFF)
+    case.send_chunk(parity_lists(rng, 0))
+
+    case.comment('kind 3 on peer 5 in lane 2')
+    case.pause(64)
+    case.commit(1024, 8, 0xFF, 0x80 | 3 << 2 | 2, 5)
+    case.send_chunk(parity_lists(rng, 1))
+
+    case.comment('no injection')
+    case.pause(64)
+    case.commit(1024, 8, 0xFF)
+    case.send_chunk(parity_lists(rng, 2))
     return case
 
 
@@ -300,6 +337,70 @@ def case_kchange():
         if chunk == 3:
             case.commit(256, 10, 0xFF)
         case.send_chunk(overlapping_lists(rng, chunk, 10, list(range(PEERS)), 0.2, values=gradient))
+    return case
+
+
+def case_replace():
+    """A second commit before any flit of the first one's apply chunk,
+    while peer 0 still owes the chunk before it."""
+    rng = random.Random(1717)
+    case = Case('replace', 40, 6, 0x7F)
+    old_peers = list(range(7))
+    case.send_chunk(overlapping_lists(rng, 0, 6, old_peers, 0.5, values=gradient))
+
+    flits = {peer: peer_flits(peer, lists) for peer, lists in
+             overlapping_lists(rng, 1, 6, old_peers, 0.5, values=gradient).items()}
+    owed = flits[0].pop()
+    case.send(flits)
+
+    case.comment('peer 6 leaves, k = 12')
+    first = case.commit(12, 6, 0x3F)
+    case.comment('replaced at the same apply chunk: peer 6 leaves, peer 7 joins, k = 5')
+    second = case.commit(5, 6, 0xBF)
+    assert first == second == 2
+    case.flit(owed)
+
+    new_peers = [0, 1, 2, 3, 4, 5, 7]
+    for chunk in range(2, 4):
+        case.send_chunk(overlapping_lists(rng, chunk, 6, new_peers, 0.5, values=gradient))
+    return case
+
+
+def one_flit_chunks(case, rng, chunks, peers):
+    """Chunks in which each peer sends one flit, with at most one element a lane."""
+    for chunk in chunks:
+        lists = {peer: [[] for _ in range(LANES)] for peer in peers}
+        for lane in range(LANES):
+            if rng.random() < 0.8:
+                peer = rng.choice(peers)
+                lists[peer][lane].append(((chunk << 4) + 4 * rng.randrange(4) + lane, gradient(rng)))
+        case.send_chunk(lists)
+
+
+def case_wrap():
+    """Short chunks past chunk number 1024, with commits far from the
+    previous apply chunk."""
+    rng = random.Random(1919)
+    case = Case('wrap', 3, 4, 0xFF)
+    one_flit_chunks(case, rng, range(0, 300), list(range(PEERS)))
+    case.comment('k = 2 after 300 chunks')
+    assert case.commit(2, 4, 0xFF) == 300
+    one_flit_chunks(case, rng, range(300, 1100), list(range(PEERS)))
+    case.comment('peer 7 leaves after the chunk number wraps')
+    assert case.commit(2, 4, 0x7F) == 1100
+    one_flit_chunks(case, rng, range(1100, 1108), list(range(PEERS - 1)))
+    return case
+
+
+def case_wrap_masked():
+    """Peers 1 to 7 stay disabled while the chunk number wraps, then peer 1
+    joins."""
+    rng = random.Random(2121)
+    case = Case('wrap_masked', 3, 4, 0x01)
+    one_flit_chunks(case, rng, range(0, 1100), [0])
+    case.comment('peer 1 joins after the chunk number wraps')
+    assert case.commit(2, 4, 0x03) == 1100
+    one_flit_chunks(case, rng, range(1100, 1108), [0, 1])
     return case
 
 
@@ -329,6 +430,18 @@ def case_mask():
     apply = case.commit(64, 10, 0x02)
     for chunk in range(apply, apply + 2):
         case.send_chunk(mask_lists(rng, chunk, [1]))
+
+    # A peer alone opens every chunk, so its own at-begun state must follow
+    # each chunk that it ends. Each run ends with a one-flit chunk in the
+    # cycle after a longer one, and the next commit's apply chunk shows
+    # whether that chunk was counted as begun.
+    for peer in list(range(2, PEERS)) + [0]:
+        case.comment(f'peer {peer} alone')
+        apply = case.commit(64, 10, 1 << peer)
+        for chunk, counts in zip(range(apply, apply + 3), ((2, 4, 1, 0), (6, 3, 2, 1), (1, 1, 0, 1))):
+            lists = [random_lane(rng, lane, 1024, count, chunk << 12)
+                     for lane, count in enumerate(counts)]
+            case.send_chunk({peer: lists})
     return case
 
 
@@ -480,6 +593,81 @@ def case_votes():
     return case
 
 
+# Operands by peer, each pattern on one index. These reach a sum of
+# 2 - 2^-23 at a level 2 node and round up out of the mantissa there or at
+# the root.
+WRAP_PATTERNS = [
+    {0: 0x3FFF, 1: 0x3BFF, 2: 0x37FF, 4: 0x33C0},
+    {0: 0x3FFF, 1: 0x3BFF, 2: 0x37FF, 5: 0x3380},
+    {0: 0x3FFF, 1: 0x3BFF, 2: 0x37FF, 6: 0x3300},
+    {0: 0x3FFF, 1: 0x3BFF, 2: 0x37FF, 3: 0x33FF},
+    {4: 0x3FFF, 5: 0x3BFF, 6: 0x37FF, 7: 0x33FF},
+    {0: 0xBFFF, 1: 0xBBFF, 2: 0xB7FF, 7: 0xB3C0},
+]
+
+# The same sums scaled by 2, where the exponent step lands on an odd value
+EDGE_PATTERNS = WRAP_PATTERNS + [{peer: value + 0x80 for peer, value in pattern.items()}
+                                 for pattern in WRAP_PATTERNS]
+
+# At a level 2 node and at the root, 2055 + (1 + 2^-13) is a tie at the FP32
+# rounding, and its even result 2056 is a tie again at the BF16 rounding. A
+# sticky bit set where none is lost sends 2064 instead of 2048.
+EDGE_PATTERNS += [
+    {4: 0x4500, 5: 0x40E0, 6: 0x3F80, 7: 0x3900},
+    {0: 0x4500, 1: 0x40E0, 2: 0x3F80, 3: 0x3900},
+    {0: 0x4500, 1: 0x40E0, 6: 0x3F80, 7: 0x3900},
+    {4: 0x4500, 5: 0x40E0, 0: 0x3F80, 1: 0x3900},
+    {4: 0xC500, 5: 0xC0E0, 6: 0xBF80, 7: 0xB900},
+]
+
+# Cancellations to results below 2^-126, which are flushed, and to 2^-126
+EDGE_PATTERNS += [
+    {0: 0x00C0, 1: 0x8080},
+    {2: 0x80A0, 3: 0x0080},
+    {0: 0x0100, 2: 0x8101},
+    {1: 0x0180, 6: 0x8181},
+    {0: 0x0100, 1: 0x8080},
+]
+
+# A zero operand at each node, with the other operand at 2^-126 and the sum
+# of the index on a BF16 tie. Anything that the zero adds breaks the tie.
+EDGE_PATTERNS += [
+    {0: 0x0080, 1: 0x0000, 2: 0x0081},
+    {0: 0x0000, 1: 0x0080, 3: 0x0081},
+    {2: 0x0080, 3: 0x0000, 0: 0x0081},
+    {2: 0x0000, 3: 0x0080, 1: 0x0081},
+    {4: 0x0080, 5: 0x0000, 6: 0x0081},
+    {4: 0x0000, 5: 0x0080, 7: 0x0081},
+    {6: 0x0080, 7: 0x0000, 4: 0x0081},
+    {6: 0x0000, 7: 0x0080, 5: 0x0081},
+    {0: 0x0080, 1: 0x0081, 2: 0x0000},
+    {0: 0x0080, 1: 0x0081, 3: 0x0000},
+    {4: 0x0080, 5: 0x0081, 6: 0x0000},
+    {4: 0x0080, 5: 0x0081, 7: 0x0000},
+    {0: 0x0080, 1: 0x0081, 4: 0x0000},
+    {6: 0x0080, 7: 0x0081, 3: 0x0000},
+]
+
+
+def case_edges():
+    rng = random.Random(2020)
+    case = Case('edges', 1024, 10, 0xFF)
+    for chunk in range(2):
+        base = chunk << 12
+        lists = {peer: [[] for _ in range(LANES)] for peer in range(PEERS)}
+        for lane in range(LANES):
+            patterns = list(EDGE_PATTERNS)
+            rng.shuffle(patterns)
+            for slot, pattern in enumerate(patterns):
+                for peer, value in pattern.items():
+                    lists[peer][lane].append((base + 4 * slot + lane, value))
+        if chunk == 1:
+            case.comment('k = 30 keeps the sums of 2048 and ten of the sums of 4, in list order')
+            case.commit(30, 10, 0xFF)
+        case.send_chunk(lists)
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     lambda: random_case('random_a', 202, False),
@@ -497,6 +685,11 @@ CASE_BUILDERS = [
     case_overflow,
     case_sums,
     case_votes,
+    case_edges,
+    case_replace,
+    case_wrap,
+    case_wrap_masked,
+    case_disarm,
 ]
 
 

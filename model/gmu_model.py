@@ -399,7 +399,9 @@ class Model:
         """Take a commit at a barrier and return its apply chunk."""
         if mask & ((1 << self.peers) - 1) == 0:
             raise ValueError('a commit with an empty peer mask is refused')
-        if self.injection is not None:
+        # Kind 3 corrupts nothing and stays armed until the next commit
+        # replaces it. Any other armed kind would race the commit.
+        if self.injection is not None and self.injection.kind != INJECT_NONE:
             raise ValueError('a commit arrived while an injection was still armed')
 
         apply = 0 if self.highest is None else self.highest + 1
@@ -412,10 +414,9 @@ class Model:
                 self.peer_chunk[peer] = apply
                 self.finished[peer] = [False] * LANES
 
+        self.injection = None
         if inject & 0x80:
             self.injection = Injection(apply, inject & 3, inject_peer & 0xF, (inject >> 2) & 3)
-            if self.injection.kind == INJECT_NONE:
-                raise ValueError('injection kind 3 is not modelled')
         return apply
 
     # merge, selection and egress

@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gmu_model import (BLANK, END, STATUS_FORMAT, STATUS_INJECT_DONE, STATUS_LANE,
                        STATUS_MASK, STATUS_OVERFLOW, STATUS_TAG, Model, bin_of,
                        element, flits_from_columns, fp32_add, fp32_to_bf16,
-                       merge_tree, output_flits, pack_flit, peer_flits, select,
-                       unpack_flit)
+                       merge_tree, output_flits, pack_flit, peer_flits, replay,
+                       select, unpack_flit)
 
 ONE = 0x3F800000
 FOUR = 0x40800000
@@ -52,6 +52,11 @@ LOW = 0x3A800000
     (0x7F800000, 0xFF800000, 0x7FC00000),   # opposite infinities
     (0x7FC00001, 0x3F800000, 0x7FC00000),   # quiet NaN
     (0xFF800001, 0x7F800000, 0x7FC00000),   # signalling NaN and infinity
+    (0x3FFFFFFF, 0x33C00000, 0x40000000),   # 1.5 ulp below 2, rounded up to 2
+    (0x3FFFFFFF, 0x33000000, 0x3FFFFFFF),   # quarter ulp kept below 2
+    (0x00C00000, 0x80800000, 0x00000000),   # 1.5 - 1 at 2^-126 flushed
+    (0x80A00000, 0x00800000, 0x80000000),   # negative result flushed
+    (0x01000000, 0x80800000, 0x00800000),   # 2^-125 - 2^-126 stays normal
 ])
 def test_fp32_add(a, b, expected):
     assert fp32_add(a, b) == expected
@@ -265,3 +270,35 @@ def test_injection(kind, parity, leaf):
     assert model.status == STATUS_INJECT_DONE
     assert model.parity == parity
     assert model.leaf(1, 1, 2) == leaf
+
+
+def test_injection_kind_none():
+    model = Model(8, 4, 0xFF)
+    one_chunk(model, range(8))
+    assert model.commit(8, 4, 0xFF, 0x80 | 3 << 2 | 1, 2) == 1
+    one_chunk(model, range(8), base=16)
+    assert model.commit(8, 4, 0xFF) == 2
+    one_chunk(model, range(8), base=32)
+    assert model.status == 0
+    assert model.parity == 0
+    assert model.leaf(1, 1, 2) == [(17, ONE)]
+    assert model.leaf(2, 1, 0) == [(33, ONE)]
+
+
+def test_armed_injection_refuses_commit():
+    model = Model(8, 4, 0xFF)
+    model.commit(8, 4, 0xFF, 0x80 | 2 << 2 | 1, 2)
+    with pytest.raises(ValueError):
+        model.commit(8, 4, 0xFF)
+
+
+def test_case_chunk_numbers_wrap():
+    from gen_cases import Case
+    case = Case('wrap_test', 4, 4, 0x01)
+    for chunk in range(1030):
+        case.send_chunk({0: [[(chunk << 4, 0x3F80)], [], [], []]})
+    assert case.commit(4, 4, 0x01) == 1030
+    records = [line.split() for line in case.lines if line[0] in 'FC']
+    assert records[-2][:3] == ['F', '0', '5']
+    assert records[-1][:2] == ['C', '6']
+    assert [line for line in replay(case.lines) if line.startswith('O 5 ')]

@@ -129,8 +129,6 @@ module gmu_config
       state_q         <= COMMIT_IDLE;
       offer_q         <= 1'b0;
       commit_ack      <= 1'b0;
-      commit_apply    <= 10'd0;
-      commit_accepted <= 1'b0;
     end else if (!ring_ok) begin
       state_q    <= COMMIT_IDLE;
       offer_q    <= 1'b0;
@@ -154,14 +152,11 @@ module gmu_config
           if (!req_seen) begin
             state_q <= COMMIT_IDLE;
           end else if (refuse) begin
-            state_q         <= COMMIT_ACK;
-            commit_ack      <= 1'b1;
-            commit_accepted <= 1'b0;
+            state_q    <= COMMIT_ACK;
+            commit_ack <= 1'b1;
           end else if (land) begin
-            state_q         <= COMMIT_ACK;
-            commit_ack      <= 1'b1;
-            commit_accepted <= 1'b1;
-            commit_apply    <= land_apply;
+            state_q    <= COMMIT_ACK;
+            commit_ack <= 1'b1;
           end
         end
         default: begin
@@ -171,6 +166,20 @@ module gmu_config
           end
         end
       endcase
+    end
+  end
+
+  // The outcome is data that the ring takes once it has seen the
+  // acknowledge, which can be after a core reset has cleared the
+  // acknowledge itself. A core reset therefore leaves the outcome alone.
+  always_ff @(posedge clk) begin
+    if (rst_n && ring_ok && state_q == COMMIT_HOLD && req_seen) begin
+      if (refuse) begin
+        commit_accepted <= 1'b0;
+      end else if (land) begin
+        commit_accepted <= 1'b1;
+        commit_apply    <= land_apply;
+      end
     end
   end
 

@@ -125,7 +125,7 @@ module gmu_lane_input #(
 
   always_comb begin
     inject = 1'b0;
-    if (armed_q && drain && inject_hit) begin
+    if (armed_q && inject_en_q && drain && inject_hit) begin
       case (cfg_inject_kind)
         2'd0:    inject = 1'b1;
         2'd1:    inject = head.last;

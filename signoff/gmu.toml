@@ -117,3 +117,15 @@ reason = "core run flag, both acknowledges and the sticky status bits, each a le
 scheme = "qualified"
 from   = ["u_config.commit_apply*", "u_config.commit_accepted*"]
 reason = "apply chunk and accepted flag, held while the acknowledge is high and taken once it is synchronized"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Only the arm with carry_wrap set is out of reach, but the text match takes
+# both arms of each line.
+[[coverage.exclude]]
+module = "gmu_lane_fp32_add"
+text   = ["norm_exp  = carry_wrap ? exp_up2 : exp_up;",
+          "norm_over = carry_wrap ? (exp_up2 >= 10'sd255) : (exp_up >= 10'sd255);"]
+reason = "carry_wrap is always 0 because two significands of at most 2^24 - 1 sum to at most 2^25 - 2, so a carry-form sum never rounds up out of its mantissa"

@@ -68,3 +68,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+# Only the arm with carry_wrap set is out of reach, but the text match takes
+# both arms of each line.
+[[coverage.exclude]]
+module = "gmu_lane_fp32_add"
+text   = ["norm_exp  = carry_wrap ? exp_up2 : exp_up;",
+          "norm_over = carry_wrap ? (exp_up2 >= 10'sd255) : (exp_up >= 10'sd255);"]
+reason = "carry_wrap is always 0 because two significands of at most 2^24 - 1 sum to at most 2^25 - 2, so a carry-form sum never rounds up out of its mantissa"

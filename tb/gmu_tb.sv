@@ -519,6 +519,7 @@ module gmu_tb;
   int           queued_count      = 0;
   bit           send_enable       = 1'b0;
   bit           send_flush        = 1'b0;
+  bit           send_ignore_ready = 1'b0;
   int           send_order        = ORDER_ROUND_ROBIN;
   int           send_idle_percent = 0;
   bit           force_request     = 1'b0;
@@ -540,7 +541,7 @@ module gmu_tb;
   endfunction
 
   function automatic bit peer_may_send(input int peer);
-    return peer >= PEERS || in_peer_ready[peer] === 1'b1;
+    return send_ignore_ready || peer >= PEERS || in_peer_ready[peer] === 1'b1;
   endfunction
 
   function automatic int pick_peer();
@@ -689,6 +690,11 @@ module gmu_tb;
   int           ready_low_left  = 0;
   bit           stall_seen      = 1'b0;
   logic [255:0] stall_flit;
+  bit           hold_output     = 1'b0;
+  int           input_stalls    = 0;
+  bit           flood           = 1'b0;
+  int           flood_peer      = -1;
+  int           flooded_peers   = 0;
 
   // compared flits, for the output rate
   longint       compared_cycle[$];
@@ -747,7 +753,7 @@ module gmu_tb;
     stall_seen = out_valid === 1'b1 && !out_ready;
     stall_flit = out_flit;
 
-    if (!core_reset_done) begin
+    if (!core_reset_done || hold_output) begin
       out_ready <= 1'b0;
     end else if (ready_percent >= 100) begin
       out_ready <= 1'b1;
@@ -784,7 +790,8 @@ module gmu_tb;
 
 
   // in_ready may fall only when a sender ignores in_peer_ready, which this
-  // bench does only before in_ready first rises after a reset.
+  // bench does only before in_ready first rises after a reset and in the
+  // flood of the lead run.
   always @(posedge clk) begin
     core_low_edges  = rst_n ? 0 : core_low_edges + 1;
     core_high_edges = rst_n ? core_high_edges + 1 : 0;
@@ -802,8 +809,25 @@ module gmu_tb;
       in_ready_seen = 1'b0;
     else if (in_ready === 1'b1)
       in_ready_seen = 1'b1;
-    else if (in_ready_seen)
+    else if (in_ready_seen && !send_ignore_ready)
       fail("in_ready fell although the sender obeys in_peer_ready");
+  end
+
+  // In a flood the output is held from the first flit of each peer, and
+  // released once a flit has waited 200 cycles.
+  always @(posedge clk) begin
+    if (flood && in_valid && in_ready === 1'b1 && int'(in_flit[255:252]) != flood_peer) begin
+      flood_peer = int'(in_flit[255:252]);
+      hold_output = 1'b1;
+      input_stalls = 0;
+    end
+    if (hold_output && in_ready_seen && in_valid && in_ready === 1'b0) begin
+      input_stalls++;
+      if (input_stalls >= 200) begin
+        hold_output = 1'b0;
+        flooded_peers++;
+      end
+    end
   end
 
   // =========================================================================
@@ -1081,22 +1105,27 @@ module gmu_tb;
   // Rates
   // =========================================================================
 
-  // Accepted input from the first flit of chunk_from to the last flit.
+  // Accepted input from the first flit of chunk_from to the last flit
+  // before chunk_to.
   task automatic input_rate(input int chunk_from, output real elements_per_cycle,
-                            output real flits_per_cycle);
+                            output real flits_per_cycle, input int chunk_to = 1 << 30);
     int     first = -1;
+    int     last  = -1;
     longint elements = 0;
     longint span;
     foreach (accepted_chunk[i])
-      if (first < 0 && accepted_chunk[i] >= chunk_from)
-        first = i;
+      if (accepted_chunk[i] >= chunk_from && accepted_chunk[i] < chunk_to) begin
+        if (first < 0)
+          first = i;
+        last = i;
+      end
     if (first < 0)
       fail($sformatf("no flit of chunk %0d was accepted", chunk_from));
-    for (int i = first; i < accepted_cycle.size(); i++)
+    for (int i = first; i <= last; i++)
       elements += accepted_elements[i];
-    span = accepted_cycle[accepted_cycle.size() - 1] - accepted_cycle[first] + 1;
+    span = accepted_cycle[last] - accepted_cycle[first] + 1;
     elements_per_cycle = real'(elements) / real'(span);
-    flits_per_cycle = real'(accepted_cycle.size() - first) / real'(span);
+    flits_per_cycle = real'(last - first + 1) / real'(span);
   endtask
 
   // =========================================================================
@@ -1150,6 +1179,44 @@ module gmu_tb;
     end
   endfunction
 
+  // Under k = 0 a chunk sends only the end of each lane. The lists of the
+  // case share no index, so a lane's length is its element count.
+  function automatic void expect_none_sent(input int chunk);
+    int           length[4];
+    int           capacity;
+    int           positions;
+    logic [255:0] flit;
+
+    capacity = (1 << stim[0].chunk_log2) / 4;
+    positions = 1;
+    for (int lane = 0; lane < 4; lane++)
+      length[lane] = 0;
+    foreach (stim[i])
+      if (stim[i].kind == "F" && stim[i].chunk == chunk && stim[i].peer < PEERS)
+        for (int lane = 0; lane < 4; lane++)
+          if (stim[i].flit[64*lane+48])
+            length[lane]++;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (length[lane] > capacity)
+        length[lane] = capacity;
+      if (length[lane] > positions)
+        positions = length[lane];
+    end
+
+    for (int j = 0; j < positions; j++) begin
+      bit any = 1'b0;
+      flit = '0;
+      flit[255:252] = chunk[3:0];
+      for (int lane = 0; lane < 4; lane++)
+        if (j == (length[lane] > 0 ? length[lane] - 1 : 0)) begin
+          flit[64*lane+49] = 1'b1;
+          any = 1'b1;
+        end
+      if (any)
+        expect_queue.push_back('{chunk, flit});
+    end
+  endfunction
+
   // =========================================================================
   // Runs
   // =========================================================================
@@ -1170,15 +1237,24 @@ module gmu_tb;
     real    worst_output = 1.0e9;
     int     worst_chunk = -1;
     run_case("single");
-    input_rate(1, elements_per_cycle, flits_per_cycle);
-    $display("single: %.3f input flits a cycle from chunk 1 on", flits_per_cycle);
-    if (flits_per_cycle < 0.99)
-      fail($sformatf("one peer streams %.3f flits a cycle, not one element a lane a cycle", flits_per_cycle));
 
-    // An output flit's list position is the flit of peer 0 that carried
-    // its elements, because one peer's lists merge unchanged.
+    // Each peer streams alone for four chunks from its commit on, and is
+    // measured from its second chunk, once the pipeline is full.
+    foreach (stim[i])
+      if (stim[i].kind == "I" || stim[i].kind == "C") begin
+        int first = stim[i].kind == "I" ? 0 : stim[i].apply;
+        input_rate(first + 1, elements_per_cycle, flits_per_cycle, first + 4);
+        $display("single: %.3f input flits a cycle in chunks %0d to %0d", flits_per_cycle, first + 1, first + 3);
+        if (flits_per_cycle < 0.99)
+          fail($sformatf("one peer streams %.3f flits a cycle in chunks %0d to %0d, not one element a lane a cycle",
+                         flits_per_cycle, first + 1, first + 3));
+      end
+
+    // An output flit's list position is the flit of the only peer that
+    // carried its elements, because one peer's lists merge unchanged.
     for (int chunk = 0; chunk < 1024; chunk++) begin
       int     position_of[logic [33:0]];
+      int     final_of[4];
       int     flit_number = 0;
       int     first_position = -1;
       int     last_position = -1;
@@ -1187,9 +1263,12 @@ module gmu_tb;
       real    rate;
       foreach (stim[i])
         if (stim[i].kind == "F" && stim[i].chunk == chunk) begin
-          for (int lane = 0; lane < 4; lane++)
-            if (stim[i].flit[64*lane+48] || stim[i].flit[64*lane+49])
+          for (int lane = 0; lane < 4; lane++) begin
+            if (stim[i].flit[64*lane+48])
               position_of[{lane[1:0], stim[i].flit[64*lane+16 +: 32]}] = flit_number;
+            if (stim[i].flit[64*lane+49])
+              final_of[lane] = flit_number;
+          end
           flit_number++;
         end
       if (flit_number == 0)
@@ -1199,9 +1278,10 @@ module gmu_tb;
           logic [255:0] flit = output_log[i];
           int           position = -1;
           for (int lane = 0; lane < 4 && position < 0; lane++)
-            if (flit[64*lane+48] || flit[64*lane+49])
-              if (position_of.exists({lane[1:0], flit[64*lane+16 +: 32]}))
-                position = position_of[{lane[1:0], flit[64*lane+16 +: 32]}];
+            if (flit[64*lane+48] && position_of.exists({lane[1:0], flit[64*lane+16 +: 32]}))
+              position = position_of[{lane[1:0], flit[64*lane+16 +: 32]}];
+            else if (!flit[64*lane+48] && flit[64*lane+49])
+              position = final_of[lane];
           if (position < 0)
             fail($sformatf("single: output flit of chunk %0d matches no input position", chunk));
           if (first_cycle < 0) begin
@@ -1248,12 +1328,28 @@ module gmu_tb;
     $display("short8: %0d flits a chunk, one chunk every %.2f cycles", chunk_flits, chunk_cycles);
     if (chunk_cycles > 16.25)
       fail($sformatf("short8: one chunk every %.2f cycles, slower than one every 16", chunk_cycles));
+
+    run_case("wrap");
   endtask
 
   task automatic run_lead();
     send_order = ORDER_LEAD;
     run_case("lead");
     $display("lead: %0d cycles with a waiting peer held off by in_peer_ready", gated_cycles);
+
+    // A sender that ignores in_peer_ready against a held output fills each
+    // peer's buffers in turn. It is stalled with in_ready low, and loses
+    // nothing.
+    send_order = ORDER_ROUND_ROBIN;
+    send_ignore_ready = 1'b1;
+    flood = 1'b1;
+    run_case("single");
+    flood = 1'b0;
+    send_ignore_ready = 1'b0;
+    $display("lead: %0d peers stalled with full buffers", flooded_peers);
+    if (flooded_peers != PEERS)
+      fail($sformatf("a sender that ignores in_peer_ready was stalled on %0d peers, not %0d",
+                     flooded_peers, PEERS));
   endtask
 
   task automatic run_random(input string name);
@@ -1280,6 +1376,14 @@ module gmu_tb;
     run_case("crowded");
     run_case("sums");
     run_case("votes");
+    run_case("edges");
+  endtask
+
+  // k from 255 to 256 under traffic, then a commit that replaces one whose
+  // apply chunk has not begun
+  task automatic run_kchange();
+    run_case("kchange");
+    run_case("replace");
   endtask
 
   task automatic run_mask();
@@ -1299,6 +1403,12 @@ module gmu_tb;
       flit[64*lane+49] = 1'b1;
     flit[255:252] = tag[3:0];
     return flit;
+  endfunction
+
+  function automatic void queue_chunk(input int chunk);
+    foreach (stim[i])
+      if (stim[i].kind == "F" && stim[i].chunk == chunk)
+        queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
   endfunction
 
   task automatic send_flit(input int peer, input int chunk, input logic [255:0] flit);
@@ -1595,18 +1705,29 @@ module gmu_tb;
     check_status(8'h00, 16'h0000, "after both resets");
   endtask
 
-  // rst_n falls in each clk cycle of one commit transfer, and the unit is
-  // checked on two chunks of short16 after each reset.
+  // rst_n falls in each clk cycle of one commit transfer, a commit of k = 0.
+  // Input starts as soon as in_ready rises, so chunk 0 runs under whatever
+  // the ring sent after the reset. APPLY tells which: 0 if the commit had
+  // landed before the reset and was sent again, 1 if it lands after the
+  // resend of the configuration before it. Chunk 1 follows under the case's
+  // own configuration again.
+  //
+  // A reset that falls just after the core has acknowledged must not turn
+  // the commit into a refusal, although the ring takes the outcome after
+  // the reset.
+
   task automatic commit_resets(input int offsets);
     bit         stopped;
+    int         apply;
     logic [7:0] commit_value;
 
     load_case("short16");
+    commit_config(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, apply, commit_value);
     for (int offset = 0; offset < offsets; offset++) begin
       real arrival;
 
       ring_check_quiet("before the swept commit");
-      frame_add(1'b1, REG_K_LO, 8'(offset + 1));
+      frame_add(1'b1, REG_K_LO, 8'h00);
       frame_add(1'b1, REG_K_HI, 8'h00);
       ring_transfer();
 
@@ -1620,17 +1741,62 @@ module gmu_tb;
           pulse_reset(1'b1, 1'b0, 1'b0, '{default: 0, flit: '0});
         end
       join
-      commit_poll(commit_value);
       wait_in_ready($sformatf("a core reset %0d cycles into a commit", offset));
 
       clear_accepted();
-      commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, 0);
+      hold_unexpected = 1'b1;
+      send_enable = 1'b1;
+      drive_case(1, 1, -1, stopped);
+      commit_poll(commit_value);
+      read_apply(apply);
+      if (commit_value[1])
+        fail($sformatf("a commit with peers, cut by a core reset %0d cycles in, is refused", offset));
+      if (commit_value[1] && apply == 0)
+        expect_from_case(0, 1);
+      else if (apply == 0)
+        expect_none_sent(0);
+      else if (apply == 1)
+        expect_from_case(0, 1);
+      else
+        fail($sformatf("a commit cut by a core reset %0d cycles in applies at chunk %0d", offset, apply));
+      hold_unexpected = 1'b0;
+      compare_outputs();
+
+      commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, 1);
+      expect_from_case(1, 2);
+      queue_chunk(1);
+      wait_input(-1, stopped);
+      drain_outputs();
+    end
+    $display("resets: %0d core resets across a commit passed", offsets);
+  endtask
+
+  // rst_n falls again in each clk cycle of the configuration resend that
+  // follows a core reset. Input starts as soon as in_ready rises, and two
+  // chunks of short16 must run under its own configuration, the last one
+  // committed.
+  task automatic resend_resets(input int offsets);
+    bit         stopped;
+    int         apply;
+    logic [7:0] commit_value;
+
+    load_case("short16");
+    commit_config(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, apply, commit_value);
+    for (int offset = 0; offset < offsets; offset++) begin
+      pulse_reset(1'b1, 1'b0, 1'b0, '{default: 0, flit: '0});
+      repeat (offset) @(posedge clk);
+      #0.3;
+      pulse_reset(1'b1, 1'b0, 1'b0, '{default: 0, flit: '0});
+      wait_in_ready($sformatf("a core reset %0d cycles after the previous one", offset));
+
+      clear_accepted();
       expect_from_case(0, 2);
       send_enable = 1'b1;
       drive_case(1, 2, -1, stopped);
       drain_outputs();
+      ring_expect(REG_COMMIT, 8'h00, $sformatf("after a core reset %0d cycles into the resend", offset));
     end
-    $display("resets: %0d core resets across a commit passed", offsets);
+    $display("resets: %0d core resets across the resend passed", offsets);
   endtask
 
   task automatic run_resets();
@@ -1642,6 +1808,13 @@ module gmu_tb;
     random_resets();
     send_idle_percent = 0;
     ready_percent = 100;
+    commit_resets(84);
+    resend_resets(48);
+  endtask
+
+  task automatic run_commit_cut();
+    watchdog = 400000;
+    start_case("short16");
     commit_resets(84);
   endtask
 
@@ -1664,19 +1837,20 @@ module gmu_tb;
     ring_rst_n = 1'b1;
 
     case (test_name)
-      "workload": run_workload();
-      "random_a": run_random("random_a");
-      "random_b": run_random("random_b");
-      "lead":     run_lead();
-      "single":   run_single();
-      "crowded":  run_datapath();
-      "short":    run_short();
-      "ring":     run_ring();
-      "parity":   run_parity();
-      "kchange":  run_case("kchange");
-      "mask":     run_mask();
-      "resets":   run_resets();
-      default:    run_case(test_name);
+      "workload":   run_workload();
+      "random_a":   run_random("random_a");
+      "random_b":   run_random("random_b");
+      "lead":       run_lead();
+      "single":     run_single();
+      "crowded":    run_datapath();
+      "short":      run_short();
+      "ring":       run_ring();
+      "parity":     run_parity();
+      "kchange":    run_kchange();
+      "mask":       run_mask();
+      "resets":     run_resets();
+      "commit_cut": run_commit_cut();
+      default:      run_case(test_name);
     endcase
 
     if (compared_total == 0)
