@@ -225,7 +225,7 @@ final-$(2): $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/stamps/cts.sum: $(BUILD)/$(1)/place.odb FORCE
 	$$(call content_sum,$(BUILD)/$(1)/place.odb flow/$(1)/config.mk flow/$(1)/clock_route.mk flow/common/clock.tcl \
-	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/*.sdc),$(SETTINGS))
+	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/clock_setup.tcl flow/$(1)/clock.tcl constraints/$(1)/*.sdc),$(SETTINGS))
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/stamps/cts.sum
 	$(call orfs_of,$(1),clock_route.mk) do-cts

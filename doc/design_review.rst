@@ -78,14 +78,15 @@ R9    k moves from 255 to 256 by two byte         serious   Shadow registers and
       k of 0 or 511.                                        at one chunk.
 
 R10   Ten scan chains a partition. About 5,300    serious   Chains derived from the synthesized flop    make check-floorplan-lane (chains,
-      flops a partition (6,700 with ten peers)              count at about 450 a chain. A partition     in CI). Planned: scan shift
-      and 3,400 at the top exceed 500 a chain.              has 17 chains of 454 or 455 flops, and the  simulation at scan stitching
-                                                            top has 16, one of them for ``ring_clk``.
+      flops a partition (6,700 with ten peers)              count at about 450 a chain. A partition     in CI), make check-targets-lane and
+      and 3,400 at the top exceed 500 a chain.              has 17 chains of 454 or 455 flops, and the  -top, make scan-sim-lane and -top
+                                                            top has 16, one of them for ``ring_clk``.   (shift through every chain)
 
-R11   A 60 ps SRAM clock lead set at SS is about  minor     The lead is set at FF, at least 45 ps       planned: hold at FF on every SRAM
-      36 ps at FF, against 50 ps of macro hold              (about 75 ps at SS), and setup is           input after the clock tree
-      and 10 ps of uncertainty, which leaves 2              rechecked at the far bank inputs.           (sign-off timing)
-      to 7 ps.
+R11   A 60 ps SRAM clock lead set at SS is about  minor     The lead is set at FF, at least 45 ps       make clock-report-lane and -top
+      36 ps at FF, against 50 ps of macro hold              (about 75 ps at SS), and setup is           (lead), and hold at FF on every
+      and 10 ps of uncertainty, which leaves 2              rechecked at the far bank inputs. The       SRAM input in sign-off timing
+      to 7 ps.                                              built trees miss the lead, and hold repair
+                                                            covers the macro inputs instead.
 
 R12   About 5,300 scan flops of 0.365 um2 take    minor     The outline is derived from the             make check-floorplan-lane
       60% of the 3,240 um2 budgeted for all                 synthesized netlist after the scan swap,    (utilization 48 to 57%, in CI)

@@ -512,21 +512,30 @@ Setup uncertainty is 30 ps and hold uncertainty 10 ps. The top tree drives
 the ingress, the four partition clock pins, the east region and the four
 result banks. Each partition's clock pin is at the middle of its south edge,
 where the top reaches it through the channel below the partition, and the
-partition's own tree starts there. The partitions' insertion delay, taken
-from their timing views, is to be balanced by the top tree. Clock wires are
-estimated on M5 (19 ohm/um, against the platform's default of 51 ohm/um).
+partition's own tree starts there. Clock wires are estimated on M5
+(19 ohm/um, against the platform's default of 51 ohm/um), and the trees are
+built from ``BUFx8`` and ``BUFx12`` LVT buffers.
 
-The SRAM clock pins are planned to hang on the register tree ahead of the
-registers that drive them, in both levels. The lead is to be set at FF, at
-least 45 ps there, which is about 75 ps at SS. The macros need 50 ps of hold
-and 10 ps of uncertainty is added. The registers' clock-to-output and wire at
-FF give 26 to 31 ps (estimate), so the hold margin at the macro inputs is
-45 + 26 - 60 = 11 ps to 45 + 31 - 60 = 16 ps, without strings of hold
-buffers. A lead of 60 ps set at SS would shrink to about 36 ps at FF and
-leave 2 to 7 ps. The lead adds about 75 ps to the read cycle at SS and takes
-it from the cycle into the macro (section 11). Until the clock tree stage the
-macro clock pins stay on the register net, and hold at the macro inputs is
-read with ideal clocks only.
+Each partition's timing view gives its insertion delay as the min and max
+``clock_tree_path`` of its clock pin, and the top's tree builder balances
+the partitions' branch with it. The view's session also writes the
+partition's mean register arrival behind its pin (289.0 ps at SS and
+176.6 ps at FF for the routed partition of run lane-7).
+
+The SRAM clock pins were planned to hang on the register tree ahead of the
+registers that drive them, in both levels, with a lead set at FF of at least
+45 ps there, which is about 75 ps at SS. The macros need 50 ps of hold and
+10 ps of uncertainty is added. The registers' clock-to-output and wire at
+FF give 26 to 31 ps (estimate), so the hold margin at the macro inputs would
+be 45 + 26 - 60 = 11 ps to 45 + 31 - 60 = 16 ps, without strings of hold
+buffers. The built trees do not have this lead. The tree builder gives the
+macros a branch of their own, balanced to the registers, which clocks a
+partition's buffer macros between 38 ps after and 1 ps before their
+launching registers at FF. Hold at the macro inputs is met by hold repair
+instead. The tries at a lead and their figures are recorded in the clock
+tree run record of the partition, and the miss stands in
+``signoff/pending``. Without the lead the read cycle keeps about 550 ps of
+slack, as first planned (section 11).
 
 7 Resets
 ========
@@ -572,7 +581,7 @@ The chain counts below follow from the flop counts of the first synthesis.
 Level              Flops     Chains at 450           Declared in the RTL          Per chain
 =================  ========  ======================  ===========================  =========
 ``gmu_lane``       7,725     7,725 / 450 = 17.2      17 (``SCAN_CHAINS``)         454, 455
-``gmu``, clk       6,484     6,484 / 450 = 14.4      15 (``TOP_CHAINS`` = 16)     432, 433
+``gmu``, clk       6,367     6,367 / 450 = 14.1      15 (``TOP_CHAINS`` = 16)     424, 425
 ``gmu``, ring_clk  248       own chain               1                            248
 =================  ========  ======================  ===========================  =========
 
@@ -585,8 +594,19 @@ followed by the chain parameters of both levels.
 ``make check-floorplan-lane`` follows every chain of the placed partition
 from its ``scan_in`` port to a ``scan_out`` port and fails when a chain holds
 more than 500 flops, mixes clock nets, ends on a synchronizer's first stage,
-or when a scan flop is on no chain. A scan shift simulation through every
-chain is planned for the scan stitching stage.
+or when a scan flop is on no chain. ``make check-targets-lane`` and
+``make check-targets-top`` hold the routed databases to the same rules, the
+top's chains traced through the partitions.
+
+``make scan-sim-lane`` and ``make scan-sim-top`` write each level's netlist
+from its database and simulate it in Verilator with the kit's cell models
+(scan flops by a model of their Liberty function). With ``scan_en`` high,
+a 0011 pattern and a random stream are shifted through every chain at
+10 ns, and each ``scan_out`` is checked bit by bit after the chain's length
+and inversion as traced in the database. The top's run shifts all 84 chains
+at once, with each partition running its own netlist.
+``make scan-sim-fault`` bypasses one flop of one partition chain and must
+see that chain, and only that chain, fail.
 
 9 Floorplan
 ===========

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : clock arrivals and macro clock lead report
+# clock.tcl : clock arrivals, macro clock lead, scan output buffers
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -74,6 +74,262 @@ proc clock_register_arrival { inst_name pin corner } {
 }
 
 # ----------------------------------------------------------------------------
+# Partition clock trunk
+# ----------------------------------------------------------------------------
+
+# The partitions' clock pins are taken off the clock net ahead of the tree
+proc clock_detach_blocks { master pin } {
+  set block [ord::get_db_block]
+  set ::clock_blocks {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $master } {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      utl::error FLW 931 "[$inst getName]/$pin has no clock net"
+    }
+    lappend ::clock_blocks [list $inst $pin [$net getName]]
+    $iterm disconnect
+  }
+  utl::info FLW 932 "[llength $::clock_blocks] $master clock pins taken off the tree"
+}
+
+proc clock_new_buffer { master name input_net x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Mean slow-corner arrival at the detached pins, in ps
+proc clock_block_arrival { } {
+  estimate_parasitics -placement
+  set total 0.0
+  foreach entry $::clock_blocks {
+    lassign $entry inst pin root_name
+    set total [expr { $total + [clock_arrival [$inst getName]/$pin slow] }]
+  }
+  return [expr { $total / [llength $::clock_blocks] }]
+}
+
+# The partitions stand in a column, each with its clock pin on its south
+# edge. A trunk of buffers runs from the clock root up the column, one
+# buffer below each partition's pin, and each pin hangs on its buffer's
+# output. Delay buffers at the lower taps bring every pin to the latest
+# one. Delay buffers at the root then move the trunk until the mean arrival
+# at the pins is insertion_ps ahead of the mean register arrival of the
+# level at the slow corner, so that the partitions' registers are clocked
+# with the level's own.
+proc clock_build_block_trunk { clock insertion_ps master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set row [expr { round(0.27 * [$block getDbUnitsPerMicron]) }]
+  estimate_parasitics -placement
+  set target [expr { [mean_clock_arrival $clock slow] - $insertion_ps }]
+
+  set ordered {}
+  foreach entry $::clock_blocks {
+    lassign $entry inst pin root_name
+    set box [[$inst findITerm $pin] getBBox]
+    lappend ordered [list [$box yMin] [$box xMin] $inst $pin $root_name]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set root_name [lindex [lindex $ordered 0] 4]
+  set root [$block findNet $root_name]
+  set port_box [[lindex [$root getBTerms] 0] getBBox]
+
+  # trunk, with its feed from the root
+  set feed [odb::dbNet_create $block clknet_trunk_feed]
+  $feed setSigType CLOCK
+  set first [odb::dbInst_create $block $master clkbuf_trunk_root]
+  [$first findITerm A] connect $root
+  [$first findITerm Y] connect $feed
+  $first setLocation [$port_box xMin] [expr { [$port_box yMax] + $row }]
+  $first setPlacementStatus PLACED
+  set net $feed
+  set index 0
+  foreach entry $ordered {
+    lassign $entry y x inst pin root_name
+    set net [clock_new_buffer $master clkbuf_trunk_$index $net $x [expr { $y - 2 * $row }]]
+    [$inst findITerm $pin] connect $net
+    incr index
+  }
+
+  # delay at the lower taps until every pin is within half a buffer of
+  # the latest
+  for { set round 0 } { $round < 16 } { incr round } {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach entry $::clock_blocks {
+      lassign $entry inst pin root_name
+      lappend arrivals [clock_arrival [$inst getName]/$pin slow]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set short 0
+    foreach entry $::clock_blocks arrival $arrivals {
+      lassign $entry inst pin root_name
+      if { $arrival >= $latest - 10.0 } {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      set tap [$iterm getNet]
+      set box [$iterm getBBox]
+      $iterm disconnect
+      set net [clock_new_buffer $master clkbuf_trunk_tap_${round}_[string map {[ _ ] {}} [$inst getName]] \
+        $tap [$box xMin] [expr { [$box yMin] - (3 + $round) * $row }]]
+      $iterm connect $net
+      incr short
+    }
+    if { $short == 0 } {
+      break
+    }
+  }
+
+  # delay at the root until the pins reach the target
+  set arrival [clock_block_arrival]
+  set added 0
+  while { $arrival < $target - 10.0 && $added < 24 } {
+    set stage [odb::dbNet_create $block clknet_trunk_delay_$added]
+    $stage setSigType CLOCK
+    set delay [odb::dbInst_create $block $master clkbuf_trunk_delay_$added]
+    [$first findITerm Y] disconnect
+    [$first findITerm Y] connect $stage
+    [$delay findITerm A] connect $stage
+    [$delay findITerm Y] connect $feed
+    $delay setLocation [$port_box xMin] [expr { [$port_box yMax] + $row * (2 + $added % 12) }]
+    $delay setPlacementStatus PLACED
+    set first $delay
+    incr added
+    set arrival [clock_block_arrival]
+  }
+  utl::info FLW 940 "partition clock trunk: $added delay buffers, mean pin arrival [format %.1f $arrival] ps against [format %.1f $target] ps at the slow corner"
+  foreach entry $::clock_blocks {
+    lassign $entry inst pin root_name
+    utl::info FLW 941 "[$inst getName]/$pin at [format %.1f [clock_arrival [$inst getName]/$pin slow]] ps at the slow corner"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Regional roots
+# ----------------------------------------------------------------------------
+
+# Every clock pin of the net except blocks' goes to the region that holds
+# it: west of west_um, or east of it. Each region gets a root buffer of its
+# own beside its southmost sink, fed from one root buffer at the port, and
+# the tree builder then builds each region's tree on its own. Blocks'
+# clock pins other than those already taken off go with the east region.
+proc clock_split_regions { net_name west_um master_name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set row [expr { round(0.27 * $dbu) }]
+  set net [$block findNet $net_name]
+  set port_box [[lindex [$net getBTerms] 0] getBBox]
+
+  set sinks [dict create west {} east {}]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set region [expr { [$box xMin] < $west_um * $dbu ? "west" : "east" }]
+    dict lappend sinks $region $iterm
+  }
+
+  set root_net [clock_new_buffer $master clkbuf_${net_name}_root $net [$port_box xMin] [expr { [$port_box yMax] + $row }]]
+  set ::clock_region_nets {}
+  dict for {region iterms} $sinks {
+    set low ""
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      if { $low == "" || [$box yMin] < [lindex $low 1] } {
+        set low [list [$box xMin] [$box yMin]]
+      }
+      $iterm disconnect
+    }
+    set region_net [clock_new_buffer $master clkbuf_${net_name}_$region $root_net {*}$low]
+    foreach iterm $iterms {
+      $iterm connect $region_net
+    }
+    dict set ::clock_region_nets $region [$region_net getName]
+    utl::info FLW 943 "$net_name: [llength $iterms] clock pins in the $region region on [$region_net getName]"
+  }
+}
+
+# Mean slow-corner arrival at the registers of one region net, in ps
+proc clock_region_arrival { net_name } {
+  set total 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[$iterm getInst] getMaster] == "NULL" } {
+      continue
+    }
+    set region [clock_region_of [$iterm getNet]]
+    if { $region != $net_name } {
+      continue
+    }
+    set total [expr { $total + [clock_arrival [get_full_name $pin] slow] }]
+    incr count
+  }
+  return [expr { $total / max($count, 1) }]
+}
+
+# The region net above a tree net
+proc clock_region_of { net } {
+  while { $net != "NULL" } {
+    if { [$net getName] in [dict values $::clock_region_nets] } {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set next "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if { [$input isInputSignal] } {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Delay buffers ahead of the earlier region's root until the two regions'
+# mean register arrivals are within half a buffer
+proc clock_balance_regions { master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set row [expr { round(0.27 * [$block getDbUnitsPerMicron]) }]
+  for { set added 0 } { $added < 24 } { incr added } {
+    estimate_parasitics -placement
+    set west [clock_region_arrival [dict get $::clock_region_nets west]]
+    set east [clock_region_arrival [dict get $::clock_region_nets east]]
+    utl::info FLW 944 "region means: west [format %.1f $west] ps, east [format %.1f $east] ps at the slow corner"
+    if { abs($west - $east) < 10.0 } {
+      break
+    }
+    set early [expr { $west < $east ? "west" : "east" }]
+    set region_net [$block findNet [dict get $::clock_region_nets $early]]
+    set root [[$region_net getFirstOutput] getInst]
+    set input [$root findITerm A]
+    set feed [$input getNet]
+    set box [$root getBBox]
+    $input disconnect
+    set net [clock_new_buffer $master clkbuf_${early}_delay_$added $feed [$box xMin] [expr { [$box yMin] + (1 + $added % 8) * $row }]]
+    $input connect $net
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Lead report
 # ----------------------------------------------------------------------------
 
@@ -104,4 +360,38 @@ proc clock_report_leads { masters pin floor_ps file_name } {
   if { $worst < $floor_ps } {
     utl::warn FLW 937 "macro clock lead [format %.1f $worst] ps is below $floor_ps ps at the fast corner"
   }
+}
+
+# ----------------------------------------------------------------------------
+# Scan output buffers
+# ----------------------------------------------------------------------------
+
+# The chains are stitched after the port buffers were inserted, so each
+# scan_out port sits on the last flop's output net together with its
+# functional loads. A buffer beside the port takes the port off that net.
+proc scan_buffer_outputs { master_name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  foreach term [$block getBTerms] {
+    if { ![string match scan_out* [$term getName]] } {
+      continue
+    }
+    set net [$term getNet]
+    if { [llength [$net getITerms]] == 1 && [string match output* [[[lindex [$net getITerms] 0] getInst] getName]] } {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$term getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set port_net [odb::dbNet_create $block ${name}_port]
+    $term disconnect
+    $term connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set box [$term getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  utl::info FLW 914 "$count scan outputs buffered at their ports"
 }

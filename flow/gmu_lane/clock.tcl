@@ -15,6 +15,9 @@ read_sdc $::env(GMU_FLOW_SDC)
 # Repair
 # ----------------------------------------------------------------------------
 
+scan_buffer_outputs BUFx4_ASAP7_75t_L
+global_connect
+
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper

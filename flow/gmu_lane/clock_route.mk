@@ -28,3 +28,7 @@ export SETUP_SLACK_MARGIN     = 5
 # ----------------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS    = 1
+
+# Extracted slews read up to 2% over the placement estimates. Repair at
+# global route keeps 10% under the limit.
+export SLEW_MARGIN            = 10
