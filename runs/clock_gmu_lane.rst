@@ -7,8 +7,8 @@
 Clock tree of ``gmu_lane``
 =================================
 
-The partition's tree was built with ``make cts-lane`` (``NUM_CORES=8``) on
-the placed database of run lane-5. The stage reads
+The partition's tree was built with ``make cts-lane`` (``NUM_CORES=8`` and
+10) on the placed databases of runs lane-5 and lane-8. The stage reads
 ``flow/gmu_lane/clock_route.mk``: TritonCTS with ``BUFx8`` and ``BUFx12``
 LVT buffers, clock wires estimated on M5, and repair in ``POST_CTS_TCL``
 once ``flow.sdc`` has read the port budgets against the built tree. The
@@ -18,19 +18,22 @@ have a typical view only, so every figure on their pins is an estimate.
 1 Result
 ========
 
-The run that was kept (lane-7 in the run table) gave the following figures.
+Run lane-7 was the first through the tree, on the RTL before the last
+changes. Run lane-8 repeated every stage from synthesis on the frozen RTL
+and is the one kept. Both gave the figures below.
 
-==============================  ====================  ==================================
-Figure                          Value                 Note
-==============================  ====================  ==================================
-register insertion, FF          198.7 to 223.1 ps     ``make clock-report-lane``
-register insertion, SS          336.9 to 371.6 ps     34.7 ps between registers
-buffer clock lead, FF           -38.0 to +0.6 ps      target at least 45 ps, missed
-buffer clock lead, SS           -35.8 to +6.0 ps
-hold buffers                    2,226                 after the tree
-setup WNS after repair          -40.4 ps              ``u_input.armed_q``, two endpoints
-setup WNS at global route       +5.8 ps               no overflow
-==============================  ====================  ==================================
+==============================  ====================  ====================  ==============================
+Figure                          lane-7                lane-8                Note
+==============================  ====================  ====================  ==============================
+register insertion, FF          198.7 to 223.1 ps                           ``make clock-report-lane``
+register insertion, SS          336.9 to 371.6 ps
+buffer clock lead, FF           -38.0 to +0.6 ps      -41.3 ps least        target at least 45 ps, missed
+hold buffers after the tree     2,226                 2,204
+setup WNS after repair          -40.4 ps              +7.1 ps
+setup WNS at global route       +5.8 ps               +9.6 ps               no overflow
+hold buffers at global route    176                   76
+detailed route                  0 violations          0 violations          21 to 22 minutes on 10 threads
+==============================  ====================  ====================  ==============================
 
 2 Buffer clock lead
 ===================
@@ -80,7 +83,7 @@ in this pass. The miss stands in ``signoff/pending`` as ``sram_clock_lead``.
 3 Setup
 =======
 
-The two endpoints that repair left after the tree are
+In run lane-7 the two endpoints that repair left after the tree were
 ``u_input.armed_q`` and ``u_input.stat_inject_done`` in the error-injection
 logic of the input stage. Both paths start at the input queue's head and
 pass the write arbitration of the eight buffers before the injection
@@ -96,8 +99,9 @@ decision::
 
 Four repeaters carry the path along the partition, since the drain
 decision needs the state of buffers up to 400 um away. Global route, with
-its own repair, closed both (+5.8 ps for the clock). The path is kept in
-view for the routed database.
+its own repair, closed both (+5.8 ps for the clock). In run lane-8, whose
+input stage also waits for the registered injection enable, repair met
+every endpoint after the tree.
 
 4 Not done
 ==========

@@ -10,3 +10,16 @@ top-3,gmu,place,-0.4,-0.5,-15.7,68.6,,109184
 top-4,gmu,place,-90.8,-30952.1,-15.4,68.9,,109132
 top-5,gmu,place,-161.0,-86341.6,-15.4,68.6,,109138
 top-6,gmu,place,0.7,0.0,-15.9,68.6,,109085
+lane-6,gmu_lane,cts,-69.2,,8.0,,,
+lane-7,gmu_lane,cts,-40.4,-69.5,8.0,,,
+lane-7,gmu_lane,grt,5.8,0.0,8.0,0.0,,
+lane-7,gmu_lane,route,,,,,0,
+top-7,gmu,place,,,,0.0,,
+top-7,gmu,cts,-336.6,-53370.1,8.0,,,
+top-7,gmu,grt failed,,,,,,
+top-8,gmu,cts,-336.6,-53246.5,8.0,,,
+lane-8,gmu_lane,place,-67.5,-277169.7,-14.8,,,12628
+lane-8,gmu_lane,cts,7.1,0.0,8.0,,,
+lane-8,gmu_lane,grt,9.6,0.0,8.0,0.0,,
+top-9,gmu,place,-139.0,-1230.5,-15.7,,,109088
+top-9,gmu,cts,-187.2,-50876.2,8.0,,,

@@ -68,12 +68,14 @@ place_pin_line $ring north M5 [expr { $width - 37.8 }] 0.192
 # South edge: clock, reset and scan
 # ----------------------------------------------------------------------------
 
+# The clock enters at the middle, below the partition column. Reset and
+# scan go under the east region: the partitions' scan and reset pins lie
+# on their east edges, right above, and the 4.32 um strip below the column
+# has too few tracks for 170 nets running east.
 set center [expr { $width / 2 }]
 place_pin_line {clk} south M5 $center 0.192
-set west_side [pin_bits $block {{^rst_n$} {^scan_en$} {^scan_in\[}}]
-place_pin_line $west_side south M5 [expr { $center - 2.0 - 0.096 * [llength $west_side] }] 0.192
-set east_side [pin_bits $block {{^scan_out\[}}]
-place_pin_line $east_side south M5 [expr { $center + 2.0 + 0.096 * [llength $east_side] }] 0.192
+set test [pin_bits $block {{^rst_n$} {^scan_en$} {^scan_in\[} {^scan_out\[}}]
+place_pin_line $test south M5 [expr { $width - 37.8 }] 0.192
 
 set placed 0
 foreach term [$block getBTerms] {
