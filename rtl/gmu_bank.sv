@@ -47,8 +47,18 @@ module gmu_bank (
     .rdata (read_data)
   );
 
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_slot && read_go))
         else $error("bank: read in a write slot");
       assert (!(!write_slot && write_go))

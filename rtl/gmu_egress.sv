@@ -422,8 +422,18 @@ module gmu_egress
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(decide && 32'(fifo_count) == FIFO_DEPTH && !out_advance))
         else $error("egress: output FIFO overflow");
       assert (!(data_valid_q && word_valid_q && !word_step_q))

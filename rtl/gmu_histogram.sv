@@ -48,8 +48,18 @@ module gmu_histogram (
     assign read_count[j] = count_q[read_bank][6'd63 - {read_group, 3'd0} - 6'(j)];
   end
 
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(clear_valid && (update_valid & ~(update_bank ^ {4{clear_bank}})) != 4'd0))
         else $error("histogram: update to a bank being cleared");
     end

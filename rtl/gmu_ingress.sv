@@ -43,6 +43,16 @@ module gmu_ingress
   input  logic [3:0][PEERS-1:0] lane_peer_ready
 );
 
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lane word: {elem, last, peer, index[31:2], value}
   // The low index bits are the lane number in every word that carries an
   // element, since the lane check drops the others, so they are not stored.
@@ -427,7 +437,7 @@ module gmu_ingress
     assign lane_value[i] = out_word_q[15:0];
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (!(word_write[i] && skid_count_q == 2'd2))
           else $error("ingress: lane %0d skid overflow", i);
       end
@@ -477,7 +487,7 @@ module gmu_ingress
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(in_valid_q && offered_q && stays_q))
         else $error("ingress: flit accepted while the flit register is held");
       for (int p = 0; p < PEERS; p++) begin

@@ -166,10 +166,20 @@ module gmu_lane_buffer #(
   // Checks
   // --------------------------------------------------------------------------
 
-  mux_follows_read: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  mux_follows_read: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !data_valid_q || ($past(read_issue, 2) && (data_bank_q == $past(read_bank, 2))));
 
-  single_write: assert property (@(posedge clk) disable iff (!rst_n)
+  single_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(bank_ce_q[0] && bank_ce_q[1] && bank_we_q[0] && bank_we_q[1]));
 
 endmodule

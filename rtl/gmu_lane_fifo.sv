@@ -102,10 +102,20 @@ module gmu_lane_fifo #(
   // Checks
   // --------------------------------------------------------------------------
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && (32'(count_q) == SLOTS) && !advance));
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pop && !head_valid_q));
 
 endmodule

@@ -214,10 +214,20 @@ module gmu_lane_input #(
   // Checks
   // --------------------------------------------------------------------------
 
-  empty_head_writes_nothing: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  empty_head_writes_nothing: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     head_valid || (head.select == '0));
 
-  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !((held_q == 2'd3) && accept && !drain));
 
 endmodule

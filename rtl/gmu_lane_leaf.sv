@@ -153,7 +153,17 @@ module gmu_lane_leaf #(
   // Checks
   // --------------------------------------------------------------------------
 
-  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     head_pop -> head_valid);
 
 endmodule

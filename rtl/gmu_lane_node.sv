@@ -154,10 +154,20 @@ module gmu_lane_node #(
   // Checks
   // --------------------------------------------------------------------------
 
-  credit_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     32'(used_q) <= DEPTH);
 
-  token_is_last: assert property (@(posedge clk) disable iff (!rst_n)
+  token_is_last: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (a_token -> a_last) && (b_token -> b_last));
 
 endmodule

@@ -248,12 +248,22 @@ module gmu_writer
   // Assertions
   // --------------------------------------------------------------------------
 
+  // The checks start at the first reset, since every state before it is
+  // arbitrary
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [9:0] write_distance;
 
   assign write_distance = (pending_q ? pending_chunk_q : chunk_q) - read_chunk;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && part_elem && part_bin != fp32_bin(part_value)))
         else $error("writer: partition bin differs from its value");
       assert (!(push && part_elem && part_index[1:0] != 2'(LANE)))
