@@ -519,8 +519,8 @@ built from ``BUFx8`` and ``BUFx12`` LVT buffers.
 Each partition's timing view gives its insertion delay as the min and max
 ``clock_tree_path`` of its clock pin, and the top's tree builder balances
 the partitions' branch with it. The view's session also writes the
-partition's mean register arrival behind its pin (289.0 ps at SS and
-176.6 ps at FF for the routed partition of run lane-7).
+partition's mean register arrival behind its pin (288.4 ps at SS and
+176.3 ps at FF for the routed partition of run lane-8).
 
 The SRAM clock pins were planned to hang on the register tree ahead of the
 registers that drive them, in both levels, with a lead set at FF of at least
@@ -530,9 +530,10 @@ FF give 26 to 31 ps (estimate), so the hold margin at the macro inputs would
 be 45 + 26 - 60 = 11 ps to 45 + 31 - 60 = 16 ps, without strings of hold
 buffers. The built trees do not have this lead. The tree builder gives the
 macros a branch of their own, balanced to the registers, which clocks a
-partition's buffer macros between 38 ps after and 1 ps before their
-launching registers at FF. Hold at the macro inputs is met by hold repair
-instead. The tries at a lead and their figures are recorded in the clock
+partition's buffer macros up to 41 ps after their launching registers at
+FF (run lane-8). Hold at the macro inputs is met by hold repair instead.
+At the top, the result banks on the east region's own tree lead their
+writers by 40.6 ps at FF (run top-9). The tries at a lead and their figures are recorded in the clock
 tree run record of the partition, and the miss stands in
 ``signoff/pending``. Without the lead the read cycle keeps about 550 ps of
 slack, as first planned (section 11).
