@@ -270,8 +270,14 @@ $(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(L
 .PHONY: abstract-lane
 abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 
-$(LANE_STAMP)/abstract.sum: $(BUILD)/$(LANE)/final.odb FORCE
-	$(call content_sum,$(BUILD)/$(LANE)/final.odb $(LANE_SDC) flow/$(LANE)/abstract.tcl,$(SETTINGS))
+# The views come from the routed partition. The landing checks take them
+# from the placed one (LANE_VIEW_STAGE = place), which gives the top's
+# synthesis the same interface in a fraction of the time.
+LANE_VIEW_STAGE ?= final
+
+$(LANE_STAMP)/abstract.sum: $(BUILD)/$(LANE)/$(LANE_VIEW_STAGE).odb FORCE
+	$(call content_sum,$(BUILD)/$(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) flow/$(LANE)/abstract.tcl,$(SETTINGS) \
+	  LANE_VIEW_STAGE=$(LANE_VIEW_STAGE))
 
 # The typical view serves the top's power and typical corner only. Each
 # session also writes the partition's mean register arrival behind its
@@ -280,7 +286,7 @@ $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_t
 	for corner in slow typical fast; do \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(LANE)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(LANE_VIEWS)) VIEW_SDC=$(LANE_SDC); \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(LANE_VIEWS)) VIEW_SDC=$(LANE_SDC) VIEW_STAGE=$(LANE_VIEW_STAGE); \
 	done
 
 # ----------------------------------------------------------------------------
@@ -329,7 +335,11 @@ check-floorplan-fault: $(BUILD)/$(LANE)/place.odb
 
 # Constraints and taps of both levels, the partition on its placed
 # database and the top on its netlist over the partition's views
-ci-early: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/synth.v
+ci-early:
+	$(MAKE) --no-print-directory LANE_VIEW_STAGE=place ci-early-checks
+
+.PHONY: ci-early-checks
+ci-early-checks: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/synth.v
 	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $(BUILD)/$(TOP)/synth.v
 	$(SIGNOFF) run signoff/gmu_lane.toml --early $(BUILD)/$(LANE)/place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu_lane
 	$(SIGNOFF) run signoff/gmu.toml --early $(BUILD)/$(TOP)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu

@@ -34,6 +34,12 @@ export SETUP_SLACK_MARGIN     = 5
 
 export SKIP_REPORT_METRICS    = 1
 
+# Global routing left 531 units over the partitions on M5, all on the
+# partition clock trunk and the clock root, which cross the column on M7
+# only. The detailed router takes them from there.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                -allow_congestion -verbose
+
 # Extracted slews read up to 2% over the placement estimates. Repair at
 # global route keeps 10% under the limit.
 export SLEW_MARGIN            = 10

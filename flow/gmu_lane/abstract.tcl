@@ -12,14 +12,22 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
-
-# The SDC leaves out set_driving_cell while writing_views is set
+# The SDC leaves out set_driving_cell while writing_views is set. A view
+# of the placed partition has ideal clocks and placement parasitics, and
+# serves the top's synthesis only.
 set ::writing_views 1
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+if { $::env(VIEW_STAGE) == "place" } {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  read_sdc $::env(VIEW_SDC)
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name gmu_lane_$corner -cell_name gmu_lane $dir/gmu_lane_$corner.lib
