@@ -351,6 +351,19 @@ ci-early-checks: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/synth.v
 include $(sort $(wildcard mk/*.mk))
 
 # ----------------------------------------------------------------------------
+# Layout pictures
+# ----------------------------------------------------------------------------
+
+picture = QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) \
+          PICTURE_MODE=layout $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
+
+.PHONY: pictures
+pictures: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
+	@mkdir -p $(BUILD)/pictures
+	$(call picture,$(BUILD)/$(LANE)/final.odb,$(BUILD)/pictures/gmu_lane_final.png,0.4)
+	$(call picture,$(BUILD)/$(TOP)/final.odb,$(BUILD)/pictures/gmu_final.png,0.5)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

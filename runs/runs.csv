@@ -23,3 +23,7 @@ lane-8,gmu_lane,cts,7.1,0.0,8.0,,,
 lane-8,gmu_lane,grt,9.6,0.0,8.0,0.0,,
 top-9,gmu,place,-139.0,-1230.5,-15.7,,,109088
 top-9,gmu,cts,-187.2,-50876.2,8.0,,,
+lane-8,gmu_lane,route,,,,,0,
+lane-8,gmu_lane,signoff,22.8,0.0,2.2,,0,7098
+top-10,gmu,place,-108.4,-660.1,-15.7,,,109088
+top-10,gmu,cts,-126.1,-47855.8,8.0,,,
