@@ -165,9 +165,10 @@ the four ``fakeram_256x128``, 88.8 mW a copy with every macro active.
 =================
 
 The Makefile builds both levels from a clean checkout and the installed
-tools through placement, and writes the partition's LEF and its slow, typical
-and fast Liberty views for the top. The hand-off views below are planned for
-the end of the flow.
+tools to GDS (``make final-lane``, ``make final-top``), and writes the
+partition's LEF and its slow, typical and fast Liberty views for the top
+(``make abstract-lane``). The views and files below are left in ``build/``.
+The top's own LEF and Liberty are not written yet.
 
 ===========  ==========================  ==========================================
 View         Corners                     Content
@@ -191,13 +192,18 @@ from the installed kit, and it leaves out the withdrawn ``fakeram_256x64``.
 The per-peer buffers are built from two ``fakeram7_128x64`` banked by depth,
 with a bank mux inside the read cycle (Damietta-GMU design specification,
 section 4). The worst read-cycle slack over the rebanked buffers is noted
-below at each corner. The macros have a typical-only timing view, so the
-estimate carries 10% on the macro delay. The measured figures are filled in
-from the sign-off run.
+below at each corner, from ``make read-cycle`` on the routed partition of
+run lane-8 with its extracted parasitics. The macros have a typical-only
+timing view, so every figure is an estimate that carries 10% on the macro
+delay.
 
-======  =========================  ==========================================
-Corner  Estimate                   Sign-off run
-======  =========================  ==========================================
-SS      about 625 ps               not run yet
-FF      not estimated              not run yet
-======  =========================  ==========================================
+======  ==========================  ==========================================
+Corner  Setup slack, worst buffer   Hold slack, worst buffer
+======  ==========================  ==========================================
+SS      +469.4 ps (peer 6)          +130.9 ps (peer 1)
+FF      +564.1 ps (peer 7)          +143.5 ps (peer 1)
+======  ==========================  ==========================================
+
+The plan estimated about 625 ps at SS with a 75 ps clock lead on the
+macros, and 550 ps without it. The built tree has no such lead (Damietta-GMU
+design specification, section 6).
