@@ -36,9 +36,11 @@ export SKIP_REPORT_METRICS    = 1
 
 # Global routing left 531 units over the partitions on M5, all on the
 # partition clock trunk and the clock root, which cross the column on M7
-# only. The detailed router takes them from there.
+# only. The detailed router takes them from there, and route.tcl replaces
+# the stock stage, which stops on congestion at each incremental route.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL   = $(GMU_FLOW)/gmu/route.tcl
 
 # Extracted slews read up to 2% over the placement estimates. Repair at
 # global route keeps 10% under the limit.
