@@ -9,9 +9,9 @@ Channel blockages and clock tree of ``gmu``
 
 The runs below took the top from its placement to global routing. Runs
 top-7 and top-8 were made in a scratch build over the views of run lane-7,
-and run top-9 in the project's build with ``make place-top``,
-``make cts-top`` and ``make grt-top`` (``NUM_CORES=4`` and 5) over the same
-views. Timing is at SS and FF with placement parasitics, and every figure
+run top-9 in the project's build with ``make place-top``, ``make cts-top``
+and ``make grt-top`` (``NUM_CORES=4`` and 5) over the same views, and run
+top-10 from synthesis on over the views of run lane-8. Timing is at SS and FF with placement parasitics, and every figure
 across a partition rests on its abstract.
 
 1 Channel blockages
@@ -101,3 +101,36 @@ through repeaters of 125 to 161 ps each. The cells of that decision need
 to be grouped beside the ``in_ready`` register, or the decision split over
 two cycles with the reserve that the interface allows for. Neither was
 done in this pass.
+
+4 Global route
+==============
+
+Global routing of run top-9 failed with 1,944 units of overflow over
+partition 0 (GRT-0116), at x = 50 and 110 um. The nets were ``scan_in``
+ports and their input buffers, the clock root's wires and the partition
+trunk, which ran west and north from the middle of the south edge through
+the 4.32 um strip below the column. The reset and scan ports moved to the
+south edge under the east region, right below the partitions' own scan
+and reset pins (run top-10).
+
+Run top-10 still left 531 units, all of them on five clock nets (the root
+net and the three lower trunk segments) at tiles over the partitions where
+the global router finds no vertical capacity, and which it assigned to M5::
+
+    M5              725973         64762            8.92%             0 /  1 / 531
+    [('net:clkbuf_trunk_2_out', 107), ('net:clkbuf_clk_root_out', 106),
+     ('net:clkbuf_trunk_1_out', 106), ('net:clkbuf_trunk_0_out', 106)]
+
+Changing the nets' type from clock to signal left 425. The top's M7 straps
+over the partitions take 8 of every 10.8 um pitch's 0.544 um wide lines, so
+M7 has room there, and why the router finds none was not found in this
+session. The stock stage stops at each incremental route on the remaining
+congestion, so run top-10 routed globally with congestion allowed through
+a hook of its own (``flow/gmu/route.tcl``), without repair, and leaves the
+five nets to the detailed router. At that point setup at SS was -291.1 ps
+and hold at FF -103.7 ps with global-route parasitics.
+
+The next step is a trunk that does not cross the partitions: its spine in
+the east region at the column's edge and one branch along each channel to
+the partition's clock pin, and the clock root's wire to the east region
+along the south edge.
