@@ -381,13 +381,17 @@ proc scan_buffer_outputs { master_name } {
     if { [llength [$net getITerms]] == 1 && [string match output* [[[lindex [$net getITerms] 0] getInst] getName]] } {
       continue
     }
+    # The port keeps its net, which may carry the port's own name. The
+    # driver and the functional loads move to a net of their own.
     set name [string map {[ _ ] {}} [$term getName]]
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $term disconnect
-    $term connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    set inner_net [odb::dbNet_create $block ${name}_inner]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     set box [$term getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
