@@ -48,15 +48,19 @@ module gmu_histogram (
     assign read_count[j] = count_q[read_bank][6'd63 - {read_group, 3'd0} - 6'(j)];
   end
 
-  // The checks start at the first reset, since every state before it is
-  // arbitrary
-  bit reset_seen = 1'b0;
+  // The checks start after eight cycles of reset. Every state before a
+  // reset is arbitrary, the reset itself included until its synchronizer
+  // has been flushed.
+  bit [3:0] reset_cycles = 4'd0;
+  logic     reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
     end
   end
+
+  assign reset_seen = reset_cycles == 4'd8;
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin

@@ -102,15 +102,19 @@ module gmu_lane_fifo #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // The checks start at the first reset, since every state before it is
-  // arbitrary
-  bit reset_seen = 1'b0;
+  // The checks start after eight cycles of reset. Every state before a
+  // reset is arbitrary, the reset itself included until its synchronizer
+  // has been flushed.
+  bit [3:0] reset_cycles = 4'd0;
+  logic     reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
     end
   end
+
+  assign reset_seen = reset_cycles == 4'd8;
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(push && (32'(count_q) == SLOTS) && !advance));

@@ -153,15 +153,19 @@ module gmu_lane_leaf #(
   // Checks
   // --------------------------------------------------------------------------
 
-  // The checks start at the first reset, since every state before it is
-  // arbitrary
-  bit reset_seen = 1'b0;
+  // The checks start after eight cycles of reset. Every state before a
+  // reset is arbitrary, the reset itself included until its synchronizer
+  // has been flushed.
+  bit [3:0] reset_cycles = 4'd0;
+  logic     reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
+    if (reset_cycles != 4'd8) begin
+      reset_cycles <= rst_n ? 4'd0 : reset_cycles + 4'd1;
     end
   end
+
+  assign reset_seen = reset_cycles == 4'd8;
 
   pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     head_pop -> head_valid);
