@@ -90,12 +90,6 @@ modes  = ["func"]
 reason = "each reset pin passes a two-flop synchronizer of its own clock"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset pins reach no flop"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.ring_run*", "u_ring.commit_req*", "u_ring.clear_req*"]
 to     = ["u_config.u_ring_sync.meta_q*", "u_config.u_req_sync.meta_q*", "u_config.u_clear_sync.meta_q*"]
@@ -117,6 +111,49 @@ reason = "core run flag, both acknowledges and the sticky status bits, each a le
 scheme = "qualified"
 from   = ["u_config.commit_apply*", "u_config.commit_accepted*"]
 reason = "apply chunk and accepted flag, held while the acknowledge is high and taken once it is synchronized"
+
+# ----------------------------------------------------------------------------
+# Reserved flit bits
+# ----------------------------------------------------------------------------
+
+# Bits 50 to 63 of each lane slot are reserved, ignored on input and driven
+# low on output, and the peer tag (bits 252 to 255) is read and driven.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "out_flit[50]", "out_flit[51]", "out_flit[52]", "out_flit[53]", "out_flit[54]", "out_flit[55]",
+  "out_flit[56]", "out_flit[57]", "out_flit[58]", "out_flit[59]", "out_flit[60]", "out_flit[61]",
+  "out_flit[62]", "out_flit[63]", "out_flit[114]", "out_flit[115]", "out_flit[116]", "out_flit[117]",
+  "out_flit[118]", "out_flit[119]", "out_flit[120]", "out_flit[121]", "out_flit[122]", "out_flit[123]",
+  "out_flit[124]", "out_flit[125]", "out_flit[126]", "out_flit[127]", "out_flit[178]", "out_flit[179]",
+  "out_flit[180]", "out_flit[181]", "out_flit[182]", "out_flit[183]", "out_flit[184]", "out_flit[185]",
+  "out_flit[186]", "out_flit[187]", "out_flit[188]", "out_flit[189]", "out_flit[190]", "out_flit[191]",
+  "out_flit[242]", "out_flit[243]", "out_flit[244]", "out_flit[245]", "out_flit[246]", "out_flit[247]",
+  "out_flit[248]", "out_flit[249]", "out_flit[250]", "out_flit[251]"
+]
+reason = "reserved bits of the output flit, driven low as the interface specifies"
+
+# A slot carries only elements whose index bits 1 and 0 are its lane number,
+# and the output stage drives the index low in an empty slot
+[[allow]]
+what   = "constant_output"
+names  = ["out_flit[16]", "out_flit[17]", "out_flit[81]", "out_flit[144]"]
+reason = "index bits 1 and 0 of slots 0 to 2 that are 0 in the lane's number and low in an empty slot"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "in_flit[50]", "in_flit[51]", "in_flit[52]", "in_flit[53]", "in_flit[54]", "in_flit[55]",
+  "in_flit[56]", "in_flit[57]", "in_flit[58]", "in_flit[59]", "in_flit[60]", "in_flit[61]",
+  "in_flit[62]", "in_flit[63]", "in_flit[114]", "in_flit[115]", "in_flit[116]", "in_flit[117]",
+  "in_flit[118]", "in_flit[119]", "in_flit[120]", "in_flit[121]", "in_flit[122]", "in_flit[123]",
+  "in_flit[124]", "in_flit[125]", "in_flit[126]", "in_flit[127]", "in_flit[178]", "in_flit[179]",
+  "in_flit[180]", "in_flit[181]", "in_flit[182]", "in_flit[183]", "in_flit[184]", "in_flit[185]",
+  "in_flit[186]", "in_flit[187]", "in_flit[188]", "in_flit[189]", "in_flit[190]", "in_flit[191]",
+  "in_flit[242]", "in_flit[243]", "in_flit[244]", "in_flit[245]", "in_flit[246]", "in_flit[247]",
+  "in_flit[248]", "in_flit[249]", "in_flit[250]", "in_flit[251]"
+]
+reason = "reserved bits of the input flit, ignored as the interface specifies"
 
 # ----------------------------------------------------------------------------
 # Coverage
