@@ -29,3 +29,7 @@ top-10,gmu,place,-108.4,-660.1,-15.7,,,109088
 top-10,gmu,cts,-126.1,-47855.8,8.0,,,
 top-9,gmu,grt failed,,,,,,
 top-10,gmu,grt,-291.1,,-103.7,,,
+lane-8,gmu_lane,signoff (frozen RTL),22.8,0.0,2.2,,0,7098
+top-10,gmu,grt (congestion allowed),-291.1,,-103.7,,,
+top-10,gmu,route,,,,,0,
+top-10,gmu,signoff,-148.6,,-0.6,,0,5911

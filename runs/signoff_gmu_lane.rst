@@ -9,11 +9,12 @@ Routing and sign-off of ``gmu_lane``
 
 Run lane-8 took the partition from synthesis to GDS on the RTL of commit
 d5723a6 with ``make abstract-lane`` (``NUM_CORES=6`` to 10), which also
-wrote its LEF and its slow, typical and fast views. The RTL of commit
-0ffef33 adds only simulation flags to the assertions, which synthesis
-removes, and sign-off's equivalence and RTL checks compare the netlists
-with that RTL. ``signoff run signoff/gmu_lane.toml --record`` then gave
-SIGNOFF PASS, with the figures below recorded in ``runs/signoff.csv``.
+wrote its LEF and its slow, typical and fast views. The RTL of commits
+0ffef33 and 660d528 adds only simulation counters to the assertions,
+which synthesis removes, and sign-off's equivalence and RTL checks compare
+the netlists with that RTL. ``signoff run signoff/gmu_lane.toml --record``
+on commit 660d528, the RTL freeze, gave SIGNOFF PASS, with the figures below
+recorded in ``runs/signoff.csv``.
 
 1 Result
 ========
@@ -34,7 +35,8 @@ static IR drop                 0.72%                   1.0%
 power, workload                88.2 mW                 of it 66.5 mW in the macros
 DRC, router violations         0, 0
 mutants                        86.7%, control 80%      26 of 30, 14 of 20
-coverage                       100% lines, branches    90%
+coverage                       100% lines, 97.2%       90%
+                               branches
 =============================  ======================  ============================
 
 2 Runs
@@ -63,7 +65,10 @@ own assertion fired before the synchronized reset reached it::
     ingress: registered enable of peer 0 differs from its chunk
 
 Every checked module now starts its assertions at its first reset, and the
-run that followed passed every check.
+run that followed passed every check. The top's gate simulation later
+showed that a random low on the partition's reset register could pass for
+that first reset, so the assertions now wait for eight cycles of reset
+(commit 660d528), and the final run passed again.
 
 3 Not covered
 =============
