@@ -1,0 +1,60 @@
+..
+   ===========================================================================
+   rtl_freeze.rst : RTL freeze and the changes that led to it
+   ===========================================================================
+
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit 660d528. From there on an RTL change needs a
+reason from a report, a review or a failing test, and ``make ci`` holds the
+testbench to 90% of lines and branches at both levels (sign-off's coverage
+check). The measured outlines at the freeze are given below, so that the
+die area can be set as a target.
+
+============  =====================  ==============  ========================
+Level         Outline                Area            Run
+============  =====================  ==============  ========================
+``gmu_lane``  403.92 x 60.48 um      24,429.1 um2    lane-8
+``gmu``       494.64 x 262.44 um     129,813.3 um2   top-10
+============  =====================  ==============  ========================
+
+1 Changes before the freeze
+===========================
+
+The table lists every RTL change made on the way to the freeze, with the
+report or test that called for it.
+
+=======  ==================================  ==========================================
+Commit   Change                              Reason
+=======  ==================================  ==========================================
+376bbe3  egress word count through an        the four-state simulation: Icarus rejects
+         unpacked array                      a loop variable as the outer index of a
+                                             packed array
+d5723a6  the input stage injects only while  test=disarm: a lane left armed by a kind
+         its enable is high                  that never matched corrupted a word under
+                                             the next commit
+d5723a6  the commit outcome registers take   test=commit_cut: a core reset just after
+         no core reset                       the acknowledge turned an accepted commit
+                                             into a refusal
+0ffef33  assertions start at the first       sign-off gate simulation of the partition:
+         reset                               an assertion fired before the reset
+660d528  assertions wait for eight cycles    sign-off gate simulation of the top: a
+         of reset                            random low on a reset register passed for
+                                             the first reset
+=======  ==================================  ==========================================
+
+The changes of commits 0ffef33 and 660d528 touch simulation flags only.
+Synthesis removes them, and the partition's netlists of run lane-8, built
+on commit d5723a6, passed sign-off's equivalence and RTL checks against
+the frozen RTL.
+
+2 Known at the freeze
+=====================
+
+test=wrap_masked (``make bench-extra``) fails on the ingress's own at-begun
+assertion when a peer stays disabled while the chunk number passes 1,024.
+The flag that the assertion checks is compared modulo 1,024, and the
+outputs are correct. It is kept as a failing test and listed in
+``signoff/pending``.
