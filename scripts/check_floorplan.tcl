@@ -280,6 +280,47 @@ proc next_sinks { net } {
   return $sinks
 }
 
+proc repeater { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc repeater_output { inst } {
+  foreach output [$inst getITerms] {
+    if { [$output isOutputSignal] } {
+      return [$output getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Whether a net reaches an SI pin or a scan_out port through repeaters.
+# A flop's output also feeds functional buffers, which lead elsewhere.
+proc reaches_scan { net depth } {
+  if { $net == "NULL" } {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if { [regexp {^scan_out\[} [$bterm getName]] } {
+      return 1
+    }
+  }
+  foreach iterm [next_sinks $net] {
+    if { [scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] == "SI" } {
+      return 1
+    }
+  }
+  if { $depth == 0 } {
+    return 0
+  }
+  foreach iterm [next_sinks $net] {
+    set inst [$iterm getInst]
+    if { [repeater $inst] && [reaches_scan [repeater_output $inst] [expr { $depth - 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set flops_total 0
 foreach inst [$block getInsts] {
   if { [scan_flop $inst] } {
@@ -325,13 +366,14 @@ foreach term [$block getBTerms] {
         set following [[$inst findITerm QN] getNet]
         break
       }
-      if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] } {
-            set following [$output getNet]
-          }
+    }
+    if { $following == "NULL" } {
+      foreach iterm [next_sinks $net] {
+        set inst [$iterm getInst]
+        if { [repeater $inst] && [reaches_scan [repeater_output $inst] 8] } {
+          set following [repeater_output $inst]
+          break
         }
-        break
       }
     }
     set net $following
