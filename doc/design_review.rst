@@ -106,7 +106,7 @@ S2    Last on the final survivor. The egress      serious   Last goes at the lan
 
 S3    The eight-word reserve is shorter than the  serious   ``gmu_lane`` drives ``in_peer_ready`` per   test=lead, test=random_a,
       ``in_peer_ready`` round trip, and                     peer. The reserve is 16 words against at    test=random_b
-      ``gmu_lane`` had no port for its buffer               most 11 in flight, and the sender stops
+      ``gmu_lane`` had no port for its buffer               most 12 in flight, and the sender stops
       space.                                                within four flits (section 4.3).
 
 S4    Peer 0 sends a long lane-0 list before      serious   Every flit of a peer carries the next       test=mask (skew and errors cases),

@@ -136,15 +136,15 @@ element.
 ``in_ready`` is registered. It is low from the third rising edge of ``clk``
 after ``rst_n`` falls, and stays low after ``rst_n`` rises until the
 configuration has been sent from the ring (section 8). Otherwise it is low
-only while a lane of the input pipeline cannot take another word, which
-happens only when a sender ignores ``in_peer_ready``.
+only while a lane of the input pipeline may have no room for another flit,
+which happens only when a sender ignores ``in_peer_ready``.
 
 Bit p of ``in_peer_ready`` is registered, and is high while buffer p of every
 lane has at least 16 free words. A sender must stop offering flits of peer p
 within four flits of sampling ``in_peer_ready[p]`` low, and may offer peer p
-again once the bit has been sampled high. Up to 11 words a lane can follow the
+again once the bit has been sampled high. Up to 12 words a lane can follow the
 cycle in which a buffer's free space falls below 16: three cycles for the news
-to reach the pin, four words in the top's input pipeline and four from the
+to reach the pin, five words in the top's input pipeline and four from the
 sender. A flit that is offered beyond that is not dropped. It waits, with
 ``in_ready`` low, until the buffer has room. Such a stall can hold up the other
 peers, so a sender that ignores ``in_peer_ready`` can deadlock the unit.

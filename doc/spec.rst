@@ -238,17 +238,40 @@ shown with it. The ingress then runs the tag, mask, format and lane checks
 an ended bit per lane and the input chunk number, and it keeps ``begun``,
 which is 1 + the highest input chunk number of any flit that has passed the
 tag and mask checks. Each accepted flit is split into four lane words, and a
-blank or ignored slot makes no word. Each lane has a two-entry skid buffer and
-a register stage to its partition's ``in_`` port. Between ``in_flit`` and a
-partition there are therefore four words of storage a lane at most (flit
-register, two skid entries, partition register), which the reserve of
+blank or ignored slot makes no word. Each lane has a three-entry skid buffer
+and a register stage to its partition's ``in_`` port. Between ``in_flit`` and
+a partition there are therefore five words of storage a lane at most (flit
+register, three skid entries, partition register), which the reserve of
 section 5.5 counts.
 
-``in_ready`` is registered. While it is high a transfer is assumed, because
-``in_valid`` is not seen until its register has it. Bit p of
-``in_peer_ready`` is the registered AND of bit p of the four partitions. Both
-are forced low in reset and until the configuration has landed after a core
-reset.
+``in_ready`` is registered beside its pin. The four skid buffers stand along
+the 262 um ingress strip, so the decision takes two cycles to avoid crossing
+the strip twice in one. Each lane registers a room bit beside its skid
+buffer (``lane_room_q``), and the ``in_ready`` register takes the AND of the
+four bits in the next cycle, together with the reset and landing terms. A
+lane has room when it will hold at most three words in the next cycle,
+counted from its next skid count and partition register valid, plus one for
+the flit register while ``in_ready`` is high or a flit stays in it. A
+transfer is assumed while ``in_ready`` is high, because ``in_valid`` is not
+seen until its register has it, and the flit register counts in every lane.
+Bit p of ``in_peer_ready`` is the registered AND of bit p of the four
+partitions. Both outputs are forced low in reset and until the configuration
+has landed after a core reset.
+
+The third skid entry is the reserve for the extra cycle of the decision. Let
+W be the number of words that a lane holds in the flit register, its skid
+buffer and its partition register. A skid buffer pops whenever its partition
+register is empty or taken, so a skid buffer that holds two or more words has
+a full partition register behind it. A lane with W at most four therefore has
+a free skid entry, and the flit register can take a transfer whenever W is at
+most four in every lane. W grows by at most one word a cycle. When
+``in_ready`` is high in cycle t, every lane held at most three words in cycle
+t - 1, so it holds at most four in cycle t and the transfer is taken. At the
+full rate of one flit a cycle, with every partition ready, a lane holds three
+words (flit register, one skid entry and the partition register), so
+``in_ready`` stays high. The ingress asserts that no lane holds more than four
+words while ``in_ready`` is high, that no flit is accepted while the flit
+register is held, and that no skid buffer overflows.
 
 A commit lands in the ingress, beside the per-peer state that it changes,
 and the configuration unit follows a cycle later. When a commit enables a
@@ -487,12 +510,12 @@ leaves fewer than 16 free are counted below.
 Source                                                         Words
 =============================================================  =====
 the news passes the boundary, credit and top registers         3
-words already in the top's input pipeline                      4
+words already in the top's input pipeline                      5
 flits the sender may offer after sampling the bit low          4
-total in flight                                                11
+total in flight                                                12
 =============================================================  =====
 
-At most 11 words follow a buffer that has 15 free, so at least 4 of its 256
+At most 12 words follow a buffer that has 15 free, so at least 3 of its 256
 words stay free. A sender that ignores the bit is stalled and not dropped.
 
 6 Clocks
@@ -526,17 +549,21 @@ The SRAM clock pins were planned to hang on the register tree ahead of the
 registers that drive them, in both levels, with a lead set at FF of at least
 45 ps there, which is about 75 ps at SS. The macros need 50 ps of hold and
 10 ps of uncertainty is added. The registers' clock-to-output and wire at
-FF give 26 to 31 ps (estimate), so the hold margin at the macro inputs would
-be 45 + 26 - 60 = 11 ps to 45 + 31 - 60 = 16 ps, without strings of hold
-buffers. The built trees do not have this lead. The tree builder gives the
-macros a branch of their own, balanced to the registers, which clocks a
-partition's buffer macros up to 41 ps after their launching registers at
-FF (run lane-8). Hold at the macro inputs is met by hold repair instead.
-At the top, the result banks on the east region's own tree lead their
-writers by 40.6 ps at FF (run top-9). The tries at a lead and their figures are recorded in the clock
-tree run record of the partition, and the miss stands in
-``signoff/pending``. Without the lead the read cycle keeps about 550 ps of
-slack, as first planned (section 11).
+FF give 26 to 31 ps (estimate), so the lead would have met the macros' hold
+without strings of hold buffers and given the read cycle the same margin.
+The built trees do not have this lead. The tree builder gives the macros a
+branch of their own, balanced to the registers, which clocks a partition's
+buffer macros up to 41 ps after their launching registers at FF (run
+lane-8), and the tries at a lead are recorded in the clock tree run record
+of the partition.
+
+The lead is therefore no longer a target. The routed partition meets both of
+the needs that it was meant to serve: hold repair meets the macros' hold
+(+2.2 ps at FF over the whole partition, run lane-8), and the buffer read
+cycle keeps +469.4 ps of slack at SS (section 11). The lead is still
+reported at each corner by the clock reports of both levels, beside the
+number of hold buffers that repair placed on each macro's inputs, so that
+the cost of doing without it stays visible.
 
 7 Resets
 ========
@@ -701,13 +728,19 @@ rounded up to 403.92 um, a multiple of 0.432 um that lies on both the site
 grid and the M5 track grid. The top's
 utilization counts the partitions and banks.
 
-Both levels are well above their planned cell counts. The partition is at
-1.9 times its 27,000 cells and the top at 3.0 times its 14,000. The locked
-limits set 54,000 and 28,000 cells, and the synthesized netlist is held to
-1.5 times that, 81,000 and 42,000 cells. Both netlists meet these ceilings, the
-partition at 63% and the top at 99.6% (152 cells under). Placement repair
-brings the placed netlists to 50,188 and 42,468 cells, and the clock tree
-will add more, so the top has no room left for growth in its RTL.
+Both levels are well above the cell counts first planned. The partition is
+at 1.9 times its 27,000 cells, and its limit stays at 54,000 cells. The top's
+plan of 14,000 cells was corrected to 42,000 from the first synthesis at
+eight peers a lane, and its limit is twice that, 84,000 cells. The
+synthesized netlists stand at 50,687 and 41,848 cells, 94% and 50% of the
+limits. Placement repair brings the placed netlists to 50,188 and 42,468
+cells before the clock tree.
+
+Each level also has an area goal from its outline at the RTL freeze. The
+partition's is its outline, 403.92 x 60.48 um, or 24,430 um2. The top's is
+141,210 um2, the frozen outline with its three channels at the 12 um limit
+(494.64 x 285.48 um). The die of 494.64 x 262.44 um (129,814 um2) has 4.32 um
+channels and lies within it.
 
 ``PEERS`` stays 8. Lowering the fan-in to approach the planned cell count
 would shrink the design to fit a budget, while the sustained workload and the

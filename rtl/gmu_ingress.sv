@@ -387,37 +387,50 @@ module gmu_ingress
   // Skid buffers and partition registers
   // --------------------------------------------------------------------------
 
-  logic [3:0][1:0]           skid_count_next;
-  logic [3:0]                out_valid_next;
+  // Each lane decides its own room beside its skid buffer and registers it,
+  // and the port combines the four registered bits a cycle later, to keep
+  // in_ready from crossing the ingress strip twice. A flit can then arrive a
+  // cycle after its lane last showed room, and the third skid entry takes
+  // its word.
+  localparam int SKID_DEPTH = 3;
+
+  logic [3:0][1:0] skid_count_next;
+  logic [3:0]      out_valid_next;
+  logic [3:0]      lane_room_q;
+  logic            flit_stays;
+
+  assign flit_stays = flit_valid && !advance;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    logic [WORD_BITS-1:0] skid_q [2];
-    logic                 skid_write_ptr_q;
-    logic                 skid_read_ptr_q;
+    logic [WORD_BITS-1:0] skid_q [SKID_DEPTH];
+    logic [1:0]           skid_write_ptr_q;
+    logic [1:0]           skid_read_ptr_q;
     logic [1:0]           skid_count_q;
     logic                 skid_pop;
     logic                 out_valid_q;
     logic [WORD_BITS-1:0] out_word_q;
     logic [WORD_BITS-1:0] word_in;
+    logic [2:0]           words_held;
+    logic [2:0]           words_next;
 
     assign word_in            = {word_elem[i], slot_last[i], tag, flit_q[64*i+18 +: 30], flit_q[64*i +: 16]};
-    assign skid_room[i]       = skid_count_q != 2'd2;
+    assign skid_room[i]       = skid_count_q != 2'(SKID_DEPTH);
     assign skid_pop           = skid_count_q != 2'd0 && (!out_valid_q || lane_ready[i]);
     assign skid_count_next[i] = skid_count_q + 2'(word_write[i]) - 2'(skid_pop);
     assign out_valid_next[i]  = skid_pop || (out_valid_q && !lane_ready[i]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        skid_write_ptr_q <= 1'b0;
-        skid_read_ptr_q  <= 1'b0;
+        skid_write_ptr_q <= 2'd0;
+        skid_read_ptr_q  <= 2'd0;
         skid_count_q     <= 2'd0;
         out_valid_q      <= 1'b0;
       end else begin
         if (word_write[i]) begin
-          skid_write_ptr_q <= !skid_write_ptr_q;
+          skid_write_ptr_q <= (skid_write_ptr_q == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write_ptr_q + 2'd1;
         end
         if (skid_pop) begin
-          skid_read_ptr_q <= !skid_read_ptr_q;
+          skid_read_ptr_q <= (skid_read_ptr_q == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read_ptr_q + 2'd1;
         end
         skid_count_q <= skid_count_next[i];
         out_valid_q  <= out_valid_next[i];
@@ -440,10 +453,31 @@ module gmu_ingress
     assign lane_index[i] = {out_word_q[45:16], 2'(i)};
     assign lane_value[i] = out_word_q[15:0];
 
+    // Room for one more flit
+    // The flit register counts in every lane. While in_ready is high a
+    // transfer is assumed, because in_valid is not seen until its register
+    // has it.
+    assign words_next = (in_ready_q ? 3'd1 : 3'(flit_stays)) + 3'(skid_count_next[i]) + 3'(out_valid_next[i]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_room_q[i] <= 1'b0;
+      end else begin
+        lane_room_q[i] <= (words_next <= 3'd3);
+      end
+    end
+
+    // Lane checks
+    // While in_ready is high a lane holds at most one word more than its
+    // skid depth, which leaves the flit register free for the transfer.
+    assign words_held = 3'(flit_valid) + 3'(skid_count_q) + 3'(out_valid_q);
+
     always_ff @(posedge clk) begin
       if (rst_n && reset_seen) begin
-        assert (!(word_write[i] && skid_count_q == 2'd2))
+        assert (!(word_write[i] && skid_count_q == 2'(SKID_DEPTH)))
           else $error("ingress: lane %0d skid overflow", i);
+        assert (!(in_ready_q && words_held > 3'(SKID_DEPTH + 1)))
+          else $error("ingress: lane %0d holds %0d words while in_ready is high", i, words_held);
       end
     end
   end
@@ -452,35 +486,16 @@ module gmu_ingress
   // Ready
   // --------------------------------------------------------------------------
 
-  // Every lane holds at most four words between the pin and the partition:
-  // the flit register, two skid entries and the partition register. The
-  // flit register counts in every lane. While in_ready is high a transfer is
-  // assumed, because in_valid is not seen until its register has it. That
-  // costs nothing while the sender obeys in_peer_ready, since the lanes then
-  // never hold more than three words.
-  logic [3:0][2:0] held_if_accept;
-  logic [3:0][2:0] held_if_idle;
-  logic            room_if_accept;
-  logic            room_if_idle;
-  logic            flit_stays;
+  // The resets act here and not on the lanes' room bits, so in_ready falls
+  // in the cycle after port_rst_n does.
   logic [PEERS-1:0] peer_ready_all;
 
-  assign flit_stays = flit_valid && !advance;
-
   always_comb begin
-    room_if_accept = 1'b1;
-    room_if_idle   = 1'b1;
-    for (int i = 0; i < 4; i++) begin
-      held_if_accept[i] = 3'd1 + 3'(skid_count_next[i]) + 3'(out_valid_next[i]);
-      held_if_idle[i]   = 3'(flit_stays) + 3'(skid_count_next[i]) + 3'(out_valid_next[i]);
-      room_if_accept    = room_if_accept && held_if_accept[i] <= 3'd3;
-      room_if_idle      = room_if_idle && held_if_idle[i] <= 3'd3;
-    end
     peer_ready_all = lane_peer_ready[0] & lane_peer_ready[1] & lane_peer_ready[2] & lane_peer_ready[3];
   end
 
   always_ff @(posedge clk) begin
-    in_ready_q    <= port_rst_n && rst_n && landed_q && (in_ready_q ? room_if_accept : room_if_idle);
+    in_ready_q    <= port_rst_n && rst_n && landed_q && (lane_room_q == 4'hF);
     in_peer_ready <= (port_rst_n && rst_n && landed_q) ? peer_ready_all : '0;
   end
 

@@ -180,9 +180,9 @@ module gmu_lane_input #(
 
   // A word counts as used from the cycle it stands in the boundary register
   // until its buffer read is issued, which frees its slot. After the word
-  // that leaves fewer than 16 free, up to 11 more can arrive: three while the
-  // news passes the boundary, credit and top registers, four from the top's
-  // input pipeline and four that the sender may still offer. At least 4 of
+  // that leaves fewer than 16 free, up to 12 more can arrive: three while the
+  // news passes the boundary, credit and top registers, five from the top's
+  // input pipeline and four that the sender may still offer. At least 3 of
   // the 256 words stay free.
   localparam int RESERVE    = 16;
   localparam int USED_LIMIT = 256 - RESERVE;

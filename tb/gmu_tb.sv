@@ -10,13 +10,15 @@ module gmu_tb;
   // Constants
   // =========================================================================
 
-  localparam int  PEERS             = 8;
-  localparam int  TAGS              = 16;
-  localparam real RING_PERIOD       = 8.0;
-  localparam int  RING_RETURN       = 3;
-  localparam real RING_RESET_NS     = 32.0;
-  localparam int  CORE_RESET_CYCLES = 34;
-  localparam real CORE_RESET_NS     = 32.0;
+  localparam int  PEERS              = 8;
+  localparam int  TAGS               = 16;
+  localparam real RING_PERIOD        = 8.0;
+  localparam int  RING_RETURN        = 3;
+  localparam real RING_RESET_NS      = 32.0;
+  localparam int  CORE_RESET_CYCLES  = 34;
+  localparam real CORE_RESET_NS      = 32.0;
+  localparam int  PEER_ALLOWANCE     = 4;
+  localparam int  STREAM_BEFORE_FALL = 8;
 
   localparam logic [6:0] REG_ID          = 7'h00;
   localparam logic [6:0] REG_K_LO        = 7'h01;
@@ -516,17 +518,40 @@ module gmu_tb;
   // =========================================================================
 
   queued_flit_t peer_queue[TAGS][$];
-  int           queued_count      = 0;
-  bit           send_enable       = 1'b0;
-  bit           send_flush        = 1'b0;
-  bit           send_ignore_ready = 1'b0;
-  int           send_order        = ORDER_ROUND_ROBIN;
-  int           send_idle_percent = 0;
-  bit           force_request     = 1'b0;
+  int           queued_count       = 0;
+  bit           send_enable        = 1'b0;
+  bit           send_flush         = 1'b0;
+  bit           send_ignore_ready  = 1'b0;
+  int           send_order         = ORDER_ROUND_ROBIN;
+  int           send_idle_percent  = 0;
+  int           send_burst_percent = 0;
+  bit           force_request      = 1'b0;
   queued_flit_t force_flit;
-  bit           offering          = 1'b0;
+  bit           offering           = 1'b0;
   queued_flit_t offered;
-  int           last_peer         = TAGS - 1;
+  int           last_peer          = TAGS - 1;
+
+  // After a peer's in_peer_ready bit is sampled low, the sender may still
+  // offer a drawn number of its flits, 0 to PEER_ALLOWANCE. The plusarg
+  // peer_allowance moves that limit for fault runs only, and such a run
+  // never passes.
+  int     allowance_limit    = PEER_ALLOWANCE;
+  bit     allowance_fault    = 1'b0;
+  bit     allowance_required = 1'b0;
+  bit     peer_open[TAGS];
+  int     peer_allowance[TAGS];
+  int     peer_late_flits[TAGS];
+  int     peer_streak[TAGS];
+  int     allowance_events   = 0;
+  int     allowance_drawn[int];
+  int     allowance_flits    = 0;
+  int     allowance_full     = 0;
+  int     allowance_streamed = 0;
+
+  // flits of one peer accepted in consecutive cycles
+  int     stream_peer        = -1;
+  int     stream_length      = 0;
+  longint stream_cycle       = 0;
 
   // accepted flits, for the rates
   int     accepted_total = 0;
@@ -540,12 +565,50 @@ module gmu_tb;
     return int'(flit[48]) + int'(flit[112]) + int'(flit[176]) + int'(flit[240]);
   endfunction
 
-  function automatic bit peer_may_send(input int peer);
-    return send_ignore_ready || peer >= PEERS || in_peer_ready[peer] === 1'b1;
+  function automatic bit peer_late(input int peer);
+    return !send_ignore_ready && peer < PEERS && !peer_open[peer];
   endfunction
 
+  function automatic bit peer_may_send(input int peer);
+    return !peer_late(peer) || peer_allowance[peer] > 0;
+  endfunction
+
+  function automatic void sample_peer_ready();
+    for (int p = 0; p < PEERS; p++) begin
+      if (!rst_n) begin
+        peer_open[p] = 1'b0;
+        peer_allowance[p] = 0;
+      end else if (in_peer_ready[p] === 1'b1) begin
+        peer_open[p] = 1'b1;
+        peer_allowance[p] = 0;
+      end else if (peer_open[p] && send_ignore_ready) begin
+        peer_open[p] = 1'b0;
+      end else if (peer_open[p]) begin
+        peer_open[p] = 1'b0;
+        peer_allowance[p] = $urandom_range(allowance_limit);
+        peer_late_flits[p] = 0;
+        peer_streak[p] = stream_peer == p ? stream_length : 0;
+        allowance_events++;
+        if (allowance_drawn.exists(peer_allowance[p]))
+          allowance_drawn[peer_allowance[p]]++;
+        else
+          allowance_drawn[peer_allowance[p]] = 1;
+      end
+    end
+  endfunction
+
+  // Flits within a peer's allowance go first, so that its buffer takes them
+  // back to back behind the flits that crossed its limit.
   function automatic int pick_peer();
     int candidates[$];
+    for (int step = 0; step < TAGS; step++) begin
+      int p = (last_peer + step) % TAGS;
+      if (peer_queue[p].size() != 0 && peer_late(p) && peer_allowance[p] > 0)
+        return p;
+    end
+    if (send_burst_percent != 0 && peer_queue[last_peer].size() != 0 && peer_may_send(last_peer) &&
+        $urandom_range(99) < send_burst_percent)
+      return last_peer;
     for (int p = 0; p < TAGS; p++)
       if (peer_queue[p].size() != 0 && peer_may_send(p))
         candidates.push_back(p);
@@ -584,6 +647,13 @@ module gmu_tb;
       accepted_elements.push_back(slot_count(offered.flit));
       if (offered.chunk > accepted_max_chunk && offered.peer < PEERS)
         accepted_max_chunk = offered.chunk;
+      if (offered.peer == stream_peer && stream_cycle == cycle - 1) begin
+        stream_length++;
+      end else begin
+        stream_peer = offered.peer;
+        stream_length = 1;
+      end
+      stream_cycle = cycle;
       queued_count--;
       offering = 1'b0;
     end
@@ -593,6 +663,8 @@ module gmu_tb;
         gated_cycles++;
         break;
       end
+
+    sample_peer_ready();
 
     if (send_flush) begin
       for (int p = 0; p < TAGS; p++)
@@ -614,6 +686,16 @@ module gmu_tb;
         offered = peer_queue[send_peer].pop_front();
         offering = 1'b1;
         last_peer = send_peer;
+        if (peer_late(send_peer)) begin
+          peer_allowance[send_peer]--;
+          peer_late_flits[send_peer]++;
+          allowance_flits++;
+          if (peer_late_flits[send_peer] == PEER_ALLOWANCE) begin
+            allowance_full++;
+            if (peer_streak[send_peer] >= STREAM_BEFORE_FALL)
+              allowance_streamed++;
+          end
+        end
       end
     end
 
@@ -624,6 +706,21 @@ module gmu_tb;
   function automatic void queue_flit(input int peer, input int chunk, input logic [255:0] flit);
     peer_queue[peer].push_back('{flit, peer, chunk});
     queued_count++;
+  endfunction
+
+  function automatic void allowance_report();
+    string text = "";
+    for (int n = 0; n <= allowance_limit; n++)
+      text = {text, $sformatf(" %0d", allowance_drawn.exists(n) ? allowance_drawn[n] : 0)};
+    $display("allowance: in_peer_ready fell %0d times, drawn 0 to %0d:%s", allowance_events,
+             allowance_limit, text);
+    $display("allowance: %0d flits offered after the fall, all %0d used %0d times", allowance_flits,
+             PEER_ALLOWANCE, allowance_full);
+    $display("allowance: %0d of those followed %0d or more flits of the peer back to back",
+             allowance_streamed, STREAM_BEFORE_FALL);
+    if (allowance_required && allowance_full == 0)
+      fail($sformatf("the sender never offered %0d flits of a peer after its in_peer_ready fell",
+                     PEER_ALLOWANCE));
   endfunction
 
   function automatic void clear_accepted();
@@ -791,7 +888,7 @@ module gmu_tb;
 
   // in_ready may fall only when a sender ignores in_peer_ready, which this
   // bench does only before in_ready first rises after a reset and in the
-  // flood of the lead run.
+  // flood of the lead run. Flits within the allowance obey it.
   always @(posedge clk) begin
     core_low_edges  = rst_n ? 0 : core_low_edges + 1;
     core_high_edges = rst_n ? core_high_edges + 1 : 0;
@@ -810,7 +907,8 @@ module gmu_tb;
     else if (in_ready === 1'b1)
       in_ready_seen = 1'b1;
     else if (in_ready_seen && !send_ignore_ready)
-      fail("in_ready fell although the sender obeys in_peer_ready");
+      fail($sformatf("in_ready fell although the sender keeps within %0d flits of in_peer_ready",
+                     allowance_limit));
   end
 
   // In a flood the output is held from the first flit of each peer, and
@@ -1334,6 +1432,7 @@ module gmu_tb;
 
   task automatic run_lead();
     send_order = ORDER_LEAD;
+    allowance_required = 1'b1;
     run_case("lead");
     $display("lead: %0d cycles with a waiting peer held off by in_peer_ready", gated_cycles);
 
@@ -1352,11 +1451,17 @@ module gmu_tb;
                      flooded_peers, PEERS));
   endtask
 
+  // A random case has too few flits per peer to fill a buffer, so the lead
+  // case follows under the same sender. Its peers 1 to 7 run ahead of peer 0
+  // until in_peer_ready holds them.
   task automatic run_random(input string name);
     send_order = ORDER_RANDOM;
     send_idle_percent = 15;
     ready_percent = 70;
+    allowance_required = 1'b1;
     run_case(name);
+    send_burst_percent = 90;
+    run_case("lead");
   endtask
 
   task automatic run_parity();
@@ -1829,6 +1934,11 @@ module gmu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period);
+    if ($value$plusargs("peer_allowance=%d", allowance_limit)) begin
+      allowance_fault = 1'b1;
+      $display("fault run: %0d flits allowed after in_peer_ready falls, against %0d",
+               allowance_limit, PEER_ALLOWANCE);
+    end
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1856,7 +1966,10 @@ module gmu_tb;
     if (compared_total == 0)
       fail("no output flit was compared");
     $display("test %s: %0d output flits compared in %0d cycles", test_name, compared_total, cycle);
-    if (!failed)
+    allowance_report();
+    if (allowance_fault && !failed)
+      $display("fault run: no check fired with %0d flits allowed", allowance_limit);
+    else if (!failed)
       $display("BENCH PASS");
     $finish;
   end
