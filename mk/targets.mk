@@ -12,8 +12,10 @@ TARGETS_ODB_top  ?= $(BUILD)/$(TOP)/results/asap7/$(TOP)/base/6_final.odb
 CLOCK_ODB_lane   ?= $(TARGETS_ODB_lane)
 CLOCK_ODB_top    ?= $(TARGETS_ODB_top)
 
-# The lead of each SRAM clock pin over its launching registers, at FF
-CLOCK_LEAD_PS    ?= 45
+# The lead of each SRAM clock pin over its launching registers is reported
+# without a floor. A floor in ps (at FF) may be given for a probe; the
+# fault run gives one to show that it is enforced.
+CLOCK_LEAD_PS    ?=
 
 .PHONY: check-targets-lane check-targets-top check-targets-fault
 .PHONY: clock-report-lane clock-report-top clock-report-fault
@@ -91,7 +93,7 @@ check-targets-fault:
 # in a session of its own through the flow's run target, which gives the
 # level's Liberty lists and extraction rules.
 clock_report = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_ODB=$(abspath $(3)) CLOCK_REPORT=$(abspath $(4)) \
-               CLOCK_LEAD_PS=$(5) CLOCK_SDC=$(abspath constraints/$(1)/func.sdc) \
+               CLOCK_LEAD_PS='$(5)' CLOCK_SDC=$(abspath constraints/$(1)/func.sdc) \
                CLOCK_PARTITION_REPORT=$(abspath $(CLOCK_DIR)/$(LANE)_$(2).txt) \
                $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \

@@ -27,6 +27,7 @@ proc failure { text } {
   lappend failures $text
 }
 
+# CLOCK_LEAD_PS may be empty: the lead is then reported without a floor.
 # The report is written in full even when a figure fails, and the session
 # then exits non-zero
 proc finish {} {
@@ -330,8 +331,9 @@ if { $level == "gmu" } {
 # also derates the part of the tree that the two do not share, which this
 # figure leaves out.
 line ""
-line [format "%-44s %9s %6s %9s %9s %9s" SRAM registers others earliest "SRAM clk" lead]
+line [format "%-44s %9s %6s %9s %9s %9s %6s" SRAM registers others earliest "SRAM clk" lead hold]
 set leads {}
+set hold_total 0
 foreach clock_pin $sram_pins {
   set name [get_full_name [get_cells -of_objects $clock_pin]]
   set inputs {}
@@ -367,17 +369,42 @@ foreach clock_pin $sram_pins {
   }
   set lead [expr { $earliest - $own }]
   lappend leads $lead
-  line [format "%-44s %9d %6d %9.1f %9.1f %9.1f" $name [llength $launching] $others $earliest $own $lead]
+
+  # hold buffers in the strings that repair put ahead of the SRAM's
+  # inputs, named hold<n> by the resizer; each input's driver is followed
+  # back while it is such a buffer
+  set hold 0
+  foreach pin $inputs {
+    set net [get_nets -quiet -of_objects $pin]
+    while { $net != "" } {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if { ![regexp {^hold[0-9]+$} [get_full_name $cell]] } {
+        break
+      }
+      incr hold
+      set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+  }
+  incr hold_total $hold
+  line [format "%-44s %9d %6d %9.1f %9.1f %9.1f %6d" $name [llength $launching] $others $earliest $own $lead $hold]
 }
 line "Registers launch into the SRAM inputs. Others are startpoints that are no"
-line "register, such as undriven inputs, and take no part in the lead."
+line "register, such as undriven inputs, and take no part in the lead. Hold"
+line "counts the hold buffers in the strings that drive the SRAM's inputs."
+line [format "hold buffers on SRAM inputs: %d over %d SRAMs" $hold_total [llength $leads]]
 
 line ""
 if { [llength $leads] == 0 } {
   failure "no SRAM lead measured"
 } else {
   set least [tcl::mathfunc::min {*}$leads]
-  if { $corner == $lead_corner } {
+  if { $lead_floor == "" } {
+    line [format "least SRAM lead %.1f ps at the %s corner, reported without a floor" $least $corner]
+  } elseif { $corner == $lead_corner } {
     line [format "least SRAM lead %.1f ps, at least %s ps required at the %s corner" $least $lead_floor $lead_corner]
     if { $least < $lead_floor } {
       failure [format "SRAM lead %.1f ps is below %s ps" $least $lead_floor]

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 14,000 cells of the top's own; the ceiling is twice that
-cells = 28000
+# planned 14,000 cells of the top's own, corrected to 42,000 by the first
+# synthesis at eight peers a lane; the ceiling is twice that
+cells = 84000
 
 [limits]
 # 3% per rail, shared: 2.0% at the top, 1.0% inside a partition
@@ -70,3 +71,10 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_input_elements_per_cycle"
 min    = 4.0
+
+# outline at RTL freeze: partitions of 403.92 x 60.48 um at 52% in a column,
+# 15.12 um ingress strip, 75.6 um east region, 7.56 um of edge margin, and
+# the three channels at their limit of 12 um: 494.64 x 285.48 um
+[[goal]]
+figure = "die_area_um2"
+max    = 141210.0

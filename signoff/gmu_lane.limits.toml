@@ -28,3 +28,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: 403.92 x 60.48 um, the rows at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 24430.0
