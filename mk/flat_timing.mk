@@ -106,10 +106,34 @@ flat-timing: $(FLAT_INPUTS)
 	$(call flat_sessions,$(FLAT_RUN),$(FLAT_TIGHTEN_PS))
 	$(PYTHON) scripts/flat_summary.py $(FLAT_DIR)/$(FLAT_RUN) --sessions $(FLAT_SESSIONS)
 
+# A copy of one session, spoilt by a sed expression, must fail as unparsed
+# with the message given. $(1) case, $(2) report, $(3) sed expression,
+# $(4) message expected.
+define flat_unparsed
+rm -rf $(FLAT_DIR)/$(1)
+mkdir -p $(FLAT_DIR)/$(1)
+cp -r $(FLAT_DIR)/tight/func_slow $(FLAT_DIR)/$(1)/
+sed -i -E '$(3)' $(FLAT_DIR)/$(1)/func_slow/$(2)
+@set +e; out=$$($(PYTHON) scripts/flat_summary.py $(FLAT_DIR)/$(1) --sessions func_slow); rc=$$?; \
+echo "$$out"; \
+if [ $$rc -eq 1 ] && grep -q 'ERROR .*$(4)' <<< "$$out"; then \
+  echo "flat-timing-fault: $(1) was caught, as expected"; \
+else \
+  echo "flat-timing-fault: expected $(1) to fail as unparsed, got exit $$rc"; exit 1; \
+fi
+endef
+
+# The expressions are kept out of the calls, whose arguments can't hold
+# their parentheses
+FLAT_DROP_SLACKS  := /slack \(/d
+FLAT_INFINITE     := s/-?[0-9]+\.[0-9]+( +slack \()/-inf\1/
+FLAT_UNDEFINED    := s/^hold_wns .*/hold_wns nan/
+
 # The clk setup margin is raised by FLAT_FAULT_PS. The verdict must fail on
 # a negative setup WNS in both functional sessions, with nothing unparsed.
-# A copy of one session whose setup report lost its paths must then fail
-# as unparsed.
+# Copies of one session must then fail as unparsed: a setup report that
+# lost its slacks, a hold report with the timer's infinity as slacks, and a
+# summary without a hold WNS.
 flat-timing-fault: $(FLAT_INPUTS)
 	$(call flat_sessions,tight,$(FLAT_FAULT_PS))
 	@set +e; out=$$($(PYTHON) scripts/flat_summary.py $(FLAT_DIR)/tight --sessions $(FLAT_SESSIONS)); rc=$$?; \
@@ -120,14 +144,6 @@ flat-timing-fault: $(FLAT_INPUTS)
 	else \
 	  echo "flat-timing-fault: expected a negative setup WNS in func slow and fast, got exit $$rc"; exit 1; \
 	fi
-	rm -rf $(FLAT_DIR)/unparsed
-	mkdir -p $(FLAT_DIR)/unparsed
-	cp -r $(FLAT_DIR)/tight/func_slow $(FLAT_DIR)/unparsed/
-	grep -v 'slack (' $(FLAT_DIR)/tight/func_slow/setup.rpt > $(FLAT_DIR)/unparsed/func_slow/setup.rpt
-	@set +e; out=$$($(PYTHON) scripts/flat_summary.py $(FLAT_DIR)/unparsed --sessions func_slow); rc=$$?; \
-	echo "$$out"; \
-	if [ $$rc -eq 1 ] && grep -q 'ERROR .*setup.rpt holds no path with a slack' <<< "$$out"; then \
-	  echo "flat-timing-fault: the unparsed report was caught, as expected"; \
-	else \
-	  echo "flat-timing-fault: expected the unparsed setup report to fail, got exit $$rc"; exit 1; \
-	fi
+	$(call flat_unparsed,unparsed,setup.rpt,$(FLAT_DROP_SLACKS),setup.rpt holds no path with a slack)
+	$(call flat_unparsed,infinite,hold.rpt,$(FLAT_INFINITE),is not a finite slack)
+	$(call flat_unparsed,undefined,summary.rpt,$(FLAT_UNDEFINED),hold_wns nan is not a finite time)

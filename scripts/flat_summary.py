@@ -5,12 +5,15 @@
 # ============================================================================
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
 SUMMARY_KEYS = ("mode", "corner", "clocks", "tighten_ps", "setup_wns", "setup_tns", "hold_wns",
                 "hold_tns", "setup_failing", "hold_failing", "unannotated_loaded", "partly_annotated")
+FIGURE_KEYS = ("tighten_ps", "setup_wns", "setup_tns", "hold_wns", "hold_tns")
+COUNT_KEYS = ("setup_failing", "hold_failing", "unannotated_loaded", "partly_annotated")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)\s*$")
 SKEW_CLOCK = re.compile(r"^Clock (\S+)\s*$")
 SKEW_VALUE = re.compile(r"^\s*(-?\d+\.\d+) (setup|hold) skew\s*$")
@@ -18,23 +21,59 @@ SKEW_VALUE = re.compile(r"^\s*(-?\d+\.\d+) (setup|hold) skew\s*$")
 # report_checks prints one decimal, the summary one as well
 ROUNDING_PS = 0.15
 
+# The timer writes its infinity (about 3.7e38) where a loop or a missing
+# path leaves a slack undefined, so no figure beyond this is a time.
+LIMIT_PS = 1e6
+
 
 class Unparsed(Exception):
     pass
+
+
+def figure(path, key, text):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Unparsed(f"{path}: {key} '{text}' is not a number") from None
+    if not math.isfinite(value) or abs(value) > LIMIT_PS:
+        raise Unparsed(f"{path}: {key} {text} is not a finite time")
+    return value
+
+
+def count(path, key, text):
+    if not text.isdigit():
+        raise Unparsed(f"{path}: {key} '{text}' is not a count")
+    return int(text)
 
 
 def read_summary(path):
     if not path.is_file():
         raise Unparsed(f"{path} is missing")
     values = {}
-    for line in path.read_text().splitlines():
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         if len(fields) != 2:
-            raise Unparsed(f"{path}: line '{line}' is not a key and a value")
+            raise Unparsed(f"{path}:{number}: '{line}' is not a key and a value")
+        if fields[0] in values:
+            raise Unparsed(f"{path}:{number}: {fields[0]} is given twice")
         values[fields[0]] = fields[1]
     missing = [key for key in SUMMARY_KEYS if key not in values]
     if missing:
         raise Unparsed(f"{path}: no {', '.join(missing)}")
+    for key in FIGURE_KEYS:
+        values[key] = figure(path, key, values[key])
+    for key in COUNT_KEYS:
+        values[key] = count(path, key, values[key])
+
+    # WNS, TNS and the count of failing endpoints must tell one story
+    for kind in ("setup", "hold"):
+        wns, tns, failing = values[f"{kind}_wns"], values[f"{kind}_tns"], values[f"{kind}_failing"]
+        if failing:
+            agree = wns < ROUNDING_PS and tns < ROUNDING_PS and tns <= wns + ROUNDING_PS
+        else:
+            agree = wns > -ROUNDING_PS and abs(tns) < ROUNDING_PS
+        if not agree:
+            raise Unparsed(f"{path}: {kind} WNS {wns}, TNS {tns} and {failing} failing endpoints disagree")
     return values
 
 
@@ -42,12 +81,19 @@ def worst_slack(path):
     if not path.is_file():
         raise Unparsed(f"{path} is missing")
     slacks = []
-    for line in path.read_text().splitlines():
-        match = SLACK.match(line)
-        if match:
+    paths = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("Startpoint:"):
+            paths += 1
+        if "slack (" in line:
+            match = SLACK.match(line)
+            if not match:
+                raise Unparsed(f"{path}:{number}: '{line.strip()}' is not a finite slack")
             slacks.append(float(match.group(1)))
     if not slacks:
         raise Unparsed(f"{path} holds no path with a slack")
+    if len(slacks) != paths:
+        raise Unparsed(f"{path} holds {paths} paths and {len(slacks)} slacks")
     return min(slacks)
 
 
@@ -56,17 +102,20 @@ def skews(path, kind):
         raise Unparsed(f"{path} is missing")
     found = {}
     clock = None
-    for line in path.read_text().splitlines():
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         match = SKEW_CLOCK.match(line)
         if match:
             clock = match.group(1)
             continue
+        if " skew" not in line:
+            continue
         match = SKEW_VALUE.match(line)
-        if match and match.group(2) == kind:
-            if clock is None:
-                raise Unparsed(f"{path}: a skew before any clock name")
-            found[clock] = float(match.group(1))
-            clock = None
+        if not match or match.group(2) != kind:
+            raise Unparsed(f"{path}:{number}: '{line.strip()}' is not a {kind} skew")
+        if clock is None:
+            raise Unparsed(f"{path}:{number}: a skew before any clock name")
+        found[clock] = float(match.group(1))
+        clock = None
     if "clk" not in found:
         raise Unparsed(f"{path} gives no {kind} skew for clk")
     return found
@@ -75,7 +124,7 @@ def skews(path, kind):
 def judge(session):
     summary = read_summary(session / "summary.rpt")
     name = f"{summary['mode']} {summary['corner']}"
-    figures = {key: float(summary[key]) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
+    figures = {key: summary[key] for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
 
     for kind in ("setup", "hold"):
         reported = worst_slack(session / f"{kind}.rpt")
@@ -87,13 +136,15 @@ def judge(session):
     registers_hold = worst_slack(session / "boundary_registers_hold.rpt")
     setup_skew = skews(session / "skew_setup.rpt", "setup")
     hold_skew = skews(session / "skew_hold.rpt", "hold")
+    if setup_skew.keys() != hold_skew.keys():
+        raise Unparsed(f"{session}: setup skew of {sorted(setup_skew)}, hold skew of {sorted(hold_skew)}")
 
     check_path = session / "check_setup.rpt"
     if not check_path.is_file():
         raise Unparsed(f"{check_path} is missing")
     check_items = [line for line in check_path.read_text().splitlines() if line.strip()]
 
-    skew_text = ", ".join(f"{clock} {setup_skew[clock]:.1f}/{hold_skew.get(clock, float('nan')):.1f} ps"
+    skew_text = ", ".join(f"{clock} {setup_skew[clock]:.1f}/{hold_skew[clock]:.1f} ps"
                           for clock in sorted(setup_skew))
     if summary["clocks"] != "propagated":
         skew_text = "not measured without a propagated tree"
@@ -108,7 +159,7 @@ def judge(session):
         faults.append(f"setup WNS {figures['setup_wns']:.1f} ps is negative")
     if figures["hold_wns"] < 0:
         faults.append(f"hold WNS {figures['hold_wns']:.1f} ps is negative")
-    if int(summary["unannotated_loaded"]) or int(summary["partly_annotated"]):
+    if summary["unannotated_loaded"] or summary["partly_annotated"]:
         faults.append(f"{summary['unannotated_loaded']} loaded drivers without parasitics and "
                       f"{summary['partly_annotated']} partly annotated")
     if check_items:

@@ -64,11 +64,26 @@ if { $lane_cells < 1000 } {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints and parasitics
+# Parasitics and constraints
 # ----------------------------------------------------------------------------
 
-# The SDC places its port budgets at the mean clock arrival, which needs
-# the propagated tree. Signoff holds scan_en at 0 in the functional mode.
+# Each file is read once. A second read of a partition's SPEF adds its
+# wires to the first, and a second read of the top's clears the partition
+# parts of the nets that cross the boundary.
+read_spef $top_spef
+foreach lane $lanes {
+  read_spef -path $lane $lane_spef
+}
+
+# The SDC is read after the parasitics, because its port budgets count
+# from the mean clock arrival. Taken without wires, the mean picked a
+# register 10 ps earlier at FF (run top-10). The SDC sets its port loads
+# ahead of its first timing query, so the reduced wire models include
+# them. Signoff holds scan_en at 0 in the functional mode.
+#
+# The mean covers every register of the die, the partitions' included,
+# while sign-off's covers the top's own. The top's port paths therefore
+# read about 12 ps below sign-off's at FF (run top-10).
 if { $clocks eq "propagated" } {
   set ::clock_tree_built 1
 }
@@ -84,16 +99,6 @@ if { $clocks eq "propagated" } {
 # The top's SDC times the partition by its Liberty and leaves this out.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
-
-# Each file is read once, after the SDC. A second read of a partition's
-# SPEF adds its wires to the first, and a second read of the top's clears
-# the partition parts of the nets that cross the boundary. The SDC's port
-# loads, set before the parasitics, are then timed right, but its mean
-# clock arrival is taken without wires.
-read_spef $top_spef
-foreach lane $lanes {
-  read_spef -path $lane $lane_spef
-}
 
 # A tightened run cuts the clk period by this much, as setup uncertainty
 # on top of the 30 ps that both SDCs set
