@@ -16,6 +16,14 @@ review of the fixed plan gave the cases S1 to S6. Each of them is answered by
 a rule of the Damietta-GMU interface specification, whose section the table
 names.
 
+A later change to the ingress registers a room bit in each lane and ANDs the
+four bits into ``in_ready`` a cycle later, with a third skid entry for the
+extra cycle. It was reviewed independently of its design by working cases
+through its RTL cycle by cycle: full-rate input, a stall of one partition and
+of all four from each cycle of the new pipeline, each reset in mid-traffic,
+and the four flits that a sender may offer after ``in_peer_ready`` falls.
+Findings T1 and T2 come from that review.
+
 The table below gives, for each finding, the failing case, its severity, the
 fix or the reason for none, and the run or check that covers it. Runs of the
 top-level testbench are named by their plusargs, and a case of the reference
@@ -125,6 +133,26 @@ S6    No mapping from magnitude to bin. The       serious   bin = clamp(e - 80, 
       partition, the egress and the model can               biased exponent, one power of two a bin,    exact output
       bin one value differently and send another            used by the partition, the egress and the
       set than the k largest.                               model (section 5.3).
+
+T1    One partition stalls alone. Its             minor     None in the RTL, which ANDs the four room   planned
+      ``lane_ready`` is low for six cycles from             bits. A testbench run in which the sender
+      the cycle in which a flit is accepted,                ignores ``in_peer_ready`` for a peer whose
+      while the other three stay ready. RTL that            elements all lie in one lane, so that one
+      raises ``in_ready`` on any lane's room bit            partition stalls while the others take
+      instead of all four lets lane 1 hold five             words. On that case the ingress's lane
+      words with ``in_ready`` high five cycles              assertion fails for such RTL.
+      later, so the flit then accepted is lost.
+      That RTL passes all twelve runs of the
+      top-level testbench.
+
+T2    The integration notes still tell a sender   minor     The integration notes give the figure of    test=lead, test=random_a,
+      that obeys ``in_peer_ready`` that at least            the interface specification (section 4.3).  test=random_b (the sender uses its
+      4 of each buffer's 256 words stay free.               Counting cycles gives at most 10 words,     four flits, and ``in_ready`` must
+      The specifications now count up to 12                 because ``in_ready`` can be high in the     not fall)
+      words after a buffer has 15 free, which               cycle after the word that leaves 15 free
+      leaves 3.                                             enters the partition only if the lane held
+                                                            at most three words in that cycle. Both
+                                                            figures are therefore safe.
 ====  ==========================================  ========  ==========================================  ==================================
 
 ``make check-floorplan-lane`` holds the placed partition to its utilization,

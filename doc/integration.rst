@@ -106,7 +106,7 @@ The receive pipeline in front of the block must:
 
 The sections are those of the Damietta-GMU interface specification. The peers
 may be interleaved in any order that keeps each peer's own order. A sender
-that obeys ``in_peer_ready`` leaves at least 4 of each buffer's 256 words
+that obeys ``in_peer_ready`` leaves at least 3 of each buffer's 256 words
 free. A sender that ignores it is stalled and not dropped, but it can hold up
 the other peers and deadlock the unit.
 
