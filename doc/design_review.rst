@@ -134,12 +134,12 @@ S6    No mapping from magnitude to bin. The       serious   bin = clamp(e - 80, 
       bin one value differently and send another            used by the partition, the egress and the
       set than the k largest.                               model (section 5.3).
 
-T1    One partition stalls alone. Its             minor     None in the RTL, which ANDs the four room   planned
-      ``lane_ready`` is low for six cycles from             bits. A testbench run in which the sender
-      the cycle in which a flit is accepted,                ignores ``in_peer_ready`` for a peer whose
-      while the other three stay ready. RTL that            elements all lie in one lane, so that one
-      raises ``in_ready`` on any lane's room bit            partition stalls while the others take
-      instead of all four lets lane 1 hold five             words. On that case the ingress's lane
+T1    One partition stalls alone. Its             minor     None in the RTL, which ANDs the four room   test=lead (one-lane flood: peer 5
+      ``lane_ready`` is low for six cycles from             bits. A testbench run in which the sender   sends elements in lane 1 only and
+      the cycle in which a flit is accepted,                ignores ``in_peer_ready`` for a peer whose  ignores ``in_peer_ready``. The run
+      while the other three stay ready. RTL that            elements all lie in one lane, so that one   fails unless lane 1 stalls alone
+      raises ``in_ready`` on any lane's room bit            partition stalls while the others take      for 100 cycles while the other
+      instead of all four lets lane 1 hold five             words. On that case the ingress's lane      lanes take words)
       words with ``in_ready`` high five cycles              assertion fails for such RTL.
       later, so the flit then accepted is lost.
       That RTL passes all twelve runs of the

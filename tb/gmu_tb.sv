@@ -40,6 +40,11 @@ module gmu_tb;
   localparam int ORDER_ROUND_ROBIN = 0;
   localparam int ORDER_RANDOM      = 1;
   localparam int ORDER_LEAD        = 2;
+  localparam int ORDER_ALTERNATE   = 3;
+
+  localparam int ALONE_LANE         = 1;
+  localparam int ALONE_PEER         = 5;
+  localparam int ALONE_STALL_CYCLES = 100;
 
   // =========================================================================
   // Clocks, ports and design
@@ -522,6 +527,7 @@ module gmu_tb;
   bit           send_enable        = 1'b0;
   bit           send_flush         = 1'b0;
   bit           send_ignore_ready  = 1'b0;
+  int           ignore_peer        = -1;
   int           send_order         = ORDER_ROUND_ROBIN;
   int           send_idle_percent  = 0;
   int           send_burst_percent = 0;
@@ -530,6 +536,7 @@ module gmu_tb;
   bit           offering           = 1'b0;
   queued_flit_t offered;
   int           last_peer          = TAGS - 1;
+  int           last_other         = TAGS - 1;
 
   // After a peer's in_peer_ready bit is sampled low, the sender may still
   // offer a drawn number of its flits, 0 to PEER_ALLOWANCE. The plusarg
@@ -566,7 +573,7 @@ module gmu_tb;
   endfunction
 
   function automatic bit peer_late(input int peer);
-    return !send_ignore_ready && peer < PEERS && !peer_open[peer];
+    return !send_ignore_ready && peer != ignore_peer && peer < PEERS && !peer_open[peer];
   endfunction
 
   function automatic bit peer_may_send(input int peer);
@@ -581,7 +588,7 @@ module gmu_tb;
       end else if (in_peer_ready[p] === 1'b1) begin
         peer_open[p] = 1'b1;
         peer_allowance[p] = 0;
-      end else if (peer_open[p] && send_ignore_ready) begin
+      end else if (peer_open[p] && (send_ignore_ready || p == ignore_peer)) begin
         peer_open[p] = 1'b0;
       end else if (peer_open[p]) begin
         peer_open[p] = 1'b0;
@@ -625,6 +632,18 @@ module gmu_tb;
             return p;
         end
         return 0;
+      end
+      ORDER_ALTERNATE: begin
+        // the ignoring peer takes every other flit, the others in turn
+        int other = -1;
+        for (int step = 1; step <= TAGS && other < 0; step++) begin
+          int p = (last_other + step) % TAGS;
+          if (p != ignore_peer && peer_queue[p].size() != 0 && peer_may_send(p))
+            other = p;
+        end
+        if (peer_queue[ignore_peer].size() != 0 && (last_peer != ignore_peer || other < 0))
+          return ignore_peer;
+        return other;
       end
       default: begin
         for (int step = 1; step <= TAGS; step++) begin
@@ -686,6 +705,8 @@ module gmu_tb;
         offered = peer_queue[send_peer].pop_front();
         offering = 1'b1;
         last_peer = send_peer;
+        if (send_peer != ignore_peer)
+          last_other = send_peer;
         if (peer_late(send_peer)) begin
           peer_allowance[send_peer]--;
           peer_late_flits[send_peer]++;
@@ -888,7 +909,7 @@ module gmu_tb;
 
   // in_ready may fall only when a sender ignores in_peer_ready, which this
   // bench does only before in_ready first rises after a reset and in the
-  // flood of the lead run. Flits within the allowance obey it.
+  // two floods of the lead run. Flits within the allowance obey it.
   always @(posedge clk) begin
     core_low_edges  = rst_n ? 0 : core_low_edges + 1;
     core_high_edges = rst_n ? core_high_edges + 1 : 0;
@@ -906,7 +927,7 @@ module gmu_tb;
       in_ready_seen = 1'b0;
     else if (in_ready === 1'b1)
       in_ready_seen = 1'b1;
-    else if (in_ready_seen && !send_ignore_ready)
+    else if (in_ready_seen && !send_ignore_ready && ignore_peer < 0)
       fail($sformatf("in_ready fell although the sender keeps within %0d flits of in_peer_ready",
                      allowance_limit));
   end
@@ -919,12 +940,38 @@ module gmu_tb;
       hold_output = 1'b1;
       input_stalls = 0;
     end
-    if (hold_output && in_ready_seen && in_valid && in_ready === 1'b0) begin
+    if (flood && hold_output && in_ready_seen && in_valid && in_ready === 1'b0) begin
       input_stalls++;
       if (input_stalls >= 200) begin
         hold_output = 1'b0;
         flooded_peers++;
       end
+    end
+  end
+
+  // In the one-lane flood only the ignoring peer's buffer in its lane can
+  // run short of room, because its flits carry nothing else but one end
+  // a chunk. A stall of that lane alone is a cycle in which a flit waits
+  // with in_ready low and in_peer_ready low for that peer only. The words
+  // that the other lanes take between the peer's bit falling and the first
+  // such stall are counted. The output is held until the stall has lasted
+  // ALONE_STALL_CYCLES.
+  localparam logic [PEERS-1:0] ALONE_READY = ~(PEERS'(1) << ALONE_PEER);
+
+  bit alone_flood  = 1'b0;
+  int alone_stalls = 0;
+  int alone_words  = 0;
+
+  always @(posedge clk) begin
+    if (alone_flood && rst_n && in_ready_seen && in_valid) begin
+      if (in_ready === 1'b0 && in_peer_ready === ALONE_READY)
+        alone_stalls++;
+      if (in_ready === 1'b1 && in_peer_ready[ALONE_PEER] === 1'b0 && alone_stalls == 0)
+        for (int lane = 0; lane < 4; lane++)
+          if (lane != ALONE_LANE && (in_flit[64*lane+48] || in_flit[64*lane+49]))
+            alone_words++;
+      if (alone_stalls >= ALONE_STALL_CYCLES)
+        hold_output = 1'b0;
     end
   end
 
@@ -1046,11 +1093,16 @@ module gmu_tb;
   // =========================================================================
 
   // Resets both domains, commits the case's I line and loads its output.
+  // A case that the bench builds is already in stim.
   string start_name;
-  bit    start_busy = 1'b0;
+  bit    start_built = 1'b0;
+  bit    start_busy  = 1'b0;
 
   task automatic start_case_body();
-    load_case(start_name);
+    if (start_built)
+      case_name = start_name;
+    else
+      load_case(start_name);
     clear_accepted();
     clear_outputs();
     pulse_reset(1'b1, 1'b1, 1'b0, '{default: 0, flit: '0});
@@ -1067,8 +1119,9 @@ module gmu_tb;
     start_busy = 1'b0;
   end
 
-  task automatic start_case(input string name);
+  task automatic start_case(input string name, input bit built = 1'b0);
     start_name = name;
+    start_built = built;
     start_busy = 1'b1;
     wait (!start_busy);
   endtask
@@ -1449,6 +1502,102 @@ module gmu_tb;
     if (flooded_peers != PEERS)
       fail($sformatf("a sender that ignores in_peer_ready was stalled on %0d peers, not %0d",
                      flooded_peers, PEERS));
+
+    run_one_lane();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // One-lane flood
+  // -------------------------------------------------------------------------
+
+  function automatic logic [15:0] normal_value();
+    return {1'($urandom_range(1)), 8'($urandom_range(150, 100)), 7'($urandom_range(127))};
+  endfunction
+
+  // Flits of one peer's chunk with the given list lengths. Indices step
+  // through the peers, so lists of different peers interleave but never
+  // meet.
+  function automatic void build_chunk(input int peer, input int chunk, input int length[4]);
+    int flits = 1;
+    int position[4] = '{0, 0, 0, 0};
+    for (int lane = 0; lane < 4; lane++)
+      if (length[lane] > flits)
+        flits = length[lane];
+    for (int j = 0; j < flits; j++) begin
+      stim_line_t entry = '{default: 0, flit: '0};
+      entry.kind  = "F";
+      entry.peer  = peer;
+      entry.chunk = chunk;
+      entry.flit[255:252] = peer[3:0];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (length[lane] == 0 && j == 0) begin
+          entry.flit[64*lane+49] = 1'b1;
+        end else if (j < length[lane]) begin
+          position[lane] += $urandom_range(3, 1);
+          entry.flit[64*lane +: 16]     = normal_value();
+          entry.flit[64*lane+16 +: 32]  = {26'(position[lane]), 4'(peer), 2'(lane)};
+          entry.flit[64*lane+48]        = 1'b1;
+          entry.flit[64*lane+49]        = j == length[lane] - 1;
+        end
+      end
+      stim.push_back(entry);
+    end
+  endfunction
+
+  // Peer ALONE_PEER sends elements in lane ALONE_LANE only, 256 of them in
+  // each of chunks 2 and 3, and ignores in_peer_ready. The other peers
+  // obey it and send lanes 0, 2 and 3 only, short lists in chunks 0 and 1
+  // and up to 36 elements a lane in chunks 2 and 3. With the output held,
+  // every lane stops at chunk 2 and the flooded buffer fills first, while
+  // the other buffers stay far from their limit. Every peer has begun
+  // chunk 2 by then, so the flooded lane drains once the output is
+  // released.
+  task automatic run_one_lane();
+    bit stopped;
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 8'hFF, default: 0, flit: '0});
+    for (int chunk = 0; chunk < 4; chunk++)
+      for (int peer = 0; peer < PEERS; peer++) begin
+        int length[4];
+        for (int lane = 0; lane < 4; lane++)
+          if ((peer == ALONE_PEER) != (lane == ALONE_LANE))
+            length[lane] = 0;
+          else if (peer == ALONE_PEER)
+            length[lane] = chunk < 2 ? $urandom_range(8, 4) : 256;
+          else
+            length[lane] = chunk < 2 ? $urandom_range(8, 2) : $urandom_range(36, 24);
+        build_chunk(peer, chunk, length);
+      end
+
+    start_case("one_lane", 1'b1);
+    expect_all_sent(0, 4);
+    hold_output = 1'b1;
+    alone_stalls = 0;
+    alone_words = 0;
+    alone_flood = 1'b1;
+    ignore_peer = ALONE_PEER;
+    send_order = ORDER_ALTERNATE;
+    drive_case(1, -1, -1, stopped);
+
+    // A flood that never stalled still has its output compared
+    hold_output = 1'b0;
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "one-lane flood");
+    alone_flood = 1'b0;
+    ignore_peer = -1;
+    send_order = ORDER_ROUND_ROBIN;
+
+    $display("lead: lane %0d stalled alone for %0d cycles under peer %0d", ALONE_LANE, alone_stalls, ALONE_PEER);
+    $display("lead: other lanes took %0d words between in_peer_ready[%0d] falling and the stall", alone_words,
+             ALONE_PEER);
+    if (alone_stalls < ALONE_STALL_CYCLES)
+      fail($sformatf("lane %0d stalled alone for %0d cycles, fewer than %0d", ALONE_LANE, alone_stalls,
+                     ALONE_STALL_CYCLES));
+    if (alone_words == 0)
+      fail($sformatf("no word entered lanes other than %0d while peer %0d filled its buffer", ALONE_LANE,
+                     ALONE_PEER));
   endtask
 
   // A random case has too few flits per peer to fill a buffer, so the lead
