@@ -194,7 +194,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sum
 # placement: global placement, scan stitching, repair, detailed placement
 $(BUILD)/$(1)/stamps/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call content_sum,$(BUILD)/$(1)/floorplan.odb flow/$(1)/config.mk \
-	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/place.tcl) flow/common/scan.tcl,$(SETTINGS) \
+	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/fence.tcl) flow/common/scan.tcl,$(SETTINGS) \
 	  SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT_$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place.sum
@@ -234,7 +234,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/stamps/cts.sum
 
 # global route with repair on its parasitics
 $(BUILD)/$(1)/stamps/grt.sum: $(BUILD)/$(1)/cts.odb FORCE
-	$$(call content_sum,$(BUILD)/$(1)/cts.odb flow/$(1)/config.mk flow/$(1)/clock_route.mk $(wildcard flow/$(1)/route.tcl),$(SETTINGS))
+	$$(call content_sum,$(BUILD)/$(1)/cts.odb flow/$(1)/config.mk flow/$(1)/clock_route.mk $(wildcard flow/$(1)/route_layers.tcl flow/$(1)/detail_layers.tcl),$(SETTINGS))
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/stamps/grt.sum
 	$(call orfs_of,$(1),clock_route.mk) do-5_1_grt

@@ -122,11 +122,15 @@ proc clock_block_arrival { } {
 # The partitions stand in a column, each with its clock pin on its south
 # edge. A trunk of buffers runs from the clock root up the column, one
 # buffer below each partition's pin, and each pin hangs on its buffer's
-# output. Delay buffers at the lower taps bring every pin to the latest
-# one. Delay buffers at the root then move the trunk until the mean arrival
-# at the pins is insertion_ps ahead of the mean register arrival of the
-# level at the slow corner, so that the partitions' registers are clocked
-# with the level's own.
+# output. Its wires cross the partitions on M7, the only layer free over
+# them. A trunk around the column (along the south margin, up beside its
+# east edge and west along each channel) was tried in run top-11 and
+# reached the pins 477 ps after the root, against the 149 ps that the
+# partitions' own insertion leaves. Delay buffers at the lower taps bring
+# every pin to the latest one. Delay buffers at the root then move the
+# trunk until the mean arrival at the pins is insertion_ps ahead of the
+# mean register arrival of the level at the slow corner, so that the
+# partitions' registers are clocked with the level's own.
 proc clock_build_block_trunk { clock insertion_ps master_name } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -209,7 +213,24 @@ proc clock_build_block_trunk { clock insertion_ps master_name } {
     incr added
     set arrival [clock_block_arrival]
   }
-  utl::info FLW 940 "partition clock trunk: $added delay buffers, mean pin arrival [format %.1f $arrival] ps against [format %.1f $target] ps at the slow corner"
+
+  # delay ahead of the level's own root while the trunk is too slow for
+  # the target, which moves the level's registers later with it
+  set level_root [$block findInst clkbuf_${clock}_root]
+  set late 0
+  while { $level_root != "NULL" && $arrival > $target + 10.0 && $late < 8 } {
+    set input [$level_root findITerm A]
+    set feed_net [$input getNet]
+    set box [$level_root getBBox]
+    $input disconnect
+    set net [clock_new_buffer $master clkbuf_${clock}_late_$late $feed_net [$box xMin] \
+      [expr { [$box yMin] + (1 + $late) * $row }]]
+    $input connect $net
+    incr late
+    estimate_parasitics -placement
+    set target [expr { [mean_clock_arrival $clock slow] - $insertion_ps }]
+  }
+  utl::info FLW 940 "partition clock trunk: $added delay buffers at its root and $late ahead of the level's root, mean pin arrival [format %.1f $arrival] ps against [format %.1f $target] ps at the slow corner"
   foreach entry $::clock_blocks {
     lassign $entry inst pin root_name
     utl::info FLW 941 "[$inst getName]/$pin at [format %.1f [clock_arrival [$inst getName]/$pin slow]] ps at the slow corner"
@@ -222,9 +243,12 @@ proc clock_build_block_trunk { clock insertion_ps master_name } {
 
 # Every clock pin of the net except blocks' goes to the region that holds
 # it: west of west_um, or east of it. Each region gets a root buffer of its
-# own beside its southmost sink, fed from one root buffer at the port, and
-# the tree builder then builds each region's tree on its own. Blocks'
-# clock pins other than those already taken off go with the east region.
+# own in the south margin, the west one below the strip and the east one
+# beside the column's south-east corner, fed from one root buffer at the
+# port, so that the root net runs along the margin and never over a
+# partition. The tree builder then builds each region's tree on its own.
+# Blocks' clock pins other than those already taken off go with the east
+# region.
 proc clock_split_regions { net_name west_um master_name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -232,6 +256,15 @@ proc clock_split_regions { net_name west_um master_name } {
   set row [expr { round(0.27 * $dbu) }]
   set net [$block findNet $net_name]
   set port_box [[lindex [$net getBTerms] 0] getBBox]
+  set margin_y [expr { [[$block getCoreArea] yMin] + $row }]
+
+  set column_east 0
+  foreach entry $::clock_blocks {
+    set column_east [expr { max($column_east, [[[lindex $entry 0] getBBox] xMax]) }]
+  }
+  set roots [dict create \
+    west [list [expr { round($west_um / 2 * $dbu) }] $margin_y] \
+    east [list [expr { $column_east + round(4.0 * $dbu) }] $margin_y]]
 
   set sinks [dict create west {} east {}]
   foreach iterm [$net getITerms] {
@@ -246,15 +279,10 @@ proc clock_split_regions { net_name west_um master_name } {
   set root_net [clock_new_buffer $master clkbuf_${net_name}_root $net [$port_box xMin] [expr { [$port_box yMax] + $row }]]
   set ::clock_region_nets {}
   dict for {region iterms} $sinks {
-    set low ""
     foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      if { $low == "" || [$box yMin] < [lindex $low 1] } {
-        set low [list [$box xMin] [$box yMin]]
-      }
       $iterm disconnect
     }
-    set region_net [clock_new_buffer $master clkbuf_${net_name}_$region $root_net {*}$low]
+    set region_net [clock_new_buffer $master clkbuf_${net_name}_$region $root_net {*}[dict get $roots $region]]
     foreach iterm $iterms {
       $iterm connect $region_net
     }

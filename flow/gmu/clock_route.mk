@@ -34,13 +34,10 @@ export SETUP_SLACK_MARGIN     = 5
 
 export SKIP_REPORT_METRICS    = 1
 
-# Global routing left 531 units over the partitions on M5, all on the
-# partition clock trunk and the clock root, which cross the column on M7
-# only. The detailed router takes them from there, and route.tcl replaces
-# the stock stage, which stops on congestion at each incremental route.
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 \
-                                -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL   = $(GMU_FLOW)/gmu/route.tcl
+# The partitions' obstructions would leave the global router no M7 over
+# them (route_layers.tcl), and the detailed router stays on M7
+export PRE_GLOBAL_ROUTE_TCL   = $(GMU_FLOW)/gmu/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(GMU_FLOW)/gmu/detail_layers.tcl
 
 # Extracted slews read up to 2% over the placement estimates. Repair at
 # global route keeps 10% under the limit.

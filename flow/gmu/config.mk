@@ -75,5 +75,6 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.55
-export POST_DETAIL_PLACE_TCL = $(GMU_FLOW)/gmu/place.tcl
+export PLACE_DENSITY                = 0.55
+export POST_GLOBAL_PLACE_TCL        = $(GMU_FLOW)/gmu/fence.tcl
+export POST_DETAIL_PLACE_TCL        = $(GMU_FLOW)/gmu/place.tcl

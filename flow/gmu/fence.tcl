@@ -1,0 +1,154 @@
+# ============================================================================
+# fence.tcl : gmu ingress placed again in the west strip
+# ============================================================================
+
+# The placer pulled the ingress's per-peer state and landing logic, 185
+# registers with their cones, into the east region beside the configuration
+# unit, 400 um from the flit register they decide for. The ingress's
+# registers and every gate whose fan-out reaches only them are placed
+# again in the strip after global placement.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc fence_sequential { inst } {
+  set master [$inst getMaster]
+  return [expr { [$master isBlock] || [$master isSequential] }]
+}
+
+# ----------------------------------------------------------------------------
+# Members
+# ----------------------------------------------------------------------------
+
+set members [dict create]
+set work {}
+foreach inst [$block getInsts] {
+  if { [string match {u_ingress.*} [$inst getName]] && [fence_sequential $inst] } {
+    dict set members $inst 1
+    lappend work $inst
+  }
+}
+set registers [llength $work]
+
+# A gate joins once all of its sinks are members and it drives no port
+while { [llength $work] } {
+  set inst [lindex $work end]
+  set work [lrange $work 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set gate [$driver getInst]
+    if { [dict exists $members $gate] || [fence_sequential $gate] } {
+      continue
+    }
+    set owned 1
+    foreach output [$gate getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+        continue
+      }
+      if { [llength [[$output getNet] getBTerms]] } {
+        set owned 0
+        break
+      }
+      foreach sink [[$output getNet] getITerms] {
+        if { ![$sink isOutputSignal] && ![dict exists $members [$sink getInst]] } {
+          set owned 0
+          break
+        }
+      }
+      if { !$owned } {
+        break
+      }
+    }
+    if { $owned } {
+      dict set members $gate 1
+      lappend work $gate
+    }
+  }
+}
+
+# A gate that only members drive joins as well, even where it also feeds
+# the east region. Synthesis shares such gates (an inverted apply chunk bit,
+# say) between the ingress's own compares and the east region's, and left
+# in the east it turns a register-to-register path of the strip into two
+# crossings of the die.
+set work [dict keys $members]
+while { [llength $work] } {
+  set inst [lindex $work end]
+  set work [lrange $work 0 end-1]
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      set gate [$sink getInst]
+      if { [$sink isOutputSignal] || [dict exists $members $gate] || [fence_sequential $gate] } {
+        continue
+      }
+      set owned 1
+      foreach input [$gate getITerms] {
+        if { ![$input isInputSignal] || [$input getNet] == "NULL" } {
+          continue
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if { $driver == "NULL" || ![dict exists $members [$driver getInst]] } {
+          set owned 0
+          break
+        }
+      }
+      if { $owned } {
+        dict set members $gate 1
+        lappend work $gate
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Move
+# ----------------------------------------------------------------------------
+
+# Members east of the strip move into it, in their placed order from south
+# to north, evenly over the 120 um round the strip's middle where the
+# handshake pins stand, and across its width; detailed placement then
+# legalizes them. Moved at their own heights they crowded the strip's north
+# end beside lane 3's pins and overflowed global routing there (run
+# top-12). A region fence for the global placer (GPL-0307), or a second
+# global placement of the members alone against the rest held in place
+# (GPL-0305), did not converge on a strip this narrow.
+set core [$block getCoreArea]
+set strip_east [expr { round($::env(LANE_COLUMN_X) * $dbu) }]
+set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set span [expr { round(120.0 * $dbu) }]
+set outside {}
+set area 0.0
+dict for {inst flag} $members {
+  set master [$inst getMaster]
+  set area [expr { $area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
+  lassign [$inst getLocation] x y
+  if { $x + [$master getWidth] > $strip_east } {
+    lappend outside [list $y $inst]
+  }
+}
+set outside [lsort -integer -index 0 $outside]
+set count [llength $outside]
+set columns 8
+set pitch [expr { ($strip_east - [$core xMin] - round(2.0 * $dbu)) / $columns }]
+set index 0
+foreach entry $outside {
+  set inst [lindex $entry 1]
+  set y [expr { $middle - $span / 2 + $span * $index / max($count, 1) }]
+  set x [expr { [$core xMin] + round(0.5 * $dbu) + ($index % $columns) * $pitch }]
+  $inst setLocation $x $y
+  incr index
+}
+utl::info FLW 950 "ingress: $registers registers and [expr { [dict size $members] - $registers }] gates, [format %.0f $area] um2, $count moved into the west strip"
