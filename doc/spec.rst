@@ -778,9 +778,24 @@ off its planned edge.
 Each partition carries M1 and M2 rails under its rows and M5 and M6 straps at
 a 5.4 um pitch, with its supply pins on the M6 straps. The macros' supply
 rails are M4 stripes, which the M5 straps pick up. The top repeats the rails
-and the M5 and M6 straps outside the partitions, crosses the partitions with
-M7 straps that pick up their M6 pins, and carries M8 straps and M9 straps
-50 um apart under the bump rows.
+and the M5 and M6 straps outside the partitions, and crosses the partitions
+with M7 straps every 2.7 um that pick up their M6 pins. Its straps are given
+below. Each rail's bumps stand 50 um apart (VSS at x = 10 + 50i, VDD at
+x = 35 + 50i, rows at y = 30 + 50j), on the centres of M9 straps and between
+the two straps of an M8 pair, which each overlap the bump by 0.5 um. The
+grid stops 0.2 um short of the partitions and banks on their north and south
+sides, so that the outermost rails of every channel keep their vias to the
+M5 straps.
+
+=====  ==========  ==========  ===================================
+Layer  Width (um)  Pitch (um)  Direction and role
+=====  ==========  ==========  ===================================
+M5     0.12        5.4         vertical, outside the partitions
+M6     0.288       5.4         horizontal, outside the partitions
+M7     0.544       2.7         vertical, over everything
+M8     2.0         6.25        horizontal, a pair on each bump row
+M9     2.0         10.0        vertical, bumps on every fifth pair
+=====  ==========  ==========  ===================================
 
 The static IR drop of 3% per rail is shared between the levels, since their
 drops add. The shares are given below, at the nominal 0.7 V.

@@ -49,10 +49,10 @@ fast    = "build/gmu_lane/abstract/gmu_lane_fast.lib"
 # Power
 # ----------------------------------------------------------------------------
 
-# Bump sites on a 50 um grid, on the M9 straps of the grid script: VSS
-# straps are centred at x = 10 + 50i and VDD straps at x = 35 + 50i, with
-# bump rows at y = 30 + 50j. The VDD strap at x = 485, on the east edge of
-# the die, gets no bump.
+# Bump sites on a 50 um grid for each rail: VSS at x = 10 + 50i and VDD at
+# x = 35 + 50i, with bump rows at y = 30 + 50j. Each lies on the centre of
+# an M9 strap of the grid script and between the straps of an M8 pair. The
+# VDD column at x = 485, on the east edge of the die, gets no bump.
 [power]
 sources.VDD = [
   ["M9",  35.0,  30.0], ["M9",  85.0,  30.0], ["M9", 135.0,  30.0], ["M9", 185.0,  30.0], ["M9", 235.0,  30.0], ["M9", 285.0,  30.0], ["M9", 335.0,  30.0], ["M9", 385.0,  30.0], ["M9", 435.0,  30.0],
