@@ -33,3 +33,14 @@ lane-8,gmu_lane,signoff (frozen RTL),22.8,0.0,2.2,,0,7098
 top-10,gmu,grt (congestion allowed),-291.1,,-103.7,,,
 top-10,gmu,route,,,,,0,
 top-10,gmu,signoff,-148.6,,-0.6,,0,5911
+lane-9,gmu_lane,signoff (frozen RTL),27.3,,2.9,,0,7112
+top-11,gmu,place failed (region fence GPL-0307),,,,,,
+top-11,gmu,place,-469.4,-107930.6,-15.7,,,109382
+top-11,gmu,grt failed,,,,1.04,,
+top-12,gmu,place,-94.7,-28260.7,-15.8,,,109351
+top-12,gmu,grt failed,,,,0.87,,
+top-13,gmu,place failed (second placement GPL-0305),,,,,,
+top-14,gmu,place,-67.0,-4500.4,-16.0,,,109392
+top-14,gmu,grt,5.9,,,0,,
+top-15,gmu,place,-20.5,-124.8,-15.8,,,109388
+top-15,gmu,grt,5.7,,,0,,
