@@ -250,6 +250,24 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
 	$(call orfs_of,$(1),clock_route.mk) do-finish
 	$(call orfs_of,$(1),clock_route.mk) do-gds
+	cp $(call results_of,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
+	cp $(call results_of,$(1))/6_final.odb $$@
+
+# last repairs on the routed database with its extracted parasitics
+# (flow/LEVEL/eco.tcl), then the finishing report and the GDS again. Each
+# run starts from the copy that the final stage left.
+.PHONY: eco-$(2)
+eco-$(2): $(BUILD)/$(1)/eco.odb
+
+$(BUILD)/$(1)/stamps/eco.sum: $(BUILD)/$(1)/final.odb FORCE
+	$$(call content_sum,$(BUILD)/$(1)/final.odb flow/$(1)/config.mk flow/$(1)/clock_route.mk \
+	  $(wildcard flow/$(1)/eco.tcl flow/$(1)/route_layers.tcl flow/$(1)/detail_layers.tcl),$(SETTINGS))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/stamps/eco.sum
+	cp $(BUILD)/$(1)/final.odb $(call results_of,$(1))/6_eco_in.odb
+	cp $(BUILD)/$(1)/final.spef $(call results_of,$(1))/6_eco_in.spef
+	$(call orfs_of,$(1),clock_route.mk) run RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(call orfs_of,$(1),clock_route.mk) do-6_report do-gds
 	cp $(call results_of,$(1))/6_final.odb $$@
 
 clean-$(2):
@@ -378,10 +396,10 @@ OWN_CHECKS := scan-sim-lane scan-sim-top scan-sim-fault fourstate fourstate-faul
 signoff-lane: $(BUILD)/$(LANE)/final.odb
 	$(SIGNOFF) run signoff/gmu_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu_lane
 
-signoff-top: $(BUILD)/$(TOP)/final.odb
+signoff-top: $(BUILD)/$(TOP)/eco.odb
 	$(SIGNOFF) run signoff/gmu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu
 
-signoff: $(BUILD)/$(TOP)/final.odb
+signoff: $(BUILD)/$(TOP)/eco.odb
 	@mkdir -p $(BUILD)/signoff
 	@: > $(BUILD)/signoff/summary.txt
 	@failed=0; \
