@@ -680,10 +680,12 @@ egress stages sit in the 20 um channel between them, which keeps the egress
 path short. The ring pins are on the north edge, 37.8 um west of the
 north-east corner.
 
-The standard cells of the top are not fenced into these regions. Placement
-puts them in the east region, the ingress strip and the channels, where they
-spill westwards along the channels, and the top's congestion follows from its
-cell count against the east region.
+The ingress's registers, and every gate that only they drive or that drives
+only them, are moved into the ingress strip after global placement and
+legalized there. Left to the placer, its per-peer state and landing logic
+stood in the east region beside the configuration unit, 400 um from the
+flit register. The other standard cells are placed freely in the east
+region, the strip and the channels.
 
 9.2 Partition
 -------------

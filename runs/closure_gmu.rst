@@ -130,3 +130,15 @@ the fast view's arcs to the early arrival. Against flat timing the new fast
 view is 0.4 to 13.1 ps more pessimistic on all 714 boundary pins with flat
 hold slack under 60 ps. With it, top-10 reads hold -16.7 ps at FF instead
 of -0.6 ps, which the rebuilt top's hold repair then has to meet.
+
+5 Run top-16
+============
+
+Run top-16 rebuilt the top on all of the above over the views of run
+lane-9 (``make final-top NUM_CORES=8``): no overflow at global route, setup
+-5.8 ps there after repair, 0 violations after detailed routing. Sign-off
+on the routed database then read setup -44.5 ps at SS in 71 endpoints,
+hold -10.5 ps at SS and -3.2 ps at FF, 7 slews over the limit and the IR
+drop of section 3 (``runs/signoff_gmu.rst``). ``make flat-timing`` on lane-9
+and top-16 parses at every session for the first time, and reads boundary
+hold +28.8 ps at SS and +9.6 ps at FF.

@@ -44,3 +44,8 @@ top-14,gmu,place,-67.0,-4500.4,-16.0,,,109392
 top-14,gmu,grt,5.9,,,0,,
 top-15,gmu,place,-20.5,-124.8,-15.8,,,109388
 top-15,gmu,grt,5.7,,,0,,
+top-16,gmu,place,-20.5,-124.8,-15.8,,,109388
+top-16,gmu,grt,-5.8,,,0,,
+top-16,gmu,route,,,,,0,
+top-16,gmu,signoff before ECO (stopped after timing and LVS),-44.5,,-10.5,,,
+top-16,gmu,eco failed twice (DRT-1231 on a moved neighbour),,,,,,

@@ -3,86 +3,75 @@
    signoff_gmu.rst : routing and sign-off of the top
    ===========================================================================
 
-==============================
+===============================
 Routing and sign-off of ``gmu``
-==============================
+===============================
 
-Run top-10 took the top from synthesis to GDS over the views of the routed
-partition of run lane-8: ``make grt-top``, ``route-top`` and ``final-top``
-(``NUM_CORES`` 6 to 12), with the global route hook of
-``flow/gmu/route.tcl``. Detailed routing went from 12,156 violations in its
-first pass to 0 in its fifth, in 27 minutes, and routed the five clock nets
-that global routing had left on M5 over the partitions. The GDS merges the
-four partitions' GDS. ``signoff run signoff/gmu.toml --record`` then gave
-SIGNOFF FAIL with 20 checks passed, and its figures stand in
-``runs/signoff.csv``. Every check that failed is listed in
-``signoff/pending`` with its figure.
+Run top-16 took the top from synthesis to GDS over the views of the routed
+partition of run lane-9 (``make final-top NUM_CORES=8``). Global routing
+finished without overflow, and its repair left setup at -5.8 ps and hold
+met on its estimates. Detailed routing went from 11,190 violations in its
+first pass to 0. ``make eco-top`` then repaired the last misses on the
+routed database. Sign-off's run on the routed database before the ECO was
+stopped after its timing, electrical, IR, netlist and layout-versus-
+schematic checks, since the ECO was to replace that database; its results
+are given in section 1. Section 2 gives sign-off on the database after the
+ECO.
 
-1 Result
-========
+1 Before the ECO
+================
 
-The figures below are sign-off's (``build/signoff/gmu/report.json``).
+The figures below are sign-off's on the routed database of run top-16,
+before the ECO.
 
-==========================  ======================  ==============================
-Figure                      Value                   Target
-==========================  ======================  ==============================
-setup slack, func, SS       -148.6 ps, 342 ends     >= 0
-hold slack, func, FF        -0.6 ps, 2 ends         >= 0
-setup slack, shift, SS      +7,302.2 ps             >= 0
-clock latency, SS           433.5 ps
-static IR drop              27.6% VDD, 14.1% VSS    2.0%
-power, workload             396.0 mW                partitions at 88.2 mW each
-synthesized cells           41,407                  42,000 ceiling
-DRC, LVS                    pass, pass              no class beyond a stock block's
-mutants                     86.7%, control 85%      26 of 30, 14 of 20
-coverage                    99.8% lines, branches   90%
-==========================  ======================  ==============================
+==========================  ===========================================  ==========
+Figure                      Value                                        Target
+==========================  ===========================================  ==========
+setup slack, func, SS       -44.5 ps, 71 endpoints (``u_ingress.begun``  >= 0
+                            to ``apply_chunk`` and the per-peer state)
+hold slack, func, SS        -10.5 ps, 3 endpoints (``scan_in[0]`` to     >= 0
+                            ``u_lane0/scan_in[0]``)
+hold slack, func, FF        -3.2 ps, 4 endpoints (``in_flit[17]`` to     >= 0
+                            ``u_ingress.flit_q[17]``)
+slew                        7 pins over, worst 912 ps                    320 ps
+port buffers                ``scan_in[83]`` meets its flop directly      a buffer
+static IR drop              2.75% VDD, 2.07% VSS                         2.0%
+structure, equiv, rtl       pass (the 38 loops of top-10 are gone)
+LVS, gate simulation        pass
+==========================  ===========================================  ==========
 
-2 Failed checks
+The RTL comparison no longer shows the four bank write-data inputs and the
+threshold register of run top-10: they were read through the scan output
+loops.
+
+The remaining setup paths run from the ingress's per-peer registers to a
+gate in the east region and back, where synthesis shares a gate between
+the ingress's landing logic and the east region's. The scan input
+``scan_in[83]`` starts the ``ring_clk`` chain on ``u_ring.u_core_sync.meta_q``
+with no port buffer, since the stitching joined the port to the flop after
+the ports were buffered.
+
+2 After the ECO
 ===============
 
-Structure, equivalence and the RTL comparison failed on 38 loops and as
-many doubly driven ports, all through the buffers that the clock stage
-puts on the partition chains' ``scan_out`` ports. At the top those ports'
-nets carry the ports' names. The buffer took the port onto a new net and
-left the old net, named like the port bit, on its own input, and the
-written netlist then reads that net as the port::
-
-    BUFx4_ASAP7_75t_L scan_out_34_buffer (.A(scan_out[34]),
-       .Y(scan_out_34_port));
-    assign scan_out[34] = scan_out_34_port;
-
-The procedure now moves the driver and its loads to a new net and leaves
-the port on its own, which writes ``.A(scan_out_34_inner)``,
-``.Y(scan_out[34])``. The top was not rebuilt with it. The same loops stop
-``make scan-sim-top`` from building and leave the slow corner of
-``make flat-timing`` without a parsable report.
-
-Setup misses by 148.6 ps at SS, from ``u_ingress.stays_q`` to
-``u_ingress.in_ready`` across the ingress strip, as after the tree (run
-record of the top's clock tree), and global route ran without repair.
-The same missing repair leaves 95 to 106 pins over the 320 ps slew limit.
-Hold misses by 0.6 ps at two scan inputs.
-
-The static IR drop reads 27.6% on VDD, at ``wire7062`` (231.0, 198.2 um)
-over partition 3, and 14.1% on VSS at ``u_lane0``. The partitions draw
-88.2 mW each through the top's M7 straps and the M6 to M7 vias of the
-partition grid. The cause was not found in this session.
-
-Gate simulation failed in every run from two of the three random starts,
-on a partition assertion before the reset had arrived. The assertions now
-wait for eight cycles of reset, and ``signoff run --only gatesim`` then
-passed all 24 items at both levels. The crossings check failed on a
-shift-mode entry for the resets that matched nothing, and the structure
-check on the reserved flit bits. Both entries were put right in the
-configuration, and ``--only structure,crossings`` then left only the loops.
-The levels check failed because the partition's RTL gained those
-assertion counters after its own sign-off run.
+``make eco-top`` read the routed database with its extracted parasitics
+(``flow/gmu/eco.tcl``). Its first try put a port buffer on ``scan_in[83]``,
+repaired 29 slews, took setup on its own timing to +13.4 ps with an 8 ps
+margin, and inserted 367 hold buffers. Its detailed route then stopped
+with DRT-1231 on ``u_histogram.count_q[0][170]$_SDFF_PP0_/SE``, a pin that
+had lost its access point, after the legalization had moved existing cells.
+A second try, which also rerouted every neighbour of a changed cell
+(9,501 nets), stopped on the same pin. A third try holds every cell but the
+new and resized ones in place during legalization (498 cells changed); it
+was still in detailed routing when this record was written, so the top has
+no sign-off after an ECO yet, and the misses of section 1 stand in
+``signoff/pending``.
 
 3 Not covered
 =============
 
-The partitions are timed by their views, and ``make flat-timing`` read
-hold -23.0 ps at FF in 193 endpoints with both netlists flat, 14.9 ps of
-it on the boundary. The result banks and the partitions' buffer macros
-have typical views only, so every path through them is an estimate.
+No ``make signoff`` was run from a clean checkout. The partitions are timed
+by their views; the fast view was checked against flat timing on runs
+lane-8 and top-10 (``runs/closure_gmu.rst``, section 4). The result banks
+and the partitions' buffer macros have typical views only, so every path
+through them is an estimate.

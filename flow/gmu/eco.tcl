@@ -79,20 +79,72 @@ foreach port [$block getBTerms] {
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
+# Only new and resized cells move in legalization. Moved neighbours lost
+# their pins' access points (DRT-1231 on a histogram flop in two tries of
+# run top-16's ECO).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
+       && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reroute the nets of every new, resized or moved cell
 # ----------------------------------------------------------------------------
 
-set changed {}
+# Cells beside a changed cell are rerouted too: the first ECO of run top-16
+# stopped in detailed routing on a pin of an untouched neighbour that had
+# lost its access point (DRT-1231)
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if { [dict exists $before $name] && [dict get $before $name] == $now } {
+  if { ![dict exists $before $name] || [dict get $before $name] != $now } {
+    lappend moved $inst
+  }
+}
+set bin [expr { round(5.0 * [$block getDbUnitsPerMicron]) }]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
     continue
   }
+  set box [$inst getBBox]
+  dict lappend bins "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]" $inst
+}
+set margin [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+set touched [dict create]
+foreach inst $moved {
+  set box [$inst getBBox]
+  set x0 [expr { [$box xMin] - $margin }]
+  set y0 [expr { [$box yMin] - $margin }]
+  set x1 [expr { [$box xMax] + $margin }]
+  set y1 [expr { [$box yMax] + $margin }]
+  for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
+      if { ![dict exists $bins "$bx,$by"] } {
+        continue
+      }
+      foreach other [dict get $bins "$bx,$by"] {
+        set other_box [$other getBBox]
+        if { [$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1 } {
+          dict set touched $other 1
+        }
+      }
+    }
+  }
+}
+set changed {}
+foreach inst [dict keys $touched] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net != "NULL" && ![$net isSpecial] } {
@@ -106,7 +158,7 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 961 "eco: [dict size $changed] nets rerouted"
+utl::info FLW 961 "eco: [llength $moved] cells new, resized or moved, [dict size $touched] with their neighbours, [dict size $changed] nets rerouted"
 
 global_route -end_incremental
 source $::env(GMU_FLOW)/gmu/detail_layers.tcl
