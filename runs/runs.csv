@@ -48,4 +48,4 @@ top-16,gmu,place,-20.5,-124.8,-15.8,,,109388
 top-16,gmu,grt,-5.8,,,0,,
 top-16,gmu,route,,,,,0,
 top-16,gmu,signoff before ECO (stopped after timing and LVS),-44.5,,-10.5,,,
-top-16,gmu,eco failed twice (DRT-1231 on a moved neighbour),,,,,,
+top-16,gmu,eco failed three times (DRT-1231 on one flop's SE pin),,,,,,

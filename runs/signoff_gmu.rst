@@ -61,11 +61,11 @@ margin, and inserted 367 hold buffers. Its detailed route then stopped
 with DRT-1231 on ``u_histogram.count_q[0][170]$_SDFF_PP0_/SE``, a pin that
 had lost its access point, after the legalization had moved existing cells.
 A second try, which also rerouted every neighbour of a changed cell
-(9,501 nets), stopped on the same pin. A third try holds every cell but the
-new and resized ones in place during legalization (498 cells changed); it
-was still in detailed routing when this record was written, so the top has
-no sign-off after an ECO yet, and the misses of section 1 stand in
-``signoff/pending``.
+(9,501 nets), stopped on the same pin. A third try held every cell but the
+new and resized ones in place during legalization (498 cells changed), and
+stopped on the same pin in its third routing pass (593 violations left).
+The cause is not found. The top therefore has no routed database after an
+ECO, and the misses of section 1 stand in ``signoff/pending``.
 
 3 Not covered
 =============

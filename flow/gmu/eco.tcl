@@ -79,9 +79,11 @@ foreach port [$block getBTerms] {
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
-# Only new and resized cells move in legalization. Moved neighbours lost
-# their pins' access points (DRT-1231 on a histogram flop in two tries of
-# run top-16's ECO).
+# Only new and resized cells move in legalization, so that routed cells
+# keep their pins' access. Detailed routing of run top-16's ECO stopped on
+# DRT-1231 at u_histogram.count_q[0][170] SE in each of three tries: after
+# a free legalization, with every neighbour of a changed cell rerouted too,
+# and with this hold. The cause is not found yet.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -101,9 +103,8 @@ check_placement -verbose
 # Reroute the nets of every new, resized or moved cell
 # ----------------------------------------------------------------------------
 
-# Cells beside a changed cell are rerouted too: the first ECO of run top-16
-# stopped in detailed routing on a pin of an untouched neighbour that had
-# lost its access point (DRT-1231)
+# Cells beside a changed cell are rerouted too, since a pin of an untouched
+# neighbour can lose its access point in an ECO (DRT-1231)
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -33,8 +33,9 @@ The top `gmu` is **not signed off**. Run top-16 rebuilt it from the RTL of
 this session (the ingress's `in_ready` decision pipelined per lane, the one
 change after the freeze, `runs/rtl_freeze.rst`) over the views of run lane-9,
 with the ingress kept in the west strip, stock global routing with repair
-and the new power grid, and `make eco-top` then repaired its last timing,
-slew and port-buffer misses on the routed database. Sign-off's checks run on it before the ECO pass the netlist, crossing, gate-simulation and layout-versus-schematic checks and miss setup by 44.5 ps, hold by 10.5 ps and the IR drop limit. Each miss
+and the new power grid, and `make eco-top` repairs its last timing,
+slew and port-buffer misses on the routed database but does not yet
+route (see below). Sign-off's checks run on it before the ECO pass the netlist, crossing, gate-simulation and layout-versus-schematic checks and miss setup by 44.5 ps, hold by 10.5 ps and the IR drop limit. Each miss
 stands in `signoff/pending` with its figure and cause; the causes found
 after run top-10 and their fixes are in `runs/closure_gmu.rst`, and the
 sign-off of the top in `runs/signoff_gmu.rst`. Figures in this section are
@@ -79,8 +80,11 @@ Open items, each also in `signoff/pending` or listed here:
 - The top's last setup, hold, slew and port-buffer misses of run top-16.
   `make eco-top` repairs them on the routed database (setup to +13.4 ps with
   an 8 ps margin and 367 hold buffers on its own extracted timing), but its
-  detailed route stopped twice on a histogram flop's scan-enable pin that
-  had lost its access point (DRT-1231). A third try, which holds every cell but the new and resized ones in place during legalization, was still routing when this status was written and is not judged here.
+  detailed route stopped on a histogram flop's scan-enable pin that had no
+  access point (DRT-1231) in each of three tries: after a free
+  legalization, with every neighbour of a changed cell rerouted, and with
+  every cell but the new and resized ones held in place. The cause is not
+  found, so the top has no routed database after an ECO.
 - The top's static IR drop: 2.75% on VDD and 2.07% on VSS against 2.0%,
   down from 27.6% and 14.1% (`runs/closure_gmu.rst`, section 3, and
   `runs/pictures/gmu_ir_top16_VDD.png`). About 40% of each partition's
