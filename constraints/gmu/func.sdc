@@ -39,7 +39,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# The hand-off's views are written with writing_views set to 1 and no
+# driving cell, because write_timing_model would add the clock driver's
+# delay to every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 4  [all_outputs]
 set_load 10 [get_ports -filter "direction == output" out_*]
 

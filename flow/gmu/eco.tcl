@@ -80,10 +80,7 @@ repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 # Only new and resized cells move in legalization, so that routed cells
-# keep their pins' access. Detailed routing of run top-16's ECO stopped on
-# DRT-1231 at u_histogram.count_q[0][170] SE in each of three tries: after
-# a free legalization, with every neighbour of a changed cell rerouted too,
-# and with this hold. The cause is not found yet.
+# keep their places
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -99,71 +96,47 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# ----------------------------------------------------------------------------
-# Reroute the nets of every new, resized or moved cell
-# ----------------------------------------------------------------------------
-
-# Cells beside a changed cell are rerouted too, since a pin of an untouched
-# neighbour can lose its access point in an ECO (DRT-1231)
-set moved {}
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if { ![dict exists $before $name] || [dict get $before $name] != $now } {
-    lappend moved $inst
+    incr moved
   }
 }
-set bin [expr { round(5.0 * [$block getDbUnitsPerMicron]) }]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+
+# ----------------------------------------------------------------------------
+# Detailed route again from the guides
+# ----------------------------------------------------------------------------
+
+# Rerouting only the changed nets and their neighbours stopped three times
+# on DRT-1231, a flop's scan enable without an access point, on a net
+# whose wires were kept. Every wire is therefore destroyed and the whole
+# top routed again from the global route's guides.
+global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
     continue
   }
-  set box [$inst getBBox]
-  dict lappend bins "[expr { [$box xMin] / $bin }],[expr { [$box yMin] / $bin }]" $inst
-}
-set margin [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
-set touched [dict create]
-foreach inst $moved {
-  set box [$inst getBBox]
-  set x0 [expr { [$box xMin] - $margin }]
-  set y0 [expr { [$box yMin] - $margin }]
-  set x1 [expr { [$box xMax] + $margin }]
-  set y1 [expr { [$box yMax] + $margin }]
-  for { set bx [expr { $x0 / $bin - 1 }] } { $bx <= $x1 / $bin } { incr bx } {
-    for { set by [expr { $y0 / $bin - 1 }] } { $by <= $y1 / $bin } { incr by } {
-      if { ![dict exists $bins "$bx,$by"] } {
-        continue
-      }
-      foreach other [dict get $bins "$bx,$by"] {
-        set other_box [$other getBBox]
-        if { [$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1 } {
-          dict set touched $other 1
-        }
-      }
-    }
-  }
-}
-set changed {}
-foreach inst [dict keys $touched] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 961 "eco: [llength $moved] cells new, resized or moved, [dict size $touched] with their neighbours, [dict size $changed] nets rerouted"
+utl::info FLW 961 "eco: $moved cells new, resized or moved, $destroyed nets routed again"
+orfs_write_db $::env(RESULTS_DIR)/6_eco_groute.odb
 
-global_route -end_incremental
 source $::env(GMU_FLOW)/gmu/detail_layers.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+if { [repair_antennas] } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if { ![design_is_routed] } {
+  error "eco: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
