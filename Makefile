@@ -401,7 +401,8 @@ signoff-top: $(BUILD)/$(TOP)/eco.odb
 
 signoff: $(BUILD)/$(TOP)/eco.odb
 	@mkdir -p $(BUILD)/signoff
-	@: > $(BUILD)/signoff/summary.txt
+	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with uncommitted changes)')"; \
+	   date -u '+started %Y-%m-%d %H:%M UTC'; } | tee $(BUILD)/signoff/summary.txt
 	@failed=0; \
 	for step in signoff-lane signoff-top $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
@@ -412,4 +413,5 @@ signoff: $(BUILD)/$(TOP)/eco.odb
 	  last=$$(grep -h "^SIGNOFF " $(BUILD)/signoff/$$step.log | tail -1); \
 	  printf "%-22s %-5s %s\n" $$step $$verdict "$$last" | tee -a $(BUILD)/signoff/summary.txt; \
 	done; \
+	date -u '+ended %Y-%m-%d %H:%M UTC' | tee -a $(BUILD)/signoff/summary.txt; \
 	exit $$failed
