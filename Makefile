@@ -317,8 +317,20 @@ PYTEST      ?= $(PYTHON) -m pytest
 CHECK_FLOORPLAN = CHECK_LEVEL=$(1) CHECK_ODB=$(2) CHECK_CONFIG=flow/$(1)/config.mk \
                   $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: ci ci-model ci-function ci-flow ci-early check-floorplan-lane check-floorplan-top check-floorplan-fault
-ci: ci-model ci-function ci-flow ci-early
+# Cores of each landing group. The groups run side by side and take 14 of
+# the machine's 15 cores while the partition is placed, which is the
+# longest path. The checks after placement run two at a time in the cores
+# that the placement and the partition's function group have given up.
+CI_FLOW_CORES  := 4
+CI_TOP_CORES   := 8
+CI_LANE_CORES  := 2
+CI_CHECK_CORES := 3
+
+.PHONY: ci ci-model ci-function ci-function-top ci-function-lane ci-flow ci-early ci-layout
+.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-fault
+ci:
+	$(MAKE) --no-print-directory -j4 --keep-going --output-sync=target \
+	  ci-model ci-function-top ci-function-lane ci-layout
 	@echo "ci: every landing check passed"
 
 # Reference model tests and the generated cases
@@ -327,9 +339,21 @@ ci-model:
 	$(PYTHON) model/gen_cases.py --check
 
 # Testbench, coverage and mutants at both levels
-ci-function:
-	$(SIGNOFF) run signoff/gmu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu
-	$(SIGNOFF) run signoff/gmu_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-gmu_lane
+ci-function: ci-function-top ci-function-lane
+
+ci-function-top:
+	$(SIGNOFF) run signoff/gmu.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_CORES) --out $(BUILD)/signoff/ci-gmu
+
+ci-function-lane:
+	$(SIGNOFF) run signoff/gmu_lane.toml --only lock,design,bench,coverage,mutants -j $(CI_LANE_CORES) --out $(BUILD)/signoff/ci-gmu_lane
+
+# Placed partition, then its checks and the early runs beside each other.
+# The placement goes through a serial make of its own, because the flow's
+# Makefile names its steps as independent goals and would run them at
+# once under a parallel make.
+ci-layout:
+	$(MAKE) --no-print-directory -j1 NUM_CORES=$(CI_FLOW_CORES) $(BUILD)/$(LANE)/place.odb
+	$(MAKE) --no-print-directory -j2 NUM_CORES=$(CI_FLOW_CORES) LANE_VIEW_STAGE=place ci-flow ci-early-checks
 
 # The partition through placement, held to the floorplan and scan targets
 ci-flow: check-macros-fault check-lane check-floorplan-lane check-floorplan-fault
@@ -352,15 +376,21 @@ check-floorplan-fault: $(BUILD)/$(LANE)/place.odb
 	fi
 
 # Constraints and taps of both levels, the partition on its placed
-# database and the top on its netlist over the partition's views
-ci-early:
+# database and the top on its netlist over the partition's views. The
+# placed partition is built by this make and not the inner one, so that
+# it is built once when ci-flow runs in the same make.
+ci-early: $(BUILD)/$(LANE)/place.odb
 	$(MAKE) --no-print-directory LANE_VIEW_STAGE=place ci-early-checks
 
-.PHONY: ci-early-checks
-ci-early-checks: $(BUILD)/$(LANE)/place.odb $(BUILD)/$(TOP)/synth.v
-	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $(BUILD)/$(TOP)/synth.v
-	$(SIGNOFF) run signoff/gmu_lane.toml --early $(BUILD)/$(LANE)/place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu_lane
-	$(SIGNOFF) run signoff/gmu.toml --early $(BUILD)/$(TOP)/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci-early-gmu
+.PHONY: ci-early-checks ci-early-lane ci-early-top
+ci-early-checks: ci-early-lane ci-early-top
+
+ci-early-lane: $(BUILD)/$(LANE)/place.odb
+	$(SIGNOFF) run signoff/gmu_lane.toml --early $< -j $(CI_CHECK_CORES) --out $(BUILD)/signoff/ci-early-gmu_lane
+
+ci-early-top: $(BUILD)/$(TOP)/synth.v
+	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $<
+	$(SIGNOFF) run signoff/gmu.toml --early $< -j $(CI_CHECK_CORES) --out $(BUILD)/signoff/ci-early-gmu
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, four-state reset, flat timing, targets, clocks
@@ -372,14 +402,24 @@ include $(sort $(wildcard mk/*.mk))
 # Layout pictures
 # ----------------------------------------------------------------------------
 
+# The partition is drawn from its database. The top is drawn from its
+# merged GDS, since its database holds the partitions as abstracts only.
+PICTURE_DIR      ?= $(BUILD)/pictures
+PICTURE_LANE_ODB ?= $(BUILD)/$(LANE)/final.odb
+PICTURE_TOP_GDS  ?= $(call results_of,$(TOP))/6_final.gds
+PICTURE_LEFS     := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeram_256x128.lef)
+
 picture = QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3) \
           PICTURE_MODE=layout $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl
 
 .PHONY: pictures
-pictures: $(BUILD)/$(LANE)/final.odb $(BUILD)/$(TOP)/final.odb
-	@mkdir -p $(BUILD)/pictures
-	$(call picture,$(BUILD)/$(LANE)/final.odb,$(BUILD)/pictures/gmu_lane_final.png,0.4)
-	$(call picture,$(BUILD)/$(TOP)/final.odb,$(BUILD)/pictures/gmu_final.png,0.5)
+pictures: $(PICTURE_LANE_ODB) $(PICTURE_TOP_GDS)
+	@mkdir -p $(PICTURE_DIR)
+	$(call picture,$(PICTURE_LANE_ODB),$(PICTURE_DIR)/gmu_lane_final.png,0.4)
+	$(PYTHON) scripts/gds_picture.py --gds $(PICTURE_TOP_GDS) --png $(PICTURE_DIR)/gmu_final.png \
+	  --width 2000 --lef $(PICTURE_LEFS)
+
+$(call results_of,$(TOP))/6_final.gds: $(BUILD)/$(TOP)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off
