@@ -15,67 +15,115 @@ The copies share no state. Each is wired to its own port's receive and
 transmit pipelines and takes the chip's ``clk``. A copy takes every ring frame
 that reaches it, since a frame carries no block address, so each copy needs a
 ring connection of its own. A copy is a hard block of 494.64 um west to east
-by 262.44 um, with the long axis west to east. The receive pipeline abuts its
-west edge and the transmit pipeline sits across a channel from its east edge.
-Sizes and the floorplan inside the block are derived in the Damietta-GMU
-design specification, section 9.
+by 262.44 um. The receive pipeline abuts its west edge and the transmit
+pipeline sits across a channel from its east edge. Sizes and the floorplan
+inside the block are derived in the Damietta-GMU design specification,
+section 9.
 
-Both levels have been synthesized and placed. The block has not been through
-the clock tree, routing or sign-off yet, so the timing figures in these notes
-are the budgets and are replaced by the sign-off run.
+The partition ``gmu_lane`` is routed and signed off (run lane-9). The top is
+routed (run top-16) but not signed off: before its ECO it misses setup by
+44.5 ps, hold by 10.5 ps and the top's share of the IR drop limit, and its
+ECO has no routed database yet. Every figure of the top in these notes comes
+from run top-16 and is marked (top-16). These figures are replaced when the
+top's final run is signed off.
 
-2 Pin sides and budgets
-=======================
+2 Pins and budgets
+==================
 
-The ports are listed by edge in the Damietta-GMU interface specification,
-section 2. The budgets that the block assumes outside each edge are given
-below, in the ``func`` mode.
+The ports are listed in the Damietta-GMU interface specification, section 2.
+Their pins stand on the edges below, as the block's LEF places them
+(top-16). The budget is the time that the block leaves outside each pin in
+the ``func`` mode.
 
-======  ======================================  =============  =====================================
-Edge    Ports                                   Outside        Reason
-======  ======================================  =============  =====================================
-west    ``in_*``, both directions               430 ps         the receive pipeline abuts
-east    ``out_*``, both directions              475 ps         the transmit pipeline is across a
-                                                               channel
-north   ``ring_*``                              3.2 ns         40% of the 8 ns ring period
-south   ``clk``, ``rst_n``, ``scan_*``          20% of period  ``clk`` at the middle of the edge
-======  ======================================  =============  =====================================
+======  ================================  =====  =====  =========================  =================
+Edge    Ports                             Pins   Layer  Position (um)              Outside
+======  ================================  =====  =====  =========================  =================
+west    ``in_*``                          266    M4     y = 28.5 to 235.0          430 ps
+east    ``out_*``                         258    M4     y = 111.6 to 150.9         475 ps
+north   ``ring_*``                        20     M5     x = 455.0 to 458.7         3.2 ns
+south   ``clk``                           1      M5     x = 247.3                  clock
+south   ``rst_n``, ``scan_*``             170    M5     x = 440.6 to 473.1         191 ps, 1.6 ns
+======  ================================  =====  =====  =========================  =================
 
-The handshakes go back to the same neighbour, so ``in_ready`` and
-``in_peer_ready`` carry the west budget and ``out_ready`` the east one. The
-scan ports are timed against the clock of the chain they reach, 191 ps
-outside for ``clk`` chains and 1.6 ns for the ``ring_clk`` chain.
+The pins of flit slot i stand beside partition i, and the west handshake
+pins (``in_valid``, ``in_ready``, ``in_peer_ready``) sit between partitions 1
+and 2, at y = 130.9 to 132.6 um. The handshakes go back to the same
+neighbour, so ``in_ready`` and ``in_peer_ready`` carry the west budget and
+``out_ready`` the east one. The north budget is 40% of the 8 ns ring period.
+The scan ports are timed against the clock of the chain that they reach,
+191 ps outside for the ``clk`` chains and 1.6 ns for the ``ring_clk``
+chain. ``rst_n`` has the 191 ps budget and ``ring_rst_n`` the north one, and
+each reaches only its synchronizer, within one period of its clock. In the
+``shift`` mode every port has 2 ns outside, 20% of the 10 ns period.
 
 Every port is registered inside the block beside its pin, with two
 exceptions. ``out_ready`` selects the hold of the east output registers, and
 ``ring_in_valid`` reaches the ``ring_out_valid`` register through the frame
 logic.
 
+The partition's own pins, for use of its abstract, are placed as follows.
+
+======  ==============================================  =====  =====
+Edge    Ports                                           Pins   Layer
+======  ==============================================  =====  =====
+west    ``in_*``                                        64     M4
+east    ``out_*``, ``cfg_*``, ``stat_*``, ``rst_n``,    154    M4
+        ``scan_*``
+south   ``clk`` at x = 201.95 um                        1      M5
+======  ==============================================  =====  =====
+
 3 Clocks
 ========
 
 The block takes two clocks, which must have no assumed phase relation.
 
-=============  =========  ==========  ===========================================
-Clock          func       shift       Notes
-=============  =========  ==========  ===========================================
-``clk``        952 ps     10 ns       core, flit ports, 1.05 GHz
-``ring_clk``   8 ns       10 ns       register ring, asynchronous to ``clk``
-=============  =========  ==========  ===========================================
+=============  =========  ==========  ==========================================
+Clock          func       shift       Entry
+=============  =========  ==========  ==========================================
+``clk``        952 ps     10 ns       M5 pin at the middle of the south edge
+``ring_clk``   8 ns       10 ns       M5 pin on the north edge, x = 455.0 um
+=============  =========  ==========  ==========================================
 
-The block balances its own tree, partitions included, from the ``clk`` pin
-at the middle of its south edge. The chip's tree only has to deliver ``clk``
-to that pin with the latency that the block's timing views assume.
+The block balances its own tree, partitions included. The chip's tree only
+has to deliver each clock to its pin, balanced against the insertion delay
+below. The arrivals are the late rising edge at the flops, from the pin
+without a driving cell, on the extracted parasitics (top-16, ``make
+handoff``). A partition's flops are given as the arrival at its clock pin
+plus the partition's mean arrival behind that pin (run lane-9). The mean of
+all ``clk`` flops weights 6,587 top flops against 4 x 7,725 partition flops.
+
+======  ======================  ======================  ==========  ==========  ======================
+Corner  ``clk``, top flops      ``clk``, partition      ``clk``,    Result      ``ring_clk`` flops
+        min / mean / max        flops                   all flops   bank pins   min / mean / max
+======  ======================  ======================  ==========  ==========  ======================
+SS      413.7 / 430.6 / 463.7   449.6 / 457.6 / 466.4   452.9       323.5       102.9 / 108.2 / 129.2
+TT      322.6 / 336.0 / 366.6   338.6 / 344.4 / 349.5   342.9       263.6        75.7 /  80.6 /  98.1
+FF      269.6 / 282.6 / 312.3   274.9 / 279.6 / 282.8   280.1       230.6        60.2 /  64.8 /  80.4
+======  ======================  ======================  ==========  ==========  ======================
+
+All figures are in ps (top-16). The partition's mean arrival behind its clock
+pin is 290.0 ps at SS, 218.2 ps at TT and 177.1 ps at FF (run lane-9,
+without a driving cell), and its sign-off gives 310.9, 231.9 and 186.6 ps
+with the SDC's ``BUFx2`` driver on the pin.
+
+Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``clk`` in the top's Liberty views do not agree with these arrivals. At SS
+they are 301.4 ps and 168.0 ps for the rising edge (top-16), the minimum
+above the maximum. The chip's tree must be balanced to the table above and
+not to those values. The partition's views give 242.9 ps and 316.5 ps at SS, which bracket
+its mean arrival.
 
 4 Resets
 ========
 
-``rst_n`` and ``ring_rst_n`` are active low. They may be asserted at any time
-and released at any time, since each is synchronized inside the block. Each
-takes effect at the third rising edge of its clock after the pin falls and
-ends at the third rising edge after it rises. Their minimum low times are
-given below, and their derivation is in the Damietta-GMU design
-specification, section 7.
+``rst_n`` and ``ring_rst_n`` are active low. They may be asserted and
+released at any time and in either order, since each is synchronized inside
+the block. Both clocks must run while either reset is low, because every flop
+is reset synchronously and the ring side must see a core reset through its
+own synchronizer. Each reset takes effect at the third rising edge of its
+clock after the pin falls and ends at the third rising edge after it rises.
+The minimum low times are given below, and their derivation is in the
+Damietta-GMU design specification, section 7.
 
 ==============  ======================================
 Reset           Minimum low time
@@ -84,10 +132,13 @@ Reset           Minimum low time
 ``ring_rst_n``  32 ns
 ==============  ======================================
 
-What each reset clears and what the block does after it are given in the
-Damietta-GMU interface specification, section 8. After a core reset,
-``in_ready`` and ``in_peer_ready`` stay low until the ring has sent the
-configuration again. A ring reset alone does not stop the input.
+At power-up both resets are held low for these times with both clocks
+running, then released in either order. After a core reset, ``in_ready`` and
+``in_peer_ready`` stay low until the ring has sent the configuration again,
+so the sender needs no timer of its own. The ring master waits for the third
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises before its first
+frame. A ring reset alone does not stop the input. What each reset clears is
+given in the Damietta-GMU interface specification, section 8.
 
 5 Sender obligations
 ====================
@@ -143,67 +194,178 @@ by a core reset is not completed.
 8 Scan
 ======
 
-Scan is full, with inverting chains of ``SDFHx1`` flops, and shifts with both
-clocks at 10 ns and ``scan_en`` high. The chains hold 500 flops at most.
-Each partition has 17 chains of 454 or 455 flops, and the top has 15
-``clk`` chains and one ``ring_clk`` chain. ``SCAN_PORTS`` is therefore
-16 + 4 x 17 = 84 scan inputs and as many outputs. The chain count of the
-delivered netlist is the one to use.
+Scan is full, with inverting chains of ``SDFHx1`` flops. It shifts with both
+clocks at 10 ns and ``scan_en`` high, and ``scan_en`` is held low in the
+``func`` mode. ``SCAN_PORTS`` is 84, and the chains are connected to the
+ports as below, with the lengths traced in the routed databases (lane-9,
+top-16).
+
+=====================  =======================  ============  ======  ==============
+Ports                  Level                    Clock         Chains  Flops a chain
+=====================  =======================  ============  ======  ==============
+``scan_in[16:0]``      partition ``u_lane0``    ``clk``       17      454 or 455
+``scan_in[33:17]``     partition ``u_lane1``    ``clk``       17      454 or 455
+``scan_in[50:34]``     partition ``u_lane2``    ``clk``       17      454 or 455
+``scan_in[67:51]``     partition ``u_lane3``    ``clk``       17      454 or 455
+``scan_in[82:68]``     top                      ``clk``       15      439 or 440
+``scan_in[83]``        top                      ``ring_clk``  1       248
+=====================  =======================  ============  ======  ==============
+
+Each ``scan_out[i]`` ends the chain that ``scan_in[i]`` starts. A chain of
+455 flops loads in 4.55 us. The top's chain lengths (top-16) change with the
+top's final run, while the port mapping does not.
 
 9 Power
 =======
 
 The block carries its own grid up to M9 and expects the chip's supply bumps
-over it on M9, at the bump sites of its sign-off configuration (a 50 um grid
-on the M9 straps). The static IR drop limit of 3% a rail is used inside the
-block, 1.0% in the partitions and 2.0% at the top, so the chip's supply
-network up to the bumps has to be budgeted apart from it. The macros are
-counted at 1.2 mW for each of the 64 ``fakeram7_128x64`` and 3 mW for each of
-the four ``fakeram_256x128``, 88.8 mW a copy with every macro active.
+on its M9 straps, at the sites of its sign-off configuration. Each rail's
+sites stand 50 um apart in rows at y = 30 + 50j um (j = 0 to 4), VDD at
+x = 35 + 50i um (i = 0 to 8, 45 sites) and VSS at x = 10 + 50i um (i = 0 to
+9, 50 sites). The VDD column at x = 485 um, on the east edge, has no bump.
 
-10 Hand-off views
+The static IR drop limit of 3% a rail is shared between the levels, since
+their drops add: 1.0% (7 mV) inside a partition and 2.0% (14 mV) at the top,
+at the nominal 0.7 V (Damietta-GMU design specification, section 10). The
+chip's network up to the bumps is budgeted apart from these. The measured
+drops and the workload's power are given below.
+
+=====================  =================================  ==============================
+Figure                 ``gmu_lane`` (lane-9)              ``gmu`` (top-16)
+=====================  =================================  ==============================
+static IR drop         0.68%, limit 1.0%                  2.75% VDD, 2.07% VSS, limit
+                                                          2.0%, before the ECO
+workload power         88.3 mW, of it 66.5 mW in the      not measured
+                       16 buffer macros
+=====================  =================================  ==============================
+
+The specification counts 1.2 mW for each of the 64 ``fakeram7_128x64`` and
+3 mW for each of the four ``fakeram_256x128``, 88.8 mW a copy with every
+macro active.
+
+10 Macros
+=========
+
+The block holds 68 SRAM macros of the memory release, placed as below.
+
+=====================  =====  ==========================================================
+Macro                  Count  Instances
+=====================  =====  ==========================================================
+``fakeram7_128x64``    64     ``u_laneN/g_peer[p].g_leaf.u_buffer.u_bank0.u_macro`` and
+                              ``u_bank1``, 16 a partition, two banks a per-peer buffer
+``fakeram_256x128``    4      ``g_lane[i].u_bank.u_sram.u_macro``, the result banks
+=====================  =====  ==========================================================
+
+The release's macro list is written from the installed kit by
+``scripts/release_macros.py``, which the hand-off carries with the list that
+it wrote. The list leaves out the withdrawn ``fakeram_256x64``, and the flow
+fails when a netlist or database of either level uses a macro that is not on
+it.
+
+11 Hand-off views
 =================
 
-The Makefile builds both levels from a clean checkout and the installed
-tools to GDS (``make final-lane``, ``make final-top``), and writes the
-partition's LEF and its slow, typical and fast Liberty views for the top
-(``make abstract-lane``). The views and files below are left in ``build/``.
-The top's own LEF and Liberty are not written yet.
+``make handoff`` writes the views from the final databases of both levels
+into ``build/handoff`` (``HANDOFF_SRC`` names another build folder to read
+from, and ``HANDOFF_OUT`` another folder to write). Each Liberty corner is
+written in an OpenROAD session of its own with only that corner's libraries,
+from the ``func`` SDC with ``writing_views`` set, so no driving cell enters
+an arc. The top's sessions load the partition's view of the same corner. The
+partition's views are written by the flow's own view script, the same that
+serves the top's build. The files are listed below, those of a level in a
+folder of its name.
 
-===========  ==========================  ==========================================
-View         Corners                     Content
-===========  ==========================  ==========================================
-GDS          none                        top layout with the partitions merged
-LEF          none                        abstracts of ``gmu`` and ``gmu_lane``
-Liberty      SS and FF                   timing models of ``gmu`` and
-                                         ``gmu_lane``, one corner a session,
-                                         written without a driving cell
-netlist      none                        final Verilog of both levels
-SPEF         the kit's one RC set        extracted parasitics of both levels
-SDC          ``func`` and ``shift``      constraints of both levels, by mode
-===========  ==========================  ==========================================
+=========================================  =================================================
+File                                       Content
+=========================================  =================================================
+``gmu.gds``                                top layout with the four partitions merged
+``gmu_lane.gds``                           partition layout
+``gmu.lef``, ``gmu_lane.lef``              abstracts, pins and obstructions
+``LEVEL_CORNER.lib``                       timing models at slow, typical and fast
+``gmu_CORNER_clocks.txt``                  clock arrivals of section 3
+``gmu_lane_CORNER_insertion.txt``          partition's mean arrival behind its clock pin
+``LEVEL.v``, ``LEVEL.spef``                final netlist and extracted parasitics
+``func.sdc``, ``shift.sdc``                constraints of both modes
+``release/``                               macro-list script and the list that it wrote
+``read_cycle.txt``                         buffer read-cycle slack of section 12
+``checks.txt``                             results of the read-back
+``MANIFEST.txt``                           every file with its size, sha256 and source
+                                           database, and the commit
+=========================================  =================================================
 
-The memory release's macro list is written by the flow's ``macros`` target
-from the installed kit, and it leaves out the withdrawn ``fakeram_256x64``.
+The flow already merges the partition's GDS into the top's, so the top's
+file is taken as it is once its ``gmu_lane`` cell has been found equal to the
+partition's file in its shapes on each layer, its instances and its size. An
+empty ``gmu_lane`` cell would be filled from the partition's GDS, and any
+other difference fails the target. Every view is then read back. The LEF and
+Liberty views are read into OpenROAD, where each cell must exist and its LEF
+and Liberty pins must agree. Both GDS files are read into KLayout, where the
+top cell must place ``gmu_lane`` four times and that cell must hold the
+partition's layout. A file that is missing or empty, or a view
+that does not load, fails ``make handoff``. ``make handoff-fault`` takes a
+pin out of the partition's LEF, removes one of the top's Liberty views, cuts
+another short and empties the partition cell in the top's GDS, all in a copy
+of the hand-off. It passes only when the read-back and the manifest name
+each fault and the merge fills the emptied cell again.
 
-11 Buffer read-cycle slack
+The extraction rules of the kit hold one process corner, so each level has
+one SPEF, which serves all three timing corners. The SDCs set their port
+budgets against the layout's mean register arrival through
+``/opt/signoff/sdc.tcl``, which is installed with the sign-off tool and is not
+part of the hand-off. A chip flow without it must replace ``at_mean_arrival``
+with the latencies of section 3.
+
+The views have these known limits:
+
+* The top's Liberty checks are ``write_timing_model``'s, which leave out the
+  SDC's 5% derate. A probe on the top-16 database found the derated setup
+  checks of 206 ``clk`` inputs 24 to 36 ps above the model's at SS, so the
+  model is optimistic at the inputs by that much. The partition's views carry
+  derated checks.
+* The ``clock_tree_path`` values of the top's views are not usable for
+  balancing (section 3).
+* The top's views and GDS are of run top-16 before its ECO, which is not
+  signed off, and DRC was not run on top-16.
+
+12 Buffer read-cycle slack
 ==========================
 
-The per-peer buffers are built from two ``fakeram7_128x64`` banked by depth,
-with a bank mux inside the read cycle (Damietta-GMU design specification,
-section 4). The worst read-cycle slack over the rebanked buffers is noted
-below at each corner, from ``make read-cycle`` on the routed partition of
-run lane-8 with its extracted parasitics. The macros have a typical-only
-timing view, so every figure is an estimate that carries 10% on the macro
-delay.
+Each per-peer buffer is two ``fakeram7_128x64`` banked by depth, with the bank
+mux inside the second cycle of the read (Damietta-GMU design specification,
+section 2.4). ``make read-cycle`` times every bank from its clock pin through
+the mux to its buffer's leaf register, one corner a session, and checks that
+each endpoint is fed by both banks. The worst buffer at each corner is given
+below, from the routed partition of run lane-9 with its extracted
+parasitics. The macro has a typical view only, which times it at every corner
+with 10% derate on its delays, so every figure is an estimate.
 
-======  ==========================  ==========================================
-Corner  Setup slack, worst buffer   Hold slack, worst buffer
-======  ==========================  ==========================================
-SS      +469.4 ps (peer 6)          +130.9 ps (peer 1)
-FF      +564.1 ps (peer 7)          +143.5 ps (peer 1)
-======  ==========================  ==========================================
+======  ==========================  ==========================
+Corner  Setup slack                 Hold slack
+======  ==========================  ==========================
+SS      +479.9 ps (peer 6, bank 0)  +130.8 ps (peer 1, bank 1)
+TT      +547.7 ps (peer 6, bank 0)  +132.4 ps (peer 1, bank 1)
+FF      +580.3 ps (peer 2, bank 0)  +137.7 ps (peer 1, bank 1)
+======  ==========================  ==========================
 
-The plan estimated about 625 ps at SS with a 75 ps clock lead on the
-macros, and 550 ps without it. The built tree has no such lead (Damietta-GMU
-design specification, section 6).
+The plan estimated about 550 ps at SS without a clock lead on the macros,
+and the built tree has no such lead (Damietta-GMU design specification,
+section 6). Each buffer's slack at every corner stands in ``read_cycle.txt``.
+
+13 Estimates
+============
+
+The figures below rest on a typical-only SRAM view or on the partition's
+abstract, and are estimates:
+
+* every path through a ``fakeram7_128x64`` or ``fakeram_256x128``, including
+  the read-cycle slack of section 12 and the macros' hold at FF, since both
+  macros have typical views only, used at every corner with 10% derate,
+* the macro power of section 9, from the same typical views,
+* the top's timing at the partition boundary, which the partition's views
+  give. ``make flat-timing`` on lane-9 and top-16 read the boundary's hold
+  at +28.8 ps at SS and +9.6 ps at FF, which shows the views to be
+  conservative there,
+* the top's IR drop, in which each partition's current enters through its
+  abstract's supply pins,
+* the partition flops' clock arrivals of section 3, which add the
+  partition's mean arrival from its view session.

@@ -1,0 +1,121 @@
+# ============================================================================
+# handoff_views.tcl : gmu LEF, one Liberty corner and clock arrivals
+# ============================================================================
+
+set corner $::env(VIEW_CORNER)
+set dir $::env(VIEW_DIR)
+file mkdir $dir
+
+# ----------------------------------------------------------------------------
+# Libraries, database and constraints
+# ----------------------------------------------------------------------------
+
+# Only this corner's Liberty is loaded, the partition's view of the same
+# corner among it. With several corners loaded, write_timing_model takes
+# the fast view's clock-to-output from the slow corner.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set lane_view ""
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+  if { [file tail $lib] == "gmu_lane_$corner.lib" } {
+    set lane_view $lib
+  }
+}
+if { $lane_view == "" } {
+  error "views: no gmu_lane_$corner.lib in the $corner list"
+}
+
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+set ::writing_views 1
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# write_timing_model adds a driving cell's delay to every arc. The SDC must
+# leave it out while writing_views is set, which shows as no slew at the
+# clock ports.
+foreach clock {clk ring_clk} {
+  set slew [get_property [sta::get_port_pin [get_ports $clock]] slew_max]
+  if { $slew > 0.01 } {
+    error "views: $::env(VIEW_SDC) drives $clock through a cell ($slew ps slew) although writing_views is set"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+# The SDC's output loads stay out of the view, as in the partition's views
+set_load 0 [all_outputs]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name gmu_$corner -cell_name gmu $dir/gmu_$corner.lib
+
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $dir/gmu.lef
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Late arrival of the rising edge from each clock port, without a driving
+# cell. A partition's flops add its own mean arrival behind its clock pin,
+# which its view's session wrote beside the view.
+proc late_arrivals { pins } {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin arrival_max_rise]
+    if { ![string is double -strict $value] || abs($value) > 1e6 } {
+      error "views: no clock arrival at [get_full_name $pin]"
+    }
+    lappend values $value
+  }
+  return $values
+}
+
+proc row { stream clock sinks values { offset 0.0 } } {
+  if { ![llength $values] } {
+    error "views: no $sinks on $clock"
+  }
+  set values [lmap value $values { expr { $value + $offset } }]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  puts $stream [format "%-9s %-22s %6d %8.1f %8.1f %8.1f" $clock $sinks [llength $values] \
+    [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+set insertion_file [file join [file dirname $lane_view] gmu_lane_${corner}_insertion.txt]
+set stream [open $insertion_file]
+set lane_insertion [string trim [read $stream]]
+close $stream
+if { ![string is double -strict $lane_insertion] } {
+  error "views: $insertion_file holds no arrival"
+}
+
+set flops {}
+set banks {}
+set lanes {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if { $master == "gmu_lane" } {
+    lappend lanes $pin
+  } elseif { $master == "fakeram_256x128" } {
+    lappend banks $pin
+  } else {
+    lappend flops $pin
+  }
+}
+
+set stream [open $dir/gmu_${corner}_clocks.txt w]
+puts $stream "gmu clock arrivals, $corner corner, ps from the clock port"
+puts $stream ""
+puts $stream [format "%-9s %-22s %6s %8s %8s %8s" clock sinks count min mean max]
+row $stream clk "top flops" [late_arrivals $flops]
+row $stream clk "result bank clock pins" [late_arrivals $banks]
+row $stream clk "partition clock pins" [late_arrivals $lanes]
+row $stream clk "partition flops, mean" [late_arrivals $lanes] $lane_insertion
+row $stream ring_clk "flops" [late_arrivals [all_registers -clock ring_clk -clock_pins]]
+puts $stream ""
+puts $stream "Partition flops add [format %.1f $lane_insertion] ps, the partition's mean arrival behind its clock pin."
+close $stream
+puts "views: gmu $corner view written"
