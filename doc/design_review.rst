@@ -22,7 +22,9 @@ extra cycle. It was reviewed independently of its design by working cases
 through its RTL cycle by cycle: full-rate input, a stall of one partition and
 of all four from each cycle of the new pipeline, each reset in mid-traffic,
 and the four flits that a sender may offer after ``in_peer_ready`` falls.
-Findings T1 and T2 come from that review.
+Findings T1 and T2 come from that review. Findings U1 and U2 were found
+later, outside any review, by working testbench cases through the
+specifications, the reference model and the RTL.
 
 The table below gives, for each finding, the failing case, its severity, the
 fix or the reason for none, and the run or check that covers it. Runs of the
@@ -153,6 +155,27 @@ T2    The integration notes still tell a sender   minor     The integration note
       leaves 3.                                             enters the partition only if the lane held
                                                             at most three words in that cycle. Both
                                                             figures are therefore safe.
+
+U1    Peers 1 to 7 stay disabled while begun      minor     None in the RTL. The flag of a disabled     test=short (wrap_masked case, with
+      passes 1,024 chunks. Their input chunk                peer can only delay a landing by a cycle,   a pause while begun meets the
+      number 0 then equals begun modulo 1,024,              because none of its flits is taken. An      disabled peers modulo 1,024 and a
+      and the ingress assertion on the                      enabled peer stays within 1,024 chunks of   flit of disabled peer 2 then)
+      registered at-begun flag, which compared              begun, because the other peers' buffers
+      it with the ten-bit compare, failed in the            fill while it lags. The assertion now
+      cycle after begun stepped onto the alias.             compares the flag with unwrapped chunk
+      The flag itself follows the alias from the            numbers within 1,024 chunks of begun and
+      next cycle without an opening flit.                   requires a peer further behind to be
+                                                            disabled.
+
+U2    The interface specification applies a       minor     Open. The two sections must be made to      make bench-extra, test=inject_owed
+      commit's injection to the chunks at or                agree, and the reference model or the lane  (inject_owed case), which fails
+      after its apply chunk (section 7.3) and               then follows. Error injection serves test
+      also to the next word written to the                  only, and no output of a chunk without an
+      buffer (section 7.5). An injection on peer            armed injection changes.
+      0 committed while peer 0 still owes the
+      chunk before the apply chunk corrupts the
+      owed word in the RTL and the first word of
+      the apply chunk in the reference model.
 ====  ==========================================  ========  ==========================================  ==================================
 
 ``make check-floorplan-lane`` holds the placed partition to its utilization,

@@ -2,10 +2,13 @@
 # bench_extra.mk : testbench runs kept outside the signoff bench list
 # ============================================================================
 
-# The signoff bench holds twelve runs. These runs cover cases found after
-# those were fixed, and run on the same testbench.
+# The signoff bench holds twelve runs, its limit. These runs are kept
+# beside it on the same testbench, and neither make signoff nor make ci
+# runs them. test=inject_owed fails, because the interface specification
+# gives two different starts for an injection (sections 7.3 and 7.5) and
+# the reference model and the RTL each follow one.
 BENCH_EXTRA_DIR   = $(BUILD)/bench-extra
-BENCH_EXTRA_TESTS = disarm commit_cut wrap_masked
+BENCH_EXTRA_TESTS = disarm commit_cut inject_owed
 VERILATOR        ?= verilator
 
 BENCH_EXTRA_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')

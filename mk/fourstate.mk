@@ -13,9 +13,16 @@ VVP              ?= vvp
 # design.json gives the compile order, package first
 FOURSTATE_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Run name, plusarg and the output that its failure must name
+# Both resets from the unknown start, and each reset alone while the
+# other domain already runs
+FOURSTATE_RESETS := both core ring
+
+# Run name, plusargs (joined by commas) and the output that its failure
+# must name
 FOURSTATE_FAULTS := short_core_reset:+core_reset_ns=0.5:in_ready \
                     short_ring_reset:+ring_reset_ns=10:ring_out_valid \
+                    short_core_alone:+reset=core,+core_reset_ns=0.5:in_ready \
+                    short_ring_alone:+reset=ring,+ring_reset_ns=10:ring_out_valid \
                     ingress_landed:+force_x=ingress_landed:in_ready \
                     egress_flit:+force_x=egress_flit:out_flit \
                     ring_data:+force_x=ring_data:ring_out_data
@@ -44,22 +51,26 @@ $(FOURSTATE_VVP): $(RTL) $(FOURSTATE_TB) $(FOURSTATE_MACROS) design.json
 # vvp exits 0 after $finish, so the verdict is read from the log. An RTL
 # $error or $fatal fails the run as well.
 fourstate: $(FOURSTATE_VVP)
-	timeout 300 $(VVP) -n $(FOURSTATE_VVP) > $(FOURSTATE_DIR)/fourstate.log 2>&1 || true
-	@cat $(FOURSTATE_DIR)/fourstate.log
-	@if grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/fourstate.log && \
-	   ! grep -Eq '^(FOURSTATE FAIL|ERROR|FATAL)|VVP ERROR' $(FOURSTATE_DIR)/fourstate.log; then \
-	  echo "fourstate: no control output unknown after reset"; \
-	else \
-	  echo "fourstate: FAIL, see $(FOURSTATE_DIR)/fourstate.log"; exit 1; \
-	fi
+	@failed=0; \
+	for reset in $(FOURSTATE_RESETS); do \
+	  log=$(FOURSTATE_DIR)/fourstate_$$reset.log; \
+	  timeout 300 $(VVP) -n $(FOURSTATE_VVP) +reset=$$reset > $$log 2>&1 || true; \
+	  cat $$log; \
+	  if grep -q '^FOURSTATE PASS' $$log && ! grep -Eq '^(FOURSTATE FAIL|ERROR|FATAL)|VVP ERROR' $$log; then \
+	    echo "fourstate: reset=$$reset, no control output unknown after reset"; \
+	  else \
+	    echo "fourstate: reset=$$reset FAIL, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Each fault must fail the run and name its output
 fourstate-fault: $(FOURSTATE_VVP)
 	@failed=0; \
 	for fault in $(FOURSTATE_FAULTS); do \
-	  IFS=: read -r name plusarg output <<< "$$fault"; \
+	  IFS=: read -r name plusargs output <<< "$$fault"; \
 	  log=$(FOURSTATE_DIR)/fault_$$name.log; \
-	  timeout 300 $(VVP) -n $(FOURSTATE_VVP) $$plusarg > $$log 2>&1 || true; \
+	  timeout 300 $(VVP) -n $(FOURSTATE_VVP) $${plusargs//,/ } > $$log 2>&1 || true; \
 	  line=$$(grep -m1 '^FOURSTATE FAIL' $$log || true); \
 	  if grep -q "^FOURSTATE FAIL: $$output is" $$log && ! grep -q '^FOURSTATE PASS' $$log; then \
 	    echo "fourstate-fault: $$name caught, as expected: $$line"; \

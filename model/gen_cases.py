@@ -311,6 +311,31 @@ def case_parity():
     return case
 
 
+def case_inject_owed():
+    """A parity injection on peer 0 in lane 0, armed by a commit that lands
+    while peer 0 still owes the chunk before the apply chunk. The owed flit
+    carries a lane 0 element. The model corrupts the first word of the
+    apply chunk, as section 7.3 of the Damietta-GMU interface specification
+    reads, and the RTL the owed word, as section 7.5 reads."""
+    rng = random.Random(2323)
+    case = Case('inject_owed', 1024, 8, 0xFF)
+    case.send_chunk(parity_lists(rng, 0))
+
+    lists = parity_lists(rng, 1)
+    longest = len(lists[0][0])
+    lists[0] = [lists[0][0]] + [lane_list[:longest - 1] for lane_list in lists[0][1:]]
+    flits = {peer: peer_flits(peer, peer_lists) for peer, peer_lists in lists.items()}
+    owed = flits[0].pop()
+    assert owed >> 48 & 1
+    case.send(flits)
+
+    case.comment('kind 0 on peer 0 in lane 0, armed while peer 0 owes chunk 1')
+    assert case.commit(1024, 8, 0xFF, 0x80 | 0 << 2 | 0, 0) == 2
+    case.flit(owed)
+    case.send_chunk(parity_lists(rng, 2))
+    return case
+
+
 def case_disarm():
     """Kind 3 armed, then a commit without injection, after which no word
     may be corrupted."""
@@ -366,6 +391,41 @@ def case_replace():
     return case
 
 
+def case_replace_chain():
+    """Three commits at one apply chunk that has not begun, while peer 0
+    still owes the chunk before it. The first adds peer 7 and shrinks the
+    chunk, the second removes peers 6 and 7, and the third brings peer 6
+    back and removes peer 4. The owed chunk keeps the old chunk size, under
+    which it does not overflow."""
+    rng = random.Random(2222)
+    case = Case('replace_chain', 40, 6, 0x7F)
+    old_peers = list(range(7))
+    case.send_chunk(overlapping_lists(rng, 0, 6, old_peers, 0.5, values=gradient))
+
+    lists = overlapping_lists(rng, 1, 6, old_peers, 0.7, values=gradient)
+    merged = max(len({index for lanes in lists.values() for index, _ in lanes[lane]})
+                 for lane in range(LANES))
+    assert 8 < merged <= 16
+    flits = {peer: peer_flits(peer, peer_lists) for peer, peer_lists in lists.items()}
+    owed = flits[0].pop()
+    case.send(flits)
+
+    case.comment('peer 7 joins, chunks of 16, k = 12')
+    first = case.commit(12, 4, 0xFF)
+    case.comment('replaced: peers 6 and 7 leave, chunks of 32, k = 7')
+    second = case.commit(7, 5, 0x3F)
+    case.comment('replaced again: peer 6 stays after all, peer 4 leaves, k = 9')
+    third = case.commit(9, 5, 0x6F)
+    assert first == second == third == 2
+    case.flit(owed)
+
+    new_peers = [0, 1, 2, 3, 5, 6]
+    case.send_chunk(overlapping_lists(rng, 2, 5, new_peers, 0.6, values=gradient))
+    case.comment('more than 8 elements a lane overflow the new chunk size')
+    case.send_chunk(overlapping_lists(rng, 3, 6, new_peers, 0.7, values=gradient))
+    return case
+
+
 def one_flit_chunks(case, rng, chunks, peers):
     """Chunks in which each peer sends one flit, with at most one element a lane."""
     for chunk in chunks:
@@ -394,10 +454,17 @@ def case_wrap():
 
 def case_wrap_masked():
     """Peers 1 to 7 stay disabled while the chunk number wraps, then peer 1
-    joins."""
+    joins. Input pauses at chunk 1024, where the disabled peers' chunk
+    number 0 meets begun modulo 1024, and a flit of peer 2 arrives then and
+    is dropped."""
     rng = random.Random(2121)
     case = Case('wrap_masked', 3, 4, 0x01)
-    one_flit_chunks(case, rng, range(0, 1100), [0])
+    one_flit_chunks(case, rng, range(0, 1024), [0])
+    case.comment('begun is 1024, peers 1 to 7 are still at chunk 0')
+    case.pause(32)
+    case.flit(peer_flits(2, [[] for _ in range(LANES)])[0])
+    case.pause(32)
+    one_flit_chunks(case, rng, range(1024, 1100), [0])
     case.comment('peer 1 joins after the chunk number wraps')
     assert case.commit(2, 4, 0x03) == 1100
     one_flit_chunks(case, rng, range(1100, 1108), [0, 1])
@@ -687,9 +754,11 @@ CASE_BUILDERS = [
     case_votes,
     case_edges,
     case_replace,
+    case_replace_chain,
     case_wrap,
     case_wrap_masked,
     case_disarm,
+    case_inject_owed,
 ]
 
 

@@ -505,15 +505,53 @@ module gmu_ingress
   // Assertions
   // --------------------------------------------------------------------------
 
+  // Unwrapped chunk numbers
+  // A peer that stays disabled while begun moves 1,024 chunks on meets begun
+  // again in ten bits, and its registered at-begun flag follows the alias.
+  // The flag can then only delay a landing, because none of the peer's
+  // flits is taken. It is therefore checked within 1,024 chunks of begun,
+  // and a peer further behind must be disabled.
+  logic [31:0]            begun_count;
+  logic [PEERS-1:0][31:0] rx_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      begun_count <= 32'd0;
+      rx_count    <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        if (reenable[p]) begin
+          rx_count[p] <= begun_count;
+        end else if (taken && tag == 4'(p) && chunk_end) begin
+          rx_count[p] <= rx_count[p] + 32'd1;
+        end
+        if (taken && tag == 4'(p) && rx_count[p] == begun_count) begin
+          begun_count <= begun_count + 32'd1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(in_valid_q && offered_q && stays_q))
         else $error("ingress: flit accepted while the flit register is held");
+      assert (begun_q == begun_count[9:0])
+        else $error("ingress: begun is %0d, expected %0d", begun_q, begun_count);
       for (int p = 0; p < PEERS; p++) begin
+        logic [31:0] count;
+        logic [31:0] behind;
+        count  = rx_count[p];
+        behind = begun_count - count;
+        assert (rx_chunk_q[p] == count[9:0] && !behind[31])
+          else $error("ingress: input chunk of peer %0d is %0d, expected %0d at or before begun %0d",
+                      p, rx_chunk_q[p], count, begun_count);
+        assert (behind >= 32'd1024 || peer_at_begun_q[p] == (behind == 32'd0))
+          else $error("ingress: registered at-begun flag of peer %0d is wrong", p);
+        assert (behind < 32'd1024 || !peer_on_q[p])
+          else $error("ingress: peer %0d is enabled %0d chunks behind begun", p, behind);
         assert (peer_on_q[p] == (after_now[p] ? mask_new_q[p] : mask_old_q[p]))
           else $error("ingress: registered enable of peer %0d differs from its chunk", p);
-        assert (peer_at_begun_q[p] == at_begun_now[p])
-          else $error("ingress: registered at-begun flag of peer %0d is wrong", p);
       end
     end
   end

@@ -989,22 +989,27 @@ module gmu_tb;
   // it, in the first ring_clk cycle after the reset, and neither may return.
   // The read starts on the second edge of the reset because the node sees
   // the pin only through its synchronizer. With first_flit, that flit is
-  // offered in the first clk cycle after rst_n rises.
+  // offered in the first clk cycle after rst_n rises. Without probe the
+  // pins fall at the next clk cycle and no frame is added, for runs that
+  // have frames of their own on the ring.
   bit           reset_core;
   bit           reset_ring;
   bit           reset_first_flit;
+  bit           reset_probe;
   queued_flit_t reset_flit;
   bit           reset_busy = 1'b0;
+  real          reset_fall_time;
 
   task automatic pulse_reset_body();
     bit           core       = reset_core;
     bit           ring       = reset_ring;
     bit           first_flit = reset_first_flit;
+    bit           probe      = reset_probe;
     queued_flit_t flit       = reset_flit;
     real          fall_time;
     real rise_time;
 
-    if (ring) begin
+    if (ring && probe) begin
       ring_check_quiet("before the ring reset");
       ring_tick();
       ring_send.push_back('{1'b0, 8'h00});
@@ -1022,6 +1027,7 @@ module gmu_tb;
 
     fall_time = $realtime;
     rise_time = fall_time + core_reset_length();
+    reset_fall_time = fall_time;
     if (core) begin
       rst_n = 1'b0;
       send_enable = 1'b0;
@@ -1058,7 +1064,7 @@ module gmu_tb;
       end
     join
 
-    if (ring)
+    if (ring && probe)
       ring_expect_dropped("frames during and right after the ring reset");
   endtask
 
@@ -1069,10 +1075,11 @@ module gmu_tb;
   end
 
   task automatic pulse_reset(input bit core, input bit ring, input bit first_flit,
-                             input queued_flit_t flit);
+                             input queued_flit_t flit, input bit probe = 1'b1);
     reset_core = core;
     reset_ring = ring;
     reset_first_flit = first_flit;
+    reset_probe = probe;
     reset_flit = flit;
     reset_busy = 1'b1;
     wait (!reset_busy);
@@ -1284,10 +1291,10 @@ module gmu_tb;
   // =========================================================================
 
   // With k = 1024 and no index shared between peers every merged element is
-  // sent unchanged, so the output follows from the input flits alone.
+  // sent unchanged, so the output follows from the input flits alone. The
+  // case's own chunk size does not matter, since a lane holds 256 elements
+  // under the reset values.
   function automatic void expect_all_sent(input int chunk_from, input int chunk_to);
-    if (stim[0].chunk_log2 != 10)
-      fail({case_name, " does not use chunks of 1024"});
     for (int chunk = chunk_from; chunk < chunk_to; chunk++) begin
       logic [47:0] lane_list[4][$];
       int          positions = 0;
@@ -1481,6 +1488,7 @@ module gmu_tb;
       fail($sformatf("short8: one chunk every %.2f cycles, slower than one every 16", chunk_cycles));
 
     run_case("wrap");
+    run_case("wrap_masked");
   endtask
 
   task automatic run_lead();
@@ -1633,11 +1641,12 @@ module gmu_tb;
     run_case("edges");
   endtask
 
-  // k from 255 to 256 under traffic, then a commit that replaces one whose
+  // k from 255 to 256 under traffic, then commits that replace one whose
   // apply chunk has not begun
   task automatic run_kchange();
     run_case("kchange");
     run_case("replace");
+    run_case("replace_chain");
   endtask
 
   task automatic run_mask();
@@ -2025,6 +2034,224 @@ module gmu_tb;
     $display("resets: %0d core resets across a commit passed", offsets);
   endtask
 
+  // Queues a COMMIT write behind eight idle ring_clk cycles, and a read of ID
+  // right behind it, and gives the time of the edge at which the address
+  // byte of the COMMIT write arrives.
+  task automatic send_commit_frame(output real arrival);
+    ring_check_quiet("before the swept commit");
+    ring_sent.delete();
+    ring_tick();
+    arrival = $realtime - 0.2 + 10.0 * RING_PERIOD;
+    repeat (8)
+      ring_send.push_back('{1'b0, 8'h00});
+    ring_send.push_back('{1'b1, {1'b1, REG_COMMIT}});
+    ring_send.push_back('{1'b1, 8'h01});
+    ring_send.push_back('{1'b1, 8'h00});
+    ring_send.push_back('{1'b1, {1'b0, REG_ID}});
+    ring_send.push_back('{1'b1, 8'h00});
+    ring_send.push_back('{1'b1, 8'h00});
+  endtask
+
+  // The returned bytes of the two frames above, which a ring reset may have
+  // cut. The reset takes effect at edge E, the third ring_clk edge after the
+  // pin falls, and a frame whose address byte arrives from E to E + 3 is
+  // dropped. One that arrives at E - 1 or E - 2 may be taken, but its bytes
+  // would come back after E. A byte of a taken frame comes back three edges
+  // after its arrival, and only up to E. With the write's address byte at
+  // edge A and E = A + effect, the expected bytes are therefore known for
+  // every offset.
+  int cut_returned[4];
+
+  function automatic void check_cut_commit(input real arrival, input string where);
+    logic [7:0] echo[6] = '{{1'b1, REG_COMMIT}, 8'h01, 8'h01, {1'b0, REG_ID}, 8'h47, 8'h01};
+    int         effect = int'($ceil((reset_fall_time - arrival) / RING_PERIOD)) + 2;
+    int         write_bytes;
+    int         read_bytes;
+    logic [7:0] expected[$];
+    string      seen = "";
+    string      wanted = "";
+
+    write_bytes = effect <= -4 ? 3 : effect <= 2 ? 0 : effect >= 5 ? 3 : effect - 2;
+    read_bytes  = effect <= -1 ? 3 : effect <= 5 ? 0 : effect >= 8 ? 3 : effect - 5;
+    for (int j = 0; j < write_bytes; j++)
+      expected.push_back(echo[j]);
+    for (int j = 0; j < read_bytes; j++)
+      expected.push_back(echo[3 + j]);
+
+    foreach (ring_returned[j])
+      seen = {seen, $sformatf(" %02h", ring_returned[j].data)};
+    foreach (expected[j])
+      wanted = {wanted, $sformatf(" %02h", expected[j])};
+    if (seen != wanted)
+      fail($sformatf("%s: the ring returned%s, expected%s", where,
+                     seen == "" ? " nothing" : seen, wanted == "" ? " nothing" : wanted));
+    cut_returned[write_bytes]++;
+    ring_returned.delete();
+    ring_sent.delete();
+  endfunction
+
+  // ring_rst_n falls so that the reset takes effect at each ring_clk edge
+  // from five before the address byte of a COMMIT write of k = 0 arrives to
+  // thirteen after. The core runs on, and whatever became of the commit,
+  // the ring then sends its reset values, which must apply at the next
+  // chunk. Each offset takes one chunk of short16, and the case's own
+  // configuration is committed for the two chunks after the last.
+  task automatic commit_ring_resets();
+    bit         stopped;
+    int         apply;
+    int         chunk = 0;
+    logic [7:0] commit_value;
+
+    start_case("short16");
+    clear_outputs();
+    for (int effect = -5; effect <= 13; effect++) begin
+      real   arrival;
+      string where = $sformatf("a ring reset %0d edges after a COMMIT write", effect);
+
+      frame_add(1'b1, REG_K_LO, 8'h00);
+      frame_add(1'b1, REG_K_HI, 8'h00);
+      ring_transfer();
+      send_commit_frame(arrival);
+      #(arrival + (effect - 2.5) * RING_PERIOD - $realtime);
+      pulse_reset(1'b0, 1'b1, 1'b0, '{default: 0, flit: '0}, 1'b0);
+      ring_tick(RING_RETURN + 8);
+      while ($realtime < arrival + 12.0 * RING_PERIOD)
+        ring_tick();
+      check_cut_commit(arrival, where);
+      expect_register_values(where);
+
+      commit_poll(commit_value);
+      read_apply(apply);
+      if (commit_value !== 8'h00)
+        fail($sformatf("%s: COMMIT reads %02h after the reset values were sent", where, commit_value));
+      if (apply != chunk)
+        fail($sformatf("%s: the reset values apply at chunk %0d, expected %0d", where, apply, chunk));
+      expect_all_sent(chunk, chunk + 1);
+      queue_chunk(chunk);
+      wait_input(-1, stopped);
+      drain_outputs();
+      chunk++;
+    end
+
+    // The case's configuration applies from the next chunk, and a commit
+    // of k = 0 is then held in the core, because peer 0 owes that chunk
+    // while peer 1 has begun the one after. The ring reset comes during
+    // the hold. The reset values are held in turn until peer 0 ends its
+    // chunk, and apply after the chunk that peer 1 began.
+    begin
+      int owed = -1;
+      foreach (stim[i])
+        if (stim[i].kind == "F" && stim[i].chunk == chunk && stim[i].peer == 0)
+          owed = i;
+      expect_all_sent(chunk, chunk + 1);
+      foreach (stim[i])
+        if (stim[i].kind == "F" && stim[i].chunk == chunk && i != owed)
+          queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
+      wait_input(-1, stopped);
+      commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, chunk + 1);
+      foreach (stim[i])
+        if (stim[i].kind == "F" && stim[i].chunk == chunk + 1 && stim[i].peer == 1)
+          queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
+      wait_input(-1, stopped);
+
+      frame_add(1'b1, REG_K_LO, 8'h00);
+      frame_add(1'b1, REG_K_HI, 8'h00);
+      frame_add(1'b1, REG_COMMIT, 8'h01);
+      ring_transfer();
+      ring_tick(20);
+      ring_expect(REG_COMMIT, 8'h01, "commit held by an unfinished chunk");
+      pulse_reset(1'b0, 1'b1, 1'b0, '{default: 0, flit: '0});
+      ring_tick(2);
+      expect_register_values("after a ring reset during a held commit");
+      read_apply(apply);
+      if (apply != 0)
+        fail($sformatf("the reset values landed at chunk %0d while held by an unfinished chunk", apply));
+
+      expect_from_case(chunk + 1, chunk + 2);
+      queue_flit(stim[owed].peer, stim[owed].chunk, stim[owed].flit);
+      foreach (stim[i])
+        if (stim[i].kind == "F" && stim[i].chunk == chunk + 1 && stim[i].peer != 1)
+          queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
+      wait_input(-1, stopped);
+
+      // The resend does not show in COMMIT, so APPLY is polled.
+      for (int poll = 0; poll < 40 && apply != chunk + 2; poll++)
+        read_apply(apply);
+      ring_read(REG_COMMIT, commit_value);
+      if (commit_value !== 8'h00 || apply != chunk + 2)
+        fail($sformatf("after a ring reset during a held commit: COMMIT reads %02h and APPLY %0d, expected 00 and %0d",
+                       commit_value, apply, chunk + 2));
+      expect_all_sent(chunk + 2, chunk + 3);
+      queue_chunk(chunk + 2);
+      wait_input(-1, stopped);
+      drain_outputs();
+      chunk += 3;
+    end
+
+    commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, chunk);
+    expect_from_case(chunk, chunk + 2);
+    queue_chunk(chunk);
+    queue_chunk(chunk + 1);
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "after the ring resets across a commit");
+    $display("resets: %0d ring resets across a commit passed, the COMMIT write returned 0 to 3 bytes %0d, %0d, %0d and %0d times",
+             cut_returned.sum(), cut_returned[0], cut_returned[1], cut_returned[2], cut_returned[3]);
+    cut_returned = '{default: 0};
+  endtask
+
+  // Both resets fall together in each clk cycle of a COMMIT write of k = 0,
+  // from three ring_clk periods before its address byte arrives. The ring
+  // registers lose the commit, and the core waits for the reset values, so
+  // chunk 0 runs under them and chunk 1 under the case's configuration.
+  task automatic commit_both_resets(input int offsets);
+    bit         stopped;
+    int         apply;
+    logic [7:0] commit_value;
+
+    start_case("short16");
+    clear_outputs();
+    for (int offset = 0; offset < offsets; offset++) begin
+      real   arrival;
+      string where = $sformatf("both resets %0d cycles into a COMMIT write", offset);
+
+      frame_add(1'b1, REG_K_LO, 8'h00);
+      frame_add(1'b1, REG_K_HI, 8'h00);
+      ring_transfer();
+      send_commit_frame(arrival);
+      #(arrival - 3.0 * RING_PERIOD + offset * clk_period - $realtime);
+      pulse_reset(1'b1, 1'b1, 1'b0, '{default: 0, flit: '0}, 1'b0);
+      ring_tick(RING_RETURN + 8);
+      while ($realtime < arrival + 12.0 * RING_PERIOD)
+        ring_tick();
+      check_cut_commit(arrival, where);
+      wait_in_ready(where);
+      expect_register_values(where);
+
+      commit_poll(commit_value);
+      read_apply(apply);
+      if (commit_value !== 8'h00 || apply != 0)
+        fail($sformatf("%s: COMMIT reads %02h and APPLY %0d after the reset values landed, expected 00 and 0",
+                       where, commit_value, apply));
+      clear_accepted();
+      send_enable = 1'b1;
+      expect_all_sent(0, 1);
+      queue_chunk(0);
+      wait_input(-1, stopped);
+      drain_outputs();
+
+      commit_expect(stim[0].k, stim[0].chunk_log2, stim[0].mask, 0, 0, 1);
+      expect_from_case(1, 2);
+      queue_chunk(1);
+      wait_input(-1, stopped);
+      drain_outputs();
+    end
+    check_status(8'h00, 16'h0000, "after both resets across a commit");
+    $display("resets: %0d pairs of resets across a commit passed, the COMMIT write returned 0 to 3 bytes %0d, %0d, %0d and %0d times",
+             offsets, cut_returned[0], cut_returned[1], cut_returned[2], cut_returned[3]);
+    cut_returned = '{default: 0};
+  endtask
+
   // rst_n falls again in each clk cycle of the configuration resend that
   // follows a core reset. Input starts as soon as in_ready rises, and two
   // chunks of short16 must run under its own configuration, the last one
@@ -2057,12 +2284,14 @@ module gmu_tb;
     send_order = ORDER_RANDOM;
     send_idle_percent = 10;
     ready_percent = 80;
-    watchdog = 400000;
+    watchdog = 1000000;
     workload_resets();
     random_resets();
     send_idle_percent = 0;
     ready_percent = 100;
     commit_resets(84);
+    commit_ring_resets();
+    commit_both_resets(110);
     resend_resets(48);
   endtask
 

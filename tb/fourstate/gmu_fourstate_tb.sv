@@ -20,11 +20,13 @@ module gmu_fourstate_tb;
   localparam int  OUTPUT_FLITS      = PEERS * FLITS_PER_PEER;
   localparam int  WATCHDOG_CYCLES   = 4000;
   localparam int  TAIL_CYCLES       = 300;
+  localparam int  ALONE_RING_CYCLES = 12;
 
   // The spec's minimum lengths, unless a fault run shortens one
   real core_reset_ns = CORE_RESET_CYCLES * CLK_PERIOD > RESET_NS ? CORE_RESET_CYCLES * CLK_PERIOD : RESET_NS;
   real ring_reset_ns = RESET_NS;
   string force_x     = "";
+  string reset_mode  = "both";
 
   // ==========================================================================
   // Clocks, ports and design
@@ -161,34 +163,68 @@ module gmu_fourstate_tb;
       ring_bytes <= ring_bytes + 1;
     end
 
+  // With the ring still unknown the core must hold its input closed,
+  // because no configuration has come.
+  always @(negedge clk)
+    if (core_live && cycle > 0 && !ring_live && (in_ready !== 1'b0 || in_peer_ready !== '0))
+      fail($sformatf("in_ready %b and in_peer_ready %b before the ring reset, not low",
+                     in_ready, in_peer_ready));
+
   // ==========================================================================
   // Resets
   // ==========================================================================
 
+  task automatic core_reset();
+    rst_n = 1'b0;
+    #(core_reset_ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    core_live = 1'b1;
+  endtask
+
+  task automatic ring_reset();
+    ring_rst_n = 1'b0;
+    #(ring_reset_ns);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    ring_live = 1'b1;
+  endtask
+
+  // With reset=both both pins are low from time 0 and rise after their own
+  // lengths. With reset=core or reset=ring the other domain is reset first
+  // and runs while the named one is still unknown, and the named reset then
+  // pulses alone.
   initial begin
     void'($value$plusargs("core_reset_ns=%f", core_reset_ns));
     void'($value$plusargs("ring_reset_ns=%f", ring_reset_ns));
     void'($value$plusargs("force_x=%s", force_x));
-    $display("fourstate: rst_n low for %0.3f ns, ring_rst_n low for %0.3f ns", core_reset_ns, ring_reset_ns);
-  end
-
-  // Both pins are low from time 0 and rise after their own lengths.
-  initial begin
-    #0.001;
-    fork
-      begin
-        #(core_reset_ns);
-        rst_n = 1'b1;
-        @(posedge clk);
-        core_live = 1'b1;
-      end
-      begin
-        #(ring_reset_ns);
-        ring_rst_n = 1'b1;
+    void'($value$plusargs("reset=%s", reset_mode));
+    $display("fourstate: reset=%s, rst_n low for %0.3f ns, ring_rst_n low for %0.3f ns", reset_mode,
+             core_reset_ns, ring_reset_ns);
+    if (reset_mode == "both") begin
+      #0.001;
+      fork
+        core_reset();
+        ring_reset();
+      join
+    end else if (reset_mode == "core") begin
+      rst_n = 1'b1;
+      #0.001;
+      ring_reset();
+      repeat (4)
         @(posedge ring_clk);
-        ring_live = 1'b1;
-      end
-    join
+      ring_id_read();
+      core_reset();
+    end else if (reset_mode == "ring") begin
+      ring_rst_n = 1'b1;
+      #0.001;
+      core_reset();
+      repeat (ALONE_RING_CYCLES)
+        @(posedge ring_clk);
+      ring_reset();
+    end else begin
+      fail({"unknown +reset=", reset_mode});
+    end
   end
 
   // ==========================================================================
@@ -213,6 +249,21 @@ module gmu_fourstate_tb;
     ring_in_data  <= 8'h00;
     @(posedge ring_clk);
     ring_in_valid <= 1'b0;
+  endtask
+
+  // Reads ID and waits for the three returned bytes
+  task automatic ring_id_read();
+    int first = ring_returned.size();
+    ring_frame(1'b0, 7'h00, 8'h00);
+    repeat (ALONE_RING_CYCLES) begin
+      if (ring_returned.size() >= first + 3)
+        break;
+      @(posedge ring_clk);
+    end
+    if (ring_returned.size() < first + 3)
+      fail($sformatf("the ring returned %0d of 3 bytes of an ID read", ring_returned.size() - first));
+    if (ring_returned[first + 1] !== 8'h47)
+      fail($sformatf("ID reads %h, not 47", ring_returned[first + 1]));
   endtask
 
   // ==========================================================================
@@ -268,12 +319,10 @@ module gmu_fourstate_tb;
         send_flit(peer, make_flit(peer, position));
 
     // ID read while the chunk merges
-    ring_frame(1'b0, 7'h00, 8'h00);
+    ring_id_read();
 
-    while (out_flits < OUTPUT_FLITS || ring_bytes < 3)
+    while (out_flits < OUTPUT_FLITS)
       @(posedge clk);
-    if (ring_returned[1] !== 8'h47)
-      fail($sformatf("ID reads %h, not 47", ring_returned[1]));
 
     repeat (TAIL_CYCLES)
       @(posedge clk);
