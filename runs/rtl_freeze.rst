@@ -56,8 +56,13 @@ the frozen RTL.
 test=wrap_masked (``make bench-extra``) fails on the ingress's own at-begun
 assertion when a peer stays disabled while the chunk number passes 1,024.
 The flag that the assertion checks is compared modulo 1,024, and the
-outputs are correct. It is kept as a failing test and listed in
-``signoff/pending``.
+outputs are correct. It was kept as a failing test and listed in
+``signoff/pending``. The cause was later found in the assertion, whose
+ten-bit reference aliases for a peer 1,024 chunks behind begun, while the
+RTL's registered flag is right. The assertion now checks against unwrapped
+chunk numbers, and the case runs inside test=short (the function record).
+Synthesis reads the RTL with its assertions ignored, and a read of the
+ingress that way gives the same 549 cells before and after the change.
 
 3 Changes after the freeze
 ==========================
