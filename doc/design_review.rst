@@ -167,15 +167,15 @@ U1    Peers 1 to 7 stay disabled while begun      minor     None in the RTL. The
       next cycle without an opening flit.                   requires a peer further behind to be
                                                             disabled.
 
-U2    The interface specification applies a       minor     Open. The two sections must be made to      make bench-extra, test=inject_owed
-      commit's injection to the chunks at or                agree, and the reference model or the lane  (inject_owed case), which fails
-      after its apply chunk (section 7.3) and               then follows. Error injection serves test
-      also to the next word written to the                  only, and no output of a chunk without an
-      buffer (section 7.5). An injection on peer            armed injection changes.
-      0 committed while peer 0 still owes the
-      chunk before the apply chunk corrupts the
-      owed word in the RTL and the first word of
-      the apply chunk in the reference model.
+U2    The interface specification applies a       minor     None in the RTL, because error injection    make bench-extra, test=inject_owed
+      commit's injection to the chunks at or                serves test only and the partition is       (inject_owed case, in which peer 0
+      after its apply chunk (section 7.3) and               signed off. The specification and the       alone holds the first lane 0 index
+      also to the next word written to the                  reference model follow the lane. The        of the apply chunk)
+      buffer (section 7.5). An injection on peer            injection is not tied to the apply chunk
+      0 committed while peer 0 still owes the               and is armed when the committed
+      chunk before the apply chunk corrupts the             configuration reaches the lane's buffer
+      owed word in the RTL and the first word of            write stage (sections 7.3 and 7.5), so
+      the apply chunk in the reference model.               the owed word is hit.
 ====  ==========================================  ========  ==========================================  ==================================
 
 ``make check-floorplan-lane`` holds the placed partition to its utilization,

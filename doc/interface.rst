@@ -303,10 +303,13 @@ or when no flit of the previous apply chunk has arrived yet, in which case the
 new commit replaces the previous one. The core then sets the apply chunk E to
 1 + the highest input chunk number of any flit that has passed the tag and
 mask checks since the core reset, or 0 if there is none. Chunk E is thus later than every chunk that has begun
-at the input or is buffered. The new configuration (k, chunk size, peer mask
-and injection) applies to every chunk at or after E, in every lane and at the
-selection, and the old one to the chunks before. E is returned with the
-acknowledge and can be read in ``APPLY_HI`` and ``APPLY_LO``.
+at the input or is buffered. The new configuration (k, chunk size and peer
+mask) applies to every chunk at or after E, in every lane and at the
+selection, and the old one to the chunks before. The injection control in
+``INJECT`` and ``INJECT_PEER`` is not part of a chunk's configuration and is
+not tied to E. It is armed when it reaches the lane (section 7.5). E is
+returned with the acknowledge and can be read in ``APPLY_HI`` and
+``APPLY_LO``.
 
 A sender that removes peer p sends p's chunks before E and none after. A
 sender that adds peer p starts it at chunk E.
@@ -341,6 +344,28 @@ The flags of a word are stored three times and voted, and parity covers the
 index and value. A word that fails parity loses its element, keeps its voted
 last flag and sets the peer's parity bit. Kind 1 is therefore invisible at the
 output, and kind 2 turns the final element of a list into its end.
+
+The injection is armed when the committed configuration reaches the lane's
+buffer write stage, in the fourth ``clk`` cycle after the cycle in which the
+core takes the commit, and not at the apply chunk E. The first matching word
+that the lane writes to the buffer from then on is corrupted, whichever chunk
+it belongs to. A word of a chunk before E that the peer still owes can
+therefore be hit, and so can a word of a flit that was accepted before the
+commit was taken and had not reached its buffer then. Every word of a flit
+accepted after ``COMMIT`` bit 0 reads 0 again is written after the arming.
+
+Every commit that the core takes replaces the injection, and one with bit 7
+clear disarms it. An injection of kind 3 is never made and stays armed until
+then. When the new injection is in the lane of an armed one, its kind and
+peer apply from the third cycle after the commit is taken. A commit taken
+while an injection of kind 0, 1 or 2 is armed, or in the cycle after the
+lane made it, races that injection. Which of the two is made, and whether
+the new one is armed at all, is then not defined, so a new injection is
+committed only after ``inject_done`` has been read as set.
+
+A core reset disarms the injection. The configuration that the ring sends
+again after a core reset (section 8) arms it again when its bit 7 is set,
+even if the injection had already been made.
 
 8 Resets
 ========

@@ -86,7 +86,11 @@ buffer is full stays in the queue, and ``in_ready`` falls once a second word
 is held. This happens only when the sender ignores ``in_peer_ready``.
 
 Error injection acts on the head as it is written. Kind 1 flips copy 0 of
-the last flag, and kinds 0 and 2 flip the parity bit.
+the last flag, and kinds 0 and 2 flip the parity bit. The input stage arms on
+a rising ``cfg_inject_en`` out of the boundary register, and the head written
+in the next cycle is the first that can be hit. The chunk of the head plays
+no part. While the stage is armed, a new kind and peer apply as soon as they
+leave the boundary register.
 
 2.3 Per-peer buffers
 --------------------
@@ -386,8 +390,11 @@ Signals cross between the clocks in two ways only:
 
 A commit is one request. The ``clk`` side captures the configuration, decides
 whether to accept it, sets the apply chunk E to ``begun``, and returns E and
-the outcome with the acknowledge. It keeps the old and the new configuration,
-and chunk c uses the new one when c is at or after E. Status bits are sticky
+the outcome with the acknowledge. It keeps the old and the new k, chunk size
+and peer mask, and chunk c uses the new ones when c is at or after E. The
+injection control has a single copy, which is driven to the partitions from
+the second cycle after the ingress takes the commit, whatever the apply chunk
+(section 2.2). Status bits are sticky
 in the ``clk`` domain and are read through two-flop synchronizers. A W1C
 write sends its mask to the ``clk`` domain by handshake, and a set in the
 cycle of the clear wins. Each side of a handshake sees a synchronized copy of

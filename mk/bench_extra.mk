@@ -4,9 +4,7 @@
 
 # The signoff bench holds twelve runs, its limit. These runs are kept
 # beside it on the same testbench, and neither make signoff nor make ci
-# runs them. test=inject_owed fails, because the interface specification
-# gives two different starts for an injection (sections 7.3 and 7.5) and
-# the reference model and the RTL each follow one.
+# runs them.
 BENCH_EXTRA_DIR   = $(BUILD)/bench-extra
 BENCH_EXTRA_TESTS = disarm commit_cut inject_owed
 VERILATOR        ?= verilator

@@ -314,9 +314,9 @@ def case_parity():
 def case_inject_owed():
     """A parity injection on peer 0 in lane 0, armed by a commit that lands
     while peer 0 still owes the chunk before the apply chunk. The owed flit
-    carries a lane 0 element. The model corrupts the first word of the
-    apply chunk, as section 7.3 of the Damietta-GMU interface specification
-    reads, and the RTL the owed word, as section 7.5 reads."""
+    carries a lane 0 element, which the injection must hit. Peer 0 alone
+    holds the first lane 0 index of the apply chunk, so a hit there instead,
+    or a second hit, removes an element from the output."""
     rng = random.Random(2323)
     case = Case('inject_owed', 1024, 8, 0xFF)
     case.send_chunk(parity_lists(rng, 0))
@@ -332,7 +332,9 @@ def case_inject_owed():
     case.comment('kind 0 on peer 0 in lane 0, armed while peer 0 owes chunk 1')
     assert case.commit(1024, 8, 0xFF, 0x80 | 0 << 2 | 0, 0) == 2
     case.flit(owed)
-    case.send_chunk(parity_lists(rng, 2))
+    lists = parity_lists(rng, 2)
+    isolate(lists, 0, 0, 2 << 16, gradient(rng))
+    case.send_chunk(lists)
     return case
 
 

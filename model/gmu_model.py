@@ -208,7 +208,6 @@ class Config:
 
 @dataclass
 class Injection:
-    apply: int
     lane: int
     peer: int
     kind: int
@@ -383,8 +382,7 @@ class Model:
 
     def write_word(self, chunk, lane, peer, word):
         injection = self.injection
-        if (injection is not None and injection.lane == lane and injection.peer == peer
-                and chunk >= injection.apply):
+        if injection is not None and injection.lane == lane and injection.peer == peer:
             kind = injection.kind
             if kind == INJECT_PARITY or (kind in (INJECT_LAST_FLAG, INJECT_LAST_PARITY) and word.last):
                 if kind in (INJECT_PARITY, INJECT_LAST_PARITY):
@@ -414,9 +412,11 @@ class Model:
                 self.peer_chunk[peer] = apply
                 self.finished[peer] = [False] * LANES
 
+        # The lane arms as soon as the commit is taken, not at the apply
+        # chunk, so a word that a peer still owes to an earlier chunk can be hit.
         self.injection = None
         if inject & 0x80:
-            self.injection = Injection(apply, inject & 3, inject_peer & 0xF, (inject >> 2) & 3)
+            self.injection = Injection(inject & 3, inject_peer & 0xF, (inject >> 2) & 3)
         return apply
 
     # merge, selection and egress

@@ -272,6 +272,23 @@ def test_injection(kind, parity, leaf):
     assert model.leaf(1, 1, 2) == leaf
 
 
+def test_injection_hits_owed_word():
+    # Peer 0 still owes chunk 1 when the commit is taken, so the apply chunk
+    # is 2 and the owed word is the next one of peer 0 in lane 0.
+    model = Model(8, 4, 0xFF)
+    one_chunk(model, range(8))
+    one_chunk(model, range(1, 8), base=16)
+    assert model.commit(8, 4, 0xFF, 0x80 | 0 << 2 | 0, 0) == 2
+    assert model.flit(peer_flits(0, [[(16, 0x3F80)], [], [], []])[0]) == 1
+    assert model.status == STATUS_INJECT_DONE
+    assert model.parity == 0x01
+    assert model.leaf(1, 0, 0) == []
+
+    one_chunk(model, range(8), base=32)
+    assert model.leaf(2, 0, 0) == [(32, ONE)]
+    assert model.parity == 0x01
+
+
 def test_injection_kind_none():
     model = Model(8, 4, 0xFF)
     one_chunk(model, range(8))

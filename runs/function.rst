@@ -39,14 +39,15 @@ mutants caught, all modules            77 to 80% of 30      83.3% of 30
 mutants caught, control logic          at least 70% of 20   at least 70% of 20
 =====================================  ===================  ===================
 
-The runs of ``make bench-extra`` gave the results below.
+The runs of ``make bench-extra`` on the checkout that holds the changes of
+section 8 gave the results below.
 
 ====================  =======  =================================================
 Run                   Result   Content
 ====================  =======  =================================================
 test=disarm           pass     kind 3 armed, then a commit without injection
 test=commit_cut       pass     the core reset sweep of test=resets alone
-test=inject_owed      fail     an injection armed while its peer owes a chunk
+test=inject_owed      pass     an injection armed while its peer owes a chunk
                                (section 8)
 ====================  =======  =================================================
 
@@ -230,7 +231,100 @@ both resets at half their minimum length (testbench copy)     test=resets       
 The ring frame and the commit hold faults pass test=resets and test=ring
 of the testbench as it stood before these changes.
 
-8 Open
+8 Injection armed while a peer owes a chunk
+===========================================
+
+The ``inject_owed`` case commits a kind 0 injection on peer 0 in lane 0
+while peer 0 still owes the last flit of chunk 1, whose lane 0 slot is an
+element with last. The commit applies at chunk 2. test=inject_owed failed on
+the first output flit that holds the owed index:
+
+.. code-block:: text
+
+   inject_owed: output flit 86 of the case (chunk 1) differs
+     expected 1000000000000000000000000000000000000000000000000003000100f8bbe5
+     received 1000000000000000000000000000000000000000000000000003000100f83c91
+   BENCH FAIL inject_owed: inject_owed: output flit 86 mismatch (1439000 ps, cycle 1511)
+
+The RTL dropped the owed element with a parity error. The reference model
+kept it in the sum and hit peer 0's first lane 0 word of chunk 2 instead.
+Each followed one section of the Damietta-GMU interface specification:
+section 7.3 applied the whole new configuration, injection included, from
+the apply chunk, and section 7.5 let the injection hit the next matching
+word. The lane's input stage arms on a rising ``cfg_inject_en`` and takes no
+chunk number. A local copy of the RTL with prints in the ingress and the
+input stage, outside the checkout, gave the exact point. The core took the
+commit in cycle t, ``cfg_inject_en`` reached the input stage in cycle t+3
+and the stage was armed in cycle t+4. In test=parity, where a kind 3
+injection was already armed in lane 0, the new kind and peer reached the
+armed stage in cycle t+3.
+
+Error injection serves test only and the partition is signed off, so the RTL
+was left as it is and the specification and the model follow it. Section 7.3
+now leaves ``INJECT`` and ``INJECT_PEER`` out of a chunk's configuration.
+Section 7.5 says that the injection is armed in the fourth cycle after the
+core takes the commit, or the third when it replaces an armed injection in
+the same lane, and that the next matching word is hit whichever chunk it
+belongs to. It also gives the disarm by a core reset, the re-arm by the
+configuration that the ring sends again after it, and the race of a commit
+with an armed injection of kind 0, 1 or 2. The model no longer compares the
+word's chunk with the apply chunk, and ``test_injection_hits_owed_word``
+checks that the owed word is hit and the next chunk's word is not.
+
+Regenerated with only the model changed, the cases differed in one line,
+the expected flit 86 of ``inject_owed``. Every other case with an injection
+(``parity``, ``votes``, ``disarm``) commits after whole chunks, so its first
+matching word is the same under both rules. The word that the old model hit
+in chunk 2, index 0x20000, was shared with peers 1, 3 and 6, and the BF16
+sum came out the same without it, so that case could not show a second or
+misplaced hit. The case now gives peer 0 alone the first lane 0 index of
+chunk 2, and such a hit removes an element from the output. This changed the
+stimulus and expected output of chunk 2 of the case.
+
+The table below gives the runs before and after. The model runs are
+``pytest model/test_model.py`` and ``python3 model/gen_cases.py --check``.
+The bench runs of each level are ``signoff run signoff/NAME.toml --only
+lock,design,bench``, whose verdict is PARTIAL because of ``--only``, and
+their before figures are those of section 1.
+
+======================  ==========================  ==========================
+Run                     Before                      After
+======================  ==========================  ==========================
+model unit tests        75 passed                   76 passed
+case check              23 cases match              23 cases match
+test=inject_owed        fail, output flit 86        pass, 128 output flits
+test=disarm             pass                        pass
+test=commit_cut         pass                        pass
+bench of ``gmu``        12 of 12 runs               12 of 12 runs, 4.000 input
+                                                    elements a cycle
+bench of ``gmu_lane``   12 of 12 runs               12 of 12 runs
+======================  ==========================  ==========================
+
+The new check was seen to fail once. The model and generator of the
+checkout before these changes were copied outside the repository with the
+strengthened case, and the cases that they wrote were played by the same
+testbench binary through ``+cases=``, so nothing in the repository was
+reverted. test=inject_owed failed on the owed word:
+
+.. code-block:: text
+
+   inject_owed: output flit 86 of the case (chunk 1) differs
+   BENCH FAIL inject_owed: inject_owed: output flit 86 mismatch (1439000 ps, cycle 1511)
+
+The testbench stops at the first mismatch. The expected output that the copy
+wrote also differs from the new one in every flit of chunk 2, where the
+isolated element is missing. The new unit test, run on the old model,
+failed at ``assert model.status == STATUS_INJECT_DONE`` with 0 against 32,
+since no word was hit by the owed flit.
+
+The re-arm after a core reset and the race of a commit with an armed
+injection were read from the RTL and have no testbench case. Nor has a word
+of a flit that was accepted before the commit was taken and written after
+the arming, because the testbench sends no flit from the ``COMMIT`` write
+until it has read the apply chunk. Mutants, coverage and gate simulation
+were not run after these changes.
+
+9 Open
 ======
 
 The survivors that remain are listed in ``signoff/pending``. Several sit in
@@ -239,14 +333,13 @@ or in one copy of a flag that the vote hides. No test was written for the
 egress slot shift bit, the ring request hold and the writer's
 reader-distance compare, which survived in the last runs.
 
-The following are open from the runs of sections 3 to 7.
+The following are open from the runs of sections 3 to 8.
 
-- test=inject_owed fails (finding U2 of the design review). An injection
-  on peer 0 in lane 0 is committed while peer 0 owes the chunk before the
-  apply chunk. The RTL corrupts the owed word, as section 7.5 of the
-  Damietta-GMU interface specification says, and the reference model the
-  first word of the apply chunk, as section 7.3 says. The case stays in
-  ``make bench-extra`` until the sections agree.
+- No testbench case re-arms an injection by a core reset, races a commit
+  with an armed injection of kind 0, 1 or 2, or hits a word that was in the
+  input pipeline when the commit was taken (section 7.5 of the Damietta-GMU
+  interface specification). The reference model has no reset and refuses
+  such a commit.
 - The core's commit state leaves its hold when the request falls and also
   when the ring is in reset. A ring reset drops both in the same cycle in
   simulation, so the first path is never reached (lines 152 and 153 of
