@@ -6,9 +6,9 @@
 # the ingress's per-peer paths, hold on a few port paths and a handful of
 # slews just over the limit, all measured on extracted wires, which the
 # global route's estimates did not show. They are repaired here on the
-# routed database with its extracted parasitics (copied in by make as
-# 6_eco_in), only the changed nets are rerouted, and the result stands as
-# the finishing stage's input.
+# routed database (copied in by make as 6_eco_in, with its extracted
+# parasitics), the top is routed again, and the result stands as the
+# finishing stage's input.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 5_1_grt.sdc
@@ -20,11 +20,6 @@ foreach corner {slow fast} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# State before the repairs
-# ----------------------------------------------------------------------------
-
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -32,16 +27,11 @@ foreach inst [$block getInsts] {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators
-
-# ----------------------------------------------------------------------------
-# Repairs
-# ----------------------------------------------------------------------------
-
-# The global router needs M8 named as its top layer to keep M7 over the
-# partitions (route_layers.tcl); the detailed router stays on M7
 remove_fillers
-source $::env(GMU_FLOW)/gmu/route_layers.tcl
-global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
 
 # Scan inputs that the stitching joined straight to a flop get the port
 # buffer that every other input has
@@ -76,9 +66,258 @@ foreach port [$block getBTerms] {
   }
 }
 
-repair_design -slew_margin 15 -cap_margin 10
+# ----------------------------------------------------------------------------
+# Shared gates far from their paths
+# ----------------------------------------------------------------------------
+
+# Synthesis shares a few gates between the ingress and the east region
+# (the begun bits gated by the core reset, say), and the placer leaves them
+# east, so a path between two registers of the strip crosses the die twice.
+# Each gate that a failing path visits 150 um or more from both of its
+# ends, with the ends within 60 um of each other, gets a copy beside the
+# path's next gate. The copy takes the path's signal ahead of its repeaters
+# and each other input from the copy of that signal nearest to it in its
+# buffer tree, and drives the next gate of every such path. The east loads
+# stay on the original.
+proc eco_location { inst } {
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+}
+proc eco_distance { a b } {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr { abs($ax - $bx) + abs($ay - $by) }]
+}
+proc eco_repeater { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Every net of the buffer tree that carries the signal of net, with the
+# place of its driver
+proc eco_tree_nets { net } {
+  set root $net
+  while { 1 } {
+    set driver [$root getFirstOutput]
+    if { $driver == "NULL" || ![eco_repeater [$driver getInst]] } {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set found {}
+  set work [list $root]
+  while { [llength $work] } {
+    set current [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set driver [$current getFirstOutput]
+    if { $driver != "NULL" } {
+      lappend found [list $current [eco_location [$driver getInst]]]
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [eco_repeater $inst] } {
+        lappend work [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_nearest_net { net place } {
+  set best $net
+  set distance 1e9
+  foreach entry [eco_tree_nets $net] {
+    lassign $entry candidate location
+    if { [eco_distance $location $place] < $distance } {
+      set distance [eco_distance $location $place]
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+# The paths are read first and changed after, since their points do not
+# outlive an edit of the netlist
+set moves {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  set pins {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { ![$pin is_top_level_port] } {
+      lappend pins [sta::sta_to_db_pin $pin]
+    }
+  }
+  if { [llength $pins] < 4 } {
+    continue
+  }
+  set start [eco_location [[lindex $pins 0] getInst]]
+  set finish [eco_location [[lindex $pins end] getInst]]
+  if { [eco_distance $start $finish] > 60.0 } {
+    continue
+  }
+  for { set i 1 } { $i < [llength $pins] - 1 } { incr i } {
+    set output [lindex $pins $i]
+    set gate [$output getInst]
+    if { ![$output isOutputSignal] || [eco_repeater $gate] || [[$gate getMaster] isSequential] } {
+      continue
+    }
+    set here [eco_location $gate]
+    if { [eco_distance $here $start] < 150.0 || [eco_distance $here $finish] < 150.0 } {
+      continue
+    }
+
+    # The path's signal ahead of its repeaters, and the next gate's pin
+    set input [lindex $pins [expr { $i - 1 }]]
+    set back [expr { $i - 2 }]
+    while { $back > 1 && [eco_repeater [[lindex $pins $back] getInst]] } {
+      incr back -2
+    }
+    set ahead [expr { $i + 1 }]
+    while { $ahead < [llength $pins] - 1 && [eco_repeater [[lindex $pins $ahead] getInst]] } {
+      incr ahead 2
+    }
+    set next [lindex $pins $ahead]
+    lappend moves [list [$gate getName] [[$input getMTerm] getName] [[[lindex $pins $back] getNet] getName] \
+                     [[$next getInst] getName] [[$next getMTerm] getName]]
+  }
+}
+
+set copies [dict create]
+foreach move [lsort -unique $moves] {
+  lassign $move name input_name source_name next_name next_pin
+  set gate [$block findInst $name]
+  set next [[$block findInst $next_name] findITerm $next_pin]
+  set place [eco_location [$next getInst]]
+  if { ![dict exists $copies $name] } {
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_eco_copy]
+    set copy_net [odb::dbNet_create $block ${name}_eco_copy_net]
+    foreach iterm [$gate getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if { [$iterm getNet] == "NULL" } {
+        continue
+      } elseif { [$iterm isOutputSignal] } {
+        [$copy findITerm $pin_name] connect $copy_net
+      } elseif { $pin_name == $input_name } {
+        [$copy findITerm $pin_name] connect [$block findNet $source_name]
+      } elseif { [$iterm isInputSignal] } {
+        [$copy findITerm $pin_name] connect [eco_nearest_net [$iterm getNet] $place]
+      }
+    }
+    $copy setLocation {*}[[$next getInst] getLocation]
+    $copy setPlacementStatus PLACED
+    dict set copies $name $copy_net
+    utl::info FLW 962 "eco: $name at [eco_location $gate] copied beside $next_name at $place"
+  }
+  set copy_net [dict get $copies $name]
+  if { [$next getNet] != $copy_net } {
+    $next disconnect
+    $next connect $copy_net
+  }
+}
+
+# Gates whose loads all went to the copies, and the repeaters behind them,
+# drive nothing now and are removed
+proc eco_dead { inst } {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] } {
+    return 0
+  }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if { $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]]) } {
+      return 0
+    }
+  }
+  return [expr { $outputs > 0 }]
+}
+
+# The copied gates and every repeater that their old outputs reach or that
+# leads to them
+set candidates {}
+set work [dict keys $copies]
+while { [llength $work] } {
+  set name [lindex $work end]
+  set work [lrange $work 0 end-1]
+  if { [lsearch -exact $candidates $name] >= 0 } {
+    continue
+  }
+  lappend candidates $name
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" } {
+      foreach sink [$net getITerms] {
+        if { [$sink isInputSignal] && [eco_repeater [$sink getInst]] } {
+          lappend work [[$sink getInst] getName]
+        }
+      }
+    }
+  }
+}
+
+foreach name [dict keys $copies] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    while { [$iterm isInputSignal] && $net != "NULL" } {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || ![eco_repeater [$driver getInst]] } {
+        break
+      }
+      lappend candidates [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+
+set removed 0
+set changed 1
+while { $changed } {
+  set changed 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" || ![eco_dead $inst] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net != "NULL" } {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    set changed 1
+  }
+}
+utl::info FLW 964 "eco: $removed gates and repeaters without loads removed"
+global_connect
+
+# ----------------------------------------------------------------------------
+# Setup and hold, on the extracted wires
+# ----------------------------------------------------------------------------
+
+# A net that these repairs make or change counts with no wire, so they are
+# held to resizing where they can and to short hold buffers
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance, on placement estimates
+# ----------------------------------------------------------------------------
+
+# Extracted and estimated wires cannot be mixed (EST-0104). Every wire is
+# estimated for these repairs, which do not depend on the clock tree's
+# timing that the estimates would shift.
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 10
+
 # Only new and resized cells move in legalization, so that routed cells
 # keep their places
 set locked {}
@@ -106,14 +345,15 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Detailed route again from the guides
+# Route again
 # ----------------------------------------------------------------------------
 
 # Rerouting only the changed nets and their neighbours stopped three times
 # on DRT-1231, a flop's scan enable without an access point, on a net
-# whose wires were kept. Every wire is therefore destroyed and the whole
-# top routed again from the global route's guides.
-global_route -end_incremental
+# whose wires were kept. The whole top is therefore routed again, globally
+# and then in detail.
+source $::env(GMU_FLOW)/gmu/route_layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 set destroyed 0
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
