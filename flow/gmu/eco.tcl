@@ -73,12 +73,14 @@ foreach port [$block getBTerms] {
 # Synthesis shares a few gates between the ingress and the east region
 # (the begun bits gated by the core reset, say), and the placer leaves them
 # east, so a path between two registers of the strip crosses the die twice.
-# Each gate that a failing path visits 150 um or more from both of its
-# ends, with the ends within 60 um of each other, gets a copy beside the
-# path's next gate. The copy takes the path's signal ahead of its repeaters
-# and each other input from the copy of that signal nearest to it in its
-# buffer tree, and drives the next gate of every such path. The east loads
-# stay on the original.
+# Each gate that a path with under 50 ps of slack visits 150 um or more
+# from both of its ends, with the ends within 60 um of each other, gets a
+# copy beside the path's next gate. Routing such a path again moved its
+# slack by up to 40 ps in run top-16's ECO, hence the 50 ps. The copy takes
+# the path's signal ahead of its repeaters and each other input from the
+# copy of that signal nearest to it in its buffer tree, and drives every
+# load of the gate that lies nearer to it. The east loads stay on the
+# original.
 proc eco_location { inst } {
   lassign [$inst getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -139,7 +141,7 @@ proc eco_nearest_net { net place } {
 # The paths are read first and changed after, since their points do not
 # outlive an edit of the netlist
 set moves {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.050] {
   set pins {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -214,6 +216,46 @@ foreach move [lsort -unique $moves] {
     $next connect $copy_net
   }
 }
+
+# Every other load of a copied gate, reached through its repeaters, that
+# lies nearer the copy than the gate moves to the copy too
+set loads_moved 0
+dict for {name copy_net} $copies {
+  set gate [$block findInst $name]
+  set copy [$block findInst ${name}_eco_copy]
+  set gate_place [eco_location $gate]
+  set copy_place [eco_location $copy]
+  set leaves {}
+  set work {}
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      lappend work [$iterm getNet]
+    }
+  }
+  while { [llength $work] } {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach sink [$net getITerms] {
+      if { ![$sink isInputSignal] } {
+        continue
+      }
+      if { [eco_repeater [$sink getInst]] } {
+        lappend work [[[$sink getInst] findITerm Y] getNet]
+      } else {
+        lappend leaves $sink
+      }
+    }
+  }
+  foreach sink $leaves {
+    set place [eco_location [$sink getInst]]
+    if { [eco_distance $place $copy_place] < [eco_distance $place $gate_place] } {
+      $sink disconnect
+      $sink connect $copy_net
+      incr loads_moved
+    }
+  }
+}
+utl::info FLW 965 "eco: $loads_moved more loads moved to the copies"
 
 # Gates whose loads all went to the copies, and the repeaters behind them,
 # drive nothing now and are removed
@@ -316,7 +358,9 @@ report_worst_slack -min -digits 1
 # estimated for these repairs, which do not depend on the clock tree's
 # timing that the estimates would shift.
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 10
+# The estimates read a partition pin net 24% under its routed slew in
+# run top-16's ECO, so the margin is 30%
+repair_design -slew_margin 30 -cap_margin 10
 
 # Only new and resized cells move in legalization, so that routed cells
 # keep their places
