@@ -1,18 +1,18 @@
 name,figure,value
 gmu,bench_input_elements_per_cycle,4
-gmu,cell_area_um2,5911.13
+gmu,cell_area_um2,6272.21
 gmu,core_area_um2,129546
 gmu,die_area_um2,129813
 gmu,excepted_endpoints,444
 gmu,exceptions,26
-gmu,hold_slack_ns,-0.000616
+gmu,hold_slack_ns,0.007299
 gmu,max_delays_ns,18.952
 gmu,period_ns,0.952
-gmu,power_mw,396.019
-gmu,setup_slack_ns,-0.148572
-gmu,synth_cells,41407
-gmu,timed_endpoints,28986
-gmu,wire_length_um,307960
+gmu,power_mw,396.793
+gmu,setup_slack_ns,-0.024215
+gmu,synth_cells,42281
+gmu,timed_endpoints,29866
+gmu,wire_length_um,382748
 gmu_lane,bench_input_elements_per_cycle,4
 gmu_lane,cell_area_um2,7112.18
 gmu_lane,core_area_um2,24211
