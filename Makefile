@@ -294,7 +294,7 @@ abstract-lane: $(LANE_VIEWS)/$(LANE).lef
 LANE_VIEW_STAGE ?= final
 
 $(LANE_STAMP)/abstract.sum: $(BUILD)/$(LANE)/$(LANE_VIEW_STAGE).odb FORCE
-	$(call content_sum,$(BUILD)/$(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) flow/$(LANE)/abstract.tcl,$(SETTINGS) \
+	$(call content_sum,$(BUILD)/$(LANE)/$(LANE_VIEW_STAGE).odb $(LANE_SDC) flow/$(LANE)/abstract.tcl flow/common/view.tcl,$(SETTINGS) \
 	  LANE_VIEW_STAGE=$(LANE_VIEW_STAGE))
 
 # The typical view serves the top's power and typical corner only. Each

@@ -106,12 +106,21 @@ pin is 290.0 ps at SS, 218.2 ps at TT and 177.1 ps at FF (run lane-9,
 without a driving cell), and its sign-off gives 310.9, 231.9 and 186.6 ps
 with the SDC's ``BUFx2`` driver on the pin.
 
-Note that the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``clk`` in the top's Liberty views do not agree with these arrivals. At SS
-they are 301.4 ps and 168.0 ps for the rising edge (top-16), the minimum
-above the maximum. The chip's tree must be balanced to the table above and
-not to those values. The partition's views give 242.9 ps and 316.5 ps at SS, which bracket
-its mean arrival.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in the
+top's Liberty views must not be used to balance the chip's tree. At SS they
+are 301.4 ps and 168.0 ps for the rising edge (top-16), the minimum above
+the maximum. ``write_timing_model`` picks the earliest and the latest clock
+sink by their whole latency, in which a partition's clock pin counts with
+the insertion that the partition's view gives behind it, but it writes only
+the top's tree delay to the sink that it picked. The earliest sink is the
+clock pin of a result bank (``g_lane[3].u_bank.u_sram.u_macro``) at
+301.4 ps. The latest is the clock pin of ``u_lane0``, reached at 168.0 ps,
+behind which the partition's view adds up to 316.5 ps, so the latest
+partition flop stands at 484.4 ps. All three are without derates, as the
+views are. No reconvergence credit or source latency enters them, and the
+hand-off's scripts leave them as written. The chip's tree must be balanced
+to the table above. The partition's views give 242.9 ps and 316.5 ps at SS,
+which bracket its mean arrival.
 
 4 Resets
 ========
@@ -315,13 +324,23 @@ budgets against the layout's mean register arrival through
 part of the hand-off. A chip flow without it must replace ``at_mean_arrival``
 with the latencies of section 3.
 
+``write_timing_model`` leaves out the SDC's derates, so each setup and hold
+check in the views of both levels is replaced by the derated one, measured
+in the same session. The top's checks are measured on each input's own
+paths, with the model's own sum of data delay, capture clock latency and the
+end's margin, which also covers its paths under ``set_max_delay``
+(``rst_n``, ``ring_rst_n``, and ``scan_en`` into the ``ring_clk`` flops).
+Measured without derates, this sum reproduced all 1,206 checks of the
+top's SS model within 0.001 ps. With the derates it raises them by 5.6 to
+56.6 ps (top-16). In the fast views the clock-to-output arcs are moved to the early
+arrival. A check or arc of another type, or a check that would fall or rise
+by a quarter of the ``clk`` period or more, stops ``make handoff``.
+
 The views have these known limits:
 
-* The top's Liberty checks are ``write_timing_model``'s, which leave out the
-  SDC's 5% derate. A probe on the top-16 database found the derated setup
-  checks of 206 ``clk`` inputs 24 to 36 ps above the model's at SS, so the
-  model is optimistic at the inputs by that much. The partition's views carry
-  derated checks.
+* The clock-to-output arcs of the slow and typical views are the late
+  arrival without derates, so hold must be read from the fast views. At SS
+  the top's late arcs stand up to 28.3 ps after the early arrival (top-16).
 * The ``clock_tree_path`` values of the top's views are not usable for
   balancing (section 3).
 * The top's views and GDS are of run top-16 before its ECO, which is not

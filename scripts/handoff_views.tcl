@@ -49,7 +49,8 @@ foreach clock {clk ring_clk} {
 # The SDC's output loads stay out of the view, as in the partition's views
 set_load 0 [all_outputs]
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name gmu_$corner -cell_name gmu $dir/gmu_$corner.lib
+set model $dir/gmu_${corner}_model.lib
+write_timing_model -library_name gmu_$corner -cell_name gmu $model
 
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $dir/gmu.lef
@@ -118,4 +119,36 @@ row $stream ring_clk "flops" [late_arrivals [all_registers -clock ring_clk -cloc
 puts $stream ""
 puts $stream "Partition flops add [format %.1f $lane_insertion] ps, the partition's mean arrival behind its clock pin."
 close $stream
-puts "views: gmu $corner view written"
+
+# ----------------------------------------------------------------------------
+# Derated checks and early arcs
+# ----------------------------------------------------------------------------
+
+# The checks are measured after the clock arrivals, since early_offsets
+# removes the derates. Paths under set_max_delay (rst_n, ring_rst_n, and
+# scan_en into the ring_clk flops) have checks that are not their ports'
+# slack, so each check is measured on its own paths. A raise of a quarter
+# of the shorter period stops the script, as in the partition's views.
+source $::env(GMU_FLOW)/common/view.tcl
+set checks [path_checks]
+set early [early_offsets]
+set spread 0.0
+foreach edges [dict values $early] {
+  set spread [tcl::mathfunc::min $spread {*}[dict values $edges]]
+}
+
+if { $corner != "fast" } {
+  set early {}
+}
+set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] { get_property $clock period }]]
+lassign [write_view $model $dir/gmu_$corner.lib $checks $early [expr { $period / 4 }]] \
+  derated raised arcs moved
+file delete $model
+puts [format "views: gmu %s view, %d checks derated, up to %.1f ps higher" $corner $derated $raised]
+if { $corner == "fast" } {
+  puts [format "views: %d clock-to-output tables moved to the early arrival, up to %.1f ps sooner" \
+    $arcs [expr { -$moved }]]
+} else {
+  puts [format "views: clock-to-output tables kept late, up to %.1f ps after the early arrival" \
+    [expr { -$spread }]]
+}
