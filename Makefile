@@ -392,6 +392,9 @@ OWN_CHECKS := scan-sim-lane scan-sim-top scan-sim-fault fourstate fourstate-faul
               flat-timing check-targets-lane check-targets-top check-targets-fault \
               clock-report-lane clock-report-top clock-report-fault
 
+# Steps of make signoff, all unless given
+SIGNOFF_STEPS ?= signoff-lane signoff-top $(OWN_CHECKS)
+
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: $(BUILD)/$(LANE)/final.odb
 	$(SIGNOFF) run signoff/gmu_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu_lane
@@ -404,13 +407,13 @@ signoff: $(BUILD)/$(TOP)/eco.odb
 	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with uncommitted changes)')"; \
 	   date -u '+started %Y-%m-%d %H:%M UTC'; } | tee $(BUILD)/signoff/summary.txt
 	@failed=0; \
-	for step in signoff-lane signoff-top $(OWN_CHECKS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.log 2>&1; then \
 	    verdict=pass; \
 	  else \
 	    verdict=FAIL; failed=1; \
 	  fi; \
-	  last=$$(grep -h "^SIGNOFF " $(BUILD)/signoff/$$step.log | tail -1); \
+	  last=$$(grep -h "^SIGNOFF " $(BUILD)/signoff/$$step.log | tail -1 || true); \
 	  printf "%-22s %-5s %s\n" $$step $$verdict "$$last" | tee -a $(BUILD)/signoff/summary.txt; \
 	done; \
 	date -u '+ended %Y-%m-%d %H:%M UTC' | tee -a $(BUILD)/signoff/summary.txt; \
