@@ -142,3 +142,118 @@ hold -10.5 ps at SS and -3.2 ps at FF, 7 slews over the limit and the IR
 drop of section 3 (``runs/signoff_gmu.rst``). ``make flat-timing`` on lane-9
 and top-16 parses at every session for the first time, and reads boundary
 hold +28.8 ps at SS and +9.6 ps at FF.
+
+6 ECO on the routed top
+=======================
+
+``make eco-top`` (``flow/gmu/eco.tcl``) repairs the routed top on its own
+extracted wires and routes it again. Four versions were run on the
+database of run top-16.
+
+The first rerouted only the nets of new, resized and moved cells. Its
+detailed route stopped on DRT-1231 (``u_histogram.count_q[0][170]`` scan
+enable without an access point) in each of three tries, on a net whose
+wires had been kept. The ECO now routes the whole top again, globally and
+in detail. The second version did so with no violation, but sign-off read
+setup -61.0 ps at SS from ``u_ingress.begun[8]`` to
+``u_ingress.apply_chunk[8]`` and four slews over the limit. The repairs had
+timed every net that they made or changed with no wire (EST-0027), so the
+buffers on the path were BUFx2 driving 43 fF at a slew of 289 ps. The path
+itself crossed the die twice:
+
+===============================  ==========  ================================
+Cell                             x (um)      Role
+===============================  ==========  ================================
+``u_ingress.begun[8]``           ~10         start, in the ingress strip
+``_56806_`` (NOR2x2)             428         begun bit gated by the core reset
+``_57261_`` (INVx11)             11          back in the strip
+``u_ingress.apply_chunk[8]``     ~10         end
+===============================  ==========  ================================
+
+The NOR takes the core reset from ``core_rst_n_q`` in the east region and
+feeds the ingress through its repeaters, and its neighbours (one for each
+begun bit) also feed ``u_config.cfg_chunk_begun``. The placer left the
+group beside the reset register.
+
+The third version copied each such gate beside the next gate of its
+failing paths and repaired slew on placement estimates. Sign-off (all
+checks, 47 minutes for DRC alone) then passed every check but three:
+setup -29.1 ps at SS from ``u_ingress.begun[1]`` through ``_56827_``,
+whose other ingress load had stayed on the original gate in the east; one
+partition pin net, ``cfg_chunk_begun[8]``, at 337.7 ps of slew, which the
+estimates had read at least 24% low; and the IR drop of section 3.
+
+The fourth version moves every load of a copied gate that lies nearer the
+copy to it, removes the gates and repeaters left with no load, and
+repairs slew with a 30% margin. It was meant to copy the gates of every
+path with under 50 ps of slack, but ``find_timing_paths -slack_max``
+takes the SDC's unit, ps, so it took paths under 0.05 ps, the failing ones
+only, as the third version did. On top-16 it copies ``_56806_`` and
+``_56827_``, moves one more load and removes 13 cells. This version ran in
+the ``make signoff`` run of the sign-off record: every slew met, hold met,
+and setup -24.2 ps at SS in 3 endpoints, now from ``u_ingress.begun[2]``
+through ``_56824_``, one of the same group of gates, whose path had +6.1
+ps before the ECO.
+
+The fifth version reads up to eight paths at each endpoint with under
+200 ps of slack (the path through a shared gate need not be an
+endpoint's worst). On top-16 it copies 11 such gates, ``_56806_`` to
+``_56866_``, moves 9 more loads and removes 89 cells. Its run is given in
+section 7. It is not committed, since it did no better.
+
+All versions since the third do the following:
+
+- A combinational gate that such a path visits 150 um or more from both
+  of its ends, where the ends lie within 60 um of each other, gets a copy
+  beside the path's next gate. The copy takes the path's signal ahead of
+  its repeaters and its other inputs from the nearest net of their buffer
+  trees.
+- Setup and hold are repaired on the extracted wires, where resizing and
+  short hold buffers are timed well enough, and slew and capacitance on
+  placement estimates. Extracted and estimated wires cannot be mixed in
+  one session (EST-0104), and estimates for the whole top moved the clock
+  tree's timing by up to 100 ps, so they are not used for timing.
+- Every cell but the new and resized ones is held in place in
+  legalization.
+
+The repairs of the fourth version on top-16 are given below.
+
+=====================================  ============  ============
+Repairs on top-16                      Before        After
+=====================================  ============  ============
+setup at SS, extracted wires           -44.5 ps      +14.2 ps
+hold, extracted wires                  -21.9 ps      +8.0 ps
+cells resized (setup)                                118
+hold buffers                                         367
+slew repairs (placement estimates)     63 pins       47 buffers
+=====================================  ============  ============
+
+The global route had no overflow and the detailed route ended with no
+violation in 33 minutes at 8 threads (23.6 GB at its peak).
+
+7 Fifth ECO version
+===================
+
+The fifth version (``-slack_max 200 -endpoint_path_count 8
+-unique_paths_to_endpoint`` in the gate search of the fourth) ran on the
+database of run top-16 in the working build, not from a clean checkout.
+Its detailed route ended with no violation. Sign-off's timing and
+electrical checks then read:
+
+==========================  ====================  ====================
+Figure                      Fourth version        Fifth version
+==========================  ====================  ====================
+setup at SS                 -24.2 ps, 3 endpoints -21.8 ps, 31 endpoints
+total negative slack        46.9 ps               193.3 ps
+hold                        +7.3 ps               +6.6 ps
+slew, capacitance           met                   met
+==========================  ====================  ====================
+
+No path through a shared gate misses any more. The worst path now runs
+from ``u_ingress.begun[2]`` through 17 gates of the strip to
+``u_ingress.ended_q[11]``: each copy loads the begun register's own output
+net, whose wire the repairs count as none once the net has changed, so
+the paths that already shared that register slowed after routing. The
+next step is to time changed nets with an estimate of their wire: for
+example a second repair round on the extracted wires of a first global
+and detailed route, before the final one.

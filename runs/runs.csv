@@ -49,3 +49,8 @@ top-16,gmu,grt,-5.8,,,0,,
 top-16,gmu,route,,,,,0,
 top-16,gmu,signoff before ECO (stopped after timing and LVS),-44.5,,-10.5,,,
 top-16,gmu,eco failed three times (DRT-1231 on one flop's SE pin),,,,,,
+lane-10,gmu_lane,signoff (make signoff on 60c2447; same netlist and views as lane-9),27.3,,2.9,,0,7112
+top-17,gmu,eco v2 on top-16 (whole top routed again),-61.0,,,,0,
+top-17,gmu,eco v3 on top-16 (shared gates copied on failing paths),-29.1,,,,0,
+top-18,gmu,signoff (make signoff on 60c2447; eco v4),-24.2,,7.3,,0,6272
+top-19,gmu,eco v5 on top-16 (all 11 shared gates copied; working build),-21.8,-193.3,6.6,,0,

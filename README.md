@@ -13,92 +13,90 @@ keeps exactly k elements and sends them east in BF16. An 8-bit register ring
 on its own clock holds the configuration. The target is ASAP7 at 1.05 GHz
 (952 ps), 68 SRAM macros in all.
 
-![Routed partition gmu_lane, run lane-9](runs/pictures/gmu_lane_final.png)
+![Routed top gmu from its merged GDS, run top-18](runs/pictures/gmu_final.png)
 
-The picture shows the routed partition `gmu_lane` (run lane-9): the sixteen
-buffer macros in two rows of eight, the write bus and merge tree between
-them, and the output stage at the east end. The top as routed in run top-16 is `runs/pictures/gmu_final.png`: the ingress strip on the west edge, the four partitions in a column, and the east region with the result banks. Pictures are
-written by `make pictures` (`scripts/layout_picture.tcl`) from the final
-databases.
+The picture shows the routed top `gmu` of the `make signoff` run (run
+top-18), drawn from its merged GDS (`make pictures`, M2 to M7, grid and
+M1 left out): the ingress strip on the west edge, the four partitions
+`u_lane0` to `u_lane3` in a column with their sixteen buffer macros each
+(hatched), and the east region with the four result banks. The partition
+alone is `runs/pictures/gmu_lane_final.png`.
 
 ## Status
 
-The partition `gmu_lane` is **signed off**: `signoff run signoff/gmu_lane.toml`
-gives SIGNOFF PASS on the routed partition of run lane-9, built from the
-frozen RTL (commit 660d528; the one later change to a partition file is a
-comment, and its synthesis input is unchanged). Its figures stand in
-`runs/signoff.csv`.
+The partition `gmu_lane` is **signed off**. The top `gmu` is **not signed
+off**: it misses setup at SS by 24.2 ps in 3 endpoints and the static IR
+drop limit. Both stand in `signoff/pending` with their causes.
 
-The top `gmu` is **not signed off**. Run top-16 rebuilt it from the RTL of
-this session (the ingress's `in_ready` decision pipelined per lane, the one
-change after the freeze, `runs/rtl_freeze.rst`) over the views of run lane-9,
-with the ingress kept in the west strip, stock global routing with repair
-and the new power grid, and `make eco-top` repairs its last timing,
-slew and port-buffer misses on the routed database but does not yet
-route (see below). Sign-off's checks run on it before the ECO pass the netlist, crossing, gate-simulation and layout-versus-schematic checks and miss setup by 44.5 ps, hold by 10.5 ps and the IR drop limit. Each miss
-stands in `signoff/pending` with its figure and cause; the causes found
-after run top-10 and their fixes are in `runs/closure_gmu.rst`, and the
-sign-off of the top in `runs/signoff_gmu.rst`. Figures in this section are
-from runs lane-9 and top-16, whose top was built on commit 40c233a.
+One `make signoff` ran from a fresh clone with an empty HOME, both levels
+in order from synthesis, ECO included. It started on commit 7deef4d and
+built both levels to GDS in 2 h 56 min (8 threads; the top's detailed
+route was held for 19 minutes while another run routed on the same
+machine). Before its top-level check began, the open list and the
+recorded figures were brought to the run's own ECO result in the same
+checkout (commits 4a1edd4 and 60c2447, which change only
+`signoff/pending` and `runs/signoff.csv`), and `make signoff` was started
+again there: it rebuilt nothing and ran both sign-offs, then stopped on a
+fault of its own summary loop (fixed in commit 034d1be). The project's
+checks were then run by `make signoff SIGNOFF_STEPS=...` on 034d1be in
+the same checkout. The partition is run lane-10 and the top run top-18
+in `runs/runs.csv`; `runs/signoff_gmu.rst` holds the record.
 
-No `make signoff` was run from a clean checkout in this session: the levels
-were built and signed off stage by stage in one build folder (lane-9, then
-top-16 and its ECO). `make ci` passed on a fresh clone of commit 5897103
-with an empty HOME.
+| Level | `signoff` verdict | Misses |
+|---|---|---|
+| `gmu_lane` | SIGNOFF PASS (also with `--release`) | none |
+| `gmu` | SIGNOFF OPEN (27 checks passed; open: slack, IR) | setup -24.2 ps at SS (3 endpoints), IR drop 2.75% VDD and 2.07% VSS against 2.0% |
 
-**RTL freeze** is declared at commit 660d528. The measured outlines are
-403.92 x 60.48 um for the partition and 494.64 x 262.44 um for the die,
-within the area goals of 24,430 um2 and 141,210 um2.
+The partition's databases of this run are identical to those of run
+lane-9 (same netlist, same views), and the top's synthesis and flow up to
+its ECO repeat run top-16 exactly.
 
-The table gives each target against what was measured. Partition figures are
-sign-off's on run lane-9. Top figures are sign-off's on run top-16 before its
-ECO, whose run was stopped after its timing, electrical, IR, netlist and
-LVS checks.
+Main holds, beside the run's commits (branch `signoff-run`, merged),
+changes to the testbench, the reference model, the specifications, the
+hand-off scripts and the ingress's assertions that the run did not use.
+Synthesis ignores assertions, but the edit renumbers the canonical
+netlist, so a `make signoff` on main's head synthesizes the top again and
+its figures can differ from those below. The flow and constraint files
+that the run read are unchanged on main, apart from the shared view
+script, which writes the partition's views byte for byte as before.
 
-| Target | Specification | `gmu_lane` (lane-9) | `gmu` (top-16, before its ECO) | State |
+The table gives each target against what was measured.
+
+| Target | Specification | `gmu_lane` | `gmu` | State |
 |---|---|---|---|---|
 | Sustained input | 4 elements a cycle | 4.000 (test=workload) | 4.000 | met in simulation |
-| Setup at SS, func | slack >= 0 at 952 ps | +27.3 ps | -44.5 ps, 71 endpoints (before the ECO) | open at the top |
-| Hold, func | slack >= 0 | +2.9 ps at FF | -10.5 ps at SS, -3.2 ps at FF, 7 endpoints (before the ECO) | open at the top |
-| Slew | 320 ps | met | 7 pins over, worst 912 ps (before the ECO) | open at the top |
-| Setup at SS, shift | slack >= 0 at 10 ns | +6,572.9 ps | +7,465.3 ps | met |
+| Setup at SS, func | slack >= 0 at 952 ps | +27.3 ps | -24.2 ps, 3 endpoints | open at the top |
+| Hold, func, all corners | slack >= 0 | +2.9 ps | +7.3 ps | met |
+| Slew and capacitance | 320 ps | met | met | met |
+| Setup at SS, shift | slack >= 0 at 10 ns | met | met | met |
 | Static IR drop | 1.0% partition, 2.0% top | 0.68% | 2.75% VDD, 2.07% VSS | open at the top |
-| DRC, LVS | no class beyond a stock block's | 0, pass | LVS pass; DRC not run on top-16 | |
-| Cells, synthesis | limit 54,000 partition, 84,000 top | 50,844 | 42,289 | met |
-| Die area | goal 24,430 um2 partition, 141,210 um2 top | 24,429 um2 | 129,814 um2 | met |
-| SLVT share | at most 25% | 5.8% | 5.3% placed | met |
-| Partition utilization | 52% | 53.8% routed | | met (48 to 57% window) |
-| Channels | at most 12 um | | 4.32 um | met |
-| Scan chains | at most 500 flops | 17 of 454-455 | 15 of 439-440, one `ring_clk` chain of 248; `make scan-sim-top` passes on top-16 | met |
+| DRC, LVS | the kit's deck, extracted netlist | pass, pass | pass, pass | met |
+| Cells, synthesis | limit 54,000 partition, 84,000 top | 50,844 | 42,281 | met |
+| Die area | goal 24,430 um2 partition, 141,210 um2 top | 24,429 um2 | 129,813 um2 | met |
+| Power, workload | | 88.3 mW | 396.8 mW with the four partitions | |
 | Coverage | 90% of lines and branches | 100%, 97.2% | 99.8%, 97.9% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 86.7%, 80% | 86.7%, 90% (bench runs of this session) | met |
-| Power, workload | | 88.3 mW | not recorded for top-16 | |
-| Clock insertion and skew, SS | | 311 ps, 41 ps (sign-off) | top registers 401 ps mean, partition pins 173 ps against 167 ps wanted (flow) | |
+| Mutants | 85% of 30, 70% of 20 in control | met | met | met |
+| Scan chains | at most 500 flops | 17 of 454-455 | 15 of 439-440, one `ring_clk` chain of 248 | met |
 
 Open items, each also in `signoff/pending` or listed here:
 
-- The top's last setup, hold, slew and port-buffer misses of run top-16.
-  `make eco-top` repairs them on the routed database (setup to +13.4 ps with
-  an 8 ps margin and 367 hold buffers on its own extracted timing), but its
-  detailed route stopped on a histogram flop's scan-enable pin that had no
-  access point (DRT-1231) in each of three tries: after a free
-  legalization, with every neighbour of a changed cell rerouted, and with
-  every cell but the new and resized ones held in place. The cause is not
-  found, so the top has no routed database after an ECO.
+- Setup at the top: 3 endpoints miss by up to 24.2 ps at SS, from a
+  begun bit of the ingress through a gate that synthesis shares between
+  the ingress and `u_config` and that sits in the east region, so the
+  path crosses the die twice. The ECO copies such gates beside their
+  paths; the version in the run copied only those on failing paths, and
+  routing the whole top again moved a neighbouring path of the same
+  group from +6.1 ps to -24.2 ps. The fifth version copies all eleven
+  (`runs/closure_gmu.rst`, sections 6 and 7). Three attempts at this
+  miss are recorded: the ingress kept in its strip after global
+  placement, gate copies on failing paths, and gate copies on paths under
+  200 ps.
 - The top's static IR drop: 2.75% on VDD and 2.07% on VSS against 2.0%,
   down from 27.6% and 14.1% (`runs/closure_gmu.rst`, section 3, and
   `runs/pictures/gmu_ir_top16_VDD.png`). About 40% of each partition's
   current enters at the middle of its M6 pins in the partition's view.
-- Sign-off's mutant, DRC and levels checks were not run on the rebuilt top.
-- test=wrap_masked (`make bench-extra`) fails on the ingress's own at-begun
-  assertion when a peer stays disabled while the chunk number passes 1,024.
-  The outputs are correct.
-- `make flat-timing` (both netlists with their parasitics, lane-9 and
-  top-16 before its ECO) reads the same setup miss of -44.5 ps at SS and
-  hold -2.6 ps at SS in one endpoint. On the partition boundary it reads
-  hold +28.8 ps at SS and +9.6 ps at FF, so the rewritten views are
-  conservative there. `make scan-sim-top` passes on top-16.
-
+  Three changes to the grid were made; it is at the widest M8 and M9 and
+  the densest pitch that keeps the bump sites on straps.
 
 ## Requirements
 
@@ -111,7 +109,7 @@ is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: model tests, case check, testbench, coverage and mutants at both levels, partition through placement with its checks, early constraint runs |
+| `make ci` | the landing checks, in four groups side by side at pinned cores (14 in all): model tests and case check; testbench, coverage and mutants of each level; partition through placement with its checks and the early constraint runs |
 | `make final-lane`, `make abstract-lane` | the partition from synthesis to GDS, and its LEF and slow, typical and fast views |
 | `make final-top`, `make eco-top` | the top from synthesis to GDS over the partition's views; last repairs on the routed top and its GDS again |
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks below, with a summary in `build/signoff/summary.txt` |
@@ -119,7 +117,9 @@ is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 | `make fourstate`, `fourstate-fault` | four-state reset simulation in Icarus |
 | `make flat-timing` | both netlists and parasitics in one session, a mode and corner at a time |
 | `make check-targets-lane`, `-top`, `clock-report-lane`, `-top` | utilization, channels, SLVT share, chains and layers; insertion delay, skew, macro clock lead and hold buffers on macro inputs |
-| `make read-cycle` | worst buffer read-cycle slack of the routed partition |
+| `make read-cycle`, `read-cycle-fault` | worst buffer read-cycle slack of the routed partition at SS, TT and FF, and damaged copies that must be caught |
+| `make handoff`, `handoff-check`, `handoff-fault` | hand-off views of both levels into `build/handoff/` with a manifest, read back; damaged copies that must be caught |
+| `make pictures` | layout pictures: the partition from its database, the top from its merged GDS |
 | `make bench-extra` | testbench runs kept outside the sign-off list |
 | `make check-macros`, `make check-macros-fault` | every netlist and database uses released macros only; the withdrawn shape is caught |
 | `python3 model/gen_cases.py` | rewrites the testbench cases in `tests/cases/` from the reference model |
