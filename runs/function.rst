@@ -321,17 +321,39 @@ The re-arm after a core reset and the race of a commit with an armed
 injection were read from the RTL and have no testbench case. Nor has a word
 of a flit that was accepted before the commit was taken and written after
 the arming, because the testbench sends no flit from the ``COMMIT`` write
-until it has read the apply chunk. Mutants, coverage and gate simulation
-were not run after these changes.
+until it has read the apply chunk. Sign-off's bench, coverage and mutant
+checks at both levels passed after these changes (``signoff run
+--only lock,design,bench,coverage,mutants`` on commit f8b40ec); gate
+simulation was not run on them.
 
 9 Open
 ======
 
-The survivors that remain are listed in ``signoff/pending``. Several sit in
-FP32 adder terms whose effect is lost in the BF16 rounding of the output,
-or in one copy of a flag that the vote hides. No test was written for the
-egress slot shift bit, the ring request hold and the writer's
-reader-distance compare, which survived in the last runs.
+The mutant checks pass at both levels, but mutants survive. Those of the
+``make signoff`` run (commit 60c2447) are listed below, and no better test
+was written for them in this work. Several sit in FP32 adder terms whose
+effect is lost in the BF16 rounding of the output, or in one copy of a
+flag that the vote hides.
+
+=========  =====================  ==============================================
+Level      Survivor               Mutation
+=========  =====================  ==============================================
+gmu        2                      egress slot 3 ``present_q[0]`` stuck at 0 on shift
+gmu        3                      input stage arming condition inverted
+gmu        5                      ``u_config.land`` stuck at 0 in the inject lane select
+gmu        24                     bit 49 of the stored word's injection flip stuck at 0
+gmu        95 (control)           writer ``distance == 2`` inverted
+gmu        108 (control)          leaf ``decide_next`` stuck at 1
+gmu        110 (control)          leaf ``distance < 512`` inverted
+gmu_lane   5                      bit 11 of a constant in the output's value mux
+gmu_lane   12                     FP32 adder ``&mag[27:4]`` stuck at 0
+gmu_lane   15                     bit 4 of the leaf's ``begun - chunk`` inverted
+gmu_lane   23                     buffer ``leaf_word_q[9]`` stuck at 0
+gmu_lane   90 (control)           buffer ``bank_we_q`` reset value stuck at 1
+gmu_lane   98 (control)           input ``head.select == 0`` stuck at 0
+gmu_lane   104 (control)          buffer ``bank_we_q[1]`` stuck at 1
+gmu_lane   108 (control)          leaf ``chunk_done`` stuck at 0
+=========  =====================  ==============================================
 
 The following are open from the runs of sections 3 to 8.
 
