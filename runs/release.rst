@@ -41,6 +41,22 @@ Check                           Verdict
    signoff-lane           pass  SIGNOFF PASS gmu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    signoff-top            pass  SIGNOFF OPEN gmu (not signed off): 27 passed; open: ir, slack; not applicable: lock, frozen, antenna, rebuilt, faults
 
+   commit 034d1be74bbcc602192c6434fc1c670b4d7e9ce7
+   started 2026-12-26 04:43 UTC
+   scan-sim-lane          pass  
+   scan-sim-top           pass  
+   scan-sim-fault         pass  
+   fourstate              pass  
+   fourstate-fault        pass  
+   flat-timing            FAIL  
+   check-targets-lane     pass  
+   check-targets-top      pass  
+   check-targets-fault    pass  
+   clock-report-lane      pass  
+   clock-report-top       pass  
+   clock-report-fault     pass  
+   ended 2026-12-26 05:05 UTC
+
 3 Hand-off
 ==========
 

@@ -45,6 +45,22 @@ checks on 034d1be, are given below.
    signoff-lane           pass  SIGNOFF PASS gmu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    signoff-top            pass  SIGNOFF OPEN gmu (not signed off): 27 passed; open: ir, slack; not applicable: lock, frozen, antenna, rebuilt, faults
 
+   commit 034d1be74bbcc602192c6434fc1c670b4d7e9ce7
+   started 2026-12-26 04:43 UTC
+   scan-sim-lane          pass  
+   scan-sim-top           pass  
+   scan-sim-fault         pass  
+   fourstate              pass  
+   fourstate-fault        pass  
+   flat-timing            FAIL  
+   check-targets-lane     pass  
+   check-targets-top      pass  
+   check-targets-fault    pass  
+   clock-report-lane      pass  
+   clock-report-top       pass  
+   clock-report-fault     pass  
+   ended 2026-12-26 05:05 UTC
+
 2 Top figures
 =============
 
@@ -67,6 +83,12 @@ DRC, LVS                    pass, pass
 structure, equiv, rtl,      pass
 crossings, gate simulation
 ==========================  ===========================================  ==========
+
+``make flat-timing`` fails on the same setup miss only: -24.2 ps at SS in
+49 endpoints of the flat netlists. Hold is met in both modes at SS and FF
+(+2.9 ps at FF, inside the partition), with +45.5 ps at SS and +19.2 ps at
+FF on the partition boundary. Every other project check of the run
+passes.
 
 The setup miss is the group of gates that section 6 of
 ``runs/closure_gmu.rst`` describes: a begun bit gated by the core reset,

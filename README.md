@@ -69,7 +69,7 @@ The table gives each target against what was measured.
 | Target | Specification | `gmu_lane` | `gmu` | State |
 |---|---|---|---|---|
 | Sustained input | 4 elements a cycle | 4.000 (test=workload) | 4.000 | met in simulation |
-| Setup at SS, func | slack >= 0 at 952 ps | +27.3 ps | -24.2 ps, 3 endpoints | open at the top |
+| Setup at SS, func | slack >= 0 at 952 ps | +27.3 ps | -24.2 ps, 3 endpoints (49 in flat timing) | open at the top |
 | Hold, func, all corners | slack >= 0 | +2.9 ps | +7.3 ps | met |
 | Slew and capacitance | 320 ps | met | met | met |
 | Setup at SS, shift | slack >= 0 at 10 ns | met | met | met |
@@ -81,6 +81,12 @@ The table gives each target against what was measured.
 | Coverage | 90% of lines and branches | 100%, 97.2% | 99.8%, 97.9% | met |
 | Mutants | 85% of 30, 70% of 20 in control | met | met | met |
 | Scan chains | at most 500 flops | 17 of 454-455 | 15 of 439-440, one `ring_clk` chain of 248 | met |
+
+The project's own checks of the run pass (scan shift at both levels and
+its fault, four-state reset and its fault, targets, clock reports) except
+`make flat-timing`, which fails on the same setup miss: -24.2 ps at SS in
+49 endpoints of the flat netlists. Hold is met there in both modes at SS
+and FF, +19.2 ps at FF on the partition boundary.
 
 Open items, each also in `signoff/pending` or listed here:
 
