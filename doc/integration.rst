@@ -20,12 +20,14 @@ pipeline sits across a channel from its east edge. Sizes and the floorplan
 inside the block are derived in the Damietta-GMU design specification,
 section 9.
 
-The partition ``gmu_lane`` is routed and signed off (run lane-9). The top is
-routed (run top-16) but not signed off: before its ECO it misses setup by
-44.5 ps, hold by 10.5 ps and the top's share of the IR drop limit, and its
-ECO has no routed database yet. Every figure of the top in these notes comes
-from run top-16 and is marked (top-16). These figures are replaced when the
-top's final run is signed off.
+The partition ``gmu_lane`` is routed and signed off (run lane-9, repeated
+byte for byte by run lane-10 of the ``make signoff`` run). The top is
+routed and through its ECO (run top-18, the same run) but not signed off:
+it misses setup at SS by 24.2 ps in 3 endpoints and the top's share of the
+IR drop limit. Figures marked (top-16) were measured on run top-16 before
+its ECO, whose placement, pins and clock tree top-18 repeats. The ECO adds
+repair cells, so arrivals and the top's views can differ from them by a
+few picoseconds.
 
 2 Pins and budgets
 ==================
@@ -243,9 +245,9 @@ drops and the workload's power are given below.
 Figure                 ``gmu_lane`` (lane-9)              ``gmu`` (top-16)
 =====================  =================================  ==============================
 static IR drop         0.68%, limit 1.0%                  2.75% VDD, 2.07% VSS, limit
-                                                          2.0%, before the ECO
-workload power         88.3 mW, of it 66.5 mW in the      not measured
-                       16 buffer macros
+                                                          2.0% (top-18)
+workload power         88.3 mW, of it 66.5 mW in the      396.8 mW with the four
+                       16 buffer macros                   partitions (top-18)
 =====================  =================================  ==============================
 
 The specification counts 1.2 mW for each of the 64 ``fakeram7_128x64`` and
@@ -343,8 +345,8 @@ The views have these known limits:
   the top's late arcs stand up to 28.3 ps after the early arrival (top-16).
 * The ``clock_tree_path`` values of the top's views are not usable for
   balancing (section 3).
-* The top's views and GDS are of run top-16 before its ECO, which is not
-  signed off, and DRC was not run on top-16.
+* The top's views and GDS are of run top-18, which is not signed off. Its
+  DRC and LVS pass.
 
 12 Buffer read-cycle slack
 ==========================
@@ -381,8 +383,8 @@ abstract, and are estimates:
   macros have typical views only, used at every corner with 10% derate,
 * the macro power of section 9, from the same typical views,
 * the top's timing at the partition boundary, which the partition's views
-  give. ``make flat-timing`` on lane-9 and top-16 read the boundary's hold
-  at +28.8 ps at SS and +9.6 ps at FF, which shows the views to be
+  give. ``make flat-timing`` on lane-10 and top-18 read the boundary's hold
+  at +45.5 ps at SS and +19.2 ps at FF, which shows the views to be
   conservative there,
 * the top's IR drop, in which each partition's current enters through its
   abstract's supply pins,
