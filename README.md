@@ -60,9 +60,9 @@ its figures can differ from those below. The flow and constraint files
 that the run read are unchanged on main, apart from the shared view
 script, which writes the partition's views byte for byte as before.
 
-`make ci` runs its groups side by side and took 1,036 s and 1,053 s on
-two clean clones of commit 73312bb with the grouped targets, against
-1,773 s one group after another. It was not timed again on main's head.
+`make ci` runs its groups side by side. `.ci/run` passed in 942 s on a
+fresh clone of commit 9f1e1b7 with an empty HOME, against 1,773 s with
+the groups one after another on commit 73312bb.
 
 The table gives each target against what was measured.
 
