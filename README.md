@@ -96,7 +96,9 @@ Open items, each also in `signoff/pending` or listed here:
   path crosses the die twice. The ECO copies such gates beside their
   paths; the version in the run copied only those on failing paths, and
   routing the whole top again moved a neighbouring path of the same
-  group from +6.1 ps to -24.2 ps. The fifth version copies all eleven
+  group from +6.1 ps to -24.2 ps. A fifth version copied all eleven such
+  gates and reached -21.8 ps in 31 endpoints, since the copies load the
+  begun registers; it is recorded and not committed
   (`runs/closure_gmu.rst`, sections 6 and 7). Three attempts at this
   miss are recorded: the ingress kept in its strip after global
   placement, gate copies on failing paths, and gate copies on paths under
