@@ -114,6 +114,85 @@ while { [llength $work] } {
 }
 
 # ----------------------------------------------------------------------------
+# Shared gates
+# ----------------------------------------------------------------------------
+
+# A gate that a member drives and whose output feeds both members and the
+# east region is copied, and the copy takes the member sinks and joins them.
+# Synthesis shares the reset gating of a begun bit between the ingress and
+# the configuration unit. Left in the east, beside the configuration's
+# register and the reset synchronizer, it made two crossings of the die out
+# of a path inside the strip (run top-18, -24.2 ps at SS). The original
+# keeps the east region's sinks, which have a whole cycle for the crossing.
+set copies 0
+set work [dict keys $members]
+while { [llength $work] } {
+  set inst [lindex $work end]
+  set work [lrange $work 0 end-1]
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      set gate [$sink getInst]
+      if { [$sink isOutputSignal] || [dict exists $members $gate] || [fence_sequential $gate] } {
+        continue
+      }
+      set outputs {}
+      foreach pin [$gate getITerms] {
+        if { [$pin isOutputSignal] } {
+          lappend outputs $pin
+        }
+      }
+      if { [llength $outputs] != 1 || [[lindex $outputs 0] getNet] == "NULL" } {
+        continue
+      }
+      set net [[lindex $outputs 0] getNet]
+      if { [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] } {
+        continue
+      }
+      set inside {}
+      set outside 0
+      foreach load [$net getITerms] {
+        if { [$load isOutputSignal] } {
+          continue
+        }
+        if { [dict exists $members [$load getInst]] } {
+          lappend inside $load
+        } else {
+          incr outside
+        }
+      }
+      if { ![llength $inside] || !$outside } {
+        continue
+      }
+
+      set name [$gate getName]
+      set copy [odb::dbInst_create $block [$gate getMaster] ${name}_ingress]
+      set copy_net [odb::dbNet_create $block ${name}_ingress_net]
+      foreach pin [$gate getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if { [$pin isOutputSignal] } {
+          [$copy findITerm $pin_name] connect $copy_net
+        } elseif { [$pin getNet] != "NULL" } {
+          [$copy findITerm $pin_name] connect [$pin getNet]
+        }
+      }
+      foreach load $inside {
+        $load disconnect
+        $load connect $copy_net
+      }
+      $copy setLocation {*}[$gate getLocation]
+      $copy setPlacementStatus PLACED
+      dict set members $copy 1
+      lappend work $copy
+      incr copies
+    }
+  }
+}
+utl::info FLW 951 "ingress: $copies gates shared with the east region copied for the strip"
+
+# ----------------------------------------------------------------------------
 # Move
 # ----------------------------------------------------------------------------
 
