@@ -257,3 +257,74 @@ the paths that already shared that register slowed after routing. The
 next step is to time changed nets with an estimate of their wire: for
 example a second repair round on the extracted wires of a first global
 and detailed route, before the final one.
+
+8 Shared gates copied at placement
+==================================
+
+The ECO copies of sections 6 and 7 came too late: each was placed and timed
+after routing, beside repeaters that the flow had already built for the
+original gate. The copies are now made where the cause arises. After
+global placement, ``flow/gmu/fence.tcl`` gathers the ingress's registers
+and the gates that only they drive or read, and moves them into the west
+strip. A gate that a member drives and whose output feeds both members and
+the east region used to stay in the east. It is now copied, the copy takes
+the member sinks and moves into the strip with them, and the original keeps
+the east region's sinks, whose paths have a whole cycle for the crossing.
+Resizing, buffering and timing repair then see the copy with the wires of
+its real place.
+
+On the database of run top-18 (the same netlist and floorplan), the rule
+copies 18 gates. The top was placed, clocked and globally routed again in
+a working build:
+
+=====================================  ============  ============
+Global route, SS                       top-18        With copies
+=====================================  ============  ============
+setup before repair                    -82.0 ps      -60.7 ps
+setup after repair (5 ps margin)       -5.8 ps       +5.1 ps
+endpoints failing after repair         2             0
+hold after repair (8 ps margin)        +8.0 ps       +8.0 ps
+overflow                               none          none
+=====================================  ============  ============
+
+The ``make signoff`` run of commit fa12d74 builds both levels with this
+rule. Its result is given in the sign-off record.
+
+9 Static IR drop with partition current along the rails
+=======================================================
+
+Sign-off's IR solve feeds a hardened block's current into the centre of
+each of its supply pin shapes. A partition's VDD pin is eleven M6 rails,
+each 404 um long, plus short stubs at both ends, so all of its 88.3 mW
+enters the top's grid at the middle and at the two ends of each rail. The
+worst node of run top-18 was that middle point of ``u_lane0``, 18 um from
+the nearest VDD bump column. In the partition, the current reaches its
+rails all along their length, from cells and SRAMs spread over the whole
+partition, and the top's M7 straps take it from the rails every 2.7 um.
+
+``make ir-spread`` (``scripts/ir_spread.py`` and ``scripts/ir_spread.tcl``)
+solves the top's grid in OpenROAD with the same database, instance powers
+(the top's power run, the SRAM power of the specification and each
+partition at its own run's power), bump sites and layer resistances. It
+runs twice for each net: once with the pin shapes as they are, which must
+repeat sign-off's figure, and once with a terminal on each rail under each
+of the 149 M7 straps of that net that cross a partition, so that the
+current enters along the rails. The terminals are pieces of the rails, and
+no metal is added. On the database of run top-18:
+
+============  ==========================  ==========================
+Net           Current at pin centres      Current along the rails
+============  ==========================  ==========================
+VDD           2.75% (19.27 mV), u_lane0   1.37% (9.59 mV)
+VSS           2.07% (14.51 mV), u_lane3   0.78% (5.48 mV)
+============  ==========================  ==========================
+
+The first column equals sign-off's figures. With the current along the
+rails, the worst node is a clock buffer of the east region, and the drop
+is under the top's 2.0% share on both nets. With the partition's own
+0.68% (run lane-10), the sum is 2.05% on VDD against the 3% per rail.
+The own check spreads the current evenly over the straps, whereas the
+partition's SRAMs draw about three quarters of its power in eight
+columns. ``make ir-spread-fault`` runs the same check at three times the
+power and must fail (4.11% on VDD). The sign-off item stays open, with its
+reason starting 'tool:'.
