@@ -357,6 +357,69 @@ def case_disarm():
     return case
 
 
+def stream_lists(rng, chunk, counts):
+    return [random_lane(rng, lane, 1024, count, chunk << 12) for lane, count in enumerate(counts)]
+
+
+def case_inject_burst():
+    """Injections on a peer that streams alone, so that the matching words
+    follow each other in consecutive cycles and only the first may be hit."""
+    rng = random.Random(2525)
+    case = Case('inject_burst', 1024, 10, 0x04)
+    case.send_chunk({2: stream_lists(rng, 0, (12, 12, 12, 12))})
+
+    case.comment('kind 0 on peer 2 in lane 3, a lane 3 word in every flit')
+    case.pause(64)
+    case.commit(1024, 10, 0x04, 0x80 | 0 << 2 | 3, 2)
+    case.send_chunk({2: stream_lists(rng, 1, (3, 5, 9, 40))})
+
+    case.comment('kind 2 on peer 2 in lane 3, one-flit chunks that each end lane 3')
+    case.pause(64)
+    case.commit(1024, 10, 0x04, 0x80 | 2 << 2 | 3, 2)
+    for chunk in range(2, 10):
+        case.send_chunk({2: stream_lists(rng, chunk, (1, 0, 1, 1))})
+
+    case.commit(1024, 10, 0x04)
+    case.send_chunk({2: stream_lists(rng, 10, (12, 12, 12, 12))})
+    return case
+
+
+def case_inject_move():
+    """An injection in lane 1 committed after one in lane 3 was made. The
+    testbench commits it while peer 3 streams lane 3 words, which it must
+    not touch, and the first lane 1 word after the stream is hit."""
+    rng = random.Random(2626)
+    case = Case('inject_move', 1024, 10, 0x08)
+    case.send_chunk({3: stream_lists(rng, 0, (6, 6, 6, 6))})
+
+    case.comment('kind 0 on peer 3 in lane 3')
+    case.pause(64)
+    case.commit(1024, 10, 0x08, 0x80 | 0 << 2 | 3, 3)
+    case.send_chunk({3: stream_lists(rng, 1, (6, 6, 6, 6))})
+
+    case.comment('kind 0 on peer 3 in lane 1, committed during the lane 3 stream')
+    case.pause(64)
+    case.commit(1024, 10, 0x08, 0x80 | 0 << 2 | 1, 3)
+    for chunk in range(2, 6):
+        case.send_chunk({3: stream_lists(rng, chunk, (0, 0, 0, 200))})
+    case.send_chunk({3: stream_lists(rng, 6, (6, 20, 6, 6))})
+    return case
+
+
+def case_rearm():
+    """A parity injection armed before chunk 0. The testbench plays the
+    case, resets the core alone and plays it again without a commit, and
+    the configuration that the ring sends again must hit the same word."""
+    rng = random.Random(2727)
+    case = Case('rearm', 1024, 8, 0xFF)
+    case.commit(1024, 8, 0xFF, 0x80 | 0 << 2 | 1, 4)
+    lists = parity_lists(rng, 0)
+    isolate(lists, 4, 1, 1, gradient(rng))
+    case.send_chunk(lists)
+    case.send_chunk(parity_lists(rng, 1))
+    return case
+
+
 def case_kchange():
     rng = random.Random(808)
     case = Case('kchange', 255, 10, 0xFF)
@@ -511,6 +574,41 @@ def case_mask():
             lists = [random_lane(rng, lane, 1024, count, chunk << 12)
                      for lane, count in enumerate(counts)]
             case.send_chunk({peer: lists})
+    return case
+
+
+def handover_lists(rng, chunk, peers, count):
+    return {peer: [random_lane(rng, lane, 1024, count, chunk << 12) for lane in range(LANES)]
+            for peer in peers}
+
+
+def case_handover():
+    """Peer mask changes whose next chunk is already waiting at the leaf.
+    Every peer is half-way through the chunk before the apply chunk when
+    the commit lands, and sends the rest of it interleaved with the apply
+    chunk, so each leaf decides the apply chunk in the cycle that ends the
+    one before. Peers 1 and 6 leave and join in both directions."""
+    rng = random.Random(2424)
+    case = Case('handover', 1024, 10, 0xBF)
+    case.send_chunk(handover_lists(rng, 0, [0, 1, 2, 3, 4, 5, 7], 8))
+
+    chunk = 1
+    for mask_before, mask_after in ((0xBF, 0xFD), (0xFD, 0xBF)):
+        before = [peer for peer in range(PEERS) if mask_before >> peer & 1]
+        after = [peer for peer in range(PEERS) if mask_after >> peer & 1]
+        flits = {peer: peer_flits(peer, lists)
+                 for peer, lists in handover_lists(rng, chunk, before, 40).items()}
+        case.send({peer: sequence[:len(sequence) // 2] for peer, sequence in flits.items()})
+
+        case.comment(f'mask {mask_after:02x} from the next chunk, with every peer in mid-chunk')
+        assert case.commit(1024, 10, mask_after) == chunk + 1
+        rest = {peer: sequence[len(sequence) // 2:] for peer, sequence in flits.items()}
+        for peer, lists in handover_lists(rng, chunk + 1, after, 24).items():
+            rest[peer] = rest.get(peer, []) + peer_flits(peer, lists)
+        case.send(rest)
+        chunk += 2
+
+    case.send_chunk(handover_lists(rng, chunk, [0, 1, 2, 3, 4, 5, 7], 8))
     return case
 
 
@@ -761,6 +859,10 @@ CASE_BUILDERS = [
     case_wrap_masked,
     case_disarm,
     case_inject_owed,
+    case_handover,
+    case_inject_burst,
+    case_inject_move,
+    case_rearm,
 ]
 
 

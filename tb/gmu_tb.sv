@@ -1136,17 +1136,20 @@ module gmu_tb;
   // Plays the stimulus from line first_line on, the flits of chunks below
   // chunk_limit only. Returns early once stop_at flits are accepted.
   int drive_argument[3];
+  int drive_end = -1;
   bit drive_stopped;
   bit drive_busy = 1'b0;
 
+  // With drive_end set, the lines from drive_end on are left out.
   task automatic drive_case_body();
     int first_line  = drive_argument[0];
     int chunk_limit = drive_argument[1];
     int stop_at     = drive_argument[2];
+    int end_line    = drive_end >= 0 ? drive_end : stim.size();
     bit stopped     = 1'b0;
     drive_stopped = 1'b0;
-    for (int i = first_line; i <= stim.size(); i++) begin
-      if (i < stim.size() && stim[i].kind == "F") begin
+    for (int i = first_line; i <= end_line; i++) begin
+      if (i < end_line && stim[i].kind == "F") begin
         if (chunk_limit < 0 || stim[i].chunk < chunk_limit)
           queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
         continue;
@@ -1154,7 +1157,7 @@ module gmu_tb;
 
       wait_input(stop_at, stopped);
       drive_stopped = stopped;
-      if (stopped || i == stim.size())
+      if (stopped || i == end_line)
         return;
 
       if (stim[i].kind == "C") begin
@@ -1489,6 +1492,77 @@ module gmu_tb;
 
     run_case("wrap");
     run_case("wrap_masked");
+    run_hold();
+  endtask
+
+  // One peer sends chunk 0 with 200 elements a lane, and the output is
+  // held once the reader has passed word 60 of it. Chunks 1 and 2 follow,
+  // chunk 2 with 100 elements a lane, all below the reader's word in the
+  // bank half that chunk 0 still fills, so every lane writes all of chunk 2
+  // while the output is held. Chunk 3 then waits for the reader, and only
+  // its own words stand in the buffers, so at least 240 of its flits are
+  // taken before in_peer_ready falls.
+  bit hold_watch     = 1'b0;
+  int hold_fall_flit = -1;
+  int hold_accepted  = 0;
+
+  always @(posedge clk) begin
+    if (hold_watch && in_valid && in_ready === 1'b1 && offered.chunk == 3)
+      hold_accepted++;
+    if (hold_watch && hold_fall_flit < 0 && in_peer_ready[0] === 1'b0)
+      hold_fall_flit = hold_accepted;
+  end
+
+  task automatic run_hold();
+    bit     stopped;
+    int     length[4];
+    int     lists[4] = '{200, 8, 100, 256};
+    longint start;
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 8'h01, default: 0, flit: '0});
+    for (int chunk = 0; chunk < 4; chunk++) begin
+      length = '{lists[chunk], lists[chunk], lists[chunk], lists[chunk]};
+      build_chunk(0, chunk, length);
+    end
+    start_case("hold", 1'b1);
+    expect_all_sent(0, 4);
+
+    queue_chunk(0);
+    start = cycle;
+    while (compared_case < 121) begin
+      @(posedge clk);
+      #0.3;
+      if (cycle - start > 20000)
+        fail("hold: chunk 0 does not leave the output");
+    end
+    hold_output = 1'b1;
+
+    hold_accepted = 0;
+    hold_fall_flit = -1;
+    hold_watch = 1'b1;
+    queue_chunk(1);
+    queue_chunk(2);
+    queue_chunk(3);
+    start = cycle;
+    while (cycle - start < 1000 && queued_count != 0) begin
+      @(posedge clk);
+      #0.3;
+    end
+    hold_watch = 1'b0;
+    if (hold_fall_flit < 0)
+      $display("hold: in_peer_ready[0] stayed high through the %0d flits of chunk 3", hold_accepted);
+    else
+      $display("hold: in_peer_ready[0] fell after %0d flits of chunk 3", hold_fall_flit);
+    if (hold_fall_flit >= 0 && hold_fall_flit < 240)
+      fail($sformatf("hold: in_peer_ready[0] fell after %0d flits of chunk 3, chunk 2 was not written below the reader",
+                     hold_fall_flit));
+
+    hold_output = 1'b0;
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "hold");
   endtask
 
   task automatic run_lead();
@@ -1630,6 +1704,216 @@ module gmu_tb;
     ring_write(REG_STATUS, 8'hFF);
     ring_tick(12);
     check_status(8'h00, 16'h0000, "after clearing PARITY and STATUS");
+
+    run_case("inject_burst");
+    run_inject_move();
+    run_rearm();
+    run_inject_race();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Injection across a commit and a core reset
+  // -------------------------------------------------------------------------
+
+  task automatic wait_inject_done(input string where);
+    logic [7:0] value;
+    for (int poll = 0; poll < 16; poll++) begin
+      ring_read(REG_STATUS, value);
+      if (value[5] === 1'b1)
+        return;
+    end
+    fail($sformatf("%s: inject_done is not set (STATUS %02h)", where, value));
+  endtask
+
+  function automatic int commit_line(input int number);
+    int seen = 0;
+    foreach (stim[i])
+      if (stim[i].kind == "C") begin
+        if (seen == number)
+          return i;
+        seen++;
+      end
+    fail($sformatf("%s has no commit %0d", case_name, number));
+    return -1;
+  endfunction
+
+  // The lane 3 injection is made in chunk 1. The lane 1 one is then
+  // committed while peer 3 streams lane 3 words in chunks 2 to 5, and the
+  // lane that held the injection before must not take it. The commit is
+  // not tied to a flit, so its apply chunk is only bounded.
+  task automatic run_inject_move();
+    bit         stopped;
+    int         second;
+    int         apply;
+    logic [7:0] commit_value;
+
+    start_case("inject_move");
+    second = commit_line(1);
+    drive_end = second;
+    drive_case(1, -1, -1, stopped);
+    drive_end = -1;
+    wait_inject_done("inject_move, lane 3 injection");
+
+    foreach (stim[i])
+      if (i > second && stim[i].kind == "F" && stim[i].chunk >= 2 && stim[i].chunk < 6)
+        queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
+    wait_input(accepted_total + 64, stopped);
+    commit_config(stim[second].k, stim[second].chunk_log2, stim[second].mask,
+                  stim[second].inject, stim[second].inject_peer, apply, commit_value);
+    if (commit_value[1] !== 1'b0)
+      fail($sformatf("inject_move: commit during the stream refused (COMMIT %02h)", commit_value));
+    if (queued_count == 0)
+      fail("inject_move: the lane 3 stream ended before the commit landed");
+    if (apply < 3 || apply > 6)
+      fail($sformatf("inject_move: commit during chunks 2 to 5 applies at chunk %0d", apply));
+    wait_input(-1, stopped);
+
+    queue_chunk(6);
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(expect_status, expect_parity, "inject_move");
+    $display("inject_move: lane 1 injection committed in the lane 3 stream, apply chunk %0d", apply);
+  endtask
+
+  // Expected flits of one chunk under k = 1024, as expect_all_sent builds
+  // them, with the first element of the given peer and lane lost to parity
+  // where hit is set. The lists share no index and the dropped element is
+  // never its list's last.
+  function automatic void expect_chunk_without(input int chunk, input int peer[2], input int lane_hit[2],
+                                               input bit hit[2], ref logic [255:0] flits[$]);
+    logic [47:0] lane_list[4][$];
+    bit          dropped[2] = '{1'b0, 1'b0};
+    int          positions = 1;
+
+    foreach (stim[i])
+      if (stim[i].kind == "F" && stim[i].chunk == chunk)
+        for (int lane = 0; lane < 4; lane++)
+          if (stim[i].flit[64*lane+48]) begin
+            bit keep = 1'b1;
+            for (int n = 0; n < 2; n++)
+              if (hit[n] && !dropped[n] && stim[i].peer == peer[n] && lane == lane_hit[n]) begin
+                dropped[n] = 1'b1;
+                keep = 1'b0;
+              end
+            if (keep)
+              lane_list[lane].push_back(stim[i].flit[64*lane +: 48]);
+          end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_list[lane].sort();
+      if (lane_list[lane].size() > positions)
+        positions = lane_list[lane].size();
+    end
+    for (int j = 0; j < positions; j++) begin
+      logic [255:0] flit = '0;
+      flit[255:252] = chunk[3:0];
+      for (int lane = 0; lane < 4; lane++) begin
+        int length = lane_list[lane].size();
+        if (length == 0 && j == 0) begin
+          flit[64*lane+49] = 1'b1;
+        end else if (j < length) begin
+          flit[64*lane +: 48]   = lane_list[lane][j];
+          flit[64*lane+48]      = 1'b1;
+          flit[64*lane+49]      = j == length - 1;
+        end
+      end
+      flits.push_back(flit);
+    end
+  endfunction
+
+  // A commit of a new injection while one of kind 0 is armed races it, and
+  // which of the two is made, if any, is not defined. Both targets get
+  // words in chunk 1, and the output and status must match one of the
+  // four outcomes with nothing else lost. A commit without injection then
+  // disarms whatever is left, and chunk 2 passes untouched.
+  task automatic run_inject_race();
+    int           peer[2] = '{2, 5};
+    int           lane_hit[2] = '{1, 3};
+    int           length[4];
+    int           apply;
+    int           outcome = -1;
+    bit           stopped;
+    logic [7:0]   commit_value;
+    logic [255:0] flits[$];
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 8'hFF, default: 0, flit: '0});
+    for (int chunk = 0; chunk < 3; chunk++)
+      for (int p = 0; p < PEERS; p++) begin
+        for (int lane = 0; lane < 4; lane++)
+          length[lane] = $urandom_range(12, 4);
+        build_chunk(p, chunk, length);
+      end
+    start_case("inject_race", 1'b1);
+    expect_all_sent(0, 1);
+    queue_chunk(0);
+    wait_input(-1, stopped);
+    drain_outputs();
+
+    commit_expect(1024, 10, 8'hFF, 8'h80 | lane_hit[0], peer[0], 1);
+    commit_config(1024, 10, 8'hFF, 8'h80 | lane_hit[1], peer[1], apply, commit_value);
+    if (commit_value !== 8'h00 || apply != 1)
+      fail($sformatf("inject_race: racing commit reads COMMIT %02h and APPLY %0d, expected 00 and 1",
+                     commit_value, apply));
+
+    hold_unexpected = 1'b1;
+    queue_chunk(1);
+    wait_input(-1, stopped);
+    repeat (400) @(posedge clk);
+    #0.3;
+    for (int n = 0; n < 4 && outcome < 0; n++) begin
+      bit hit[2] = '{n[0], n[1]};
+      flits.delete();
+      expect_chunk_without(1, peer, lane_hit, hit, flits);
+      if (flits.size() == received.size()) begin
+        bit same = 1'b1;
+        foreach (flits[j])
+          if (flits[j] !== received[j])
+            same = 1'b0;
+        if (same)
+          outcome = n;
+      end
+    end
+    if (outcome < 0)
+      fail($sformatf("inject_race: the %0d output flits of chunk 1 match no outcome of the race", received.size()));
+    compared_total += received.size();
+    received.delete();
+    received_cycle.delete();
+    hold_unexpected = 1'b0;
+    check_status(outcome == 0 ? 8'h00 : 8'h20,
+                 (outcome[0] ? 16'(1 << peer[0]) : 16'h0000) | (outcome[1] ? 16'(1 << peer[1]) : 16'h0000),
+                 "inject_race");
+    $display("inject_race: the race hit the old target %0d and the new target %0d times", outcome[0], outcome[1]);
+
+    commit_expect(1024, 10, 8'hFF, 0, 0, 2);
+    expect_all_sent(2, 3);
+    queue_chunk(2);
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(outcome == 0 ? 8'h00 : 8'h20,
+                 (outcome[0] ? 16'(1 << peer[0]) : 16'h0000) | (outcome[1] ? 16'(1 << peer[1]) : 16'h0000),
+                 "inject_race after the disarming commit");
+  endtask
+
+  // The case arms its injection before chunk 0. After a core reset alone
+  // the ring sends that configuration again, so the same flits hit the
+  // same word, although the injection had been made.
+  task automatic run_rearm();
+    bit stopped;
+    int first_flit = -1;
+
+    run_case("rearm");
+    foreach (stim[i])
+      if (stim[i].kind == "F" && first_flit < 0)
+        first_flit = i;
+    pulse_reset(1'b1, 1'b0, 1'b0, '{default: 0, flit: '0});
+    wait_in_ready("the core reset of the rearm case");
+    clear_accepted();
+    expect_from_case(0, 1024);
+    send_enable = 1'b1;
+    drive_case(first_flit, -1, -1, stopped);
+    drain_outputs();
+    check_status(expect_status, expect_parity, "rearm after a core reset");
   endtask
 
   // Exact k in a crowded bin, then adds at every node and the flag vote of
@@ -1654,6 +1938,7 @@ module gmu_tb;
     run_case("skew");
     run_case("errors");
     run_case("overflow");
+    run_case("handover");
   endtask
 
   // -------------------------------------------------------------------------
