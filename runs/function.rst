@@ -18,25 +18,21 @@ beside the twelve are played by ``make bench-extra``, which neither
 1 Results
 =========
 
-The results of the last runs are listed below. The bench and coverage
-figures of the top come from ``signoff run signoff/gmu.toml --only
-lock,design,bench`` and ``--only coverage`` on the checkout that holds the
-changes of sections 3 to 6, and the partition's bench figure from ``signoff
-run signoff/gmu_lane.toml --only lock,design,bench`` on the same checkout.
-The mutant figures are from the earlier runs of ``make ci`` and were not
-repeated after these changes. Coverage and mutants of the partition were
-not repeated either.
+The results of the last runs are listed below. They were taken on the
+sources of commit 88da112, which adds the phases of section 9: ``signoff
+run signoff/NAME.toml --only lock,design,bench,coverage`` and ``--only
+lock,design,bench,mutants`` for each level. Gate simulation of these
+sources is reported in the sign-off record.
 
 =====================================  ===================  ===================
 Figure                                 ``gmu``              ``gmu_lane``
 =====================================  ===================  ===================
 bench runs passed                      12 of 12             12 of 12
-RTL simulation, all runs               16.7 s               20.6 s
 input elements a cycle (workload)      4.000                4.000
-lines covered                          99.8%                not repeated
-branches covered                       97.9%                not repeated
-mutants caught, all modules            77 to 80% of 30      83.3% of 30
-mutants caught, control logic          at least 70% of 20   at least 70% of 20
+lines covered                          99.8%                100%
+branches covered                       97.9%                97.2%
+mutants caught, all modules            28 of 30 (93.3%)     26 of 30 (86.7%)
+mutants caught, control logic          18 of 20 (90%)       17 of 20 (85%)
 =====================================  ===================  ===================
 
 The runs of ``make bench-extra`` on the checkout that holds the changes of
