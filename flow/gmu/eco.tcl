@@ -344,8 +344,11 @@ global_connect
 # ----------------------------------------------------------------------------
 
 # A net that these repairs make or change counts with no wire, so they are
-# held to resizing where they can and to short hold buffers
-repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
+# held to resizing where they can and to short hold buffers. Buffer removal
+# is left out: it estimates the new net from global routing, which this
+# session has not run, and crashed there (signal 11 in
+# GlobalRouter::getPinGridPositions).
+repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 8 -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
