@@ -343,11 +343,26 @@ global_connect
 # Setup and hold, on the extracted wires
 # ----------------------------------------------------------------------------
 
+# The whole top is routed again below, so its wires go now. On a routed
+# database repair_timing times changed nets by incremental global routing,
+# which crashed here twice (signal 11 in GlobalRouter::getPinGridPositions
+# and in GlobalRouter::addDirtyNet). The extracted parasitics stay.
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+
 # A net that these repairs make or change counts with no wire, so they are
 # held to resizing where they can and to short hold buffers. Buffer removal
-# is left out: it estimates the new net from global routing, which this
-# session has not run, and crashed there (signal 11 in
-# GlobalRouter::getPinGridPositions).
+# is left out, since it estimated its new net by the global router and
+# crashed there as well.
 repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 8 -verbose
 report_worst_slack -max -digits 1
@@ -401,17 +416,6 @@ foreach inst [$block getInsts] {
 # and then in detail.
 source $::env(GMU_FLOW)/gmu/route_layers.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
 utl::info FLW 961 "eco: $moved cells new, resized or moved, $destroyed nets routed again"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_groute.odb
 
