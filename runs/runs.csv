@@ -54,3 +54,7 @@ top-17,gmu,eco v2 on top-16 (whole top routed again),-61.0,,,,0,
 top-17,gmu,eco v3 on top-16 (shared gates copied on failing paths),-29.1,,,,0,
 top-18,gmu,signoff (make signoff on 60c2447; eco v4),-24.2,,7.3,,0,6272
 top-19,gmu,eco v5 on top-16 (all 11 shared gates copied; working build),-21.8,-193.3,6.6,,0,
+top-20,gmu,grt (top-18 netlist; shared gates copied at placement; working build),5.1,,8.0,0,,
+top-20,gmu,route (before eco; extracted wires),-15.5,,-13.2,,,
+top-21,gmu,grt (make signoff on fa12d74),5.8,,8.0,0,,
+top-21,gmu,route (before eco; extracted wires),-20.3,,-6.7,,,
