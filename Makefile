@@ -279,6 +279,20 @@ endef
 $(eval $(call level_rules,$(LANE),lane,))
 $(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib $(LANE_VIEWS)/$(LANE)_fast.lib $(LANE_VIEWS)/$(LANE)_slow_insertion.txt))
 
+# Last setup misses of the routed top, by threshold swaps that change no
+# wire (flow/gmu/trim.tcl), then the finishing report and the GDS again
+.PHONY: trim-top
+trim-top: $(BUILD)/$(TOP)/trim.odb
+
+$(BUILD)/$(TOP)/stamps/trim.sum: $(BUILD)/$(TOP)/eco.odb FORCE
+	$(call content_sum,$(BUILD)/$(TOP)/eco.odb flow/$(TOP)/trim.tcl flow/$(TOP)/config.mk flow/$(TOP)/clock_route.mk,$(SETTINGS))
+
+$(BUILD)/$(TOP)/trim.odb: $(BUILD)/$(TOP)/stamps/trim.sum
+	cp $(BUILD)/$(TOP)/eco.odb $(call results_of,$(TOP))/6_trim_in.odb
+	$(call orfs_of,$(TOP),clock_route.mk) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/trim.tcl RUN_LOG_NAME_STEM=6_trim
+	$(call orfs_of,$(TOP),clock_route.mk) do-6_report do-gds
+	cp $(call results_of,$(TOP))/6_final.odb $@
+
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
@@ -420,7 +434,7 @@ pictures: $(PICTURE_LANE_ODB) $(PICTURE_TOP_GDS)
 	$(PYTHON) scripts/gds_picture.py --gds $(PICTURE_TOP_GDS) --png $(PICTURE_DIR)/gmu_final.png \
 	  --width 2000 --lef $(PICTURE_LEFS)
 
-$(call results_of,$(TOP))/6_final.gds: $(BUILD)/$(TOP)/eco.odb
+$(call results_of,$(TOP))/6_final.gds: $(BUILD)/$(TOP)/trim.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -440,10 +454,10 @@ SIGNOFF_STEPS ?= signoff-lane signoff-top $(OWN_CHECKS)
 signoff-lane: $(BUILD)/$(LANE)/final.odb
 	$(SIGNOFF) run signoff/gmu_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu_lane
 
-signoff-top: $(BUILD)/$(TOP)/eco.odb
+signoff-top: $(BUILD)/$(TOP)/trim.odb
 	$(SIGNOFF) run signoff/gmu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu
 
-signoff: $(BUILD)/$(TOP)/eco.odb
+signoff: $(BUILD)/$(TOP)/trim.odb
 	@mkdir -p $(BUILD)/signoff
 	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with uncommitted changes)')"; \
 	   date -u '+started %Y-%m-%d %H:%M UTC'; } | tee $(BUILD)/signoff/summary.txt
