@@ -4,7 +4,7 @@
 
 # The ECO times its repairs before the top is routed again, so a path can
 # end a picosecond or two short on the new wires. Each gate on a path with
-# under 5 ps of setup slack at the slow corner takes its SLVT twin, which
+# under 15 ps of setup slack at the slow corner takes its SLVT twin, which
 # has the same footprint and pins, so no wire changes and only the GDS is
 # written again. Hold at the fast corner is read after the swaps, and all
 # of them are undone if it falls below 2 ps.
@@ -34,8 +34,10 @@ utl::info FLW 970 [format "trim: setup %.1f ps, hold %.1f ps before" $setup_befo
 # Gates on the paths
 # ----------------------------------------------------------------------------
 
-# The SDC's time unit is the ps
-set margin     5.0
+# The SDC's time unit is the ps. The flow's extraction put the clock of
+# the register that the port budgets follow 8.4 ps earlier than sign-off's
+# (out_ready on the make signoff run's top), hence the 15 ps.
+set margin     15.0
 set hold_floor 2.0
 set swaps [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 \
