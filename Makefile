@@ -285,11 +285,13 @@ $(eval $(call level_rules,$(TOP),top,$(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(L
 trim-top: $(BUILD)/$(TOP)/trim.odb
 
 $(BUILD)/$(TOP)/stamps/trim.sum: $(BUILD)/$(TOP)/eco.odb FORCE
-	$(call content_sum,$(BUILD)/$(TOP)/eco.odb flow/$(TOP)/trim.tcl flow/$(TOP)/config.mk flow/$(TOP)/clock_route.mk,$(SETTINGS))
+	$(call content_sum,$(BUILD)/$(TOP)/eco.odb flow/$(TOP)/trim.tcl flow/$(TOP)/trim_apply.tcl flow/$(TOP)/config.mk \
+	  flow/$(TOP)/clock_route.mk,$(SETTINGS))
 
 $(BUILD)/$(TOP)/trim.odb: $(BUILD)/$(TOP)/stamps/trim.sum
 	cp $(BUILD)/$(TOP)/eco.odb $(call results_of,$(TOP))/6_trim_in.odb
 	$(call orfs_of,$(TOP),clock_route.mk) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/trim.tcl RUN_LOG_NAME_STEM=6_trim
+	$(call orfs_of,$(TOP),clock_route.mk) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/trim_apply.tcl RUN_LOG_NAME_STEM=6_trim_apply
 	$(call orfs_of,$(TOP),clock_route.mk) do-6_report do-gds
 	cp $(call results_of,$(TOP))/6_final.odb $@
 

@@ -7,7 +7,9 @@
 # under 15 ps of setup slack at the slow corner takes its SLVT twin, which
 # has the same footprint and pins, so no wire changes and only the GDS is
 # written again. Hold at the fast corner is read after the swaps, and all
-# of them are undone if it falls below 2 ps.
+# of them are undone if it falls below 2 ps. The swaps are written to a list
+# that trim_apply.tcl makes on the database, since extract_parasitics drops
+# the router's patches from the database held in this session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_trim_in.odb 5_1_grt.sdc
@@ -82,14 +84,15 @@ if { $hold_after < min($hold_before, $hold_floor) } {
     [$block findInst $name] swapMaster [$db findMaster [lindex $masters 0]]
   }
   utl::warn FLW 971 [format "trim: hold fell to %.1f ps, so the %d swaps were undone" $hold_after [dict size $swaps]]
+  set swaps [dict create]
   set setup_after [trim_worst max]
   set hold_after [trim_worst min]
 }
+set handle [open $::env(RESULTS_DIR)/6_trim_swaps.txt w]
 dict for {name masters} $swaps {
   puts "trim: $name [lindex $masters 0] -> [lindex $masters 1]"
+  puts $handle [list $name {*}$masters]
 }
+close $handle
 utl::info FLW 972 [format "trim: %d gates swapped, setup %.1f ps, hold %.1f ps after" \
   [dict size $swaps] $setup_after $hold_after]
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(GMU_FLOW_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
