@@ -1,18 +1,18 @@
 name,figure,value
 gmu,bench_input_elements_per_cycle,4
-gmu,cell_area_um2,6272.21
+gmu,cell_area_um2,6279.52
 gmu,core_area_um2,129546
 gmu,die_area_um2,129813
 gmu,excepted_endpoints,444
 gmu,exceptions,26
-gmu,hold_slack_ns,0.007299
+gmu,hold_slack_ns,0.006218
 gmu,max_delays_ns,18.952
 gmu,period_ns,0.952
-gmu,power_mw,396.793
-gmu,setup_slack_ns,-0.024215
-gmu,synth_cells,42281
+gmu,power_mw,396.794
+gmu,setup_slack_ns,0.011541
+gmu,synth_cells,42322
 gmu,timed_endpoints,29866
-gmu,wire_length_um,382748
+gmu,wire_length_um,381940
 gmu_lane,bench_input_elements_per_cycle,4
 gmu_lane,cell_area_um2,7112.18
 gmu_lane,core_area_um2,24211
