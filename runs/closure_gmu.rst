@@ -328,3 +328,52 @@ partition's SRAMs draw about three quarters of its power in eight
 columns. ``make ir-spread-fault`` runs the same check at three times the
 power and must fail (4.11% on VDD). The sign-off item stays open, with its
 reason starting 'tool:'.
+
+10 ECO crashes and the trim stage
+=================================
+
+The ``make signoff`` run of commit fa12d74 built the top to its routed
+database (run top-21) with the copies of section 8: 17 gates copied, setup
++5.8 ps after repair at global route, and -20.3 ps at SS on the extracted
+wires before the ECO. The ECO then stopped twice in ``repair_timing``,
+on its first move each time:
+
+======================  ==============================================
+Version                 Stop
+======================  ==============================================
+as in the run           signal 11 in ``GlobalRouter::getPinGridPositions``,
+                        from buffer removal
+without buffer removal  signal 11 in ``GlobalRouter::addDirtyNet``, from
+                        a threshold swap
+======================  ==============================================
+
+On a routed database, ``repair_timing`` times every net that it changes by
+incremental global routing, and the router held no state for the nets of
+this database. The ECO now removes the routed wires before its repairs
+(the top is routed again afterwards in any case), so the changed nets are
+timed as before, with no wire, and the router is not involved. On the
+same database the repairs then reached setup +9.0 ps and hold +8.0 ps, and
+the rerouted top read setup -0.1 ps at SS at sign-off, from ``out_ready``
+to ``u_egress.out_flit_q[8]``, one endpoint.
+
+That path had +8.25 ps in the flow's own timing. The input budget of
+``out_ready`` follows the clock arrival of a register of the east region,
+which sign-off's extraction puts 8.4 ps later than the flow's. A trim
+stage (``flow/gmu/trim.tcl`` and ``trim_apply.tcl``, ``make trim-top``)
+now follows the ECO: every gate on a path with under 15 ps of setup slack
+at the slow corner takes its SLVT twin, which has the same footprint and
+pins, so no wire changes, and the finishing report and the GDS are written
+again. The swaps are undone if hold falls below 2 ps. The first version
+wrote the database from the session that had extracted its parasitics,
+which drops the router's patches, and sign-off's routing check then found
+thousands of min-area and corner-spacing markers. The swaps are therefore
+listed in that session and made in a second one.
+
+=====================================  ============  ============
+Top, make signoff run (top-21)         ECO           Trim
+=====================================  ============  ============
+setup at SS, sign-off                  -0.1 ps       +11.5 ps
+hold, sign-off                         +6.2 ps       +6.2 ps
+gates swapped to SLVT                                51
+routing check                          pass          pass
+=====================================  ============  ============
