@@ -58,3 +58,5 @@ top-20,gmu,grt (top-18 netlist; shared gates copied at placement; working build)
 top-20,gmu,route (before eco; extracted wires),-15.5,,-13.2,,,
 top-21,gmu,grt (make signoff on fa12d74),5.8,,8.0,0,,
 top-21,gmu,route (before eco; extracted wires),-20.3,,-6.7,,,
+top-21,gmu,eco (whole top routed again; sign-off timing),-0.1,,6.2,,,6280
+top-21,gmu,trim (51 gates to SLVT; sign-off timing),11.5,,6.2,,,6280
