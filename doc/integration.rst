@@ -89,7 +89,7 @@ Clock          func       shift       Entry
 The block balances its own tree, partitions included. The chip's tree only
 has to deliver each clock to its pin, balanced against the insertion delay
 below. The arrivals are the late rising edge at the flops, from the pin
-without a driving cell, on the extracted parasitics (top-16, ``make
+without a driving cell, on the extracted parasitics (top-21, ``make
 handoff``). A partition's flops are given as the arrival at its clock pin
 plus the partition's mean arrival behind that pin (run lane-9). The mean of
 all ``clk`` flops weights 6,587 top flops against 4 x 7,725 partition flops.
@@ -98,27 +98,26 @@ all ``clk`` flops weights 6,587 top flops against 4 x 7,725 partition flops.
 Corner  ``clk``, top flops      ``clk``, partition      ``clk``,    Result      ``ring_clk`` flops
         min / mean / max        flops                   all flops   bank pins   min / mean / max
 ======  ======================  ======================  ==========  ==========  ======================
-SS      413.7 / 430.6 / 463.7   449.6 / 457.6 / 466.4   452.9       323.5       102.9 / 108.2 / 129.2
-TT      322.6 / 336.0 / 366.6   338.6 / 344.4 / 349.5   342.9       263.6        75.7 /  80.6 /  98.1
-FF      269.6 / 282.6 / 312.3   274.9 / 279.6 / 282.8   280.1       230.6        60.2 /  64.8 /  80.4
+SS      425.7 / 442.0 / 476.1   449.6 / 457.5 / 466.4   454.8       331.1       101.4 / 103.7 / 111.4
+TT      332.4 / 346.8 / 377.7   338.7 / 344.3 / 349.5   344.7       269.4        75.9 /  77.6 /  83.3
+FF      279.3 / 293.0 / 322.4   275.0 / 279.5 / 282.9   281.9       235.3        60.9 /  62.4 /  67.2
 ======  ======================  ======================  ==========  ==========  ======================
 
-All figures are in ps (top-16). The partition's mean arrival behind its clock
+All figures are in ps (top-21). The partition's mean arrival behind its clock
 pin is 290.0 ps at SS, 218.2 ps at TT and 177.1 ps at FF (run lane-9,
 without a driving cell), and its sign-off gives 310.9, 231.9 and 186.6 ps
 with the SDC's ``BUFx2`` driver on the pin.
 
 The ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in the
 top's Liberty views must not be used to balance the chip's tree. At SS they
-are 301.4 ps and 168.0 ps for the rising edge (top-16), the minimum above
+are 305.1 ps and 168.0 ps for the rising edge (top-21), the minimum above
 the maximum. ``write_timing_model`` picks the earliest and the latest clock
 sink by their whole latency, in which a partition's clock pin counts with
 the insertion that the partition's view gives behind it, but it writes only
 the top's tree delay to the sink that it picked. The earliest sink is the
-clock pin of a result bank (``g_lane[3].u_bank.u_sram.u_macro``) at
-301.4 ps. The latest is the clock pin of ``u_lane0``, reached at 168.0 ps,
-behind which the partition's view adds up to 316.5 ps, so the latest
-partition flop stands at 484.4 ps. All three are without derates, as the
+clock pin of a result bank at 305.1 ps. The latest is the clock pin of a
+partition, reached at 168.0 ps, behind which the partition's view adds up
+to 316.5 ps, so the latest partition flop stands at 484.5 ps. All three are without derates, as the
 views are. No reconvergence credit or source latency enters them, and the
 hand-off's scripts leave them as written. The chip's tree must be balanced
 to the table above. The partition's views give 242.9 ps and 316.5 ps at SS,
