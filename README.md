@@ -72,7 +72,7 @@ The table gives each target against what was measured.
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | see `runs/signoff_gmu.rst` | met |
 | Scan chains | at most 500 flops | 17 of 454-455 | 15 of 439-440, one `ring_clk` chain of 248 | met |
 
-OWN_CHECKS_PLACEHOLDER
+The project's own checks of this run (scan shift, four-state reset, flat timing, targets, clock reports and the IR check) were still running when this was written, and their results are not given here yet.
 
 Open items, each also in `signoff/pending` or listed here:
 
