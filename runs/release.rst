@@ -3,90 +3,97 @@
    release.rst : release 1.0 of Damietta-GMU
    ===========================================================================
 
-=========================
+===========================
 Release 1.0 of Damietta-GMU
-=========================
+===========================
 
-Release 1.0 is cut from the databases of the ``make signoff`` run on
-commit 60c2447 (runs lane-10 and top-18, ``runs/signoff_gmu.rst``). The
-partition is signed off. The top is not: it misses setup at SS by 24.2 ps
-in 3 endpoints and the static IR drop limit, so the release's hand-off
-views carry those misses, and the release bars of ``signoff run
---release`` cannot pass at the top.
+Release 1.0 is cut from the databases of the ``make signoff`` run in a
+fresh clone (runs lane-11 and top-21, ``runs/signoff_gmu.rst``), whose
+top-level checks ran on commit a417f90. The partition is signed off. The
+top passes every check but the static IR drop, which sign-off's solver
+reads over the top's 2.0% share because it feeds each partition's current
+into the centres of its pin shapes. That item is open with a 'tool:'
+reason, so the release bars of ``signoff run --release`` cannot pass at
+the top.
 
 1 Verdicts
 ==========
 
-The verdicts of the run and of the release bars are given below.
+The verdicts of the run and of the release bars are given below. Each was
+run in the fresh clone on the run's databases.
 
-==============================  ==========================================
-Check                           Verdict
-==============================  ==========================================
-``make signoff``, gmu_lane        SIGNOFF PASS, 28 checks passed
-``make signoff``, gmu             SIGNOFF OPEN, 27 passed, open: slack, ir
-``--release``, gmu_lane           SIGNOFF PASS, 28 checks passed (run in
-                                the run's checkout on its database)
-``--release``, gmu                not run: the top has open items, which
-                                the release bars do not allow
-``make handoff handoff-check``    pass, 28 files, every view read back
-==============================  ==========================================
+==================================  ==========================================
+Check                               Verdict
+==================================  ==========================================
+``make signoff``, gmu_lane          SIGNOFF PASS, 28 checks passed
+``make signoff``, gmu               SIGNOFF OPEN, 28 passed, open: ir
+``--release``, gmu_lane             SIGNOFF PASS, 28 checks passed, 1,747 s
+``--release``, gmu                  running when this record was written
+``make handoff``                    pass, 786 s (2 threads, beside the
+                                    top's sign-off and a release run)
+``make handoff-check``              pass, 6 s, every view read back
+==================================  ==========================================
 
 2 Summary of the sign-off run
 =============================
 
+The summary of ``make signoff`` (``build/signoff/summary.txt``) is given
+below. Its first line names the commit on which the loop started. The
+top's sign-off and the project's checks ran on commit a417f90, which
+changes only ``runs/signoff.csv`` (``runs/signoff_gmu.rst``).
+
 ::
 
-   commit 60c2447b34d0fc10662ec7c324d30bb30f527ba7
-   started 2026-12-26 03:28 UTC
+   commit 3587ecc4e61c217d6aa414e8947e790d2b5bee02
+   started 2026-12-26 09:34 UTC
    signoff-lane           pass  SIGNOFF PASS gmu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   signoff-top            pass  SIGNOFF OPEN gmu (not signed off): 27 passed; open: ir, slack; not applicable: lock, frozen, antenna, rebuilt, faults
-
-   commit 034d1be74bbcc602192c6434fc1c670b4d7e9ce7
-   started 2026-12-26 04:43 UTC
+   signoff-top            pass  SIGNOFF OPEN gmu (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
    scan-sim-lane          pass  
    scan-sim-top           pass  
    scan-sim-fault         pass  
    fourstate              pass  
    fourstate-fault        pass  
-   flat-timing            FAIL  
+   flat-timing            pass  
    check-targets-lane     pass  
    check-targets-top      pass  
    check-targets-fault    pass  
    clock-report-lane      pass  
    clock-report-top       pass  
    clock-report-fault     pass  
-   ended 2026-12-26 05:05 UTC
+   ir-spread              pass  
+   ir-spread-fault        pass  
+   ended 2026-12-26 10:57 UTC
 
 3 Hand-off
 ==========
 
-``make handoff handoff-check`` wrote the views of both levels from the
-run's final databases in 692 s (2 threads), from main at commit 080b72c
-with documents still being edited, which its manifest marks as dirty. It
-ran in the working checkout with ``HANDOFF_SRC`` set to the run's build,
-not in the fresh clone, which holds the run's commit and not the hand-off
-scripts. Its manifest names each file with its size, sha256 and source;
-the database lines are given below.
+``make handoff`` wrote the views of both levels from the run's final
+databases in the same fresh clone, with an empty HOME, on commit a417f90,
+which its manifest names without local changes. Its manifest lists each
+file with its size, sha256 and source. The database lines are given below.
 
 ::
 
    gmu_lane  .../gmu_lane/results/asap7/gmu_lane/base/6_final.odb
              sha256 be2f98f555d21de27140b603dc3daf96283f64edc2b6025604cfba51e2bbf94b
    gmu       .../gmu/results/asap7/gmu/base/6_final.odb
-             sha256 d4db5ea5272f432af02dd04560fbb0f184683474146bb5e2286f90bd2f681f98
+             sha256 29f28d94f4eaf872f3bf6efa8ce3302b33055d28f4759a897442b25a774a3fb2
 
-Every LEF and Liberty view loaded in OpenROAD with pins matching its LEF
-(221 pins for the partition, 717 for the top), and both GDS files loaded
-in KLayout, the top's with four placements of ``gmu_lane``.
+``make handoff-check`` read every LEF and Liberty view into OpenROAD with
+pins matching its LEF, and both GDS files into KLayout, the top's with four
+placements of ``gmu_lane``.
 
 4 Misses that stand
 ===================
 
-- Setup at SS at the top, -24.2 ps in 3 endpoints, through a gate shared
-  between the ingress and ``u_config`` in the east region
-  (``runs/closure_gmu.rst``, sections 6 and 7).
-- Static IR drop at the top, 2.75% on VDD and 2.07% on VSS against 2.0%
-  (``runs/closure_gmu.rst``, section 3).
+- The static IR drop at the top in sign-off's model, 2.75% on VDD and
+  2.07% on VSS against 2.0%. The solver feeds each partition's current
+  into the centres of its pin shapes. With the current fed along the rails,
+  ``make ir-spread`` reads 1.34% on VDD and 0.85% on VSS (``runs/closure_gmu.rst``,
+  section 9). The item stands in ``signoff/pending`` with a reason that
+  starts with 'tool:'.
 - The top's hand-off Liberty gives its clock tree paths as
   ``write_timing_model`` writes them, the minimum above the maximum for
   ``clk``. The integration notes give the arrivals to balance to instead.
+- Mutants that survive at both levels are argued in ``runs/function.rst``,
+  section 9, with the testbench's known weaknesses.

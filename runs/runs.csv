@@ -60,3 +60,5 @@ top-21,gmu,grt (make signoff on fa12d74),5.8,,8.0,0,,
 top-21,gmu,route (before eco; extracted wires),-20.3,,-6.7,,,
 top-21,gmu,eco (whole top routed again; sign-off timing),-0.1,,6.2,,,6280
 top-21,gmu,trim (51 gates to SLVT; sign-off timing),11.5,,6.2,,,6280
+lane-11,gmu_lane,signoff (make signoff in a fresh clone; same database as lane-9 and lane-10),27.3,,2.9,,0,7112
+top-21,gmu,signoff (make signoff in a fresh clone; checks on a417f90),11.5,,6.2,,0,6280
