@@ -21,13 +21,12 @@ inside the block are derived in the Damietta-GMU design specification,
 section 9.
 
 The partition ``gmu_lane`` is routed and signed off (run lane-9, repeated
-byte for byte by run lane-10 of the ``make signoff`` run). The top is
-routed and through its ECO (run top-18, the same run) but not signed off:
-it misses setup at SS by 24.2 ps in 3 endpoints and the top's share of the
-IR drop limit. Figures marked (top-16) were measured on run top-16 before
-its ECO, whose placement, pins and clock tree top-18 repeats. The ECO adds
-repair cells, so arrivals and the top's views can differ from them by a
-few picoseconds.
+byte for byte by runs lane-10 and lane-11). The top is routed, through its
+ECO and trim (run top-21 of the ``make signoff`` run), and meets every
+check but the static IR drop, which sign-off's solver reads over the top's
+share because it feeds each partition's current into the centres of the
+partition's pin shapes (section 9). Figures marked (top-16) were measured
+on run top-16, whose pins and floorplan top-21 repeats.
 
 2 Pins and budgets
 ==================
@@ -244,9 +243,11 @@ drops and the workload's power are given below.
 Figure                 ``gmu_lane`` (lane-9)              ``gmu`` (top-16)
 =====================  =================================  ==============================
 static IR drop         0.68%, limit 1.0%                  2.75% VDD, 2.07% VSS, limit
-                                                          2.0% (top-18)
+                                                          2.0% (top-21); 1.34% VDD,
+                                                          0.85% VSS with the current
+                                                          along the partitions' rails
 workload power         88.3 mW, of it 66.5 mW in the      396.8 mW with the four
-                       16 buffer macros                   partitions (top-18)
+                       16 buffer macros                   partitions (top-21)
 =====================  =================================  ==============================
 
 The specification counts 1.2 mW for each of the 64 ``fakeram7_128x64`` and
@@ -344,8 +345,8 @@ The views have these known limits:
   the top's late arcs stand up to 28.3 ps after the early arrival (top-16).
 * The ``clock_tree_path`` values of the top's views are not usable for
   balancing (section 3).
-* The top's views and GDS are of run top-18, which is not signed off. Its
-  DRC and LVS pass.
+* The top's views and GDS are of run top-21, which is not signed off
+  because of the IR item alone. Its DRC and LVS pass.
 
 12 Buffer read-cycle slack
 ==========================
@@ -382,9 +383,8 @@ abstract, and are estimates:
   macros have typical views only, used at every corner with 10% derate,
 * the macro power of section 9, from the same typical views,
 * the top's timing at the partition boundary, which the partition's views
-  give. ``make flat-timing`` on lane-10 and top-18 read the boundary's hold
-  at +45.5 ps at SS and +19.2 ps at FF, which shows the views to be
-  conservative there,
+  give. ``make flat-timing`` on lane-11 and top-21 read the boundary's hold
+  at +38.5 ps at SS and +10.2 ps at FF,
 * the top's IR drop, in which each partition's current enters through its
   abstract's supply pins,
 * the partition flops' clock arrivals of section 3, which add the
