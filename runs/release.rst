@@ -83,7 +83,28 @@ file with its size, sha256 and source. The database lines are given below.
 pins matching its LEF, and both GDS files into KLayout, the top's with four
 placements of ``gmu_lane``.
 
-4 Misses that stand
+4 Times in a fresh clone
+========================
+
+``make signoff`` did not run through in one go, since the top's ECO
+crashed (``runs/signoff_gmu.rst``). The times of its parts, at 8 threads
+on a machine that other runs shared in part, are given below.
+
+===========================================  ==========  ==============
+Part                                         Commit      Time
+===========================================  ==========  ==============
+synthesis to the top's routed database       fa12d74     1 h 46 min
+``make eco-top``                             2194e4f     38 min
+``make trim-top``                            3587ecc     7 min
+sign-off steps and project checks            a417f90     1 h 18 min
+``make handoff``                             a417f90     786 s
+``make handoff-check``                       a417f90     6 s
+===========================================  ==========  ==============
+
+The sign-off steps' time leaves out the 5 minutes for which the loop was
+held. The parts add up to about 3 h 50 min for a run without the stops.
+
+5 Misses that stand
 ===================
 
 - The static IR drop at the top in sign-off's model, 2.75% on VDD and
