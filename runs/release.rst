@@ -28,7 +28,8 @@ Check                               Verdict
 ``make signoff``, gmu_lane          SIGNOFF PASS, 28 checks passed
 ``make signoff``, gmu               SIGNOFF OPEN, 28 passed, open: ir
 ``--release``, gmu_lane             SIGNOFF PASS, 28 checks passed, 1,747 s
-``--release``, gmu                  running when this record was written
+``--release``, gmu                  SIGNOFF FAIL, 28 passed, failed: ir
+                                    (no open item is allowed), 5,226 s
 ``make handoff``                    pass, 786 s (2 threads, beside the
                                     top's sign-off and a release run)
 ``make handoff-check``              pass, 6 s, every view read back

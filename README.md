@@ -52,7 +52,7 @@ record and `runs/release.rst` the release.
 | Level | `signoff` verdict | Misses |
 |---|---|---|
 | `gmu_lane` | SIGNOFF PASS, also with `--release` | none |
-| `gmu` | SIGNOFF OPEN, open: ir | IR drop 2.75% VDD, 2.07% VSS against 2.0% in the solver's model of the partitions |
+| `gmu` | SIGNOFF OPEN, open: ir (SIGNOFF FAIL with `--release`, on ir alone) | IR drop 2.75% VDD, 2.07% VSS against 2.0% in the solver's model of the partitions |
 
 The table gives each target against what was measured.
 
@@ -77,7 +77,8 @@ fault, four-state reset and its fault, targets, clock reports, flat timing
 and the IR check. Flat timing of both routed netlists reads setup +8.7 ps
 at SS and hold +2.9 ps at FF, with +10.2 ps at FF on the partition
 boundary. `make handoff` built every view in the same clone in 786 s and
-`make handoff-check` read each back.
+`make handoff-check` read each back. `.ci/run` passed in 1,017 s on a
+fresh clone of commit 26cbcc9 with an empty HOME.
 
 Open items, each also in `signoff/pending` or listed here:
 
