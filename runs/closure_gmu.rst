@@ -240,14 +240,14 @@ database of run top-16 in the working build, not from a clean checkout.
 Its detailed route ended with no violation. Sign-off's timing and
 electrical checks then read:
 
-==========================  ====================  ====================
-Figure                      Fourth version        Fifth version
-==========================  ====================  ====================
-setup at SS                 -24.2 ps, 3 endpoints -21.8 ps, 31 endpoints
-total negative slack        46.9 ps               193.3 ps
-hold                        +7.3 ps               +6.6 ps
-slew, capacitance           met                   met
-==========================  ====================  ====================
+==========================  ======================  ======================
+Figure                      Fourth version          Fifth version
+==========================  ======================  ======================
+setup at SS                 -24.2 ps, 3 endpoints   -21.8 ps, 31 endpoints
+total negative slack        46.9 ps                 193.3 ps
+hold                        +7.3 ps                 +6.6 ps
+slew, capacitance           met                     met
+==========================  ======================  ======================
 
 No path through a shared gate misses any more. The worst path now runs
 from ``u_ingress.begun[2]`` through 17 gates of the strip to
