@@ -468,20 +468,11 @@ guard reported that the stream ended before the commit landed.
 
 The following are open.
 
-- The race phase reaches only one outcome in this design. The racing
-  commit is made with no traffic, and the new injection is the one made.
-  No case commits in the cycle after the lane made the old injection, so
-  the outcome with both made is not reached.
-- ``inject_move`` catches mutant 5 only because a lane 3 word drains in the
-  single cycle in which the old lane sees the new enable. The stream makes
-  this likely, but the landing cycle is not controlled by the testbench.
 - In the ``hold`` phase ``in_peer_ready[0]`` never falls on the RTL, so the
   check passes by not firing there. It fired on mutant 95 after 175 flits.
-- No testbench case hits a word that was in the input pipeline when the
-  commit was taken (section 7.5 of the Damietta-GMU interface
-  specification). The reference model has no reset and refuses a commit
-  over an armed injection, so ``rearm`` and ``inject_race`` are checked in
-  the testbench, not by the model alone.
+- The reference model has no reset and refuses a commit over an armed
+  injection, so ``rearm``, ``inject_race`` and the phases of section 10 are
+  checked in the testbench, not by the model alone.
 - The core's commit state leaves its hold when the request falls and also
   when the ring is in reset. A ring reset drops both in the same cycle in
   simulation, so the first path is never reached (lines 152 and 153 of
@@ -489,3 +480,144 @@ The following are open.
   test=resets.
 - Gate simulation and coverage were not run on the sources of this change
   at either level.
+- The race, the moved injection and the word in the input pipeline have
+  the phases of section 10. Its open points are listed there.
+
+10 Injection commits timed against a stream
+===========================================
+
+Three phases at the end of test=parity commit an injection while words
+flow. Each writes ``INJECT``, ``INJECT_PEER`` and ``COMMIT`` alone and
+releases its flits a set number of ``clk`` cycles after the ring node
+samples the address byte of the ``COMMIT`` write. One peer sends in each
+phase, so the flits of a chunk arrive back to back and the lanes write the
+words of one flit in the same cycle. Every chunk runs at k = 1,024. The
+testbench finds which element of each lane the output lacks and compares
+every flit of the chunk with the input less those elements. Only the ring
+and flit ports are used.
+
+- ``race_sweep`` arms a kind 0 injection on peer 2 in lane 1 and then
+  commits one on peer 2 in lane 3. The chunk, with a lane 1 and a lane 3
+  word in every flit, is released 26, 30, 32, 33 and 36 cycles after the
+  ``COMMIT`` byte. The old injection may hit only the first lane 1 word and
+  the new one any single lane 3 word, which are the four outcomes that
+  section 7.5 of the Damietta-GMU interface specification leaves open.
+  Nothing else may be lost, and the status must match. A new hit at lane 3
+  word j was made j cycles after the old hit, and the arming follows the
+  take by four cycles, so j of 4 or less shows that the commit was taken
+  while the old injection was still armed. The phase fails unless a step
+  makes both so.
+- ``move_sweep`` makes a lane 3 injection on peer 3 with the first flit of
+  a chunk, reads ``inject_done``, and commits a lane 1 injection with the
+  rest of the chunk released 26, 28, 30 and 32 cycles after the ``COMMIT``
+  byte. The lane 1 word that is hit marks the flit that the lanes wrote in
+  the cycle of the arming, which is the cycle in which the old lane sees
+  the new enable under mutant 5. Lane 3 may lose its first word only. Each
+  step must land at lane 1 word 2 to 14, so that lane 3 words run on both
+  sides of the landing, and no two steps may land at the same word.
+- ``pipeline_word`` holds the output while peer 5 sends alone, so the lane
+  stops two chunks ahead of the egress. Peer 5 ignores ``in_peer_ready``
+  and sends 110 lane 1 words in each of chunks 2 to 4 until ``in_ready``
+  has stayed low for 40 cycles. A lane 1 injection is then committed, and
+  no flit may be accepted until it lands. After the output is released
+  exactly one lane 1 word must be lost, and it must be one that was
+  accepted before the commit. A word is hit when it is written to its
+  buffer, so that word was in the input pipeline when the commit was
+  taken, and section 7.5 requires it to be hit as the first word written
+  after the arming.
+
+The run's log gives what each step reached:
+
+.. code-block:: text
+
+   race_sweep: offset 26, both made, new hit on lane 3 word 10
+   race_sweep: offset 30, both made, new hit on lane 3 word 5
+   race_sweep: offset 32, both made, new hit on lane 3 word 3
+   race_sweep: offset 33, both made, new hit on lane 3 word 3
+   race_sweep: offset 36, both made, new hit on lane 3 word 1
+   race_sweep: both made in 3 steps, the new one alone in 0
+   move_sweep: offset 26, lane 1 hit on word 11, lane 3 untouched from word 1
+   move_sweep: offset 28, lane 1 hit on word 9, lane 3 untouched from word 1
+   move_sweep: offset 30, lane 1 hit on word 7, lane 3 untouched from word 1
+   move_sweep: offset 32, lane 1 hit on word 5, lane 3 untouched from word 1
+   pipeline_word: flood word 290 hit, 298 words accepted before the commit, 7 of them behind it
+
+The cycles in the next table were read in a local copy of the testbench
+outside the checkout, with prints of ``u_config.land`` and of each lane
+input's ``inject`` added. The take is counted as the cycle before
+``land``, in which the ingress takes the commit, and the lane 3 hits came
+four cycles after it.
+
+======  ============  ===============  ========================================
+Offset  Take (cycle)  Old hit (cycle)  Step
+======  ============  ===============  ========================================
+26      17438         17432            taken 6 cycles after the old hit, both
+                                       made without a race
+30      18026         18025            taken in the cycle after the old hit,
+                                       both made
+32      18614         18615            taken while armed, both made
+33      19203         19204            taken while armed, both made
+36      19792         19795            taken while armed, both made
+======  ============  ===============  ========================================
+
+In ``move_sweep`` the lane 1 hit came three cycles after ``land`` in every
+step, which is the cycle in which mutant 5 enables lane 3, so each of the
+four alignments has a lane 3 word written in that cycle. In
+``pipeline_word`` the hit came 76 cycles after ``land``, once the output
+was released.
+
+Each new check was seen to fail once on a copy of the RTL or testbench
+under /var/cache, outside the checkout. The RTL faults ran with
+test=parity cut to the phase under test, because the earlier phases
+catch some of them first. The table below gives the fault and the first
+failure.
+
+==========================================================  ==========================================
+Fault                                                       First failure
+==========================================================  ==========================================
+``race_sweep`` chunk released 60 to 76 cycles after the     every step new made, "no step made both
+``COMMIT`` byte (testbench copy)                            injections with the new hit within 4 words"
+input stage stays armed after a hit                         ``race_sweep`` offset 26, chunk 0 lane 1
+                                                            holds 7 of 12 elements
+mutant 5 by hand, ``land`` at 0 in the lane select, with    in each of the four steps, lane 3 holds 14
+every failure reported and the run going on                 of 16 elements (landing at words 11, 9, 7
+                                                            and 6)
+last ``move_sweep`` step released 70 cycles after the       lane 1 word 1 hit, the commit landed
+byte (testbench copy)                                       outside the stream
+every ``move_sweep`` step at offset 26 (testbench copy)     landed at word 11 again
+input stage arms only while its queue is empty              ``pipeline_word``, no lane 1 word was hit
+input stage passes the first 16 matching words after the    flood word 306 hit, only 298 were accepted
+arming                                                      before the commit
+==========================================================  ==========================================
+
+The bench of each level passed with these phases (``signoff run
+signoff/NAME.toml --only lock,design,bench -j 4``, verdict PARTIAL because
+of ``--only``). The table below gives those runs and the changed run of
+the testbench binary built on the RTL alone. The other eleven runs did not
+change.
+
+==================================  ===================  ===================
+Figure                              Before               After
+==================================  ===================  ===================
+bench runs passed, ``gmu``          12 of 12             12 of 12
+bench runs passed, ``gmu_lane``     12 of 12             12 of 12
+test=parity, simulated time         16 us                24 us
+test=parity, run alone              0.52 s               0.52 to 0.85 s
+==================================  ===================  ===================
+
+The following are open.
+
+- ``pipeline_word`` does not tell which of the words in the input pipeline
+  must be hit, since the count of words that reached the buffer before the
+  stall is not seen at the ports. A copy of the RTL that passes words while
+  its input queue holds more than one hit flood word 292 instead of 290
+  and passed.
+- With a lane 3 word in every flit the sweep gives both made or the new
+  one alone, and in this run every step made both. The new one alone is
+  reached by ``inject_race``, which commits without traffic. The outcomes
+  with the old one alone or neither made are accepted but not reached.
+- The landing cycles follow the phase of ``ring_clk`` against ``clk``, so
+  a change in an earlier phase of test=parity moves them by a few cycles.
+  The checks of both sweeps then fail rather than pass without reaching
+  the case, and the offsets must be set again from the log.
+- Coverage, mutants and gate simulation were not run on these changes.

@@ -1709,6 +1709,9 @@ module gmu_tb;
     run_inject_move();
     run_rearm();
     run_inject_race();
+    run_race_sweep();
+    run_move_sweep();
+    run_pipeline_word();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1893,6 +1896,382 @@ module gmu_tb;
     check_status(outcome == 0 ? 8'h00 : 8'h20,
                  (outcome[0] ? 16'(1 << peer[0]) : 16'h0000) | (outcome[1] ? 16'(1 << peer[1]) : 16'h0000),
                  "inject_race after the disarming commit");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Injection commits timed against a word stream
+  // -------------------------------------------------------------------------
+
+  // Writes INJECT, INJECT_PEER and COMMIT alone, so the other shadow
+  // registers keep the case's values, and waits for the acknowledge.
+  task automatic commit_inject(input int inject, input int peer, input string where);
+    logic [7:0] value;
+    frame_add(1'b1, REG_INJECT, inject[7:0]);
+    frame_add(1'b1, REG_INJECT_PEER, peer[7:0]);
+    frame_add(1'b1, REG_COMMIT, 8'h01);
+    ring_transfer();
+    commit_poll(value);
+    if (value !== 8'h00)
+      fail($sformatf("%s: injection commit reads COMMIT %02h", where, value));
+  endtask
+
+  function automatic void queue_flits(input int chunk, input int first, input int count);
+    int flit = 0;
+    foreach (stim[i])
+      if (stim[i].kind == "F" && stim[i].chunk == chunk) begin
+        if (flit >= first && flit < first + count)
+          queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
+        flit++;
+      end
+  endfunction
+
+  // Once burst_watch is set, the watcher counts the bytes that the ring
+  // node samples. The address byte of the COMMIT write is the seventh byte
+  // of commit_inject, and burst_offset clk cycles after it the flits of
+  // burst_chunk from flit burst_first on are queued.
+  bit burst_watch  = 1'b0;
+  int burst_offset = 0;
+  int burst_chunk  = 0;
+  int burst_first  = 0;
+
+  initial forever begin
+    int bytes;
+    wait (burst_watch);
+    bytes = 0;
+    while (bytes < 7) begin
+      @(posedge ring_clk);
+      if (ring_in_valid)
+        bytes++;
+    end
+    repeat (burst_offset) @(posedge clk);
+    #0.3;
+    queue_flits(burst_chunk, burst_first, 1 << 30);
+    burst_watch = 1'b0;
+  end
+
+  task automatic commit_with_burst(input int inject, input int peer, input int chunk, input int first,
+                                   input int offset, input string where);
+    burst_chunk  = chunk;
+    burst_first  = first;
+    burst_offset = offset;
+    burst_watch  = 1'b1;
+    commit_inject(inject, peer, where);
+    if (burst_watch)
+      fail($sformatf("%s: the stream was not released before the commit landed", where));
+  endtask
+
+  // Expected flits of one chunk under k = 1024, with the element at
+  // position drop[lane] of each lane's list lost to parity (-1 for none).
+  // A lost final element leaves its last flag on the element before.
+  function automatic void expect_chunk_dropping(input int chunk, input int drop[4], ref logic [255:0] flits[$]);
+    logic [47:0] lane_list[4][$];
+    int          seen[4] = '{0, 0, 0, 0};
+    int          positions = 1;
+
+    foreach (stim[i])
+      if (stim[i].kind == "F" && stim[i].chunk == chunk)
+        for (int lane = 0; lane < 4; lane++)
+          if (stim[i].flit[64*lane+48]) begin
+            if (seen[lane] != drop[lane])
+              lane_list[lane].push_back(stim[i].flit[64*lane +: 48]);
+            seen[lane]++;
+          end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_list[lane].sort();
+      if (lane_list[lane].size() > positions)
+        positions = lane_list[lane].size();
+    end
+    flits.delete();
+    for (int j = 0; j < positions; j++) begin
+      logic [255:0] flit = '0;
+      flit[255:252] = chunk[3:0];
+      for (int lane = 0; lane < 4; lane++) begin
+        int length = lane_list[lane].size();
+        if (length == 0 && j == 0) begin
+          flit[64*lane+49] = 1'b1;
+        end else if (j < length) begin
+          flit[64*lane +: 48] = lane_list[lane][j];
+          flit[64*lane+48]    = 1'b1;
+          flit[64*lane+49]    = j == length - 1;
+        end
+      end
+      flits.push_back(flit);
+    end
+  endfunction
+
+  // Finds the element of each lane that the received flits of one chunk
+  // lack, -1 where none is missing, and checks the whole chunk against it.
+  // The chunk's flits are taken from the front of received.
+  function automatic void find_lost(input int chunk, output int lost[4], input string where);
+    logic [47:0]  sent[$];
+    logic [47:0]  got[$];
+    logic [255:0] flits[$];
+    int           count = 0;
+
+    while (count < received.size() && received[count][255:252] == chunk[3:0])
+      count++;
+    for (int lane = 0; lane < 4; lane++) begin
+      sent.delete();
+      got.delete();
+      foreach (stim[i])
+        if (stim[i].kind == "F" && stim[i].chunk == chunk && stim[i].flit[64*lane+48])
+          sent.push_back(stim[i].flit[64*lane +: 48]);
+      for (int j = 0; j < count; j++)
+        if (received[j][64*lane+48])
+          got.push_back(received[j][64*lane +: 48]);
+      lost[lane] = -1;
+      if (got.size() == sent.size() - 1) begin
+        lost[lane] = sent.size() - 1;
+        foreach (got[j])
+          if (got[j] !== sent[j]) begin
+            lost[lane] = j;
+            break;
+          end
+      end else if (got.size() != sent.size()) begin
+        fail($sformatf("%s: chunk %0d lane %0d holds %0d of %0d elements", where, chunk, lane,
+                       got.size(), sent.size()));
+        return;
+      end
+    end
+
+    expect_chunk_dropping(chunk, lost, flits);
+    if (flits.size() != count) begin
+      fail($sformatf("%s: chunk %0d has %0d output flits, expected %0d", where, chunk, count, flits.size()));
+      return;
+    end
+    foreach (flits[j])
+      if (received[j] !== flits[j]) begin
+        $display("%s: output flit %0d of chunk %0d differs", where, j, chunk);
+        $display("  expected %064h", flits[j]);
+        $display("  received %064h", received[j]);
+        fail($sformatf("%s: chunk %0d output flit %0d mismatch", where, chunk, j));
+        return;
+      end
+    repeat (count) begin
+      received.pop_front();
+      received_cycle.pop_front();
+    end
+    compared_total += count;
+  endfunction
+
+  task automatic wait_received(input int count, input string where);
+    longint start = cycle;
+    while (received.size() < count) begin
+      @(posedge clk);
+      #0.3;
+      if (cycle - start > 20000)
+        fail($sformatf("%s: %0d of %0d output flits arrived", where, received.size(), count));
+    end
+    repeat (60) @(posedge clk);
+    #0.3;
+  endtask
+
+  task automatic clear_injection_status();
+    frame_add(1'b1, REG_PARITY_LO, 8'hFF);
+    frame_add(1'b1, REG_STATUS, 8'hFF);
+    ring_transfer();
+  endtask
+
+  // The race of a commit with an armed injection, with traffic. Peer 2
+  // alone sends, and every flit carries words in lanes 1 and 3, which the
+  // lanes write in the same cycle. An injection armed on lane 1 waits for
+  // the chunk, and the commit of one on lane 3 releases the chunk
+  // RACE_OFFSETS clk cycles after its COMMIT byte, so the first lane 1
+  // word moves across the cycle in which the commit is taken. The old
+  // injection can only hit that first word and the new one any lane 3
+  // word, and nothing else may be lost. A new hit at lane 3 word j came j
+  // cycles after the old hit, and the arming follows the take by four, so
+  // j of RACE_BOTH_WORDS or less means the commit was taken while the old
+  // one was still armed. The sweep must reach both made so.
+  localparam int RACE_PEER       = 2;
+  localparam int RACE_STEPS      = 5;
+  localparam int RACE_OFFSETS[RACE_STEPS] = '{26, 30, 32, 33, 36};
+  localparam int RACE_BOTH_WORDS = 4;
+
+  task automatic run_race_sweep();
+    int    length[4] = '{16, 12, 0, 12};
+    int    lost[4];
+    int    both = 0;
+    int    new_only = 0;
+    string outcome;
+    string where;
+    bit    stopped;
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 1 << RACE_PEER, default: 0, flit: '0});
+    for (int chunk = 0; chunk < RACE_STEPS; chunk++)
+      build_chunk(RACE_PEER, chunk, length);
+    start_case("race_sweep", 1'b1);
+    hold_unexpected = 1'b1;
+
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      where = $sformatf("race_sweep offset %0d", RACE_OFFSETS[step]);
+      commit_inject(8'h80 | 1, RACE_PEER, where);
+      commit_with_burst(8'h80 | 3, RACE_PEER, step, 0, RACE_OFFSETS[step], where);
+      wait_input(-1, stopped);
+      wait_received(length[0], where);
+      find_lost(step, lost, where);
+      if (received.size() != 0)
+        fail($sformatf("%s: %0d output flits beyond the chunk", where, received.size()));
+      if (lost[0] >= 0 || lost[2] >= 0 || lost[1] > 0)
+        fail($sformatf("%s: lost lane 0 %0d, lane 1 %0d, lane 2 %0d, no outcome of the race", where,
+                       lost[0], lost[1], lost[2]));
+      outcome = lost[1] == 0 ? (lost[3] >= 0 ? "both made" : "old made") : (lost[3] >= 0 ? "new made" : "neither made");
+      check_status(lost[1] == 0 || lost[3] >= 0 ? 8'h20 : 8'h00,
+                   lost[1] == 0 || lost[3] >= 0 ? 16'(1 << RACE_PEER) : 16'h0000, where);
+      $display("race_sweep: offset %2d, %s, new hit on lane 3 word %0d", RACE_OFFSETS[step], outcome, lost[3]);
+      if (lost[1] == 0 && lost[3] >= 0 && lost[3] <= RACE_BOTH_WORDS)
+        both++;
+      if (lost[1] < 0 && lost[3] >= 0)
+        new_only++;
+      clear_injection_status();
+    end
+
+    hold_unexpected = 1'b0;
+    if (both == 0)
+      fail($sformatf("race_sweep: no step made both injections with the new hit within %0d words",
+                     RACE_BOTH_WORDS));
+    $display("race_sweep: both made in %0d steps, the new one alone in %0d", both, new_only);
+  endtask
+
+  // An injection moved to another lane, at several alignments. Peer 3
+  // alone sends. In each chunk the first flit carries the word that a lane
+  // 3 injection hits, and the commit of a lane 1 injection then releases
+  // the rest at MOVE_OFFSETS clk cycles after its COMMIT byte. Every flit
+  // carries words in lanes 1 and 3, so the lane 1 word that is hit marks
+  // where in the stream the commit landed. Lane 3 must lose only its first
+  // word, and each step must land inside the stream, at a distinct word.
+  localparam int MOVE_PEER  = 3;
+  localparam int MOVE_STEPS = 4;
+  localparam int MOVE_OFFSETS[MOVE_STEPS] = '{26, 28, 30, 32};
+
+  task automatic run_move_sweep();
+    int length[4] = '{20, 16, 0, 16};
+    int lost[4];
+    int landed[int];
+    bit stopped;
+    string where;
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 1 << MOVE_PEER, default: 0, flit: '0});
+    for (int chunk = 0; chunk < MOVE_STEPS; chunk++)
+      build_chunk(MOVE_PEER, chunk, length);
+    start_case("move_sweep", 1'b1);
+    hold_unexpected = 1'b1;
+
+    for (int step = 0; step < MOVE_STEPS; step++) begin
+      where = $sformatf("move_sweep offset %0d", MOVE_OFFSETS[step]);
+      commit_inject(8'h80 | 3, MOVE_PEER, where);
+      queue_flits(step, 0, 1);
+      wait_input(-1, stopped);
+      wait_inject_done(where);
+      commit_with_burst(8'h80 | 1, MOVE_PEER, step, 1, MOVE_OFFSETS[step], where);
+      wait_input(-1, stopped);
+      wait_received(length[0], where);
+      find_lost(step, lost, where);
+      if (lost[3] != 0)
+        fail($sformatf("%s: lane 3 lost word %0d, only its first word may be hit", where, lost[3]));
+      if (lost[0] >= 0 || lost[2] >= 0)
+        fail($sformatf("%s: lane 0 lost word %0d and lane 2 word %0d", where, lost[0], lost[2]));
+      if (lost[1] < 2 || lost[1] >= length[1] - 1)
+        fail($sformatf("%s: lane 1 word %0d hit, the commit landed outside the stream", where, lost[1]));
+      if (landed.exists(lost[1]))
+        fail($sformatf("%s: landed at word %0d again", where, lost[1]));
+      landed[lost[1]] = step;
+      check_status(8'h20, 16'(1 << MOVE_PEER), where);
+      $display("move_sweep: offset %0d, lane 1 hit on word %0d, lane 3 untouched from word 1", MOVE_OFFSETS[step],
+               lost[1]);
+      clear_injection_status();
+    end
+    hold_unexpected = 1'b0;
+  endtask
+
+  // A word held in the input pipeline when the commit is taken. Peer 5
+  // alone sends, with the output held, so the lane stops two chunks ahead
+  // of the egress. The peer ignores in_peer_ready and floods lane 1 until
+  // in_ready stays low, then a lane 1 injection is committed. After the
+  // release exactly one lane 1 word must be lost, and it must be one that
+  // was accepted before the commit, since it is the first written after
+  // the arming.
+  localparam int PIPE_PEER        = 5;
+  localparam int PIPE_STALL       = 40;
+  localparam int PIPE_FLOOD_CHUNK = 2;
+  localparam int PIPE_CHUNKS      = 5;
+  localparam int PIPE_LEAD_FLITS  = 40;
+  localparam int PIPE_FLOOD_WORDS = 110;
+
+  task automatic run_pipeline_word();
+    int     length[4];
+    int     lost[4];
+    int     accepted_before;
+    int     words_before;
+    int     hit_word = -1;
+    int     word = 0;
+    int     stalled = 0;
+    longint start;
+    bit     stopped;
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 1 << PIPE_PEER, default: 0, flit: '0});
+    for (int chunk = 0; chunk < PIPE_CHUNKS; chunk++) begin
+      for (int lane = 0; lane < 4; lane++)
+        length[lane] = chunk < PIPE_FLOOD_CHUNK ? PIPE_LEAD_FLITS : lane == 1 ? PIPE_FLOOD_WORDS : 0;
+      build_chunk(PIPE_PEER, chunk, length);
+    end
+    hold_output = 1'b1;
+    start_case("pipeline_word", 1'b1);
+    hold_unexpected = 1'b1;
+    ignore_peer = PIPE_PEER;
+    for (int chunk = 0; chunk < PIPE_CHUNKS; chunk++)
+      queue_chunk(chunk);
+
+    start = cycle;
+    while (stalled < PIPE_STALL) begin
+      @(posedge clk);
+      #0.3;
+      stalled = in_valid && in_ready === 1'b0 ? stalled + 1 : 0;
+      if (queued_count == 0)
+        fail("pipeline_word: the flood was taken without a stall");
+      if (cycle - start > 5000)
+        fail("pipeline_word: in_ready does not stay low under the flood");
+    end
+    accepted_before = accepted_total;
+    commit_inject(8'h80 | 1, PIPE_PEER, "pipeline_word");
+    if (accepted_total != accepted_before)
+      fail($sformatf("pipeline_word: %0d flits accepted while the input was held", accepted_total - accepted_before));
+
+    hold_output = 1'b0;
+    wait_input(-1, stopped);
+    wait_received(PIPE_FLOOD_CHUNK * PIPE_LEAD_FLITS + (PIPE_CHUNKS - PIPE_FLOOD_CHUNK) * PIPE_FLOOD_WORDS - 1,
+                  "pipeline_word");
+    ignore_peer = -1;
+    for (int chunk = 0; chunk < PIPE_CHUNKS; chunk++) begin
+      find_lost(chunk, lost, "pipeline_word");
+      for (int lane = 0; lane < 4; lane++)
+        if (lost[lane] >= 0 && (lane != 1 || chunk < PIPE_FLOOD_CHUNK || hit_word >= 0))
+          fail($sformatf("pipeline_word: chunk %0d lane %0d lost word %0d", chunk, lane, lost[lane]));
+      if (lost[1] >= 0)
+        hit_word = word + lost[1];
+      if (chunk >= PIPE_FLOOD_CHUNK)
+        word += PIPE_FLOOD_WORDS;
+    end
+    if (received.size() != 0)
+      fail($sformatf("pipeline_word: %0d output flits beyond the case", received.size()));
+    if (hit_word < 0)
+      fail("pipeline_word: no lane 1 word was hit");
+
+    // every flood flit carries one lane 1 word
+    words_before = accepted_before - PIPE_FLOOD_CHUNK * PIPE_LEAD_FLITS;
+    if (hit_word >= words_before)
+      fail($sformatf("pipeline_word: flood word %0d hit, only %0d were accepted before the commit", hit_word,
+                     words_before));
+    check_status(8'h20, 16'(1 << PIPE_PEER), "pipeline_word");
+    hold_unexpected = 1'b0;
+    $display("pipeline_word: flood word %0d hit, %0d words accepted before the commit, %0d of them behind it",
+             hit_word, words_before, words_before - hit_word - 1);
   endtask
 
   // The case arms its injection before chunk 0. After a core reset alone
