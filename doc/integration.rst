@@ -107,20 +107,41 @@ pin is 290.0 ps at SS, 218.2 ps at TT and 177.1 ps at FF (run lane-9,
 without a driving cell), and its sign-off gives 310.9, 231.9 and 186.6 ps
 with the SDC's ``BUFx2`` driver on the pin.
 
-The ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` in the
-top's Liberty views must not be used to balance the chip's tree. At SS they
-are 305.1 ps and 168.0 ps for the rising edge (top-21), the minimum above
-the maximum. ``write_timing_model`` picks the earliest and the latest clock
-sink by their whole latency, in which a partition's clock pin counts with
-the insertion that the partition's view gives behind it, but it writes only
-the top's tree delay to the sink that it picked. The earliest sink is the
-clock pin of a result bank at 305.1 ps. The latest is the clock pin of a
-partition, reached at 168.0 ps, behind which the partition's view adds up
-to 316.5 ps, so the latest partition flop stands at 484.5 ps. All three are without derates, as the
-views are. No reconvergence credit or source latency enters them, and the
-hand-off's scripts leave them as written. The chip's tree must be balanced
-to the table above. The partition's views give 242.9 ps and 316.5 ps at SS,
-which bracket its mean arrival.
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock in the
+top's Liberty views are the earliest and the latest arrival at a register or
+macro clock pin, without derates, as in the rest of the views. No
+reconvergence credit or source latency enters them. ``write_timing_model``
+picks both sinks by their whole latency, in which a partition's clock pin
+counts with the partition's own clock tree path, but it writes only the
+top's delay to the pin that it picked. For the rising edge of ``clk`` at SS
+it wrote 305.1 ps and 168.0 ps, the minimum above the maximum. ``make
+handoff`` therefore measures both values again after the model is written,
+adds the partition's own ``min_clock_tree_path`` or ``max_clock_tree_path``
+behind each partition clock pin, and replaces them in the view. The header
+comment of each view lists the values before and after. ``make
+handoff-check`` fails when a minimum stands above its maximum, or when a
+value is missing or does not read as one number. The rising-edge values of
+the views written from the databases of runs lane-11 and top-21 are given
+below, in ps.
+
+======  ===========  ===========  ==================  ================  ================
+Corner  ``clk`` min  ``clk`` max  ``clk`` max before  ``ring_clk`` min  ``ring_clk`` max
+======  ===========  ===========  ==================  ================  ================
+SS      305.1        484.4        168.0               91.7              106.1
+TT      246.3        368.8        125.1               68.9              79.4
+FF      214.0        307.1        307.1               55.7              64.0
+======  ===========  ===========  ==================  ================  ================
+
+The earliest ``clk`` sink is the clock pin of a result bank at every corner.
+At SS and TT the latest is a partition flop, behind a partition clock pin
+reached at 168.0 ps and 125.1 ps, to which the partition's views add
+316.5 ps and 243.8 ps. At FF the latest is a top flop, so the model's value
+stood. The falling edge's maximum of ``clk`` moved from 196.5 ps to
+543.6 ps at SS and from 136.3 ps to 392.2 ps at TT, and every other value
+changed by less than 0.001 ps. The chip's tree must be balanced to the mean
+arrivals of the table above, and the clock tree paths bound the spread
+around them. The partition's views give 242.9 ps and 316.5 ps at SS, which
+bracket its mean arrival.
 
 4 Resets
 ========
@@ -315,8 +336,9 @@ top cell must place ``gmu_lane`` four times and that cell must hold the
 partition's layout. A file that is missing or empty, or a view
 that does not load, fails ``make handoff``. ``make handoff-fault`` takes a
 pin out of the partition's LEF, removes one of the top's Liberty views, cuts
-another short and empties the partition cell in the top's GDS, all in a copy
-of the hand-off. It passes only when the read-back and the manifest name
+another short, swaps the minimum and maximum clock tree paths of the top's
+slow view and empties the partition cell in the top's GDS, all in a copy of
+the hand-off. It passes only when the read-back and the manifest name
 each fault and the merge fills the emptied cell again.
 
 The extraction rules of the kit hold one process corner, so each level has
@@ -343,8 +365,6 @@ The views have these known limits:
 * The clock-to-output arcs of the slow and typical views are the late
   arrival without derates, so hold must be read from the fast views. At SS
   the top's late arcs stand up to 28.3 ps after the early arrival (top-16).
-* The ``clock_tree_path`` values of the top's views are not usable for
-  balancing (section 3).
 * The top's views and GDS are of run top-21, which is not signed off
   because of the IR item alone. Its DRC and LVS pass.
 

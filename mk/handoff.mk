@@ -144,14 +144,16 @@ handoff-check:
 # Damaged hand-off
 # ----------------------------------------------------------------------------
 
-# A copy of the hand-off with five faults must fail the read-back and the
+# A copy of the hand-off with six faults must fail the read-back and the
 # manifest, naming each: a pin taken out of the partition's LEF, the top's
-# fast Liberty missing, its typical Liberty cut short, and the partition
-# cell emptied in the top's GDS. The merge must then refill that cell from
-# the partition's GDS, and the refilled file must pass.
+# fast Liberty missing, its typical Liberty cut short, its slow Liberty with
+# the min and max clock tree paths swapped, and the partition cell emptied
+# in the top's GDS. The merge must then refill that cell from the
+# partition's GDS, and the refilled file must pass.
 HANDOFF_FAULT_LINES := "FAIL  gmu_lane_slow.lib and gmu_lane.lef name the same pins (1 only in the Liberty" \
                        "FAIL  .*/gmu/gmu_fast.lib not found" \
                        "FAIL  read_liberty .*/gmu/gmu_typical.lib" \
+                       "FAIL  gmu_slow.lib: clk min_clock_tree_path above max_clock_tree_path" \
                        "handoff gds: FAIL .*gmu.gds: gmu_lane is empty" \
                        "handoff manifest: FAIL  gmu/gmu_fast.lib is missing"
 
@@ -163,9 +165,11 @@ handoff-fault:
 	  ln -s $(HANDOFF_DIR)/$$file $(HANDOFF_FAULT)/$$file; \
 	done
 	rm $(HANDOFF_FAULT)/$(LANE)/$(LANE).lef $(HANDOFF_FAULT)/$(TOP)/$(TOP)_fast.lib \
-	  $(HANDOFF_FAULT)/$(TOP)/$(TOP)_typical.lib $(HANDOFF_FAULT)/$(TOP)/$(TOP).gds
+	  $(HANDOFF_FAULT)/$(TOP)/$(TOP)_typical.lib $(HANDOFF_FAULT)/$(TOP)/$(TOP)_slow.lib $(HANDOFF_FAULT)/$(TOP)/$(TOP).gds
 	sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(HANDOFF_DIR)/$(LANE)/$(LANE).lef > $(HANDOFF_FAULT)/$(LANE)/$(LANE).lef
 	head -c 200000 $(HANDOFF_DIR)/$(TOP)/$(TOP)_typical.lib > $(HANDOFF_FAULT)/$(TOP)/$(TOP)_typical.lib
+	sed 's/min_clock_tree_path/swapped_clock_tree_path/; s/max_clock_tree_path/min_clock_tree_path/; s/swapped_clock_tree_path/max_clock_tree_path/' \
+	  $(HANDOFF_DIR)/$(TOP)/$(TOP)_slow.lib > $(HANDOFF_FAULT)/$(TOP)/$(TOP)_slow.lib
 	$(HANDOFF_PYTHON) scripts/handoff_gds.py clear --gds $(HANDOFF_DIR)/$(TOP)/$(TOP).gds --cell $(LANE) \
 	  --output $(HANDOFF_FAULT)/$(TOP)/$(TOP).gds
 	@set +e; \

@@ -57,6 +57,76 @@ proc liberty_pins { cell } {
   return [lsort $names]
 }
 
+# Clock tree paths of a top view, min not above max for each clock and
+# edge. The file is read as text, so that a view that does not load still
+# has its values checked, and a values line that is not one number fails.
+proc check_clock_tree_paths { lib name } {
+  if { ![file exists $lib] } {
+    verdict 0 "$name: clock tree paths not checked, file not found"
+    return
+  }
+  set stream [open $lib]
+  set text [read $stream]
+  close $stream
+
+  set paths {}
+  set unparsed {}
+  set pin ""
+  set type ""
+  set edge ""
+  foreach line [split $text \n] {
+    if { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
+      set type ""
+    } elseif { [regexp {^\s*timing\s*\(\s*\)} $line] } {
+      set type ""
+    } elseif { [regexp {^\s*timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type] } {
+      set edge ""
+    } elseif { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line -> group] } {
+      set edge [expr { $group in {cell_rise cell_fall} ? [string range $group 5 end] : "" }]
+    } elseif { [string match *_clock_tree_path $type] && [regexp {^\s*values\s*\((.*)\)\s*;\s*$} $line -> values] } {
+      set value [string trim $values " \""]
+      if { $edge ni {rise fall} || ![string is double -strict $value] } {
+        lappend unparsed "$pin $type: [string trim $line]"
+      } else {
+        dict set paths $pin $type $edge $value
+      }
+    }
+  }
+  foreach line $unparsed {
+    verdict 0 "$name: clock tree path not read ($line)"
+  }
+
+  foreach clock [lsort -unique [concat {clk ring_clk} [dict keys $paths]]] {
+    set missing {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      foreach edge {rise fall} {
+        if { ![dict exists $paths $clock $type $edge] } {
+          lappend missing "$type $edge"
+        }
+      }
+    }
+    if { [llength $missing] } {
+      verdict 0 "$name: $clock has no [join $missing {, }]"
+      continue
+    }
+    set above {}
+    set ranges {}
+    foreach edge {rise fall} {
+      set min [dict get $paths $clock min_clock_tree_path $edge]
+      set max [dict get $paths $clock max_clock_tree_path $edge]
+      if { $min > $max } {
+        lappend above [format "%s %.1f ps above %.1f ps" $edge $min $max]
+      }
+      lappend ranges [format "%.1f to %.1f ps (%s)" $min $max $edge]
+    }
+    if { [llength $above] } {
+      verdict 0 "$name: $clock min_clock_tree_path above max_clock_tree_path, [join $above {, }]"
+    } else {
+      verdict 1 "$name: $clock clock tree paths [join $ranges {, }]"
+    }
+  }
+}
+
 read_lef $::env(TECH_LEF)
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
@@ -118,6 +188,9 @@ foreach level {gmu_lane gmu} {
 
   foreach corner $corners {
     set lib $dir/$level/${level}_$corner.lib
+    if { $level == "gmu" } {
+      check_clock_tree_paths $lib ${level}_$corner.lib
+    }
     if { ![try_read read_liberty $lib] } {
       continue
     }

@@ -152,3 +152,135 @@ if { $corner == "fast" } {
   puts [format "views: clock-to-output tables kept late, up to %.1f ps after the early arrival" \
     [expr { -$spread }]]
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree paths
+# ----------------------------------------------------------------------------
+
+# write_timing_model picks the earliest and the latest sink by the whole
+# latency, a partition's own clock tree path included behind its clock pin,
+# but writes only the top's delay to that pin. The minimum can then stand
+# above the maximum, so both are measured again here and replaced in the
+# view. The derates are off by now, as in the rest of the view.
+set lane_paths {}
+set pin ""
+set type ""
+set edge ""
+set stream [open $lane_view]
+foreach line [split [read $stream] \n] {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set type ""
+  } elseif { [regexp {^\s*timing\(\)} $line] } {
+    set type ""
+  } elseif { [regexp {^\s*timing_type : (\w+);} $line -> type] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> edge] } {
+  } elseif { $pin == "clk" && $type in {min_clock_tree_path max_clock_tree_path}
+             && [regexp {^\s*values\("([^"]*)"\);} $line -> value] } {
+    dict set lane_paths $type $edge $value
+  }
+}
+close $stream
+foreach type {min_clock_tree_path max_clock_tree_path} {
+  foreach edge {rise fall} {
+    if { ![dict exists $lane_paths $type $edge]
+         || ![string is double -strict [dict get $lane_paths $type $edge]] } {
+      error "views: $lane_view has no scalar $type of clk ($edge)"
+    }
+  }
+}
+
+# Earliest and latest arrival at the clock's sinks, by edge at the port.
+# The trees hold no inverters, so each edge reaches the sinks as the same
+# transition. A sink reached outside the period after its edge stops the
+# script, since its arrival would belong to another edge.
+proc tree_paths { clock lane_paths } {
+  set clock_object [get_clocks $clock]
+  set period [get_property $clock_object period]
+  set paths {}
+  foreach edge {rise fall} index {0 1} {
+    set edge_time [sta::time_sta_ui [lindex [$clock_object waveform] $index]]
+    set early {}
+    set late {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set name [get_full_name $pin]
+      set early_arrival [get_property $pin arrival_min_$edge]
+      set late_arrival [get_property $pin arrival_max_$edge]
+      if { ![string is double -strict $early_arrival] || ![string is double -strict $late_arrival] } {
+        error "views: no $edge clock arrival at $name"
+      }
+      set early_arrival [expr { $early_arrival - $edge_time }]
+      set late_arrival [expr { $late_arrival - $edge_time }]
+      if { $early_arrival < 0 || $late_arrival >= $period } {
+        error "views: $name is reached at $early_arrival to $late_arrival ps after the $edge edge of $clock"
+      }
+      if { [get_property [get_cells -of_objects $pin] ref_name] == "gmu_lane" } {
+        set early_arrival [expr { $early_arrival + [dict get $lane_paths min_clock_tree_path $edge] }]
+        set late_arrival [expr { $late_arrival + [dict get $lane_paths max_clock_tree_path $edge] }]
+      }
+      lappend early $early_arrival
+      lappend late $late_arrival
+    }
+    if { ![llength $early] } {
+      error "views: no sinks on $clock"
+    }
+    dict set paths min_clock_tree_path $edge [tcl::mathfunc::min {*}$early]
+    dict set paths max_clock_tree_path $edge [tcl::mathfunc::max {*}$late]
+  }
+  return $paths
+}
+
+set measured {}
+foreach clock {clk ring_clk} {
+  dict set measured $clock [tree_paths $clock $lane_paths]
+}
+
+# Replace each scalar in the view, and list the changes in its header
+set view $dir/gmu_$corner.lib
+set stream [open $view]
+set lines [split [read -nonewline $stream] \n]
+close $stream
+
+set pin ""
+set type ""
+set edge ""
+set changes {}
+set written {}
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set type ""
+  } elseif { [regexp {^\s*timing\(\)} $line] } {
+    set type ""
+  } elseif { [regexp {^\s*timing_type : (\w+);} $line -> type] } {
+  } elseif { [regexp {^\s*cell_(rise|fall)\(} $line -> edge] } {
+  } elseif { $type in {min_clock_tree_path max_clock_tree_path}
+             && [regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head old tail] } {
+    if { ![dict exists $measured $pin $type $edge] || ![string is double -strict $old] } {
+      error "views: $view has a $type of $pin ($edge) that is not a scalar of a measured clock"
+    }
+    set new [format %.5f [dict get $measured $pin $type $edge]]
+    lappend changes [format "   %-9s %-20s %-5s %11s %11s" $pin $type $edge $old $new]
+    set line "$head$new$tail"
+  }
+  lappend written $line
+}
+if { [llength $changes] != 8 } {
+  error "views: $view holds [llength $changes] clock tree path values of clk and ring_clk, not 8"
+}
+
+set header [list \
+  "/* The clock tree paths of clk and ring_clk below were replaced after" \
+  "   write_timing_model by handoff_views.tcl, with the earliest and the" \
+  "   latest arrival at the register and macro clock pins of the routed" \
+  "   top. A partition's clock pin adds the partition's own clock tree path" \
+  "   from gmu_lane_$corner.lib. Values in ps, without derates." \
+  "" \
+  [format "   %-9s %-20s %-5s %11s %11s" clock type edge model measured] \
+  {*}$changes \
+  "*/"]
+set stream [open $view w]
+puts $stream [join [concat $header $written] \n]
+close $stream
+foreach clock {clk ring_clk} {
+  puts [format "views: %s clock tree paths %.1f to %.1f ps (rise), replaced in gmu_%s.lib" $clock \
+    [dict get $measured $clock min_clock_tree_path rise] [dict get $measured $clock max_clock_tree_path rise] $corner]
+}
