@@ -254,9 +254,10 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
 	cp $(call results_of,$(1))/6_final.spef $(BUILD)/$(1)/final.spef
 	cp $(call results_of,$(1))/6_final.odb $$@
 
-# last repairs on the routed database with its extracted parasitics
-# (flow/LEVEL/eco.tcl), then the finishing report and the GDS again. Each
-# run starts from the copy that the final stage left.
+# Re-route stage: repairs from the routed database with its extracted
+# parasitics (flow/LEVEL/eco.tcl), which removes every signal wire and
+# routes the level again, then the finishing report and the GDS again.
+# Each run starts from the copy that the final stage left.
 .PHONY: eco-$(2)
 eco-$(2): $(BUILD)/$(1)/eco.odb
 

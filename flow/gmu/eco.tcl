@@ -1,14 +1,15 @@
 # ============================================================================
-# eco.tcl : gmu last repairs on the routed database
+# eco.tcl : gmu repair and re-route stage
 # ============================================================================
 
 # Sign-off of the routed top leaves a few tens of picoseconds of setup on
 # the ingress's per-peer paths, hold on a few port paths and a handful of
 # slews just over the limit, all measured on extracted wires, which the
-# global route's estimates did not show. They are repaired here on the
+# global route's estimates did not show. They are repaired here from the
 # routed database (copied in by make as 6_eco_in, with its extracted
-# parasitics), the top is routed again, and the result stands as the
-# finishing stage's input.
+# parasitics). Every signal wire is removed before the repairs and the
+# whole top is routed again, global and detailed, so this is a re-route
+# stage, not a metal-only ECO. Its result is the finishing stage's input.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 5_1_grt.sdc
