@@ -807,13 +807,17 @@ M9     2.0         10.0        vertical, bumps on every fifth pair
 =====  ==========  ==========  ===================================
 
 The static IR drop of 3% per rail is shared between the levels, since their
-drops add. The shares are given below, at the nominal 0.7 V.
+drops add. The shares are given below, at the nominal 0.7 V. They were 1.0%
+in a partition and 2.0% at the top until the partition measured 0.68% with
+its macros counted above the figures of this section. The partition's grid
+has the margin, and the top's drop is set by its current through the M7 to
+M9 mesh, so 0.3% moved to the top and the sum stayed at 3%.
 
 ==============  ========  ========
 Level           Share     Drop
 ==============  ========  ========
-``gmu_lane``    1.0%      7 mV
-``gmu``         2.0%      14 mV
+``gmu_lane``    0.7%      4.9 mV
+``gmu``         2.3%      16.1 mV
 total           3.0%      21 mV
 ==============  ========  ========
 
@@ -823,6 +827,14 @@ each ``fakeram_256x128``. Counting all macros as active gives
 the unit. At most nine of a partition's sixteen macros are enabled in a cycle
 (one write and eight reads), 10.8 mW, so counting all sixteen is an upper
 bound.
+
+Sign-off's power check adds a fixed figure for each macro to the power of
+the macro's Liberty model. The kit's models draw 1.345 pJ on each clock
+edge whether the macro is enabled or not, 2.82 mW at 1.05 GHz, which is
+above 1.2 mW already. So sign-off adds nothing to a ``fakeram7_128x64`` and
+0.2 mW to a ``fakeram_256x128``, and every macro counts at least the figure
+above. The earlier limits added the full 1.2 mW and 3 mW to the model's
+power, which counted each macro's power twice.
 
 11 Timing budget
 ================

@@ -8,15 +8,22 @@ kit  = "asap7"
 cells = 84000
 
 [limits]
-# 3% per rail, shared: 2.0% at the top, 1.0% inside a partition
-ir_drop_pct = 2.0
+# 3% per rail, shared: 2.3% at the top, 0.7% inside a partition. The shares
+# were 2.0% and 1.0% until the partition measured 0.68% with its memories
+# counted above the specification's figure (see [power.macro_mw]); the sum
+# stays at 3%.
+ir_drop_pct = 2.3
 
 [routing]
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# The specification counts 3 mW per fakeram_256x128. The power check adds
+# macro_mw to the power of the kit's model, whose clock pin alone draws
+# 1.345 pJ a rising and a falling edge, 2.82 mW at 1.05 GHz; 0.2 mW more
+# brings each bank to at least 3 mW. The partitions count at their own runs.
 [power.macro_mw]
-fakeram_256x128 = 3.0
+fakeram_256x128 = 0.2
 
 # clocks by mode
 [[timing.clock]]
