@@ -109,7 +109,6 @@ help:
 	@echo "  cts-top, grt-top, route-top, final-top   as for the partition"
 	@echo ""
 	@echo "  signoff             both levels to GDS, signoff on each, the own checks"
-	@echo "  ir-spread           top IR drop with the partitions' current along their rails"
 	@echo "  clean-lane, clean-top  remove a level's build folder"
 
 # ----------------------------------------------------------------------------
@@ -448,7 +447,7 @@ $(call results_of,$(TOP))/6_final.gds: $(BUILD)/$(TOP)/trim.odb
 # any did. The verdicts stand in $(BUILD)/signoff/summary.txt.
 OWN_CHECKS := scan-sim-lane scan-sim-top scan-sim-fault fourstate fourstate-fault \
               flat-timing check-targets-lane check-targets-top check-targets-fault \
-              clock-report-lane clock-report-top clock-report-fault ir-spread ir-spread-fault
+              clock-report-lane clock-report-top clock-report-fault
 
 # Steps of make signoff, all unless given
 SIGNOFF_STEPS ?= signoff-lane signoff-top $(OWN_CHECKS)

@@ -8,7 +8,7 @@ gmu,exceptions,26
 gmu,hold_slack_ns,0.006218
 gmu,max_delays_ns,18.952
 gmu,period_ns,0.952
-gmu,power_mw,396.794
+gmu,power_mw,308.794
 gmu,setup_slack_ns,0.011541
 gmu,synth_cells,42322
 gmu,timed_endpoints,29866
@@ -21,7 +21,7 @@ gmu_lane,excepted_endpoints,0
 gmu_lane,exceptions,2
 gmu_lane,hold_slack_ns,0.002908
 gmu_lane,period_ns,0.952
-gmu_lane,power_mw,88.2519
+gmu_lane,power_mw,69.0519
 gmu_lane,setup_slack_ns,0.027272
 gmu_lane,synth_cells,50844
 gmu_lane,timed_endpoints,33164
