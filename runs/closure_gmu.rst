@@ -329,6 +329,11 @@ columns. ``make ir-spread-fault`` runs the same check at three times the
 power and must fail (4.11% on VDD). The sign-off item stays open, with its
 reason starting 'tool:'.
 
+The own check was taken out of the repository once the limits of section
+11 applied, because sign-off's ``ir`` check then passes at the top and the
+project does not repeat sign-off's checks. Its scripts last stood in
+commit ca4529c.
+
 10 ECO crashes and the trim stage
 =================================
 
@@ -377,3 +382,44 @@ hold, sign-off                         +6.2 ps       +6.2 ps
 gates swapped to SLVT                                51
 routing check                          pass          pass
 =====================================  ============  ============
+
+11 Limits with the macros counted once
+======================================
+
+Sign-off's power check adds each macro's figure from the limits to the
+power of its Liberty model. The kit's SRAM models draw 1.345 pJ on each
+clock edge, 2.82 mW at 1.05 GHz, so with 1.2 mW and 3 mW added the macros
+counted twice (run lane-11: 66.5 mW in sixteen macros, 4.16 mW each). The
+limits now add nothing to a ``fakeram7_128x64`` and 0.2 mW to a
+``fakeram_256x128``, and the IR shares moved to 0.7% in a partition and
+2.3% at the top (Damietta-GMU design specification, section 10).
+
+The power and IR items were run again on the databases of runs lane-11 and
+top-21 under the new limits, each with its own output folder: a full
+``signoff run signoff/gmu_lane.toml``, then ``signoff run signoff/gmu.toml
+--only power,ir,levels``. The figures are given below.
+
+================================  ===================  ===================
+Figure                            Old limits           New limits
+================================  ===================  ===================
+partition power                   88.3 mW              69.05 mW
+partition macros                  66.5 mW              47.31 mW
+partition IR drop, VDD            0.68%                0.683% (limit 0.7%)
+partition IR drop, VSS                                 0.642%
+top power, four partitions in     396.8 mW             308.8 mW
+top IR drop, VDD                  2.75% (limit 2.0%)   2.151% (limit 2.3%)
+top IR drop, VSS                  2.07%                1.623%
+================================  ===================  ===================
+
+The partition's drop did not move, because the instance powers that the
+solve reads give each macro its model's power alone (2.96 mW in
+``power/instances.tsv`` under both limits), without the added figure. Its worst node is a clock buffer at
+(305.3, 59.9) um, and the margin to the new share is 0.017%. At the top,
+each partition's current now enters at 69.05 mW, and the worst nodes are
+still the middle of ``u_lane0``'s VDD rails and of ``u_lane3``'s VSS rails.
+Both levels pass ``ir``, so the pending row of the top's IR item was
+removed. The full partition run failed only ``record``, on the recorded
+88.25 mW, and the recorded power of both levels was renewed with ``signoff
+run --record --only power`` (partition) and ``--only power,ir,levels``
+(top).
+
