@@ -24,35 +24,34 @@ alone is `runs/pictures/gmu_lane_final.png`.
 
 ## Status
 
-The partition `gmu_lane` is **signed off**. The top `gmu` is **not signed
-off**: every check passes but the static IR drop, which sign-off reads at
-2.75% on VDD and 2.07% on VSS against the top's 2.0%. Its solver feeds each
-partition's current into the centres of the partition's pin shapes, the
-middles and ends of 404 um rails. The own check `make ir-spread`, which
-repeats that figure exactly, reads 1.37% on VDD and 0.78% on VSS with the
-current fed along the rails (`runs/closure_gmu.rst`, section 9). The item
-stays open in `signoff/pending` with a reason that starts with 'tool:', and
-the own check stands in for it.
+The partition `gmu_lane` is **signed off** (run lane-11). The top `gmu` of
+run top-21 passed every check but the static IR drop under the earlier
+limits, which counted each macro's power twice and gave the top a 2.0%
+share. Under the current limits (Damietta-GMU design specification,
+section 10) the same databases read 0.683% in the partition against 0.7%
+and 2.151% VDD and 1.623% VSS at the top against 2.3%, with `signoff run
+--only power,ir` (`runs/closure_gmu.rst`, section 11), and `signoff/pending`
+is empty. The release run of both levels under these limits, one `make
+signoff` in a fresh clone, has not been recorded yet, so the top is not
+signed off on it.
 
-All figures below come from one `make signoff` run in a fresh clone with
+The figures below come from one `make signoff` run in a fresh clone with
 an empty HOME at 8 threads (partition run lane-11, top run top-21 in
-`runs/runs.csv`). It started on commit fa12d74 at 05:49 UTC and built both
-levels to the top's routed database in 1 h 46 min. The top's ECO then
-crashed twice in `repair_timing` (signal 11 in the global router), and its
-first successful version left setup at -0.1 ps. The fixes (commits
-1d92f99, 2194e4f) and a trim stage after the ECO (da23124, 3587ecc) were
-pulled into the same checkout, and each stage that changed was run there
-with `make eco-top` and `make trim-top`. `make signoff` then ran from
-commit 3587ecc at 09:34 and rebuilt nothing. Its top-level sign-off step
-began after the recorded figures had been renewed in the same checkout
-(commit a417f90, `runs/signoff.csv` only). The partition is byte for byte
-the database of runs lane-9 and lane-10. `runs/signoff_gmu.rst` holds the
-record and `runs/release.rst` the release.
+`runs/runs.csv`), except the power and IR rows, which were measured again
+on the same databases under the current limits. That run started on
+commit fa12d74 at 05:49 UTC and built both levels to the top's routed
+database in 1 h 46 min. The top's re-route stage then crashed twice in
+`repair_timing` (signal 11 in the global router), and its first successful
+version left setup at -0.1 ps. The fixes (commits 1d92f99, 2194e4f) and a
+trim stage after it (da23124, 3587ecc) were pulled into the same checkout,
+and each stage that changed was run there with `make eco-top` and `make
+trim-top`. `make signoff` then ran from commit 3587ecc at 09:34 and
+rebuilt nothing. `runs/signoff_gmu.rst` holds the record.
 
 | Level | `signoff` verdict | Misses |
 |---|---|---|
 | `gmu_lane` | SIGNOFF PASS, also with `--release` | none |
-| `gmu` | SIGNOFF OPEN, open: ir (SIGNOFF FAIL with `--release`, on ir alone) | IR drop 2.75% VDD, 2.07% VSS against 2.0% in the solver's model of the partitions |
+| `gmu` | SIGNOFF OPEN under the earlier limits, open: ir (SIGNOFF FAIL with `--release`, on ir alone); ir passes under the current limits | none under the current limits |
 
 The table gives each target against what was measured.
 
@@ -63,18 +62,18 @@ The table gives each target against what was measured.
 | Hold, func, all corners | slack >= 0 | +2.9 ps | +6.2 ps | met |
 | Slew and capacitance | 320 ps | met | met | met |
 | Setup at SS, shift | slack >= 0 at 10 ns | met | met | met |
-| Static IR drop | 1.0% partition, 2.0% top | 0.68% | 2.75% VDD, 2.07% VSS (solver); 1.37% VDD, 0.78% VSS (own check) | open at the top |
+| Static IR drop | 0.7% partition, 2.3% top | 0.683% VDD, 0.642% VSS | 2.151% VDD, 1.623% VSS | met |
 | DRC, LVS | the kit's deck, extracted netlist | pass, pass | pass, pass | met |
 | Cells, synthesis | limit 54,000 partition, 84,000 top | 50,844 | 42,322 | met |
 | Die area | goal 24,430 um2 partition, 141,210 um2 top | 24,429 um2 | 129,813 um2 | met |
-| Power, workload | | 88.3 mW | 396.8 mW with the four partitions | |
+| Power, workload | | 69.05 mW | 308.8 mW with the four partitions | |
 | Coverage | 90% of lines and branches | 100%, 97.2% | 99.8%, 97.9% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | 93.3%, 90% | met |
 | Scan chains | at most 500 flops | 17 of 454-455 | 15 of 439-440, one `ring_clk` chain of 248 | met |
 
 Every project check of the run passes: scan shift at both levels and its
 fault, four-state reset and its fault, targets, clock reports, flat timing
-and the IR check. Flat timing of both routed netlists reads setup +8.7 ps
+and the own IR check, which has since been removed. Flat timing of both routed netlists reads setup +8.7 ps
 at SS and hold +2.9 ps at FF, with +10.2 ps at FF on the partition
 boundary. `make handoff` built every view in the same clone in 786 s and
 `make handoff-check` read each back. `.ci/run` passed in 1,017 s on a
@@ -82,7 +81,8 @@ fresh clone of commit 26cbcc9 with an empty HOME.
 
 Open items, each also in `signoff/pending` or listed here:
 
-- The top's static IR drop in sign-off's model, as above.
+- The release run under the current limits, with the testbench's new
+  commit phases and the rewritten clock tree paths of the top's views.
 - Surviving mutants that no test can reach are argued in
   `runs/function.rst`, section 9, with the testbench's known weaknesses.
 
@@ -99,12 +99,11 @@ is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the landing checks, in four groups side by side at pinned cores (14 in all): model tests and case check; testbench, coverage and mutants of each level; partition through placement with its checks and the early constraint runs |
 | `make final-lane`, `make abstract-lane` | the partition from synthesis to GDS, and its LEF and slow, typical and fast views |
-| `make final-top`, `make eco-top`, `make trim-top` | the top from synthesis to GDS over the partition's views; last repairs on the routed top, routed again; SLVT swaps on paths under 15 ps that change no wire; each with its GDS again |
+| `make final-top`, `make eco-top`, `make trim-top` | the top from synthesis to GDS over the partition's views; re-route stage, repairs from the routed top with every signal wire removed and the top routed again; SLVT swaps on paths under 15 ps that change no wire; each with its GDS again |
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks below, with a summary in `build/signoff/summary.txt` |
 | `make scan-sim-lane`, `scan-sim-top`, `scan-sim-fault` | scan shift simulation through every chain, and a broken chain that must be caught |
 | `make fourstate`, `fourstate-fault` | four-state reset simulation in Icarus |
 | `make flat-timing` | both netlists and parasitics in one session, a mode and corner at a time |
-| `make ir-spread`, `ir-spread-fault` | the top's IR drop with the partitions' current fed along their rails, beside the solver's own model; three times the power must fail |
 | `make check-targets-lane`, `-top`, `clock-report-lane`, `-top` | utilization, channels, SLVT share, chains and layers; insertion delay, skew, macro clock lead and hold buffers on macro inputs |
 | `make read-cycle`, `read-cycle-fault` | worst buffer read-cycle slack of the routed partition at SS, TT and FF, and damaged copies that must be caught |
 | `make handoff`, `handoff-check`, `handoff-fault` | hand-off views of both levels into `build/handoff/` with a manifest, read back; damaged copies that must be caught |
