@@ -62,3 +62,8 @@ top-21,gmu,eco (whole top routed again; sign-off timing),-0.1,,6.2,,,6280
 top-21,gmu,trim (51 gates to SLVT; sign-off timing),11.5,,6.2,,,6280
 lane-11,gmu_lane,signoff (make signoff in a fresh clone; same database as lane-9 and lane-10),27.3,,2.9,,0,7112
 top-21,gmu,signoff (make signoff in a fresh clone; checks on a417f90),11.5,,6.2,,0,6280
+top-22,gmu,grt (release run; detailed placement 0.4 um of HPWL off top-21),5.2,,,,,
+top-22,gmu,eco (re-route stage; flow timing before repairs -29.3 setup -6.3 hold),8.2,,8.0,,0,
+top-22,gmu,trim (50 gates to SLVT; flow timing),18.2,,3.2,,,
+lane-12,gmu_lane,signoff (release run: make signoff in a fresh clone of fe1a323; same database as lane-9 to lane-11),27.3,,2.9,,0,7112
+top-22,gmu,signoff (release run: make signoff in a fresh clone of fe1a323),18.2,,6.6,,0,6278
