@@ -20,13 +20,10 @@ pipeline sits across a channel from its east edge. Sizes and the floorplan
 inside the block are derived in the Damietta-GMU design specification,
 section 9.
 
-The partition ``gmu_lane`` is routed and signed off (run lane-9, repeated
-byte for byte by runs lane-10 and lane-11). The top is routed, through its
-ECO and trim (run top-21 of the ``make signoff`` run), and meets every
-check but the static IR drop, which sign-off's solver reads over the top's
-share because it feeds each partition's current into the centres of the
-partition's pin shapes (section 9). Figures marked (top-16) were measured
-on run top-16, whose pins and floorplan top-21 repeats.
+Both levels are routed and signed off in release 1.0, the ``make signoff``
+run lane-12 and top-22 of commit fe1a323. The partition's database is byte
+for byte that of runs lane-9 to lane-11. Figures marked (top-16) were
+measured on run top-16, whose pins and floorplan top-22 repeats.
 
 2 Pins and budgets
 ==================
@@ -88,22 +85,22 @@ Clock          func       shift       Entry
 The block balances its own tree, partitions included. The chip's tree only
 has to deliver each clock to its pin, balanced against the insertion delay
 below. The arrivals are the late rising edge at the flops, from the pin
-without a driving cell, on the extracted parasitics (top-21, ``make
+without a driving cell, on the extracted parasitics (top-22, ``make
 handoff``). A partition's flops are given as the arrival at its clock pin
-plus the partition's mean arrival behind that pin (run lane-9). The mean of
+plus the partition's mean arrival behind that pin (run lane-12). The mean of
 all ``clk`` flops weights 6,587 top flops against 4 x 7,725 partition flops.
 
 ======  ======================  ======================  ==========  ==========  ======================
 Corner  ``clk``, top flops      ``clk``, partition      ``clk``,    Result      ``ring_clk`` flops
         min / mean / max        flops                   all flops   bank pins   min / mean / max
 ======  ======================  ======================  ==========  ==========  ======================
-SS      425.7 / 442.0 / 476.1   449.6 / 457.5 / 466.4   454.8       331.1       101.4 / 103.7 / 111.4
-TT      332.4 / 346.8 / 377.7   338.7 / 344.3 / 349.5   344.7       269.4        75.9 /  77.6 /  83.3
-FF      279.3 / 293.0 / 322.4   275.0 / 279.5 / 282.9   281.9       235.3        60.9 /  62.4 /  67.2
+SS      429.6 / 445.6 / 481.2   449.7 / 457.5 / 466.4   455.4       335.5       101.4 / 103.4 / 107.9
+TT      335.8 / 350.2 / 382.1   338.7 / 344.3 / 349.5   345.3       273.4        75.9 /  77.3 /  80.6
+FF      282.5 / 296.1 / 326.5   275.0 / 279.6 / 282.9   282.5       239.0        60.8 /  62.2 /  64.8
 ======  ======================  ======================  ==========  ==========  ======================
 
-All figures are in ps (top-21). The partition's mean arrival behind its clock
-pin is 290.0 ps at SS, 218.2 ps at TT and 177.1 ps at FF (run lane-9,
+All figures are in ps (top-22). The partition's mean arrival behind its clock
+pin is 290.0 ps at SS, 218.2 ps at TT and 177.1 ps at FF (run lane-12,
 without a driving cell), and its sign-off gives 310.9, 231.9 and 186.6 ps
 with the SDC's ``BUFx2`` driver on the pin.
 
@@ -114,30 +111,28 @@ reconvergence credit or source latency enters them. ``write_timing_model``
 picks both sinks by their whole latency, in which a partition's clock pin
 counts with the partition's own clock tree path, but it writes only the
 top's delay to the pin that it picked. For the rising edge of ``clk`` at SS
-it wrote 305.1 ps and 168.0 ps, the minimum above the maximum. ``make
+it wrote 309.2 ps and 168.0 ps, the minimum above the maximum. ``make
 handoff`` therefore measures both values again after the model is written,
 adds the partition's own ``min_clock_tree_path`` or ``max_clock_tree_path``
 behind each partition clock pin, and replaces them in the view. The header
 comment of each view lists the values before and after. ``make
 handoff-check`` fails when a minimum stands above its maximum, or when a
 value is missing or does not read as one number. The rising-edge values of
-the views written from the databases of runs lane-11 and top-21 are given
-below, in ps.
+the views of release 1.0 (lane-12, top-22) are given below, in ps.
 
 ======  ===========  ===========  ==================  ================  ================
 Corner  ``clk`` min  ``clk`` max  ``clk`` max before  ``ring_clk`` min  ``ring_clk`` max
 ======  ===========  ===========  ==================  ================  ================
-SS      305.1        484.4        168.0               91.7              106.1
-TT      246.3        368.8        125.1               68.9              79.4
-FF      214.0        307.1        307.1               55.7              64.0
+SS      309.2        484.4        168.0               91.7              102.7
+TT      250.0        368.8        125.1               68.8              76.7
+FF      217.5        311.0        311.0               55.6              61.7
 ======  ===========  ===========  ==================  ================  ================
 
-The earliest ``clk`` sink is the clock pin of a result bank at every corner.
-At SS and TT the latest is a partition flop, behind a partition clock pin
-reached at 168.0 ps and 125.1 ps, to which the partition's views add
-316.5 ps and 243.8 ps. At FF the latest is a top flop, so the model's value
-stood. The falling edge's maximum of ``clk`` moved from 196.5 ps to
-543.6 ps at SS and from 136.3 ps to 392.2 ps at TT, and every other value
+At SS and TT the latest ``clk`` sink is a partition flop, behind a
+partition clock pin reached at 168.0 ps and 125.1 ps, to which the
+partition's views add 316.5 ps and 243.8 ps. At FF the latest is a sink of
+the top itself, so the model's value stood. The falling edge's maximum of
+``clk`` moved from 196.5 ps to 543.6 ps at SS, and every other value
 changed by less than 0.001 ps. The chip's tree must be balanced to the mean
 arrivals of the table above, and the clock tree paths bound the spread
 around them. The partition's views give 242.9 ps and 316.5 ps at SS, which
@@ -255,25 +250,29 @@ x = 35 + 50i um (i = 0 to 8, 45 sites) and VSS at x = 10 + 50i um (i = 0 to
 9, 50 sites). The VDD column at x = 485 um, on the east edge, has no bump.
 
 The static IR drop limit of 3% a rail is shared between the levels, since
-their drops add: 1.0% (7 mV) inside a partition and 2.0% (14 mV) at the top,
-at the nominal 0.7 V (Damietta-GMU design specification, section 10). The
-chip's network up to the bumps is budgeted apart from these. The measured
-drops and the workload's power are given below.
+their drops add: 0.7% (4.9 mV) inside a partition and 2.3% (16.1 mV) at the
+top, at the nominal 0.7 V (Damietta-GMU design specification, section 10).
+The chip's network up to the bumps is budgeted apart from these. The
+measured drops and the workload's power of release 1.0 are given below.
 
 =====================  =================================  ==============================
-Figure                 ``gmu_lane`` (lane-9)              ``gmu`` (top-16)
+Figure                 ``gmu_lane`` (lane-12)             ``gmu`` (top-22)
 =====================  =================================  ==============================
-static IR drop         0.68%, limit 1.0%                  2.75% VDD, 2.07% VSS, limit
-                                                          2.0% (top-21); 1.34% VDD,
-                                                          0.85% VSS with the current
-                                                          along the partitions' rails
-workload power         88.3 mW, of it 66.5 mW in the      396.8 mW with the four
-                       16 buffer macros                   partitions (top-21)
+static IR drop, VDD    0.683%, limit 0.7%                 2.151%, limit 2.3%
+static IR drop, VSS    0.642%                             1.623%
+workload power         69.05 mW, of it 47.31 mW in the    308.8 mW with the four
+                       16 buffer macros                   partitions, of it 12.7 mW in
+                                                          the result banks
 =====================  =================================  ==============================
 
 The specification counts 1.2 mW for each of the 64 ``fakeram7_128x64`` and
 3 mW for each of the four ``fakeram_256x128``, 88.8 mW a copy with every
-macro active.
+macro active. Sign-off takes each macro at its Liberty model's power, about
+2.96 mW for a ``fakeram7_128x64``, and adds 0.2 mW to a ``fakeram_256x128``,
+so that no macro counts less than the specification's figure. At the top
+each partition's current enters at the centres of its supply pin shapes,
+the middles and ends of its M6 rails, and the worst nodes lie there: in
+``u_lane0`` on VDD and in ``u_lane3`` on VSS.
 
 10 Macros
 =========
@@ -365,8 +364,8 @@ The views have these known limits:
 * The clock-to-output arcs of the slow and typical views are the late
   arrival without derates, so hold must be read from the fast views. At SS
   the top's late arcs stand up to 28.3 ps after the early arrival (top-16).
-* The top's views and GDS are of run top-21, which is not signed off
-  because of the IR item alone. Its DRC and LVS pass.
+* The views and GDS of both levels are of release 1.0 (lane-12, top-22),
+  which is signed off at both levels.
 
 12 Buffer read-cycle slack
 ==========================
@@ -403,8 +402,8 @@ abstract, and are estimates:
   macros have typical views only, used at every corner with 10% derate,
 * the macro power of section 9, from the same typical views,
 * the top's timing at the partition boundary, which the partition's views
-  give. ``make flat-timing`` on lane-11 and top-21 read the boundary's hold
-  at +38.5 ps at SS and +10.2 ps at FF,
+  give. ``make flat-timing`` on lane-12 and top-22 read the boundary's hold
+  at +39.0 ps at SS and +13.0 ps at FF,
 * the top's IR drop, in which each partition's current enters through its
   abstract's supply pins,
 * the partition flops' clock arrivals of section 3, which add the

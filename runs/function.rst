@@ -18,11 +18,10 @@ beside the twelve are played by ``make bench-extra``, which neither
 1 Results
 =========
 
-The results of the last runs are listed below. They were taken on the
-sources of commit 88da112, which adds the phases of section 9: ``signoff
-run signoff/NAME.toml --only lock,design,bench,coverage`` and ``--only
-lock,design,bench,mutants`` for each level. Gate simulation of these
-sources is reported in the sign-off record.
+The results of the last runs are listed below. They are sign-off's, from
+the release run of commit fe1a323 (lane-12 and top-22), whose sources hold
+the phases of sections 9 and 10. Gate simulation passed there at both
+levels, 24 of 24 items each.
 
 =====================================  ===================  ===================
 Figure                                 ``gmu``              ``gmu_lane``
@@ -478,8 +477,6 @@ The following are open.
   simulation, so the first path is never reached (lines 152 and 153 of
   ``rtl/gmu_config.sv``), and the design with either path removed passes
   test=resets.
-- Gate simulation and coverage were not run on the sources of this change
-  at either level.
 - The race, the moved injection and the word in the input pipeline have
   the phases of section 10. Its open points are listed there.
 

@@ -7,115 +7,176 @@
 Release 1.0 of Damietta-GMU
 ===========================
 
-Release 1.0 is cut from the databases of the ``make signoff`` run in a
-fresh clone (runs lane-11 and top-21, ``runs/signoff_gmu.rst``), whose
-top-level checks ran on commit a417f90. The partition is signed off. The
-top passes every check but the static IR drop, which sign-off's solver
-reads over the top's 2.0% share because it feeds each partition's current
-into the centres of its pin shapes. That item is open with a 'tool:'
-reason, so the release bars of ``signoff run --release`` cannot pass at
-the top.
+Release 1.0 is cut from the databases of one ``make signoff`` run in a
+fresh clone of commit fe1a323, with an empty HOME, an empty build folder
+and 8 threads (``make signoff NUM_CORES=8``). Nothing in that checkout was
+stopped, held, changed or recorded while the run went on. The run is
+lane-12 and top-22 in ``runs/runs.csv``. Both levels are signed off, also
+with ``signoff run --release``, and every project check passes. The limits
+are those of the Damietta-GMU design specification, section 10, in which
+each macro's power counts once and the IR shares are 0.7% in a partition
+and 2.3% at the top.
 
 1 Verdicts
 ==========
 
-The verdicts of the run and of the release bars are given below. Each was
-run in the fresh clone on the run's databases.
+The verdicts of the run and of the release bars are given below. The
+release bars ran on the run's databases from a second checkout of the same
+commit, with the locked limits in place, so that their ``lock`` item was
+compared. In the run's own checkout that item is not applicable.
 
 ==================================  ==========================================
 Check                               Verdict
 ==================================  ==========================================
 ``make signoff``, gmu_lane          SIGNOFF PASS, 28 checks passed
-``make signoff``, gmu               SIGNOFF OPEN, 28 passed, open: ir
-``--release``, gmu_lane             SIGNOFF PASS, 28 checks passed, 1,747 s
-``--release``, gmu                  SIGNOFF FAIL, 28 passed, failed: ir
-                                    (no open item is allowed), 5,226 s
-``make handoff``                    pass, 786 s (2 threads, beside the
-                                    top's sign-off and a release run)
+``make signoff``, gmu               SIGNOFF PASS, 29 checks passed
+``--release``, gmu_lane             SIGNOFF PASS, 29 checks passed, 1,201 s
+``--release``, gmu                  SIGNOFF PASS, 30 checks passed, 2,554 s
+every project check of the run      pass (summary below)
+``make handoff``                    pass, 644 s
 ``make handoff-check``              pass, 6 s, every view read back
+``make handoff-fault``              pass, 22 s, all six faults reported
 ==================================  ==========================================
 
 2 Summary of the sign-off run
 =============================
 
 The summary of ``make signoff`` (``build/signoff/summary.txt``) is given
-below. Its first line names the commit on which the loop started. The
-top's sign-off and the project's checks ran on commit a417f90, which
-changes only ``runs/signoff.csv`` (``runs/signoff_gmu.rst``).
+below. The build of both levels ran from 12:32 to 15:16 UTC, ahead of the
+first line of the summary.
 
 ::
 
-   commit 3587ecc4e61c217d6aa414e8947e790d2b5bee02
-   started 2026-12-26 09:34 UTC
+   commit fe1a3232ed4d228d52576a28872f2873acfc7047
+   started 2026-12-26 15:16 UTC
    signoff-lane           pass  SIGNOFF PASS gmu_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-   signoff-top            pass  SIGNOFF OPEN gmu (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
-   scan-sim-lane          pass  
-   scan-sim-top           pass  
-   scan-sim-fault         pass  
-   fourstate              pass  
-   fourstate-fault        pass  
-   flat-timing            pass  
-   check-targets-lane     pass  
-   check-targets-top      pass  
-   check-targets-fault    pass  
-   clock-report-lane      pass  
-   clock-report-top       pass  
-   clock-report-fault     pass  
-   ir-spread              pass  
-   ir-spread-fault        pass  
-   ended 2026-12-26 10:57 UTC
+   signoff-top            pass  SIGNOFF PASS gmu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   scan-sim-lane          pass
+   scan-sim-top           pass
+   scan-sim-fault         pass
+   fourstate              pass
+   fourstate-fault        pass
+   flat-timing            pass
+   check-targets-lane     pass
+   check-targets-top      pass
+   check-targets-fault    pass
+   clock-report-lane      pass
+   clock-report-top       pass
+   clock-report-fault     pass
+   ended 2026-12-26 16:22 UTC
 
-3 Hand-off
+3 Figures
+=========
+
+The main figures of both levels are given below, from sign-off's reports
+of the run.
+
+===========================  ====================  ====================  ==========================
+Figure                       ``gmu_lane``          ``gmu``               Target
+===========================  ====================  ====================  ==========================
+setup slack, func, SS        +27.3 ps              +18.2 ps              >= 0 at 952 ps
+hold slack, all corners      +2.9 ps (FF)          +6.6 ps (FF)          >= 0
+static IR drop, VDD          0.683%                2.151%                0.7% partition, 2.3% top
+static IR drop, VSS          0.642%                1.623%
+power, workload              69.05 mW              308.8 mW, the four
+                                                   partitions included
+synthesis cells              50,844                42,322                54,000, 84,000
+placed cells                 54,186                47,289
+die area                     24,429 um2            129,813 um2           24,430 and 141,210 um2
+wire length                  330,972 um            381,556 um
+coverage, lines, branches    100%, 97.2%           99.8%, 97.9%          90%
+mutants, all, control        86.7%, 85%            93.3%, 90%            85%, 70%
+DRC, LVS                     pass, pass            pass, pass
+===========================  ====================  ====================  ==========================
+
+Flat timing of both routed netlists (``make flat-timing``) reads setup
++9.4 ps at SS and hold +2.9 ps at FF, with +39.0 ps at SS and +13.0 ps at
+FF of hold on the partition boundary.
+
+4 Hand-off
 ==========
 
-``make handoff`` wrote the views of both levels from the run's final
-databases in the same fresh clone, with an empty HOME, on commit a417f90,
-which its manifest names without local changes. Its manifest lists each
-file with its size, sha256 and source. The database lines are given below.
+``make handoff``, ``make handoff-check`` and ``make handoff-fault`` ran in
+the run's own checkout after ``make signoff`` had ended, with the same
+empty HOME. The manifest names commit fe1a323 and lists each of its 28
+files with its size, sha256 and source. Its database lines are given below.
 
 ::
 
    gmu_lane  .../gmu_lane/results/asap7/gmu_lane/base/6_final.odb
              sha256 be2f98f555d21de27140b603dc3daf96283f64edc2b6025604cfba51e2bbf94b
    gmu       .../gmu/results/asap7/gmu/base/6_final.odb
-             sha256 29f28d94f4eaf872f3bf6efa8ce3302b33055d28f4759a897442b25a774a3fb2
+             sha256 0e19bf41dadd7f5086e1a213378913d396d44815571fffa707b184973d9e9848
 
 ``make handoff-check`` read every LEF and Liberty view into OpenROAD with
-pins matching its LEF, and both GDS files into KLayout, the top's with four
-placements of ``gmu_lane``.
+pins matching its LEF, read the clock tree paths of each of the top's
+Liberty views, and read both GDS files into KLayout, the top's with four
+placements of ``gmu_lane``. The clock tree paths that it read are given
+below, in ps. Each minimum is now at or below its maximum.
 
-4 Times in a fresh clone
-========================
+::
 
-``make signoff`` did not run through in one go, since the top's ECO
-crashed (``runs/signoff_gmu.rst``). The times of its parts, at 8 threads
-on a machine that other runs shared in part, are given below.
+   ok    gmu_slow.lib: clk clock tree paths 309.2 to 484.4 ps (rise), 334.0 to 543.6 ps (fall)
+   ok    gmu_slow.lib: ring_clk clock tree paths 91.7 to 102.7 ps (rise), 101.1 to 111.3 ps (fall)
+   ok    gmu_typical.lib: clk clock tree paths 250.0 to 368.8 ps (rise), 267.6 to 395.8 ps (fall)
+   ok    gmu_typical.lib: ring_clk clock tree paths 68.8 to 76.7 ps (rise), 72.4 to 79.9 ps (fall)
+   ok    gmu_fast.lib: clk clock tree paths 217.5 to 311.0 ps (rise), 231.0 to 334.3 ps (fall)
+   ok    gmu_fast.lib: ring_clk clock tree paths 55.6 to 61.7 ps (rise), 56.7 to 63.0 ps (fall)
 
-===========================================  ==========  ==============
-Part                                         Commit      Time
-===========================================  ==========  ==============
-synthesis to the top's routed database       fa12d74     1 h 46 min
-``make eco-top``                             2194e4f     38 min
-``make trim-top``                            3587ecc     7 min
-sign-off steps and project checks            a417f90     1 h 18 min
-``make handoff``                             a417f90     786 s
-``make handoff-check``                       a417f90     6 s
-===========================================  ==========  ==============
+``make handoff-fault`` reported each of its six damaged copies, the new
+one being the top's slow view with the minimum and maximum clock tree
+paths swapped.
 
-The sign-off steps' time leaves out the 5 minutes for which the loop was
-held. The parts add up to about 3 h 50 min for a run without the stops.
+5 Times
+=======
 
-5 Misses that stand
-===================
+The parts of the run and of the release steps are timed below, on the
+15-core machine. The partition's release bar ran beside the top's build at
+4 threads, and the top's beside the top's sign-off step at 6 threads.
+``make handoff`` ran at its own 2 threads, beside a run of the landing
+checks in another checkout.
 
-- The static IR drop at the top in sign-off's model, 2.75% on VDD and
-  2.07% on VSS against 2.0%. The solver feeds each partition's current
-  into the centres of its pin shapes. With the current fed along the rails,
-  ``make ir-spread`` reads 1.34% on VDD and 0.85% on VSS (``runs/closure_gmu.rst``,
-  section 9). The item stands in ``signoff/pending`` with a reason that
-  starts with 'tool:'.
-- The top's hand-off Liberty gives its clock tree paths as
-  ``write_timing_model`` writes them, the minimum above the maximum for
-  ``clk``. The integration notes give the arrivals to balance to instead.
-- Mutants that survive at both levels are argued in ``runs/function.rst``,
-  section 9, with the testbench's known weaknesses.
+===========================================  ==================  ===========
+Part                                         UTC                 Time
+===========================================  ==================  ===========
+partition, synthesis to views                12:32 to 13:20      48 min
+top, synthesis to routed database            13:20 to 14:23      63 min
+re-route stage (``eco-top``)                 14:23 to 15:11      48 min
+trim stage                                   15:11 to 15:16      5 min
+sign-off steps and project checks            15:16 to 16:22      66 min
+``make signoff`` in all                      12:32 to 16:22      3 h 50 min
+``--release``, gmu_lane                      13:24 to 13:44      1,201 s
+``--release``, gmu                           15:28 to 16:11      2,554 s
+``make handoff``                             16:26 to 16:37      644 s
+``make handoff-check``                       16:37               6 s
+===========================================  ==================  ===========
+
+6 Differences from the earlier run
+==================================
+
+The partition's database is byte for byte that of runs lane-9 to lane-11.
+The top's floorplan is that of run top-21, but its detailed placement
+ended 0.4 um of HPWL apart (320,093.6 um against 320,094.0 um), with the
+same inputs and thread count, so every later stage of the top differs
+slightly. Global routing read +5.2 ps of setup against +5.8 ps, the
+re-route stage started from -29.3 ps against -20.3 ps on the extracted
+wires, and the trim stage swapped 50 gates against 51. Sign-off reads
++18.2 ps of setup against +11.5 ps and +6.6 ps of hold against +6.2 ps.
+
+7 Misses and weaknesses that stand
+==================================
+
+- The partition's IR drop on VDD is 0.683% against its share of 0.7%, a
+  margin of 0.017%. The worst node is a clock buffer of the partition.
+- The top's placement is not exactly repeatable from run to run
+  (section 6), so a rebuild gives a database that must be signed off again.
+  It is not known which step of detailed placement differs.
+- Mutants that survive at both levels are argued unobservable in
+  ``runs/function.rst``, section 9. The open points of the testbench are
+  listed in sections 9 and 10 of that record. The race sweep reaches the
+  both-made outcome only, and ``pipeline_word`` cannot tell which word in
+  the pipeline must be hit.
+- Lines 152 and 153 of the core configuration unit stay uncovered, since a
+  ring reset drops both of the conditions that they test in one cycle.
+- The macros have typical views only, so every path through them is an
+  estimate at the slow and fast corners.

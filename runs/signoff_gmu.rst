@@ -7,6 +7,94 @@
 Routing and sign-off of ``gmu``
 ===============================
 
+The top of release 1.0 was built and signed off in one ``make signoff``
+run in a fresh clone of commit fe1a323, with an empty HOME, an empty build
+folder and 8 threads (``make signoff NUM_CORES=8``), with the partition
+ahead of it. The run is lane-12 and top-22 in ``runs/runs.csv``. Nothing
+in the checkout was stopped, held or changed while it ran. It started at
+12:32 UTC and ended at 16:22. Its summary, the release bars and the
+hand-off are in ``runs/release.rst``.
+
+1 Top figures
+=============
+
+The figures below are sign-off's on the trimmed top
+(``build/signoff/gmu/report.json`` of the run).
+
+==========================  ===========================================  ==========
+Figure                      Value                                        Target
+==========================  ===========================================  ==========
+setup slack, func, SS       +18.2 ps                                     >= 0
+hold slack, all corners     +6.6 ps (FF)                                 >= 0
+slew, capacitance           met at every corner                          320 ps
+static IR drop              2.151% VDD, 1.623% VSS                       2.3%
+power, workload             308.8 mW, the partitions at 69.05 mW each
+synthesis cells             42,322                                       84,000
+placed cells                47,289
+die area                    129,813 um2                                  141,210
+wire length                 381,556 um
+clock skew, clk             47.6 ps, insertion 429.6 ps at SS
+coverage                    99.8% of lines, 97.9% of branches            90%
+mutants                     28 of 30, 18 of 20 in control                85%, 70%
+DRC, LVS                    pass, pass
+structure, equiv, rtl,      pass
+crossings, gate simulation
+==========================  ===========================================  ==========
+
+2 Re-route and trim
+===================
+
+The stages after the first routing behaved as in run top-21. The flow's
+own timing of each is given below. The figures of the re-route stage are
+on the extracted wires of the routed database before its repairs, and
+after them with the wires removed. Its detailed route ended with no
+violation.
+
+===========================  ===========  ===========
+Stage (flow's timing)        Setup (SS)   Hold
+===========================  ===========  ===========
+global route, after repair   +5.2 ps
+re-route, before repairs     -29.3 ps     -6.3 ps
+re-route, after repairs      +8.2 ps      +8.0 ps
+trim, before                 +6.5 ps      +3.2 ps
+trim, 50 gates to SLVT       +18.2 ps     +3.2 ps
+===========================  ===========  ===========
+
+The re-route stage made 457 cells new, resized or moved and routed 47,555
+nets again. Sign-off reads +18.2 ps of setup and +6.6 ps of hold on the
+result.
+
+3 Project checks
+================
+
+Every project check of the run passes. ``make flat-timing`` on the two
+routed netlists with their extracted parasitics reads the figures below.
+
+==========================  =====================  =====================
+Flat timing, func           SS                     FF
+==========================  =====================  =====================
+setup WNS                   +9.4 ps                +144.1 ps
+hold WNS                    +24.2 ps               +2.9 ps
+partition boundary, hold    +39.0 ps               +13.0 ps
+==========================  =====================  =====================
+
+4 Not covered
+=============
+
+The partitions are timed at the top by their views, which flat timing
+checks at the boundary. The result banks and the partitions' buffer macros
+have typical views only, so every path through them is an estimate. The
+top's detailed placement ended 0.4 um of HPWL apart from run top-21 with
+the same inputs and thread count, so the top is not repeatable byte for
+byte, and its later stages differ from top-21 slightly.
+
+5 Earlier run top-21
+====================
+
+Run top-21 was the ``make signoff`` run of the previous limits. It did not
+run through in one go, and its account follows. Under those limits its top
+was open on the static IR drop (2.75% VDD, 2.07% VSS against 2.0%).
+
 The top was built and signed off in a fresh clone of the repository with
 an empty HOME, at 8 threads (``make signoff NUM_CORES=8``), with the
 partition ahead of it. The run is lane-11 and top-21 in ``runs/runs.csv``.
@@ -44,8 +132,8 @@ therefore ran on a417f90, while the summary's first line names 3587ecc.
 The partition's sign-off and its ``--release`` run were made on the
 identical partition database.
 
-1 Summary of the run
-====================
+5.1 Summary of the run
+----------------------
 
 The summary of ``make signoff`` (``build/signoff/summary.txt``) is given
 below. The loop started at 09:34 and ended at 10:57. It was held from
@@ -73,8 +161,8 @@ below. The loop started at 09:34 and ended at 10:57. It was held from
    ir-spread-fault        pass  
    ended 2026-12-26 10:57 UTC
 
-2 Top figures
-=============
+5.2 Top figures
+---------------
 
 The figures below are sign-off's on the trimmed top
 (``build/signoff/gmu/report.json`` of the run).
@@ -104,8 +192,8 @@ SS, from ``out_ready`` to ``u_egress.out_flit_q[8]``, and the begun paths
 of the earlier runs are met by the gate copies made at placement
 (``runs/closure_gmu.rst``, sections 8 and 10).
 
-3 Project checks
-================
+5.3 Project checks
+------------------
 
 Every project check of the run passes. ``make flat-timing`` on the two
 routed netlists with their extracted parasitics reads the figures below,
@@ -127,8 +215,8 @@ VDD   2.75% (19.27 mV)            1.34% (9.38 mV)
 VSS   2.07% (14.52 mV)            0.85% (5.96 mV)
 ====  ==========================  ==========================
 
-4 Not covered
-=============
+5.4 Not covered
+---------------
 
 The partitions are timed at the top by their views, which flat timing
 checks at the boundary. The result banks and the partitions' buffer macros

@@ -1,5 +1,13 @@
 # Damietta-GMU
 
+Release 1.0 of Damietta-GMU is signed off at both levels. One `make
+signoff` run in a fresh clone of commit fe1a323, with an empty HOME, an
+empty build folder and 8 threads, gave SIGNOFF PASS for the partition
+`gmu_lane` and the top `gmu`, and `signoff run --release` passed at both
+levels on its databases. Every project check of the run passes, and `make
+handoff` and `make handoff-check` ran in the same clone. The run is lane-12
+and top-22 in `runs/runs.csv`, and `runs/release.rst` holds its record.
+
 Damietta-GMU is the sparse top-k gradient merge unit of a training-fabric NIC,
 one unit per 200 Gb/s fabric port. Up to eight peers send each gradient chunk
 as sorted sparse lists of 48-bit elements (32-bit index, BF16 value) in
@@ -13,78 +21,62 @@ keeps exactly k elements and sends them east in BF16. An 8-bit register ring
 on its own clock holds the configuration. The target is ASAP7 at 1.05 GHz
 (952 ps), 68 SRAM macros in all.
 
-![Routed top gmu from its merged GDS, run top-21](runs/pictures/gmu_final.png)
+![Routed top gmu from its merged GDS, release run top-22](runs/pictures/gmu_final.png)
 
-The picture shows the routed top `gmu` of the `make signoff` run (run
-top-21), drawn from its merged GDS (`make pictures`, M2 to M7, grid and
-M1 left out): the ingress strip on the west edge, the four partitions
-`u_lane0` to `u_lane3` in a column with their sixteen buffer macros each
-(hatched), and the east region with the four result banks. The partition
-alone is `runs/pictures/gmu_lane_final.png`.
+The picture shows the routed top `gmu` of the release run (top-22), drawn
+from its merged GDS (`make pictures`, M2 to M7, grid and M1 left out): the
+ingress strip on the west edge, the four partitions `u_lane0` to `u_lane3`
+in a column with their sixteen buffer macros each (hatched), and the east
+region with the four result banks. The partition alone is
+`runs/pictures/gmu_lane_final.png`.
 
 ## Status
 
-The partition `gmu_lane` is **signed off** (run lane-11). The top `gmu` of
-run top-21 passed every check but the static IR drop under the earlier
-limits, which counted each macro's power twice and gave the top a 2.0%
-share. Under the current limits (Damietta-GMU design specification,
-section 10) the same databases read 0.683% in the partition against 0.7%
-and 2.151% VDD and 1.623% VSS at the top against 2.3%, with `signoff run
---only power,ir` (`runs/closure_gmu.rst`, section 11), and `signoff/pending`
-is empty. The release run of both levels under these limits, one `make
-signoff` in a fresh clone, has not been recorded yet, so the top is not
-signed off on it.
+Both levels are **signed off** under the limits of the Damietta-GMU design
+specification, section 10, in which each macro's power counts once and the
+static IR drop of 3% a rail is shared as 0.7% in a partition and 2.3% at
+the top. `signoff/pending` is empty. All figures below come from the
+release run (lane-12, top-22) of commit fe1a323.
 
-The figures below come from one `make signoff` run in a fresh clone with
-an empty HOME at 8 threads (partition run lane-11, top run top-21 in
-`runs/runs.csv`), except the power and IR rows, which were measured again
-on the same databases under the current limits. That run started on
-commit fa12d74 at 05:49 UTC and built both levels to the top's routed
-database in 1 h 46 min. The top's re-route stage then crashed twice in
-`repair_timing` (signal 11 in the global router), and its first successful
-version left setup at -0.1 ps. The fixes (commits 1d92f99, 2194e4f) and a
-trim stage after it (da23124, 3587ecc) were pulled into the same checkout,
-and each stage that changed was run there with `make eco-top` and `make
-trim-top`. `make signoff` then ran from commit 3587ecc at 09:34 and
-rebuilt nothing. `runs/signoff_gmu.rst` holds the record.
-
-| Level | `signoff` verdict | Misses |
-|---|---|---|
-| `gmu_lane` | SIGNOFF PASS, also with `--release` | none |
-| `gmu` | SIGNOFF OPEN under the earlier limits, open: ir (SIGNOFF FAIL with `--release`, on ir alone); ir passes under the current limits | none under the current limits |
+| Level | `make signoff` | `--release` | Misses |
+|---|---|---|---|
+| `gmu_lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | none |
+| `gmu` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | none |
 
 The table gives each target against what was measured.
 
 | Target | Specification | `gmu_lane` | `gmu` | State |
 |---|---|---|---|---|
 | Sustained input | 4 elements a cycle | 4.000 (test=workload) | 4.000 | met in simulation |
-| Setup at SS, func | slack >= 0 at 952 ps | +27.3 ps | +11.5 ps | met |
-| Hold, func, all corners | slack >= 0 | +2.9 ps | +6.2 ps | met |
+| Setup at SS, func | slack >= 0 at 952 ps | +27.3 ps | +18.2 ps | met |
+| Hold, func, all corners | slack >= 0 | +2.9 ps | +6.6 ps | met |
 | Slew and capacitance | 320 ps | met | met | met |
-| Setup at SS, shift | slack >= 0 at 10 ns | met | met | met |
+| Setup at SS, shift | slack >= 0 at 10 ns | +6.57 ns | +7.46 ns | met |
 | Static IR drop | 0.7% partition, 2.3% top | 0.683% VDD, 0.642% VSS | 2.151% VDD, 1.623% VSS | met |
 | DRC, LVS | the kit's deck, extracted netlist | pass, pass | pass, pass | met |
 | Cells, synthesis | limit 54,000 partition, 84,000 top | 50,844 | 42,322 | met |
 | Die area | goal 24,430 um2 partition, 141,210 um2 top | 24,429 um2 | 129,813 um2 | met |
-| Power, workload | | 69.05 mW | 308.8 mW with the four partitions | |
+| Power, workload | | 69.05 mW, 47.31 mW of it in the 16 macros | 308.8 mW with the four partitions | |
 | Coverage | 90% of lines and branches | 100%, 97.2% | 99.8%, 97.9% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | 93.3%, 90% | met |
-| Scan chains | at most 500 flops | 17 of 454-455 | 15 of 439-440, one `ring_clk` chain of 248 | met |
+| Scan chains | at most 500 flops | 17 of 454-455 | 16 of 248 to 440, one of them the `ring_clk` chain | met |
 
 Every project check of the run passes: scan shift at both levels and its
-fault, four-state reset and its fault, targets, clock reports, flat timing
-and the own IR check, which has since been removed. Flat timing of both routed netlists reads setup +8.7 ps
-at SS and hold +2.9 ps at FF, with +10.2 ps at FF on the partition
-boundary. `make handoff` built every view in the same clone in 786 s and
-`make handoff-check` read each back. `.ci/run` passed in 1,017 s on a
-fresh clone of commit 26cbcc9 with an empty HOME.
+fault, four-state reset and its fault, targets, clock reports and flat
+timing. Flat timing of both routed netlists reads setup +9.4 ps at SS and
+hold +2.9 ps at FF, with +13.0 ps at FF on the partition boundary.
+`make handoff` built every view in the same clone in 644 s, and `make
+handoff-check` read each back, the clock tree paths of the top's Liberty
+views among them.
 
-Open items, each also in `signoff/pending` or listed here:
+Known weaknesses, listed in full in `runs/release.rst`, section 7:
 
-- The release run under the current limits, with the testbench's new
-  commit phases and the rewritten clock tree paths of the top's views.
+- The partition's IR drop on VDD leaves 0.017% to its share.
+- The top's detailed placement is not exactly repeatable, so a rebuild of
+  the top must be signed off again. The partition repeats byte for byte.
 - Surviving mutants that no test can reach are argued in
-  `runs/function.rst`, section 9, with the testbench's known weaknesses.
+  `runs/function.rst`, section 9, and the testbench's open points are
+  listed there and in section 10.
 
 ## Requirements
 
