@@ -127,6 +127,13 @@ below, in ps. Each minimum is now at or below its maximum.
 one being the top's slow view with the minimum and maximum clock tree
 paths swapped.
 
+After the run had ended, the recorded figures (``runs/signoff.csv``) were
+renewed from the run's databases in the second checkout, with ``signoff
+run --record --only size,placement,routing,slack,constrained,exceptions``
+and ``--only power,levels`` on the top. The partition's figures did not
+change. The top's setup, hold, cell area, wire length and power moved to
+this run's.
+
 5 Times
 =======
 

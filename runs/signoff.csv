@@ -1,18 +1,18 @@
 name,figure,value
 gmu,bench_input_elements_per_cycle,4
-gmu,cell_area_um2,6279.52
+gmu,cell_area_um2,6277.64
 gmu,core_area_um2,129546
 gmu,die_area_um2,129813
 gmu,excepted_endpoints,444
 gmu,exceptions,26
-gmu,hold_slack_ns,0.006218
+gmu,hold_slack_ns,0.006603
 gmu,max_delays_ns,18.952
 gmu,period_ns,0.952
-gmu,power_mw,308.794
-gmu,setup_slack_ns,0.011541
+gmu,power_mw,308.792
+gmu,setup_slack_ns,0.018203
 gmu,synth_cells,42322
 gmu,timed_endpoints,29866
-gmu,wire_length_um,381940
+gmu,wire_length_um,381556
 gmu_lane,bench_input_elements_per_cycle,4
 gmu_lane,cell_area_um2,7112.18
 gmu_lane,core_area_um2,24211

@@ -67,7 +67,8 @@ timing. Flat timing of both routed netlists reads setup +9.4 ps at SS and
 hold +2.9 ps at FF, with +13.0 ps at FF on the partition boundary.
 `make handoff` built every view in the same clone in 644 s, and `make
 handoff-check` read each back, the clock tree paths of the top's Liberty
-views among them.
+views among them. `.ci/run` passed in 915 s on a fresh clone of commit
+a7c3a2a with an empty HOME.
 
 Known weaknesses, listed in full in `runs/release.rst`, section 7:
 
