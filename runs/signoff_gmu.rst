@@ -93,7 +93,9 @@ byte, and its later stages differ from top-21 slightly.
 
 Run top-21 was the ``make signoff`` run of the previous limits. It did not
 run through in one go, and its account follows. Under those limits its top
-was open on the static IR drop (2.75% VDD, 2.07% VSS against 2.0%).
+was open on the static IR drop (2.75% VDD, 2.07% VSS against 2.0%). The
+own IR check named below has since been removed (``runs/closure_gmu.rst``,
+section 9).
 
 The top was built and signed off in a fresh clone of the repository with
 an empty HOME, at 8 threads (``make signoff NUM_CORES=8``), with the
