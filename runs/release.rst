@@ -187,3 +187,49 @@ wires, and the trim stage swapped 50 gates against 51. Sign-off reads
   ring reset drops both of the conditions that they test in one cycle.
 - The macros have typical views only, so every path through them is an
   estimate at the slow and fast corners.
+
+8 Rebuild of release 1.0
+========================
+
+Release 1.0 was built once more with ``make signoff NUM_CORES=8`` in a
+fresh clone of commit 8e542d6, which differs from fe1a323 in records only,
+with HOME and the build folder empty. The run went from 17:08 to 21:59 UTC
+on 2026-12-26 (4 h 51 min) and is lane-13 and top-23 in ``runs/runs.csv``.
+Its databases are not kept in the repository; the figures below are those
+of its reports.
+
+- The partition gave SIGNOFF PASS with 28 checks, and its final database
+  equals release 1.0's byte for byte (sha256 be2f98f5...).
+- The top gave **SIGNOFF FAIL** on ``slack`` and ``record``. Setup at SS in
+  the functional mode read -10.5 ps, with 4 of 14,630 endpoints missing and
+  a TNS of -17.3 ps. ``flat-timing`` failed on the same paths; every other
+  project check passed.
+- Detailed placement ended at 320,093.9 um of HPWL, against 320,093.6 um in
+  top-22 and 320,094.0 um in top-21. The re-route stage's repairs read
+  +8.3 ps before the top was routed again; the trim stage then read
+  -58.3 ps on the routed wires, swapped 121 gates (top-22: 50) and ended at
+  -10.5 ps.
+
+Every failing endpoint is an ingress register with a synchronous reset
+from ``core_rst_n_q``: ``rx_chunk_q[50]``, ``[70]`` and ``[40]``, and
+``ended_q[20]`` and ``[21]``. That one register drove every synchronous
+reset of the top and the ``rst_n`` pins of all four partitions. Placement
+put it in the east region, under the reset pin, so its net crossed the die
+to the west strip through a string of large repeaters::
+
+    0.4501 ^ core_rst_n_q$_DFF_P_/CLK
+    0.6228 v place6099/Y (BUFx5_ASAP7_75t_SL)     fanout 39
+    0.7155 v wire7093/Y (BUFx16f_ASAP7_75t_SL)
+    0.8297 v wire7092/Y (BUFx16f_ASAP7_75t_SL)
+    0.9335 v wire7091/Y (BUFx16f_ASAP7_75t_SL)
+    1.0100 v wire7090/Y (BUFx24_ASAP7_75t_SL)
+    1.1846 v wire7089/Y (BUFx24_ASAP7_75t_SL)
+    1.3276 v u_ingress.rx_chunk_q[50]$_SDFFE_PN0P_/D
+    1.3226   capture clock with uncertainty (west region)
+   -0.0105  slack (VIOLATED)
+
+Release 1.0 stands as signed off on its own databases (lane-12, top-22).
+A rebuild of its commit is not signed off: the top's slack depended on
+where placement happened to put the one reset register, and the small
+difference of detailed placement between builds (section 6) moved it.
+

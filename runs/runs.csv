@@ -67,3 +67,8 @@ top-22,gmu,eco (re-route stage; flow timing before repairs -29.3 setup -6.3 hold
 top-22,gmu,trim (50 gates to SLVT; flow timing),18.2,,3.2,,,
 lane-12,gmu_lane,signoff (release run: make signoff in a fresh clone of fe1a323; same database as lane-9 to lane-11),27.3,,2.9,,0,7112
 top-22,gmu,signoff (release run: make signoff in a fresh clone of fe1a323),18.2,,6.6,,0,6278
+lane-13,gmu_lane,signoff (rebuild of release 1.0: make signoff in a fresh clone of 8e542d6; same database as lane-12),27.3,,2.9,,0,7112
+top-23,gmu,place (rebuild of release 1.0 on 8e542d6; detailed placement HPWL 320093.9 um against 320093.6 in top-22),,,,,,
+top-23,gmu,eco (re-route stage; flow timing after repairs before the route),8.3,,,,,
+top-23,gmu,trim (121 gates to SLVT; flow timing before the swaps -58.3),-10.5,-17.3,,,,
+top-23,gmu,signoff (rebuild of release 1.0: SIGNOFF FAIL on slack and record; 4 of 14630 endpoints miss),-10.5,-17.3,,,,

@@ -8,6 +8,14 @@ levels on its databases. Every project check of the run passes, and `make
 handoff` and `make handoff-check` ran in the same clone. The run is lane-12
 and top-22 in `runs/runs.csv`, and `runs/release.rst` holds its record.
 
+Release 1.0's databases, those of lane-12 and top-22, are the ones signed
+off. A rebuild of the same design (a fresh clone of commit 8e542d6, which
+differs from fe1a323 in records only) **failed** at the top by 10.5 ps of
+setup at SS, on ingress registers reset by the single core reset register
+`core_rst_n_q`, which placement had put in the east region; the partition
+passed again with the same database. The rebuild is lane-13 and top-23 in
+`runs/runs.csv` and section 8 of `runs/release.rst`.
+
 Damietta-GMU is the sparse top-k gradient merge unit of a training-fabric NIC,
 one unit per 200 Gb/s fabric port. Up to eight peers send each gradient chunk
 as sorted sparse lists of 48-bit elements (32-bit index, BF16 value) in
