@@ -18,10 +18,11 @@ ir_drop_pct = 2.3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# The specification counts 3 mW per fakeram_256x128. The power check adds
-# macro_mw to the power of the kit's model, whose clock pin alone draws
-# 1.345 pJ a rising and a falling edge, 2.82 mW at 1.05 GHz; 0.2 mW more
-# brings each bank to at least 3 mW. The partitions count at their own runs.
+# The specification counts 3 mW per active fakeram_256x128. The power check
+# adds macro_mw to the power of the kit's model, whose clock pin draws
+# 1.345 pJ a rising and a falling edge, 2.82 mW for a bank clocked in every
+# cycle at 1.05 GHz; 0.2 mW more brings an active bank to at least 3 mW.
+# The partitions count at their own runs.
 [power.macro_mw]
 fakeram_256x128 = 0.2
 

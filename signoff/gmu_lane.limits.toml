@@ -15,10 +15,10 @@ ir_drop_pct = 0.7
 top_layer        = "M6"
 top_supply_layer = "M6"
 
-# The specification counts 1.2 mW per fakeram7_128x64. The power check adds
-# macro_mw to the power of the kit's model, whose clock pin alone draws
-# 1.345 pJ a rising and a falling edge, 2.82 mW at 1.05 GHz, above that
-# count already, so nothing is added.
+# The specification counts 1.2 mW per active fakeram7_128x64. The power
+# check adds macro_mw to the power of the kit's model, whose clock pin draws
+# 1.345 pJ a rising and a falling edge, 2.82 mW for a macro clocked in every
+# cycle at 1.05 GHz, above that count already, so nothing is added.
 
 [[timing.clock]]
 name           = ["clk"]

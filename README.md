@@ -43,7 +43,7 @@ region with the four result banks. The partition alone is
 Both levels are **signed off** under the limits of the Damietta-GMU design
 specification, section 10, in which each macro's power counts once and the
 static IR drop of 3% a rail is shared as 0.7% in a partition and 2.3% at
-the top. `signoff/pending` is empty. All figures below come from the
+the top. The list of open items, `tb/pending`, is empty. All figures below come from the
 release run (lane-12, top-22) of commit fe1a323.
 
 | Level | `make signoff` | `--release` | Misses |
@@ -122,11 +122,11 @@ committed. Flow runs pin `NUM_CORES` (4 unless given).
 |---|---|
 | `doc/` | interface specification, design specification, design review, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, SRAM simulation models, scan shift and four-state testbenches |
+| `tb/` | top-level testbench, SRAM simulation models (both locked with the cases), scan shift and four-state testbenches, the list of open items (`tb/pending`) |
 | `model/` | reference model, case generator and its tests |
 | `tests/` | generated cases, the withdrawn-macro netlist and the floorplan fault |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl by level, driven by the Makefile |
-| `signoff/` | signoff configurations, locked limits and open items |
+| `signoff/` | signoff configurations and locked limits |
 | `mk/` | make rules of the project's own checks |
 | `runs/` | run table, run records and layout pictures |
