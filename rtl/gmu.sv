@@ -39,9 +39,11 @@ module gmu #(
   // Core reset and slot phase
   // --------------------------------------------------------------------------
 
-  logic core_sync_n;
-  logic core_rst_n_q;
-  logic write_slot_q;
+  logic       core_sync_n;
+  logic       ingress_rst_n_q;
+  logic       east_rst_n_q;
+  logic [3:0] lane_rst_n_q;
+  logic       write_slot_q;
 
   gmu_reset_sync u_core_reset_sync (
     .clk        (clk),
@@ -49,14 +51,31 @@ module gmu #(
     .rst_n_sync (core_sync_n)
   );
 
-  // The partitions register this once more.
+  // One copy of the core reset for each region (the ingress strip, the
+  // east region and each partition's rst_n pin), placed among its loads by
+  // the flow, so that no reset wire crosses the die. The keep attribute
+  // stops synthesis from merging the equal registers.
+  (* keep *)
   always_ff @(posedge clk) begin
-    core_rst_n_q <= core_sync_n;
+    ingress_rst_n_q <= core_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    east_rst_n_q <= core_sync_n;
+  end
+
+  // The partitions register this once more.
+  for (genvar i = 0; i < 4; i++) begin : g_lane_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rst_n_q[i] <= core_sync_n;
+    end
   end
 
   // Even cycles belong to the result writers, odd cycles to the reader.
   always_ff @(posedge clk) begin
-    if (!core_rst_n_q) begin
+    if (!east_rst_n_q) begin
       write_slot_q <= 1'b0;
     end else begin
       write_slot_q <= !write_slot_q;
@@ -126,7 +145,7 @@ module gmu #(
     .ring_out_valid  (ring_out_valid),
     .ring_out_data   (ring_out_data),
     .ring_run        (ring_run),
-    .core_run        (core_rst_n_q),
+    .core_run        (east_rst_n_q),
     .commit_req      (commit_req),
     .commit_k        (commit_k),
     .commit_chunk    (commit_chunk),
@@ -148,7 +167,7 @@ module gmu #(
     .PEERS (PEERS)
   ) u_config (
     .clk              (clk),
-    .rst_n            (core_rst_n_q),
+    .rst_n            (east_rst_n_q),
     .ring_run         (ring_run),
     .commit_req       (commit_req),
     .commit_k         (commit_k),
@@ -211,7 +230,7 @@ module gmu #(
     .PEERS (PEERS)
   ) u_ingress (
     .clk             (clk),
-    .rst_n           (core_rst_n_q),
+    .rst_n           (ingress_rst_n_q),
     .port_rst_n      (core_sync_n),
     .in_valid        (in_valid),
     .in_ready        (in_ready),
@@ -277,7 +296,7 @@ module gmu #(
   // hardened views
   gmu_lane u_lane0 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (lane_rst_n_q[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out          (scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
@@ -308,7 +327,7 @@ module gmu #(
 
   gmu_lane u_lane1 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (lane_rst_n_q[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out          (scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
@@ -339,7 +358,7 @@ module gmu #(
 
   gmu_lane u_lane2 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (lane_rst_n_q[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out          (scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
@@ -370,7 +389,7 @@ module gmu #(
 
   gmu_lane u_lane3 (
     .clk               (clk),
-    .rst_n             (core_rst_n_q),
+    .rst_n             (lane_rst_n_q[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out          (scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
@@ -404,7 +423,7 @@ module gmu #(
       .LANE (i)
     ) u_writer (
       .clk         (clk),
-      .rst_n       (core_rst_n_q),
+      .rst_n       (east_rst_n_q),
       .part_valid  (merged_valid[i]),
       .part_ready  (merged_ready[i]),
       .part_elem   (merged_elem[i]),
@@ -433,7 +452,7 @@ module gmu #(
 
     gmu_bank u_bank (
       .clk        (clk),
-      .rst_n      (core_rst_n_q),
+      .rst_n      (east_rst_n_q),
       .write_slot (write_slot_q),
       .write_go   (write_go[i]),
       .write_addr (write_addr[i]),
@@ -446,7 +465,7 @@ module gmu #(
 
   // Partition status, registered at the boundary
   always_ff @(posedge clk) begin
-    if (!core_rst_n_q) begin
+    if (!east_rst_n_q) begin
       inject_done_q  <= 4'd0;
       parity_error_q <= '0;
     end else begin
@@ -472,7 +491,7 @@ module gmu #(
 
   gmu_histogram u_histogram (
     .clk          (clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (east_rst_n_q),
     .update_valid (hist_valid),
     .update_bank  (hist_bank),
     .update_bin   (hist_bin),
@@ -485,7 +504,7 @@ module gmu #(
 
   gmu_threshold u_threshold (
     .clk         (clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (east_rst_n_q),
     .lane_chunk  (lane_chunk),
     .apply_chunk (apply_chunk),
     .k_old       (k_old),
@@ -507,7 +526,7 @@ module gmu #(
 
   gmu_egress u_egress (
     .clk         (clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (east_rst_n_q),
     .port_rst_n  (core_sync_n),
     .write_slot  (write_slot_q),
     .picked      (picked),

@@ -103,7 +103,7 @@ reason = "configuration word and clear mask, held while their request is high an
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_rst_n_q*", "u_config.commit_ack*", "u_config.clear_ack*", "u_config.status*"]
+from   = ["east_rst_n_q*", "u_config.commit_ack*", "u_config.clear_ack*", "u_config.status*"]
 to     = ["u_ring.u_core_sync.meta_q*", "u_ring.u_ack_sync.meta_q*", "u_ring.u_clear_ack_sync.meta_q*", "u_ring.u_status_sync.meta_q*"]
 reason = "core run flag, both acknowledges and the sticky status bits, each a level that stays until the ring has seen it"
 

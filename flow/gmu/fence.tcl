@@ -231,3 +231,9 @@ foreach entry $outside {
   incr index
 }
 utl::info FLW 950 "ingress: $registers registers and [expr { [dict size $members] - $registers }] gates, [format %.0f $area] um2, $count moved into the west strip"
+
+# ----------------------------------------------------------------------------
+# Core reset registers
+# ----------------------------------------------------------------------------
+
+source $::env(GMU_FLOW)/gmu/reset.tcl
