@@ -194,7 +194,8 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sum
 # placement: global placement, scan stitching, repair, detailed placement
 $(BUILD)/$(1)/stamps/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call content_sum,$(BUILD)/$(1)/floorplan.odb flow/$(1)/config.mk \
-	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/fence.tcl flow/$(1)/reset.tcl) flow/common/scan.tcl,$(SETTINGS) \
+	  $(wildcard flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/fence.tcl flow/$(1)/reset.tcl flow/$(1)/detail_place.tcl) \
+	  flow/common/scan.tcl $(if $(wildcard flow/$(1)/detail_place.tcl),flow/common/mirror.tcl),$(SETTINGS) \
 	  SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT_$(1)))
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/stamps/place.sum

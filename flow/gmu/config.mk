@@ -77,4 +77,5 @@ export MAX_ROUTING_LAYER   = M7
 
 export PLACE_DENSITY                = 0.55
 export POST_GLOBAL_PLACE_TCL        = $(GMU_FLOW)/gmu/fence.tcl
+export PRE_DETAIL_PLACE_TCL         = $(GMU_FLOW)/gmu/detail_place.tcl
 export POST_DETAIL_PLACE_TCL        = $(GMU_FLOW)/gmu/place.tcl

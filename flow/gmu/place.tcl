@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(GMU_FLOW)/common/scan.tcl
+source $::env(GMU_FLOW)/common/mirror.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -24,7 +25,7 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose -report_file_name $::env(REPORTS_DIR)/3_5_place_check.rpt
 utl::info FLW 925 "placement legal after repair"
 

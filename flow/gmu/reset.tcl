@@ -33,18 +33,35 @@ proc reset_output_net { inst } {
   utl::error FLW 961 "reset: [$inst getName] drives no net"
 }
 
-# Middle of the bounding box of the loads' pins
-proc reset_load_middle { inst } {
-  set net [reset_output_net $inst]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
+proc reset_repeater { inst } {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Pins of the final loads behind a driver, through synthesis's repeaters
+proc reset_loads { inst } {
+  set pins {}
+  foreach iterm [[reset_output_net $inst] getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
     }
     set load [$iterm getInst]
+    if { [reset_repeater $load] } {
+      lappend pins {*}[reset_loads $load]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Middle of the bounding box of the final loads' pins
+proc reset_load_middle { inst } {
+  set xs {}
+  set ys {}
+  foreach iterm [reset_loads $inst] {
+    set load [$iterm getInst]
     if { ![$load isPlaced] } {
-      utl::error FLW 962 "reset: load [$load getName] of [$net getName] is not placed"
+      utl::error FLW 962 "reset: load [$load getName] of [$inst getName] is not placed"
     }
     lassign [$iterm getAvgXY] found x y
     if { !$found } {
@@ -54,13 +71,14 @@ proc reset_load_middle { inst } {
     lappend ys $y
   }
   if { [llength $xs] == 0 } {
-    utl::error FLW 963 "reset: [$net getName] has no loads"
+    utl::error FLW 963 "reset: [$inst getName] has no loads"
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   return [list [expr { ([lindex $xs 0] + [lindex $xs end]) / 2 }] \
                [expr { ([lindex $ys 0] + [lindex $ys end]) / 2 }] \
-               [expr { [lindex $xs end] - [lindex $xs 0] }] [llength $xs]]
+               [expr { [lindex $xs end] - [lindex $xs 0] }] \
+               [expr { [lindex $ys end] - [lindex $ys 0] }] [llength $xs]]
 }
 
 proc reset_place { block inst x y } {
@@ -72,14 +90,23 @@ proc reset_place { block inst x y } {
   $inst setPlacementStatus PLACED
 }
 
-proc reset_move { block inst } {
+# A register and each repeater behind it go to the middle of their loads
+proc reset_move { block inst { log 1 } } {
   set dbu [$block getDbUnitsPerMicron]
   lassign [$inst getLocation] x0 y0
-  lassign [reset_load_middle $inst] x y span loads
+  lassign [reset_load_middle $inst] x y width height loads
   reset_place $block $inst $x $y
-  utl::info FLW 964 [format "reset: %s to (%.2f, %.2f) from (%.2f, %.2f), %d loads over %.1f um" \
-    [$inst getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
-    [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }] $loads [expr { double($span) / $dbu }]]
+  if { $log } {
+    utl::info FLW 964 [format "reset: %s to (%.2f, %.2f) from (%.2f, %.2f), %d loads in %.1f x %.1f um" \
+      [$inst getName] [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] \
+      [expr { double($x0) / $dbu }] [expr { double($y0) / $dbu }] $loads \
+      [expr { double($width) / $dbu }] [expr { double($height) / $dbu }]]
+  }
+  foreach iterm [[reset_output_net $inst] getITerms] {
+    if { ![$iterm isOutputSignal] && [reset_repeater [$iterm getInst]] } {
+      reset_move $block [$iterm getInst] 0
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
