@@ -109,6 +109,8 @@ help:
 	@echo "  cts-top, grt-top, route-top, final-top   as for the partition"
 	@echo ""
 	@echo "  signoff             both levels to GDS, signoff on each, the own checks"
+	@echo "  long-nets           nets of the routed top over a third of the die or four repeaters"
+	@echo "  compare-builds      first stage that differs from the build in COMPARE_A"
 	@echo "  clean-lane, clean-top  remove a level's build folder"
 
 # ----------------------------------------------------------------------------

@@ -371,7 +371,9 @@ even if the injection had already been made.
 ========
 
 Both resets are asynchronous at the pins and pass a two-flop synchronizer of
-their own clock. Inside the design every flop is reset synchronously.
+their own clock. Inside the design every flop is reset synchronously. The
+core reset is distributed inside the design by one registered copy for each
+region, of equal depth, which changes no port's timing.
 
 =================  ======================================  ==================================
 Reset              Minimum low time                        What it clears

@@ -404,9 +404,9 @@ the other domain's reset and returns to idle while that domain is in reset.
 -------------------
 
 ``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer of their own
-clock. The synchronized core reset is registered once more and drives the
-partitions' ``rst_n``. No flop has an asynchronous reset, because the scan
-flop has none. The RTL has no clock gates, and the flow keeps ``ICG`` cells
+clock. The synchronized core reset is registered once more in one copy for
+each region (section 7), and the copies drive the partitions' ``rst_n``. No
+flop has an asynchronous reset, because the scan flop has none. The RTL has no clock gates, and the flow keeps ``ICG`` cells
 out of synthesis. The clocks and resets are given in sections 6 and 7.
 
 4 Memory release
@@ -591,11 +591,38 @@ Reset           Minimum low time             Derivation
 ``ring_rst_n``  32 ns                        4 x 8 ns
 ==============  ===========================  ==================================
 
+The synchronized core reset is distributed as a tree of equal depth. The
+synchronizer's output feeds six registered copies and the port handshakes of
+the ingress and the egress (``in_ready``, ``in_peer_ready`` and
+``out_valid``), which drop in the cycle after the synchronizer does. Each copy
+serves one region, as given below. Every unit therefore leaves reset in the
+same cycle as the others, as with a single copy, and no port sees a change.
+
+======================  =========================================  ===================================
+Copy                    Loads                                      Placement
+======================  =========================================  ===================================
+``ingress_rst_n_q``     the ingress                                middle of its loads, west strip
+``east_rst_n_q``        configuration, writers, banks, histogram,  middle of its loads, east region
+                        threshold, egress, slot phase, partition
+                        status registers, the ring's core-run
+                        synchronizer
+``lane_rst_n_q[i]``     ``rst_n`` of partition ``u_lane<i>``       beside that pin
+======================  =========================================  ===================================
+
+The flow moves each copy, and each repeater that synthesis put behind it, to
+the middle of the bounding box of its loads after global placement, and the
+synchronizer's two stages together to the middle of theirs, so that no reset
+wire runs further than half of its loads' spread wherever the placer left its
+driver. The keep attribute on the copies stops synthesis from merging them.
+A single copy, placed by the placer beside the reset pin in the east region,
+crossed the die to the ingress through six repeaters and decided the top's
+setup slack in one build of release 1.0 (-10.5 ps).
+
 The ring side must see a core reset through its synchronizer, which can
 take up to three ``ring_clk`` periods. Four periods leave one edge to spare.
 The ``clk`` side reaches the flops of a partition within five edges
-(two synchronizer flops, the top's register, the partition's register and the
-flop itself), far inside 34 cycles. A ring reset reaches the ring's flops at
+(two synchronizer flops, the copy, the partition's register and the flop
+itself), far inside 34 cycles. A ring reset reaches the ring's flops at
 the third ``ring_clk`` edge, and the ``clk`` side sees it within three ``clk``
 cycles after that, so four ``ring_clk`` periods cover both sides.
 

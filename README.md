@@ -108,6 +108,8 @@ is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 | `make check-targets-lane`, `-top`, `clock-report-lane`, `-top` | utilization, channels, SLVT share, chains and layers; insertion delay, skew, macro clock lead and hold buffers on macro inputs |
 | `make read-cycle`, `read-cycle-fault` | worst buffer read-cycle slack of the routed partition at SS, TT and FF, and damaged copies that must be caught |
 | `make handoff`, `handoff-check`, `handoff-fault` | hand-off views of both levels into `build/handoff/` with a manifest, read back; damaged copies that must be caught |
+| `make long-nets` | every net of the routed top that crosses more than a third of the die or runs through more than four repeaters, with its setup slack |
+| `make compare-builds COMPARE_A=DIR` | saved stages of the top against another build folder, by content, up to the first that differs |
 | `make pictures` | layout pictures: the partition from its database, the top from its merged GDS |
 | `make bench-extra` | testbench runs kept outside the sign-off list |
 | `make check-macros`, `make check-macros-fault` | every netlist and database uses released macros only; the withdrawn shape is caught |
