@@ -114,6 +114,67 @@ while { [llength $work] } {
 }
 
 # ----------------------------------------------------------------------------
+# Registers of other units
+# ----------------------------------------------------------------------------
+
+# A register of another unit whose every load is a member joins too, so
+# that only its inputs cross the die. The configuration's offer register,
+# left in the east region, read its own land input from the strip and sent
+# the offer back to it, two crossings in two cycles, and decided the top's
+# setup slack in run top-24 (-1.5 ps at SS).
+proc fence_loads { inst } {
+  set loads {}
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    if { [llength [[$output getNet] getBTerms]] } {
+      return {}
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if { [$sink isOutputSignal] } {
+        continue
+      }
+      if { [regexp {^(BUF|INV|HB)} [[[$sink getInst] getMaster] getName]] } {
+        set more [fence_loads [$sink getInst]]
+        if { ![llength $more] } {
+          return {}
+        }
+        lappend loads {*}$more
+      } else {
+        lappend loads [$sink getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+set joined {}
+foreach inst [$block getInsts] {
+  if { [dict exists $members $inst] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set loads [fence_loads $inst]
+  if { ![llength $loads] } {
+    continue
+  }
+  set inside 1
+  foreach load $loads {
+    if { ![dict exists $members $load] } {
+      set inside 0
+      break
+    }
+  }
+  if { $inside } {
+    lappend joined $inst
+  }
+}
+foreach inst $joined {
+  dict set members $inst 1
+}
+utl::info FLW 952 "ingress: [llength $joined] registers of other units joined: [lmap inst $joined { $inst getName }]"
+
+# ----------------------------------------------------------------------------
 # Shared gates
 # ----------------------------------------------------------------------------
 
