@@ -718,8 +718,11 @@ The ingress's registers, and every gate that only they drive or that drives
 only them, are moved into the ingress strip after global placement and
 legalized there. Left to the placer, its per-peer state and landing logic
 stood in the east region beside the configuration unit, 400 um from the
-flit register. The other standard cells are placed freely in the east
-region, the strip and the channels.
+flit register. A register of another unit whose every load is ingress
+logic is moved with them, so that only its inputs cross the die. This
+takes the configuration unit's offer register, whose input already reads
+the ingress's land report. The other standard cells are placed freely in
+the east region, the strip and the channels.
 
 9.2 Partition
 -------------

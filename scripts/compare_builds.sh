@@ -17,25 +17,32 @@ level=${4:-gmu}
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$out"
 
-stages="1_2_yosys.v 1_synth.odb 2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb
-  2_4_floorplan_pdn.odb 2_floorplan.odb 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb
-  3_4_place_resized.odb 3_5_place_dp.odb 4_1_cts.odb 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb
-  6_1_fill.odb 6_eco_in.odb 6_trim_in.odb 6_final.odb"
+# The flow's own results up to filler insertion, then the copies that the
+# project keeps of each later stage, since the re-route and trim stages
+# write the flow's 6_* databases again in place
+results=results/asap7/$level/base
+stages="$results/1_2_yosys.v $results/1_synth.odb $results/2_1_floorplan.odb
+  $results/2_2_floorplan_macro.odb $results/2_3_floorplan_tapcell.odb $results/2_4_floorplan_pdn.odb
+  $results/2_floorplan.odb $results/3_1_place_gp_skip_io.odb $results/3_2_place_iop.odb
+  $results/3_3_place_gp.odb $results/3_4_place_resized.odb $results/3_5_place_dp.odb
+  $results/4_1_cts.odb $results/5_1_grt.odb $results/5_2_route.odb $results/5_3_fillcell.odb
+  final.odb eco.odb trim.odb"
 
 compared=0
 for stage in $stages; do
-  a=$build_a/$level/results/asap7/$level/base/$stage
-  b=$build_b/$level/results/asap7/$level/base/$stage
+  a=$build_a/$level/$stage
+  b=$build_b/$level/$stage
+  name=$(basename "$stage")
   if [ ! -e "$a" ] && [ ! -e "$b" ]; then
     continue
   fi
   if [ ! -e "$a" ] || [ ! -e "$b" ]; then
-    echo "MISSING $stage: only one build has it"
+    echo "MISSING $name: only one build has it"
     exit 2
   fi
   compared=$((compared + 1))
   if cmp -s "$a" "$b"; then
-    echo "same     $stage (byte for byte)"
+    echo "same     $name (byte for byte)"
     continue
   fi
   case $stage in
@@ -43,22 +50,22 @@ for stage in $stages; do
       for side in a b; do
         file=$a
         [ $side = b ] && file=$b
-        DUMP_ODB=$file DUMP_OUT=$out/${stage%.odb}_$side.txt \
-          openroad -exit -no_splash "$here/stage_dump.tcl" > "$out/${stage%.odb}_$side.log" 2>&1 \
+        DUMP_ODB=$file DUMP_OUT=$out/${name%.odb}_$side.txt \
+          openroad -exit -no_splash "$here/stage_dump.tcl" > "$out/${name%.odb}_$side.log" 2>&1 \
           || { echo "FAILED   dump of $file"; exit 2; }
-        test -s "$out/${stage%.odb}_$side.txt" || { echo "FAILED   empty dump of $file"; exit 2; }
+        test -s "$out/${name%.odb}_$side.txt" || { echo "FAILED   empty dump of $file"; exit 2; }
       done
-      if cmp -s "$out/${stage%.odb}_a.txt" "$out/${stage%.odb}_b.txt"; then
-        echo "same     $stage (content; the files differ byte for byte)"
+      if cmp -s "$out/${name%.odb}_a.txt" "$out/${name%.odb}_b.txt"; then
+        echo "same     $name (content; the files differ byte for byte)"
         continue
       fi
-      diff "$out/${stage%.odb}_a.txt" "$out/${stage%.odb}_b.txt" > "$out/${stage%.odb}.diff"
-      lines=$(grep -c '^<' "$out/${stage%.odb}.diff")
-      echo "DIFFERS  $stage: $lines of $(wc -l < "$out/${stage%.odb}_a.txt") lines, first:"
-      grep '^[<>]' "$out/${stage%.odb}.diff" | head -4 | cut -c1-160
+      diff "$out/${name%.odb}_a.txt" "$out/${name%.odb}_b.txt" > "$out/${name%.odb}.diff"
+      lines=$(grep -c '^<' "$out/${name%.odb}.diff")
+      echo "DIFFERS  $name: $lines of $(wc -l < "$out/${name%.odb}_a.txt") lines, first:"
+      grep '^[<>]' "$out/${name%.odb}.diff" | head -4 | cut -c1-160
       ;;
     *)
-      echo "DIFFERS  $stage"
+      echo "DIFFERS  $name"
       ;;
   esac
   exit 1

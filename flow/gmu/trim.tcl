@@ -70,6 +70,55 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
 }
 
 # ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# The re-route stage repairs slew on estimated wires, and a reset net of 92
+# loads on one BUFx10 came out at 327 ps on its routed wires in run top-24,
+# over the 320 ps limit. The driver of each pin within 5% of the limit at
+# either corner takes its SLVT twin, whose stronger drive needs no new wire.
+set slew_limit 320.0
+set_max_transition [expr { 0.95 * $slew_limit }] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set slew_pins 0
+foreach line [split $slew_report \n] {
+  if { ![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  set port [get_ports -quiet $pin_name]
+  if { $pin != "" } {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  } elseif { $port != "" } {
+    set net [[sta::sta_to_db_port $port] getNet]
+  } else {
+    error "trim: slew report names $pin_name, which is neither a pin nor a port"
+  }
+  incr slew_pins
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if { [$master isSequential] || [$master isBlock] || [dict exists $swaps [$inst getName]] } {
+    continue
+  }
+  if { ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base] } {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if { $twin == "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+    continue
+  }
+  dict set swaps [$inst getName] [list [$master getName] [$twin getName]]
+}
+utl::info FLW 974 "trim: $slew_pins pins within 5% of the slew limit"
+
+# ----------------------------------------------------------------------------
 # Swaps
 # ----------------------------------------------------------------------------
 
@@ -96,3 +145,4 @@ dict for {name masters} $swaps {
 close $handle
 utl::info FLW 972 [format "trim: %d gates swapped, setup %.1f ps, hold %.1f ps after" \
   [dict size $swaps] $setup_after $hold_after]
+report_check_types -max_slew
