@@ -21,8 +21,12 @@ inside the block are derived in the Damietta-GMU design specification,
 section 9.
 
 Both levels are routed and signed off in release 1.0, the ``make signoff``
-run lane-12 and top-22 of commit fe1a323. The partition's database is byte
-for byte that of runs lane-9 to lane-11. Figures marked (top-16) were
+run lane-12 and top-22 of commit fe1a323, and the views and figures below
+are of that release. Release 1.0.1, which registers the core reset once for
+each region inside the block, is not signed off yet. Its first run (lane-14,
+top-24) passed the partition and missed at the top, and it changes no pin,
+budget or reset rule given here. The partition's database is byte for byte
+that of runs lane-9 to lane-14. Figures marked (top-16) were
 measured on run top-16, whose pins and floorplan top-22 repeats.
 
 2 Pins and budgets

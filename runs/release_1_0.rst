@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : release 1.0 of Damietta-GMU
+   release_1_0.rst : release 1.0 of Damietta-GMU
    ===========================================================================
 
 ===========================

@@ -86,3 +86,26 @@ of 42,336 candidates (the tool: 17,599) and shortened the wires by
 4,273.9 um (the tool: 4,273.2 um). Its result differs from the tool's in
 three cells. The partition keeps the tool's command, and its databases are
 compared at every release build.
+
+5 Builds with the fixed order
+=============================
+
+With ``mirror_cells`` in place, builds of one design were compared by
+``make compare-builds``, each from a fresh clone at 8 threads.
+
+======================================  ========================================  ==========================
+Builds                                  Stages compared                           Result
+======================================  ========================================  ==========================
+two clones of 456b9dd, side by side     synthesis to detailed placement (12)      all equal byte for byte
+456b9dd and the release attempt         synthesis to CTS (13)                     all equal byte for byte
+release attempt and second build        synthesis to the routed top (17)          all equal byte for byte
+======================================  ========================================  ==========================
+
+The second build is from another fresh clone of 5c4ab15. Commits 456b9dd and 5c4ab15 differ in documents and make's help text only.
+
+The second build started once the attempt's re-route stage had ended, so
+that no two detailed routes of the top ran at once (each takes about 23 GB).
+Its re-route and trim stages are compared in ``runs/release.rst`` when they
+end. The partition's final database has been equal byte for byte in every
+build from lane-9 to lane-14 (sha256 be2f98f5...).
+

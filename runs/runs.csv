@@ -72,3 +72,9 @@ top-23,gmu,place (rebuild of release 1.0 on 8e542d6; detailed placement HPWL 320
 top-23,gmu,eco (re-route stage; flow timing after repairs before the route),8.3,,,,,
 top-23,gmu,trim (121 gates to SLVT; flow timing before the swaps -58.3),-10.5,-17.3,,,,
 top-23,gmu,signoff (rebuild of release 1.0: SIGNOFF FAIL on slack and record; 4 of 14630 endpoints miss),-10.5,-17.3,,,,
+lane-14,gmu_lane,signoff (release 1.0.1 attempt: make signoff in a fresh clone of 5c4ab15; same database as lane-12),27.3,,2.9,,0,7112
+top-24,gmu,grt (release 1.0.1 attempt on 5c4ab15; reset copies; placement equal to two earlier builds),-2.7,,,,,
+top-24,gmu,eco (re-route stage; flow timing before repairs -18.6 setup 4.1 hold; after repairs before the route),8.3,,8.0,,0,
+top-24,gmu,trim (44 gates to SLVT; flow timing before the swaps -1.4),-1.5,,4.3,,,
+top-24,gmu,signoff (release 1.0.1 attempt: SIGNOFF FAIL on slack electrical and record; u_config.offer to apply_chunk[9]; slew 327 ps on place6098),-1.5,-1.5,4.3,,0,6207
+top-25,gmu,grt (fence rule for the offer register on 720f3c2; 4 threads; test build only),5.0,,,,,

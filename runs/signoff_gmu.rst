@@ -13,7 +13,7 @@ folder and 8 threads (``make signoff NUM_CORES=8``), with the partition
 ahead of it. The run is lane-12 and top-22 in ``runs/runs.csv``. Nothing
 in the checkout was stopped, held or changed while it ran. It started at
 12:32 UTC and ended at 16:22. Its summary, the release bars and the
-hand-off are in ``runs/release.rst``.
+hand-off are in ``runs/release_1_0.rst``.
 
 1 Top figures
 =============

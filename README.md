@@ -1,20 +1,23 @@
 # Damietta-GMU
 
-Release 1.0 of Damietta-GMU is signed off at both levels. One `make
-signoff` run in a fresh clone of commit fe1a323, with an empty HOME, an
-empty build folder and 8 threads, gave SIGNOFF PASS for the partition
+Release 1.0 of Damietta-GMU is signed off at both levels on its own
+databases: one `make signoff` run in a fresh clone of commit fe1a323 (runs
+lane-12 and top-22 in `runs/runs.csv`) gave SIGNOFF PASS for the partition
 `gmu_lane` and the top `gmu`, and `signoff run --release` passed at both
-levels on its databases. Every project check of the run passes, and `make
-handoff` and `make handoff-check` ran in the same clone. The run is lane-12
-and top-22 in `runs/runs.csv`, and `runs/release.rst` holds its record.
+levels. Its record is `runs/release_1_0.rst`. A rebuild of that design
+(commit 8e542d6, records only apart) **failed** at the top by 10.5 ps of
+setup, on ingress registers reset by the single core reset register, which
+placement had put in the east region (lane-13, top-23).
 
-Release 1.0's databases, those of lane-12 and top-22, are the ones signed
-off. A rebuild of the same design (a fresh clone of commit 8e542d6, which
-differs from fe1a323 in records only) **failed** at the top by 10.5 ps of
-setup at SS, on ingress registers reset by the single core reset register
-`core_rst_n_q`, which placement had put in the east region; the partition
-passed again with the same database. The rebuild is lane-13 and top-23 in
-`runs/runs.csv` and section 8 of `runs/release.rst`.
+Release 1.0.1 is **not signed off**. It distributes the core reset by
+region and makes the top's build repeatable. Its first `make signoff` run,
+on a fresh clone of commit 5c4ab15 (lane-14, top-24), passed the partition
+and **missed setup at the top by 1.5 ps**, on the configuration unit's
+offer register, which placement left in the east region although every load
+of it is ingress logic. Commit 720f3c2 moves such registers into the
+ingress strip. It has been built through global routing only, and the
+release run must be made again on it. `runs/release.rst` holds the
+attempt's record.
 
 Damietta-GMU is the sparse top-k gradient merge unit of a training-fabric NIC,
 one unit per 200 Gb/s fabric port. Up to eight peers send each gradient chunk
@@ -29,7 +32,7 @@ keeps exactly k elements and sends them east in BF16. An 8-bit register ring
 on its own clock holds the configuration. The target is ASAP7 at 1.05 GHz
 (952 ps), 68 SRAM macros in all.
 
-![Routed top gmu from its merged GDS, release run top-22](runs/pictures/gmu_final.png)
+![Routed top gmu from its merged GDS, release 1.0 run top-22](runs/pictures/gmu_final.png)
 
 The picture shows the routed top `gmu` of the release run (top-22), drawn
 from its merged GDS (`make pictures`, M2 to M7, grid and M1 left out): the
@@ -40,11 +43,19 @@ region with the four result banks. The partition alone is
 
 ## Status
 
-Both levels are **signed off** under the limits of the Damietta-GMU design
-specification, section 10, in which each macro's power counts once and the
-static IR drop of 3% a rail is shared as 0.7% in a partition and 2.3% at
-the top. The list of open items, `tb/pending`, is empty. All figures below come from the
-release run (lane-12, top-22) of commit fe1a323.
+Release 1.0's databases are **signed off** under the limits of the
+Damietta-GMU design specification, section 10, in which each macro's power
+counts once and the static IR drop of 3% a rail is shared as 0.7% in a
+partition and 2.3% at the top. The first two tables and the paragraph after
+them give its release run (lane-12, top-22) of commit fe1a323.
+
+The design at the head of `main` is **not signed off** at the top. It
+differs from release 1.0 by the reset copies, the top's fixed mirroring
+order, the fence rule for the offer register and the trim stage's slew
+swaps. The last two came after the release 1.0.1 attempt and have been
+built through global routing only. The list of open items, `tb/pending`,
+is empty, because no failing item of the head is known from a run; the
+open items are listed under Open below.
 
 | Level | `make signoff` | `--release` | Misses |
 |---|---|---|---|
@@ -78,11 +89,37 @@ handoff-check` read each back, the clock tree paths of the top's Liberty
 views among them. `.ci/run` passed in 915 s on a fresh clone of commit
 a7c3a2a with an empty HOME.
 
-Known weaknesses, listed in full in `runs/release.rst`, section 7:
+The release 1.0.1 attempt (lane-14, top-24, commit 5c4ab15, 22:54 to 03:18
+UTC) gave these results. Every project check of it passed but flat timing,
+which read the same setup miss. Its record is `runs/release.rst`.
 
-- The partition's IR drop on VDD leaves 0.017% to its share.
-- The top's detailed placement is not exactly repeatable, so a rebuild of
-  the top must be signed off again. The partition repeats byte for byte.
+| Level | `make signoff` | Misses |
+|---|---|---|
+| `gmu_lane` | SIGNOFF PASS, 28 checks | none; database equal to release 1.0's |
+| `gmu` | SIGNOFF FAIL, 26 passed | setup -1.5 ps at SS (`u_config.offer` to `apply_chunk[9]`); slew 327 ps on 16 pins of one reset net (limit 320 ps); `record` |
+
+## Open
+
+- Release 1.0.1 needs its `make signoff` run again on the head, then
+  `--release` at both levels, the hand-off and a second build of the top.
+- The fence rule (offer register into the ingress strip) read +5.0 ps after
+  global routing in a build at 4 threads, against -2.7 ps in top-24. It is
+  not yet routed or signed off.
+- The trim stage's slew swaps were run on top-24's trim input only. Whether
+  they bring the reset net under 320 ps is shown by the next sign-off.
+- `u_config.capture_mask_q` crosses the die into ingress logic with +18.8 ps
+  in top-24 (`runs/long_nets.rst`, section 3). A copy for the ingress is not
+  made.
+
+Known weaknesses of release 1.0, listed in full in `runs/release_1_0.rst`,
+section 7:
+
+- The partition's IR drop on VDD leaves 0.017% to its share (0.683% in
+  lane-14 too).
+- The top's detailed placement was not repeatable, so a rebuild of release
+  1.0 differs from it (lane-13, top-23 failed). The head's top repeats
+  byte for byte through its routed database in two builds
+  (`runs/repeatability.rst`), and the partition always has.
 - Surviving mutants that no test can reach are argued in
   `runs/function.rst`, section 9, and the testbench's open points are
   listed there and in section 10.
