@@ -11,7 +11,9 @@
 # path from the driver to a sink passes more than four repeaters. Its slack
 # is the worst setup slack of the paths through the driver pin at the slow
 # corner in the functional mode, in ps. A net whose sinks are all scan data
-# or enable pins is marked shift, one with both kinds func+shift.
+# or enable pins is marked shift, one with both kinds func+shift. The
+# reach is the driver's distance to its farthest sink, and the offset its
+# distance from the middle of its sinks' bounding box, both Manhattan.
 
 set odb_file    $::env(LONG_NETS_ODB)
 set spef_file   $::env(LONG_NETS_SPEF)
@@ -186,6 +188,9 @@ foreach root $roots {
   set repeater_count 0
   set depth 0
   set x_min {}
+  set sink_box {}
+  set reach 0
+  lassign [pin_location $driver] driver_x driver_y
   set open_repeaters {}
   set queue [list [list $root 0]]
   while { [llength $queue] } {
@@ -208,6 +213,8 @@ foreach root $roots {
           incr sinks
           incr scan_sinks [is_scan_sink $pin]
           set depth [expr { max($depth, $level) }]
+          set reach [expr { max($reach, abs($x - $driver_x) + abs($y - $driver_y)) }]
+          lappend sink_box $x $y
         }
         continue
       }
@@ -219,6 +226,8 @@ foreach root $roots {
         incr sinks
         incr scan_sinks [is_scan_sink $pin]
         set depth [expr { max($depth, $level) }]
+        set reach [expr { max($reach, abs($x - $driver_x) + abs($y - $driver_y)) }]
+        lappend sink_box $x $y
         continue
       }
       set name [$inst getName]
@@ -250,8 +259,18 @@ foreach root $roots {
   if { [sta::is_clock $sta_pin] } {
     continue
   }
+  # Distance from the driver to the middle of its sinks' bounding box
+  set offset 0
+  if { [llength $sink_box] } {
+    set xs [lsort -integer [lmap {x y} $sink_box { set x }]]
+    set ys [lsort -integer [lmap {x y} $sink_box { set y }]]
+    set middle_x [expr { ([lindex $xs 0] + [lindex $xs end]) / 2.0 }]
+    set middle_y [expr { ([lindex $ys 0] + [lindex $ys end]) / 2.0 }]
+    set offset [expr { abs($driver_x - $middle_x) + abs($driver_y - $middle_y) }]
+  }
   lappend trees [dict create net [$root getName] driver $driver sta_pin $sta_pin sinks $sinks \
     scan_sinks $scan_sinks repeaters $repeater_count depth $depth \
+    reach [expr { double($reach) / $dbu }] offset [expr { double($offset) / $dbu }] \
     width [expr { double($x_max - $x_min) / $dbu }] height [expr { double($y_max - $y_min) / $dbu }]]
 }
 
@@ -340,7 +359,8 @@ foreach tree $trees {
   }
   lappend rows [list [dict get $tree net] [pin_name $driver] $master [format %.2f $x] [format %.2f $y] \
     $region $mode $sinks [dict get $tree repeaters] [dict get $tree depth] \
-    [format %.2f [dict get $tree width]] [format %.2f [dict get $tree height]] [join $reasons +] $slack]
+    [format %.2f [dict get $tree width]] [format %.2f [dict get $tree height]] \
+    [format %.2f [dict get $tree reach]] [format %.2f [dict get $tree offset]] [join $reasons +] $slack]
 }
 
 proc slack_order { left right } {
@@ -357,8 +377,9 @@ set rows [lsort -command slack_order [lsort -index 0 $rows]]
 # CSV and summary
 # ----------------------------------------------------------------------------
 
-set header {net driver master x_um y_um region mode sinks repeaters depth width_um height_um criteria slack_ps}
+set header {net driver master x_um y_um region mode sinks repeaters depth width_um height_um reach_um offset_um criteria slack_ps}
 set handle [open $output_dir/long_nets.csv w]
+puts $handle "# long nets of gmu, written by scripts/long_nets.tcl (make long-nets) from [file tail $odb_file]"
 puts $handle [join $header ,]
 foreach row $rows {
   set fields {}
@@ -405,12 +426,13 @@ foreach {key label} {wide "wider than a third" tall "taller than a third" deep "
 }
 puts $handle ""
 puts $handle "Worst 20 by slack"
-puts $handle [format "%9s  %-54s %-20s %-6s %-10s %5s %9s %5s %8s %8s" \
-  slack_ps driver master region mode sinks repeaters depth width_um height_um]
+puts $handle [format "%9s  %-54s %-20s %-6s %-10s %5s %9s %5s %8s %8s %8s %8s" \
+  slack_ps driver master region mode sinks repeaters depth width_um height_um reach_um offset_um]
 foreach row [lrange $rows 0 19] {
-  lassign $row net driver master x y region mode sinks count depth width height criteria slack
-  puts $handle [format "%9s  %-54s %-20s %-6s %-10s %5d %9d %5d %8.2f %8.2f" \
-    $slack $driver [string map {_ASAP7_75t_ _} $master] $region $mode $sinks $count $depth $width $height]
+  lassign $row net driver master x y region mode sinks count depth width height reach offset criteria slack
+  puts $handle [format "%9s  %-54s %-20s %-6s %-10s %5d %9d %5d %8.2f %8.2f %8.2f %8.2f" \
+    $slack $driver [string map {_ASAP7_75t_ _} $master] $region $mode $sinks $count $depth $width $height \
+    $reach $offset]
 }
 close $handle
 utl::info FLW 982 "long nets: [llength $rows] of [llength $trees] nets listed in $output_dir/long_nets.csv"
