@@ -24,7 +24,11 @@ of all four from each cycle of the new pipeline, each reset in mid-traffic,
 and the four flits that a sender may offer after ``in_peer_ready`` falls.
 Findings T1 and T2 come from that review. Findings U1 and U2 were found
 later, outside any review, by working testbench cases through the
-specifications, the reference model and the RTL.
+specifications, the reference model and the RTL. The core reset's copies by
+region, the fence rule for registers that feed only the ingress and the
+trim stage's slew swaps were reviewed in the same way, after the release
+1.0.1 attempt, against its built databases, and gave V1 to V5. V1, V3, V4
+and V5 stay open.
 
 The table below gives, for each finding, the failing case, its severity, the
 fix or the reason for none, and the run or check that covers it. Runs of the
@@ -176,6 +180,31 @@ U2    The interface specification applies a       minor     None in the RTL, bec
       chunk before the apply chunk corrupts the             configuration reaches the lane's buffer
       owed word in the RTL and the first word of            write stage (sections 7.3 and 7.5), so
       the apply chunk in the reference model.               the owed word is hit.
+V1    A trim swap of a slew miss to SLVT cures a  serious   Open. The load must be split on extracted   sign-off electrical, next release
+      miss of a few ps only. The net of                     wires in the re-route stage. The trim       run
+      place6098 reads 317.8 ps at SS after the              stage's comment says what the swap can
+      swap but 339.1 ps at FF, since the slew               cure.
+      builds up along the wire.
+
+V2    The reset synchronizer's two stages were    minor     flow/gmu/reset.tcl moves the first stage    a placed top; the path between the
+      moved together, but the inverter between              with the repeaters behind it to the middle  stages, next release run
+      them stayed at their old place, so 351 ps             of its loads.
+      of wire lay between the stages.
+
+V3    The fence rule moves the offer register     minor     Open. The joined registers should enter     timing of land to offer on the
+      into the strip but not the gates ahead of             the fence before its gate sweeps. The       routed top, next release run
+      it, so its input from land crosses the die            design specification states the present
+      twice (-77 ps in one estimate on the                  behaviour.
+      placed top).
+
+V4    The fence rule would also take a            minor     Open. No such register exists on the        the fence's log line FLW-0952 in
+      synchronizer's second stage or a ring_clk             current netlist (the rule takes the offer   every build
+      flop that feeds only the ingress, leaving             register and the ingress reset copy).
+      the first stage behind.
+
+V5    One hold miss below 2 ps undoes every trim  minor     Open. No pin fails this way in top-24.      trim log, next release run
+      swap, the slew swaps with the setup swaps,
+      on the flow's own timing.
 ====  ==========================================  ========  ==========================================  ==================================
 
 ``make check-floorplan-lane`` holds the placed partition to its utilization,

@@ -68,9 +68,10 @@ nothing else besides the ingress's own reset copy. A build of that commit
 through global routing is recorded in section 4. The run of release 1.0.1
 must be made again on it.
 
-The second miss is the slew limit of 320 ps on one net of the east
-region's reset tree, a BUFx10 (``place6098``) that drives 92 reset gates
-over 18 x 10 um. Sign-off read 327 ps on 16 of its pins at SS (23 at FF).
+The second miss is the slew limit of 320 ps on one net in the east region,
+a BUFx10 (``place6098``) that drives 91 gate inputs over 18 x 10 um, a
+decode of ``u_lane3``'s ``part_valid`` behind an OR3 and two buffers.
+Sign-off read 327 ps on 16 of its pins at SS and 342 ps at FF.
 The re-route stage repairs slew with a 30% margin on estimated wires, and
 this net's routed slew came out above it. The trim stage now also gives
 the driver of every pin within 5% of the slew limit, at either corner, its
@@ -78,8 +79,10 @@ SLVT twin, which needs no new wire (``flow/gmu/trim.tcl``). Run on this
 attempt's trim input, it swapped 29 drivers, ``place6098`` among them,
 with seven more repeaters, six output buffers of ``out_flit`` and 15 gates,
 and setup and hold stayed at -1.5 ps and +4.3 ps.
-Whether the swap brings the net under the limit is shown only by the next
-sign-off run. The record item failed because the top's setup fell from the
+Timed as sign-off times it, the swap brings the worst pin to 317.8 ps at SS
+but leaves 339.1 ps at FF, since most of the slew builds up along the wire.
+The swap alone does not cure the miss. The load must be split, in the
+re-route stage on extracted wires, and that is not done. The record item failed because the top's setup fell from the
 recorded +18.2 ps by more than the allowed 19 ps band.
 
 3 Flow timing of the top

@@ -124,11 +124,10 @@ foreach inst [concat [reset_registers $block {ingress_rst_n_q*} 1] [reset_regist
 
 # The synchronized reset feeds every copy and the port handshakes of the
 # ingress and the egress, which lie at opposite ends of the die. Both
-# stages stand together in the middle of those loads, so that the first
-# stage keeps its whole cycle to resolve; the pin's wire to it is
-# asynchronous.
+# stages, and the inverter between them (the scan flop's output is QN),
+# stand together in the middle of those loads, so that the first stage
+# keeps its cycle to resolve; the pin's wire to it is asynchronous.
 set sync [reset_registers $block {u_core_reset_sync.rst_n_sync*} 1]
 set meta [reset_registers $block {u_core_reset_sync.meta_q*} 1]
 reset_move $block $sync
-lassign [$sync getLocation] x y
-reset_place $block $meta [expr { $x - [[$meta getMaster] getWidth] / 2 }] [expr { $y + [[$sync getMaster] getHeight] / 2 }]
+reset_move $block $meta

@@ -73,9 +73,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
 # Slew
 # ----------------------------------------------------------------------------
 
-# The re-route stage repairs slew on estimated wires, and a reset net of 92
-# loads on one BUFx10 came out at 327 ps on its routed wires in run top-24,
-# over the 320 ps limit. The driver of each pin within 5% of the limit at
+# The re-route stage repairs slew on estimated wires, and a net of 92 gate
+# inputs on one BUFx10 came out at 327 ps on its routed wires in run top-24,
+# over the 320 ps limit. A stronger drive cures a miss of a few ps only. The driver of each pin within 5% of the limit at
 # either corner takes its SLVT twin, whose stronger drive needs no new wire.
 set slew_limit 320.0
 set_max_transition [expr { 0.95 * $slew_limit }] [current_design]

@@ -96,7 +96,7 @@ which read the same setup miss. Its record is `runs/release.rst`.
 | Level | `make signoff` | Misses |
 |---|---|---|
 | `gmu_lane` | SIGNOFF PASS, 28 checks | none; database equal to release 1.0's |
-| `gmu` | SIGNOFF FAIL, 26 passed | setup -1.5 ps at SS (`u_config.offer` to `apply_chunk[9]`); slew 327 ps on 16 pins of one reset net (limit 320 ps); `record` |
+| `gmu` | SIGNOFF FAIL, 26 passed | setup -1.5 ps at SS (`u_config.offer` to `apply_chunk[9]`); slew 327 ps at SS and 342 ps at FF on one net of 91 gate inputs (limit 320 ps); `record` |
 
 ## Open
 
@@ -105,8 +105,17 @@ which read the same setup miss. Its record is `runs/release.rst`.
 - The fence rule (offer register into the ingress strip) read +5.0 ps after
   global routing in a build at 4 threads, against -2.7 ps in top-24. It is
   not yet routed or signed off.
-- The trim stage's slew swaps were run on top-24's trim input only. Whether
-  they bring the reset net under 320 ps is shown by the next sign-off.
+- The trim stage's SLVT swap of that net's driver cures SS (317.8 ps) but not
+  FF (339.1 ps). Its load must be split on extracted wires; that is not done.
+- The fence rule leaves the offer register's input gates in the east, so
+  its input from `land` crosses the die twice (-77 ps in one estimate on
+  the placed top before routing repair). Synchronizer and `ring_clk` flops
+  are not excluded from the rule.
+- The reset synchronizer's inverter between its two stages is now moved
+  with them (`flow/gmu/reset.tcl`); in top-24 it stayed at their old place,
+  and the path between the stages took 351 ps of wire (443 ps of slack).
+- The trim stage undoes all its swaps when hold falls below 2 ps on the
+  flow's own timing, the slew swaps with the setup swaps.
 - `u_config.capture_mask_q` crosses the die into ingress logic with +18.8 ps
   in top-24 (`runs/long_nets.rst`, section 3). A copy for the ingress is not
   made.
