@@ -14,10 +14,11 @@ region and makes the top's build repeatable. Its first `make signoff` run,
 on a fresh clone of commit 5c4ab15 (lane-14, top-24), passed the partition
 and **missed setup at the top by 1.5 ps**, on the configuration unit's
 offer register, which placement left in the east region although every load
-of it is ingress logic. Commit 720f3c2 moves such registers into the
-ingress strip. It has been built through global routing only, and the
-release run must be made again on it. `runs/release.rst` holds the
-attempt's record.
+of it is ingress logic, and on the slew limit of one net. The head of
+`main` moves such registers into the ingress strip (from commit 720f3c2,
+built through global routing only) and carries the fixes of a review of
+the change, some of them open (below). The release run must be made again
+on it. `runs/release.rst` holds the attempt's record.
 
 Damietta-GMU is the sparse top-k gradient merge unit of a training-fabric NIC,
 one unit per 200 Gb/s fabric port. Up to eight peers send each gradient chunk
