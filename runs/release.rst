@@ -32,8 +32,8 @@ Check                               Verdict
                                     electrical and record
 project checks                      all pass but ``flat-timing``: setup -1.5 ps
                                     at SS on the same path, hold +1.8 ps at FF
-second build of the top             equal byte for byte through the routed and
-                                    extracted top (section 4)
+second build of the top             equal byte for byte in all 19 saved stages,
+                                    through the trim stage (section 4)
 ``--release``, hand-off, CI         not run on this attempt
 ==================================  ==========================================
 

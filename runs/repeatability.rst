@@ -98,14 +98,16 @@ Builds                                  Stages compared                         
 ======================================  ========================================  ==========================
 two clones of 456b9dd, side by side     synthesis to detailed placement (12)      all equal byte for byte
 456b9dd and the release attempt         synthesis to CTS (13)                     all equal byte for byte
-release attempt and second build        synthesis to the routed top (17)          all equal byte for byte
+release attempt and second build        synthesis to the trim stage (19)          all equal byte for byte
 ======================================  ========================================  ==========================
 
 The second build is from another fresh clone of 5c4ab15. Commits 456b9dd and 5c4ab15 differ in documents and make's help text only.
 
 The second build started once the attempt's re-route stage had ended, so
-that no two detailed routes of the top ran at once (each takes about 23 GB).
-Its re-route and trim stages are compared in ``runs/release.rst`` when they
-end. The partition's final database has been equal byte for byte in every
+that no two detailed routes of the top ran at once (each takes about 23 GB),
+and ran from 01:47 to 04:11 UTC with ``make trim-top NUM_CORES=8``, over a
+copy of the attempt's partition. Its last line from ``make compare-builds``
+was ``compare-builds: 19 stages of gmu agree``, so no ``slack`` run of its
+own was needed. The partition's final database has been equal byte for byte in every
 build from lane-9 to lane-14 (sha256 be2f98f5...).
 

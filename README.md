@@ -127,8 +127,9 @@ section 7:
 - The partition's IR drop on VDD leaves 0.017% to its share (0.683% in
   lane-14 too).
 - The top's detailed placement was not repeatable, so a rebuild of release
-  1.0 differs from it (lane-13, top-23 failed). The head's top repeats
-  byte for byte through its routed database in two builds
+  1.0 differs from it (lane-13, top-23 failed). The top of the release
+  1.0.1 attempt repeated byte for byte through the trim stage in a second
+  build
   (`runs/repeatability.rst`), and the partition always has.
 - Surviving mutants that no test can reach are argued in
   `runs/function.rst`, section 9, and the testbench's open points are
