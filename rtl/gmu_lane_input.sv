@@ -123,9 +123,14 @@ module gmu_lane_input #(
 
   assign inject_hit = ((head.select & (PEERS'(1) << cfg_inject_peer)) != '0);
 
+  // The enable, kind and peer leave the boundary register together, and an
+  // injection is made only while that enable is high. A falling enable
+  // disarms at once, so the kind and peer of the next commit never act
+  // with the enable of the one before. The injection arms in the cycle
+  // after the enable rises.
   always_comb begin
     inject = 1'b0;
-    if (armed_q && inject_en_q && drain && inject_hit) begin
+    if (armed_q && cfg_inject_en && drain && inject_hit) begin
       case (cfg_inject_kind)
         2'd0:    inject = 1'b1;
         2'd1:    inject = head.last;
@@ -143,7 +148,9 @@ module gmu_lane_input #(
     end else begin
       inject_en_q   <= cfg_inject_en;
       inject_done_q <= inject;
-      if (cfg_inject_en && !inject_en_q) begin
+      if (!cfg_inject_en) begin
+        armed_q <= 1'b0;
+      end else if (!inject_en_q) begin
         armed_q <= 1'b1;
       end else if (inject) begin
         armed_q <= 1'b0;
