@@ -835,6 +835,40 @@ def case_edges():
     return case
 
 
+def case_ring_resend():
+    """A ring reset while a commit can still be replaced. Peer 1 owes its
+    last flit of chunk 6 when k = 2 is committed for chunk 7, and peer 0 has
+    begun chunk 7 when the ring is reset. The second C line stands for the
+    ring's own commit of the reset values, which the testbench makes by the
+    reset and does not write. It waits for chunk 6, and the added peers start
+    at its apply chunk."""
+    rng = random.Random(3030)
+    case = Case('ring_resend', 9, 10, 0x03)
+
+    def lists(chunk, peers):
+        return {peer: [random_lane(rng, lane, 1024, rng.randrange(2, 4), chunk << 12) for lane in range(LANES)]
+                for peer in peers}
+
+    for chunk in range(6):
+        case.send_chunk(lists(chunk, [0, 1]))
+    flits = {peer: peer_flits(peer, peer_lists) for peer, peer_lists in lists(6, [0, 1]).items()}
+    owed = flits[1].pop()
+    case.send(flits)
+
+    case.comment('k = 2 from chunk 7')
+    assert case.commit(2, 10, 0x03) == 7
+    later = {peer: peer_flits(peer, peer_lists) for peer, peer_lists in lists(7, [0, 1]).items()}
+    case.flit(later[0].pop(0))
+
+    case.comment('ring reset: the reset values as a commit, held by chunk 6')
+    assert case.commit(1024, 10, 0xFF) == 8
+    case.flit(owed)
+    case.send(later)
+    for chunk in range(8, 10):
+        case.send_chunk(lists(chunk, list(range(PEERS))))
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     lambda: random_case('random_a', 202, False),
@@ -863,6 +897,7 @@ CASE_BUILDERS = [
     case_inject_burst,
     case_inject_move,
     case_rearm,
+    case_ring_resend,
 ]
 
 
