@@ -2310,6 +2310,222 @@ module gmu_tb;
     run_case("kchange");
     run_case("replace");
     run_case("replace_chain");
+    run_commit_lead();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Commits against an input far ahead of selection
+  // -------------------------------------------------------------------------
+
+  // Peers 3 and 7 send one-flit chunks as fast as in_peer_ready lets them,
+  // peer 3 with an element in every lane and peer 7 with end-only slots, so
+  // the input runs more than 256 chunks ahead of selection. Commit A sets
+  // k = 3 early on. Commit B removes peer 3, adds peers 2 and 4 and sets
+  // k = 2, once the output has passed chunk E_A + TAKE_EFFECT, so that A has
+  // taken effect. Each must be taken within its handshake, which is
+  // TAKE_POLLS reads of COMMIT of about 7 ring_clk periods each, and E must
+  // be 1 + the highest chunk begun at the take. Peer 3 stops before B's
+  // write and sends the chunks that it owes once E is known.
+  localparam int TAKE_POLLS  = 3;
+  localparam int TAKE_CHUNKS = 520;
+  localparam int TAKE_START  = 40;
+  localparam int TAKE_EFFECT = 20;
+
+  logic [47:0] take_element[TAKE_CHUNKS][4];
+  bit          take_present[TAKE_CHUNKS][4];
+
+  // Every lane of a chunk ends at position 0, so the chunk sends one flit.
+  function automatic void expect_take_chunk(input int chunk, input int k);
+    int           histogram[64];
+    int           bin_of[4];
+    int           count = 0;
+    int           above = 0;
+    int           threshold = 0;
+    int           quota;
+    logic [255:0] flit = '0;
+
+    histogram = '{default: 0};
+    for (int lane = 0; lane < 4; lane++)
+      if (take_present[chunk][lane]) begin
+        int exponent = int'(take_element[chunk][lane][14:7]);
+        bin_of[lane] = exponent < 80 ? 0 : exponent > 143 ? 63 : exponent - 80;
+        histogram[bin_of[lane]]++;
+        count++;
+      end
+    if (count >= k) begin
+      int running = 0;
+      for (int bin = 63; bin >= 0; bin--) begin
+        running += histogram[bin];
+        if (running >= k) begin
+          threshold = bin;
+          above = running - histogram[bin];
+          break;
+        end
+      end
+    end
+    quota = k - above;
+
+    flit[255:252] = chunk[3:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      bit sent = 1'b0;
+      if (take_present[chunk][lane]) begin
+        if (count < k || bin_of[lane] > threshold) begin
+          sent = 1'b1;
+        end else if (bin_of[lane] == threshold && quota > 0) begin
+          sent = 1'b1;
+          quota--;
+        end
+      end
+      flit[64*lane+49] = 1'b1;
+      if (sent) begin
+        flit[64*lane +: 48] = take_element[chunk][lane];
+        flit[64*lane+48]    = 1'b1;
+      end
+    end
+    expect_queue.push_back('{chunk, flit});
+  endfunction
+
+  function automatic logic [255:0] take_flit(input int peer, input int chunk, input bit lanes[4]);
+    logic [255:0] flit = '0;
+    flit[255:252] = peer[3:0];
+    for (int lane = 0; lane < 4; lane++) begin
+      flit[64*lane+49] = 1'b1;
+      if (lanes[lane]) begin
+        logic [15:0] value = normal_value();
+        logic [31:0] index = {18'(chunk), 8'(peer), 4'(peer), 2'(lane)};
+        take_element[chunk][lane] = {index, value};
+        take_present[chunk][lane] = 1'b1;
+        flit[64*lane +: 48] = {index, value};
+        flit[64*lane+48]    = 1'b1;
+      end
+    end
+    return flit;
+  endfunction
+
+  // Writes the configuration and COMMIT. The apply chunk must lie between
+  // lowest, 1 + the highest chunk begun before the write, and 1 + the
+  // highest chunk begun when the acknowledge has been read.
+  task automatic commit_within_handshake(input int k, input int mask, input int lowest, input string where,
+                                         output int apply);
+    logic [7:0] value;
+    int         highest;
+    int         reads;
+
+    frame_add(1'b1, REG_K_LO, k[7:0]);
+    frame_add(1'b1, REG_K_HI, 8'(k >> 8));
+    frame_add(1'b1, REG_CHUNK, 8'd10);
+    frame_add(1'b1, REG_MASK_LO, mask[7:0]);
+    frame_add(1'b1, REG_MASK_HI, 8'(mask >> 8));
+    frame_add(1'b1, REG_INJECT, 8'h00);
+    frame_add(1'b1, REG_INJECT_PEER, 8'h00);
+    frame_add(1'b1, REG_COMMIT, 8'h01);
+    ring_transfer();
+    for (reads = 1; reads <= TAKE_POLLS; reads++) begin
+      ring_read(REG_COMMIT, value);
+      if (value[0] !== 1'b1)
+        break;
+    end
+    highest = accepted_max_chunk;
+    if (value !== 8'h00)
+      fail($sformatf("%s: COMMIT reads %02h after %0d reads, the commit was not taken within its handshake (input at chunk %0d, output at chunk %0d)",
+                     where, value, TAKE_POLLS, highest, compared_chunk.size() != 0 ? compared_chunk[$] : -1));
+    read_apply(apply);
+    if (apply < lowest || apply > highest + 1)
+      fail($sformatf("%s: applies at chunk %0d, the input had begun chunks up to %0d at the write and %0d at the acknowledge",
+                     where, apply, lowest - 1, highest));
+    $display("%s: taken at the read %0d of COMMIT, applies at chunk %0d, input at chunks %0d to %0d", where, reads,
+             apply, lowest - 1, highest);
+  endtask
+
+  task automatic wait_compared(input string where);
+    longint start = cycle;
+    while (expect_queue.size() != 0) begin
+      @(posedge clk);
+      #0.3;
+      if (cycle - start > 20000)
+        fail($sformatf("%s: output stops before chunk %0d", where, expect_queue[0].chunk));
+    end
+  endtask
+
+  task automatic run_commit_lead();
+    bit           all_lanes[4] = '{1'b1, 1'b1, 1'b1, 1'b1};
+    bit           no_lanes[4]  = '{1'b0, 1'b0, 1'b0, 1'b0};
+    bit           low_lanes[4] = '{1'b1, 1'b1, 1'b0, 1'b0};
+    bit           high_lanes[4] = '{1'b0, 1'b0, 1'b1, 1'b1};
+    int           apply_a;
+    int           apply_b;
+    int           lowest;
+    int           expected_to = 0;
+    longint       start;
+    bit           stopped;
+    queued_flit_t held[$];
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 8'h88, default: 0, flit: '0});
+    start_case("commit_lead", 1'b1);
+    hold_unexpected = 1'b1;
+    for (int chunk = 0; chunk < TAKE_CHUNKS; chunk++) begin
+      take_present[chunk] = no_lanes;
+      queue_flit(3, chunk, take_flit(3, chunk, all_lanes));
+      queue_flit(7, chunk, take_flit(7, chunk, no_lanes));
+    end
+
+    // commit A
+    start = cycle;
+    while (accepted_max_chunk < TAKE_START) begin
+      @(posedge clk);
+      #0.3;
+      if (cycle - start > 20000)
+        fail("commit_lead: the input does not start");
+    end
+    lowest = accepted_max_chunk + 1;
+    for (; expected_to < lowest; expected_to++)
+      expect_take_chunk(expected_to, 1024);
+    commit_within_handshake(3, 8'h88, lowest, "commit_lead, commit A", apply_a);
+    for (; expected_to < apply_a; expected_to++)
+      expect_take_chunk(expected_to, 1024);
+    for (; expected_to <= apply_a + TAKE_EFFECT; expected_to++)
+      expect_take_chunk(expected_to, 3);
+    compare_outputs();
+    wait_compared("commit_lead, after commit A");
+
+    // commit B, with peer 3 stopped first
+    held = peer_queue[3];
+    queued_count -= held.size();
+    peer_queue[3].delete();
+    while (offering && offered.peer == 3) begin
+      @(posedge clk);
+      #0.3;
+    end
+    lowest = accepted_max_chunk + 1;
+    for (; expected_to < lowest; expected_to++)
+      expect_take_chunk(expected_to, 3);
+    compare_outputs();
+    $display("commit_lead: commit A applies at chunk %0d, commit B written with the input at chunk %0d and the output at chunk %0d",
+             apply_a, lowest - 1, compared_chunk[$]);
+    commit_within_handshake(2, 8'h94, lowest, "commit_lead, commit B", apply_b);
+    if (apply_b + 8 > TAKE_CHUNKS)
+      fail($sformatf("commit_lead: commit B applies at chunk %0d, too near the end of the case", apply_b));
+
+    // peer 3 sends what it owes, peers 2 and 4 start at E
+    foreach (held[i])
+      if (held[i].chunk < apply_b)
+        queue_flit(3, held[i].chunk, held[i].flit);
+    for (int chunk = apply_b; chunk < TAKE_CHUNKS; chunk++) begin
+      take_present[chunk] = no_lanes;
+      queue_flit(2, chunk, take_flit(2, chunk, low_lanes));
+      queue_flit(4, chunk, take_flit(4, chunk, high_lanes));
+    end
+    for (; expected_to < apply_b; expected_to++)
+      expect_take_chunk(expected_to, 3);
+    for (; expected_to < TAKE_CHUNKS; expected_to++)
+      expect_take_chunk(expected_to, 2);
+    hold_unexpected = 1'b0;
+    compare_outputs();
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "commit_lead");
   endtask
 
   task automatic run_mask();
