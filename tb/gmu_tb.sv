@@ -2726,6 +2726,118 @@ module gmu_tb;
       fail($sformatf("held commit applies at chunk %0d, expected 3", apply));
     drain_outputs();
     check_status(8'h00, 16'h0000, "end of the ring run");
+    run_ring_resend();
+  endtask
+
+  // The second C line of the case is the ring's own commit of the reset
+  // values after a ring reset alone. It waits for chunk 6, which peer 1
+  // ends with the flit that follows the line. COMMIT must read 01 until
+  // that commit's acknowledge, and APPLY then gives its apply chunk, at
+  // which the added peers start.
+  localparam int RESEND_READS = 6;
+
+  task automatic run_ring_resend();
+    int         line;
+    int         apply;
+    bit         stopped;
+    logic [7:0] value;
+
+    start_case("ring_resend");
+    line = commit_line(1);
+    if (stim[line].k != 1024 || stim[line].chunk_log2 != 10 || stim[line].mask != 'hFF ||
+        stim[line].inject != 0 || stim[line].inject_peer != 0)
+      fail("ring_resend: the second commit of the case does not hold the reset values");
+    if (stim[line + 1].kind != "F" || stim[line + 1].peer != 1 || stim[line + 1].chunk != stim[line].apply - 2)
+      fail("ring_resend: the line after the second commit is not peer 1's owed flit");
+    drive_end = line;
+    drive_case(1, -1, -1, stopped);
+    drive_end = -1;
+
+    pulse_reset(1'b0, 1'b1, 1'b0, '{default: 0, flit: '0}, 1'b0);
+    ring_tick(2);
+    for (int n = 0; n < RESEND_READS; n++) begin
+      ring_read(REG_COMMIT, value);
+      if (value !== 8'h01)
+        fail($sformatf("ring_resend: COMMIT read %0d after the ring reset gives %02h while the ring's commit waits for chunk %0d, expected 01",
+                       n, value, stim[line + 1].chunk));
+    end
+
+    queue_flit(stim[line + 1].peer, stim[line + 1].chunk, stim[line + 1].flit);
+    wait_input(-1, stopped);
+    commit_poll(value);
+    read_apply(apply);
+    if (value !== 8'h00 || apply != stim[line].apply)
+      fail($sformatf("ring_resend: COMMIT reads %02h and APPLY %0d after the ring's commit, expected 00 and %0d",
+                     value, apply, stim[line].apply));
+    drive_case(line + 2, -1, -1, stopped);
+    drain_outputs();
+    check_status(expect_status, expect_parity, "ring_resend");
+    $display("case ring_resend passed: the ring's commit pending for %0d reads, then applied at chunk %0d",
+             RESEND_READS, apply);
+    core_resend();
+  endtask
+
+  // A core reset alone of CORE_HOLD ring_clk periods, with COMMIT reads sent
+  // back to back from before rst_n falls. The ring has seen the reset by
+  // the fourth ring_clk edge after the fall, and its resend of the
+  // configuration then stays pending until in_ready has risen, so every
+  // read whose address byte arrives from that edge on and whose data byte
+  // returns before in_ready is seen high must read 01.
+  localparam int CORE_HOLD  = 16;
+  localparam int CORE_READS = 10;
+
+  task automatic core_resend();
+    longint fall_cycle;
+    longint ready_cycle;
+    longint start;
+    int     pending_reads = 0;
+
+    ring_check_quiet("before the core reset");
+    ring_sent.delete();
+    for (int n = 0; n < CORE_READS; n++) begin
+      ring_send.push_back('{1'b1, {1'b0, REG_COMMIT}});
+      ring_send.push_back('{1'b1, 8'h00});
+      ring_send.push_back('{1'b1, 8'h00});
+    end
+    ring_tick();
+    fall_cycle = ring_cycle;
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    send_enable = 1'b0;
+    send_flush = 1'b1;
+    #(CORE_HOLD * RING_PERIOD);
+    rst_n = 1'b1;
+
+    start = cycle;
+    while (in_ready !== 1'b1) begin
+      @(posedge clk);
+      #0.3;
+      if (cycle - start > 20000)
+        fail("core_resend: in_ready does not rise after the core reset");
+    end
+    ready_cycle = ring_cycle;
+    start = ring_cycle;
+    while (ring_returned.size() < 3 * CORE_READS) begin
+      ring_tick();
+      if (ring_cycle > start + 3 * CORE_READS + 20)
+        fail($sformatf("core_resend: %0d of %0d bytes returned", ring_returned.size(), 3 * CORE_READS));
+    end
+
+    for (int n = 0; n < CORE_READS; n++)
+      if (ring_sent[3 * n].cycle >= fall_cycle + 4 && ring_returned[3 * n + 1].cycle <= ready_cycle) begin
+        pending_reads++;
+        if (ring_returned[3 * n + 1].data !== 8'h01)
+          fail($sformatf("core_resend: COMMIT reads %02h %0d ring_clk edges after rst_n fell, before in_ready rose, expected 01",
+                         ring_returned[3 * n + 1].data, ring_sent[3 * n].cycle - fall_cycle));
+      end
+    ring_returned.delete();
+    ring_sent.delete();
+    if (pending_reads < 3)
+      fail($sformatf("core_resend: only %0d COMMIT reads fell between the core reset and in_ready rising",
+                     pending_reads));
+    ring_expect(REG_COMMIT, 8'h00, "after the resend that follows a core reset");
+    $display("core_resend: %0d COMMIT reads during and after the core reset showed the resend", pending_reads);
   endtask
 
   // -------------------------------------------------------------------------
