@@ -1712,6 +1712,7 @@ module gmu_tb;
     run_race_sweep();
     run_move_sweep();
     run_pipeline_word();
+    run_disarm_stream();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2272,6 +2273,76 @@ module gmu_tb;
     hold_unexpected = 1'b0;
     $display("pipeline_word: flood word %0d hit, %0d words accepted before the commit, %0d of them behind it",
              hit_word, words_before, words_before - hit_word - 1);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Disarming commits against a word stream
+  // -------------------------------------------------------------------------
+
+  // Peer 0 streams a word in every lane in every cycle while a commit with
+  // INJECT bit 7 clear is taken. The injection armed before it is one that
+  // is never made: kind 3, kinds 0 to 2 on peer 3, which the mask
+  // disables, or peer 9, which has no buffer. The last step is a ring reset
+  // with kind 3 armed in lane 0, under a configuration equal to the reset
+  // values. No word may be corrupted, and STATUS and PARITY stay clear.
+  localparam int DISARM_STEPS  = 7;
+  localparam int DISARM_LENGTH = 240;
+  localparam int DISARM_TABLE[DISARM_STEPS][3] = '{
+    // arm, arm peer, disarm
+    '{'h8D, 0, 'h01},
+    '{'h8D, 0, 'h05},
+    '{'h8D, 0, 'h09},
+    '{'h81, 3, 'h01},
+    '{'h85, 3, 'h01},
+    '{'h89, 3, 'h01},
+    '{'h81, 9, 'h00}
+  };
+
+  task automatic run_disarm_stream();
+    int         length[4] = '{DISARM_LENGTH, DISARM_LENGTH, DISARM_LENGTH, DISARM_LENGTH};
+    int         empty[4] = '{0, 0, 0, 0};
+    int         chunk;
+    string      where;
+    bit         stopped;
+    logic [7:0] value;
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 8'h01, default: 0, flit: '0});
+    for (chunk = 0; chunk <= DISARM_STEPS; chunk++)
+      build_chunk(0, chunk, length);
+    for (int peer = 1; peer < PEERS; peer++)
+      build_chunk(peer, DISARM_STEPS, empty);
+    start_case("disarm_stream", 1'b1);
+
+    for (chunk = 0; chunk < DISARM_STEPS; chunk++) begin
+      where = $sformatf("disarm_stream, INJECT %02h on peer %0d, then %02h", DISARM_TABLE[chunk][0],
+                        DISARM_TABLE[chunk][1], DISARM_TABLE[chunk][2]);
+      commit_inject(DISARM_TABLE[chunk][0], DISARM_TABLE[chunk][1], where);
+      expect_all_sent(chunk, chunk + 1);
+      commit_with_burst(DISARM_TABLE[chunk][2], 0, chunk, 0, 2 * chunk, where);
+      if (queued_count == 0)
+        fail($sformatf("%s: the stream ended before the commit landed", where));
+      wait_input(-1, stopped);
+      drain_outputs();
+      check_status(8'h00, 16'h0000, where);
+    end
+
+    // ring reset with kind 3 armed, every peer enabled
+    where = "disarm_stream, ring reset with INJECT 8C on peer 0";
+    commit_expect(1024, 10, 8'hFF, 8'h8C, 0, chunk);
+    expect_all_sent(chunk, chunk + 1);
+    queue_chunk(chunk);
+    wait_input(accepted_total + 16, stopped);
+    pulse_reset(1'b0, 1'b1, 1'b0, '{default: 0, flit: '0}, 1'b0);
+    ring_tick(2);
+    commit_poll(value);
+    if (queued_count == 0)
+      fail($sformatf("%s: the stream ended before the ring's commit landed", where));
+    ring_expect(REG_INJECT, 8'h00, where);
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(8'h00, 16'h0000, where);
   endtask
 
   // The case arms its injection before chunk 0. After a core reset alone
