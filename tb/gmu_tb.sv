@@ -658,6 +658,13 @@ module gmu_tb;
 
   int send_peer;
 
+  // accepted flits by tag
+  int peer_accepted[TAGS];
+
+  always @(posedge clk)
+    if (in_valid && in_ready === 1'b1)
+      peer_accepted[int'(in_flit[255:252])]++;
+
   always @(posedge clk) begin
     if (in_valid && in_ready === 1'b1) begin
       accepted_total++;
@@ -1586,6 +1593,7 @@ module gmu_tb;
                      flooded_peers, PEERS));
 
     run_one_lane();
+    run_far_lead();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1680,6 +1688,103 @@ module gmu_tb;
     if (alone_words == 0)
       fail($sformatf("no word entered lanes other than %0d while peer %0d filled its buffer", ALONE_LANE,
                      ALONE_PEER));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Input far ahead of the merge
+  // -------------------------------------------------------------------------
+
+  // Returns once the peer has no flit left to send, or once none of its
+  // flits has been taken for FAR_QUIET cycles, which in_peer_ready must
+  // then explain.
+  localparam int FAR_QUIET = 500;
+
+  task automatic wait_peer_held(input int peer, output bit held);
+    int     count = peer_accepted[peer];
+    longint last_move = cycle;
+    held = 1'b0;
+    while (peer_queue[peer].size() != 0 || (offering && offered.peer == peer)) begin
+      @(posedge clk);
+      #0.3;
+      if (peer_accepted[peer] != count) begin
+        count = peer_accepted[peer];
+        last_move = cycle;
+      end else if (cycle - last_move >= FAR_QUIET) begin
+        if (in_peer_ready[peer] !== 1'b0)
+          fail($sformatf("far_lead: peer %0d is not taken for %0d cycles with in_peer_ready %b", peer,
+                         FAR_QUIET, in_peer_ready));
+        held = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Every list is empty, so each chunk of a peer is one flit of four
+  // end-only slots. Peers 1 and 2 send chunks 0 to 5, then peer 2 waits and
+  // the merge with it, while peer 1 runs on until in_peer_ready holds it.
+  // The commit that adds peer 0 applies at E, and peer 0 sends FAR_CHUNKS
+  // chunks from E on as far as in_peer_ready lets it, which the buffers
+  // alone would let run more than 512 chunks past chunk 6. Peers 1 and 2
+  // then send the rest, and every chunk must be merged and sent.
+  localparam int FAR_CHUNKS     = 260;
+  localparam int FAR_FIRST_RUN  = 300;
+
+  task automatic run_far_lead();
+    int         apply;
+    int         last;
+    int         held_at[3];
+    bit         held;
+    bit         stopped;
+    logic [7:0] commit_value;
+
+    stim.delete();
+    expect_lines.delete();
+    stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 8'h06, default: 0, flit: '0});
+    start_case("far_lead", 1'b1);
+    for (int chunk = 0; chunk < 6; chunk++) begin
+      queue_flit(1, chunk, end_only_flit(1));
+      queue_flit(2, chunk, end_only_flit(2));
+      expect_queue.push_back('{chunk, end_only_flit(chunk)});
+    end
+    wait_input(-1, stopped);
+
+    // peer 1 alone
+    peer_accepted = '{default: 0};
+    for (int chunk = 6; chunk < 6 + FAR_FIRST_RUN; chunk++)
+      queue_flit(1, chunk, end_only_flit(1));
+    wait_peer_held(1, held);
+    if (!held)
+      fail($sformatf("far_lead: peer 1 sent %0d chunks past chunk 5 while peer 2 waited at chunk 6",
+                     FAR_FIRST_RUN));
+    held_at[1] = 5 + peer_accepted[1];
+
+    // peer 0 joins
+    commit_config(1024, 10, 8'h07, 0, 0, apply, commit_value);
+    if (commit_value !== 8'h00)
+      fail($sformatf("far_lead: commit adding peer 0 reads COMMIT %02h", commit_value));
+    if (apply != held_at[1] + 1)
+      fail($sformatf("far_lead: commit adding peer 0 applies at chunk %0d, the input had begun chunk %0d",
+                     apply, held_at[1]));
+    last = apply + FAR_CHUNKS - 1;
+    for (int chunk = apply; chunk <= last; chunk++)
+      queue_flit(0, chunk, end_only_flit(0));
+    for (int chunk = 6 + FAR_FIRST_RUN; chunk <= last; chunk++)
+      queue_flit(1, chunk, end_only_flit(1));
+    for (int chunk = 6; chunk <= last; chunk++)
+      expect_queue.push_back('{chunk, end_only_flit(chunk)});
+    wait_peer_held(0, held);
+    held_at[0] = apply + peer_accepted[0] - 1;
+    $display("far_lead: peer 1 held after chunk %0d, peer 0 added at chunk %0d and %s after chunk %0d",
+             held_at[1], apply, held ? "held" : "done", held_at[0]);
+
+    // peer 2 resumes
+    for (int chunk = 6; chunk <= last; chunk++)
+      queue_flit(2, chunk, end_only_flit(2));
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(8'h00, 16'h0000, "far_lead");
+    $display("far_lead: chunks 0 to %0d merged and sent, %0d chunks past chunk 6 at the most", last,
+             held_at[0] - 6);
   endtask
 
   // A random case has too few flits per peer to fill a buffer, so the lead
