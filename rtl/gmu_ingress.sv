@@ -204,8 +204,10 @@ module gmu_ingress
   logic             land_first_q;
   logic             land_replace_q;
   logic             collapse_q;
+  logic             effect_q;
   logic             landing_block;
   logic             picked_past;
+  logic             in_effect;
   logic             take_first;
   logic             take_normal;
   logic             take_replace;
@@ -222,11 +224,14 @@ module gmu_ingress
   // The previous commit has taken effect once the threshold of the chunk
   // before its apply chunk is picked. If no flit of the apply chunk has come
   // yet, the new commit replaces it. An offer is not taken again while its
-  // landing is on the way to the configuration unit.
+  // landing is on the way to the configuration unit. The refresh below
+  // moves the apply chunk of a commit that has taken effect, so the fact is
+  // kept in effect_q from the collapse to the next take.
   assign picked_past  = at_or_after(picked_q, apply_q);
+  assign in_effect    = picked_past || effect_q;
   assign take_first   = offer && !land_q && !landed_q;
-  assign take_normal  = offer && !land_q && landed_q && !landing_block && picked_past;
-  assign take_replace = offer && !land_q && landed_q && !landing_block && !picked_past && begun_q == apply_q;
+  assign take_normal  = offer && !land_q && landed_q && !landing_block && in_effect;
+  assign take_replace = offer && !land_q && landed_q && !landing_block && !in_effect && begun_q == apply_q;
   assign take         = take_first || take_normal || take_replace;
 
   // Once every chunk before the apply chunk is picked, the old configuration
@@ -256,6 +261,7 @@ module gmu_ingress
       land_first_q   <= 1'b0;
       land_replace_q <= 1'b0;
       collapse_q     <= 1'b0;
+      effect_q       <= 1'b0;
       landed_q       <= 1'b0;
       apply_q        <= 10'd0;
       mask_old_q     <= '1;
@@ -266,6 +272,11 @@ module gmu_ingress
       land_first_q   <= take_first;
       land_replace_q <= take_replace;
       collapse_q     <= collapse_now;
+      if (take) begin
+        effect_q <= 1'b0;
+      end else if (collapse_now) begin
+        effect_q <= 1'b1;
+      end
       if (take_first) begin
         landed_q   <= 1'b1;
         apply_q    <= begun_q;
@@ -494,9 +505,23 @@ module gmu_ingress
     peer_ready_all = lane_peer_ready[0] & lane_peer_ready[1] & lane_peer_ready[2] & lane_peer_ready[3];
   end
 
+  // Chunk window
+  // Chunks are compared in ten bits, which reach 511 chunks, so begun is
+  // kept within LEAD_LIMIT chunks of the oldest chunk not yet picked. A peer
+  // whose next flit would begin a chunk is held there. The flits that the
+  // sender and the pipeline may still bring, four a peer and four more,
+  // leave the lead below 430.
+  localparam logic [9:0] LEAD_LIMIT = 10'd384;
+
+  logic [9:0]       lead;
+  logic [PEERS-1:0] lead_hold;
+
+  assign lead      = begun_q - picked_q;
+  assign lead_hold = (lead >= LEAD_LIMIT) ? peer_at_begun_q : '0;
+
   always_ff @(posedge clk) begin
     in_ready_q    <= port_rst_n && rst_n && landed_q && (lane_room_q == 4'hF);
-    in_peer_ready <= (port_rst_n && rst_n && landed_q) ? peer_ready_all : '0;
+    in_peer_ready <= (port_rst_n && rst_n && landed_q) ? (peer_ready_all & ~lead_hold) : '0;
   end
 
   assign in_ready = in_ready_q;
@@ -538,6 +563,8 @@ module gmu_ingress
         else $error("ingress: flit accepted while the flit register is held");
       assert (begun_q == begun_count[9:0])
         else $error("ingress: begun is %0d, expected %0d", begun_q, begun_count);
+      assert (lead < 10'd480)
+        else $error("ingress: begun is %0d chunks ahead of the oldest chunk not picked", lead);
       for (int p = 0; p < PEERS; p++) begin
         logic [31:0] count;
         logic [31:0] behind;

@@ -165,6 +165,7 @@ module gmu_ring #(
 
   config_t    shadow_q;
   logic       pending;
+  logic       commit_busy;
   logic       refused_q;
   logic [9:0] apply_q;
 
@@ -206,7 +207,7 @@ module gmu_ring #(
       7'h05:   read_value = mask_hi_value;
       7'h06:   read_value = {shadow_q.arm, 3'd0, shadow_q.kind, shadow_q.lane};
       7'h07:   read_value = {4'd0, shadow_q.peer};
-      7'h08:   read_value = {6'd0, refused_q, pending};
+      7'h08:   read_value = {6'd0, refused_q, commit_busy};
       7'h09:   read_value = apply_q[7:0];
       7'h0A:   read_value = {6'd0, apply_q[9:8]};
       7'h10:   read_value = parity_lo_value;
@@ -307,7 +308,11 @@ module gmu_ring #(
   logic    launch;
   logic    finish;
 
-  assign pending = user_wanted_q || (req_q && flight_user_q);
+  // A COMMIT write is refused only behind another write. Bit 0 also shows
+  // the ring's own commit, after either reset, so that APPLY is read only
+  // once its acknowledge has returned.
+  assign pending     = user_wanted_q || (req_q && flight_user_q);
+  assign commit_busy = pending || resend_wanted_q || req_q;
   assign launch  = !req_q && !ack_seen && core_ok && (resend_wanted_q || user_wanted_q);
   assign finish  = req_q && ack_seen;
 
