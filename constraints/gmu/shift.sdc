@@ -13,14 +13,6 @@ set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold  10 [get_clocks {clk ring_clk}]
 
 # ----------------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------------
-
-# Shift holds scan_en high for the whole mode. Capture cycles run at the
-# functional periods and are timed in func.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 
@@ -77,6 +69,16 @@ set_input_delay  {*}$ring -max 2000 $north_inputs
 set_input_delay  {*}$ring -min 0    $north_inputs
 set_output_delay {*}$ring -max 2000 $north_outputs
 set_output_delay {*}$ring -min 0    $north_outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable, 20% of clk outside
+# ----------------------------------------------------------------------------
+
+# scan_en is left free, so that its tree to every scan flop and clock gate
+# of both clocks is timed for setup and hold at the shift period, together
+# with the shift and capture paths that it selects.
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0    [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # South edge: scan, 20% of the chain's clock outside

@@ -12,14 +12,6 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
 # ----------------------------------------------------------------------------
-# Scan enable
-# ----------------------------------------------------------------------------
-
-# Shift holds scan_en high for the whole mode. Capture cycles run at the
-# functional period and are timed in func.
-set_case_analysis 1 [get_ports scan_en]
-
-# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 
@@ -48,8 +40,10 @@ set outside [at_mean_arrival clk]
 
 # The scan ports see the top's own shift budget (2,000 ps), up to 400 um of
 # top wire from the south edge (420 ps at SS) and 30 ps of tree mismatch,
-# 2,450 ps in all. Every port gets 30% of the period (3,000 ps) outside.
-set inputs [get_ports -filter "direction == input && full_name != clk && full_name != scan_en" *]
+# 2,450 ps in all. Every port gets 30% of the period (3,000 ps) outside,
+# scan_en too, which is left free so that its tree to every scan flop is
+# timed for setup and hold at the shift period.
+set inputs [get_ports -filter "direction == input && full_name != clk" *]
 set_input_delay  {*}$outside -max 3000 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]

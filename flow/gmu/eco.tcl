@@ -31,6 +31,113 @@ report_check_types -max_slew -violators
 remove_fillers
 
 # ----------------------------------------------------------------------------
+# Loads split on extracted wires
+# ----------------------------------------------------------------------------
+
+# The slew repair below works on estimated wires, which read a net of 91
+# gate inputs on one BUFx10 far under the 327 ps (SS) and 342 ps (FF) of
+# its routed wires in run top-24. A net with 16 loads or more and a pin
+# within 10% of the 320 ps limit here, at either corner, is split by
+# place: a buffer at the middle of the half of its loads farther from the
+# driver takes that half.
+set slew_limit 320.0
+set_max_transition [expr { 0.90 * $slew_limit }] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+
+set split_nets [dict create]
+foreach line [split $slew_report \n] {
+  if { ![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if { $pin == "" } {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net != "NULL" && [$net getSigType] == "SIGNAL" && ![llength [$net getBTerms]] } {
+    dict set split_nets [$net getName] 1
+  }
+}
+
+proc eco_pin_place { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+set splits 0
+foreach name [lsort [dict keys $split_nets]] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list {*}[eco_pin_place $iterm] $iterm]
+    }
+  }
+  if { [llength $loads] < 16 } {
+    continue
+  }
+
+  # Halves along the loads' wider spread, the far one by its middle
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr { [llength $loads] / 2 }]
+  set low [lrange $loads 0 [expr { $half - 1 }]]
+  set high [lrange $loads $half end]
+  lassign [eco_pin_place $driver] driver_x driver_y
+  set middles {}
+  foreach group [list $low $high] {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      incr sum_x [lindex $load 0]
+      incr sum_y [lindex $load 1]
+    }
+    lappend middles [list [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]]
+  }
+  set low_distance [expr { abs([lindex $middles 0 0] - $driver_x) + abs([lindex $middles 0 1] - $driver_y) }]
+  set high_distance [expr { abs([lindex $middles 1 0] - $driver_x) + abs([lindex $middles 1 1] - $driver_y) }]
+  if { $low_distance > $high_distance } {
+    set far $low
+    lassign [lindex $middles 0] x y
+  } else {
+    set far $high
+    lassign [lindex $middles 1] x y
+  }
+
+  set master [[$driver getInst] getMaster]
+  if { ![string match BUF* [$master getName]] } {
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  }
+  incr splits
+  set buffer [odb::dbInst_create $block $master eco_split_$splits]
+  set far_net [odb::dbNet_create $block eco_split_${splits}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach load $far {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 966 "eco: $name split, [llength $far] of [llength $loads] loads on eco_split_$splits ([$master getName])"
+}
+utl::info FLW 967 "eco: $splits nets within 10% of the slew limit split"
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -77,7 +184,8 @@ foreach port [$block getBTerms] {
 # Each gate that a path with under 50 ps of slack visits 150 um or more
 # from both of its ends, with the ends within 60 um of each other, gets a
 # copy beside the path's next gate. Routing such a path again moved its
-# slack by up to 40 ps in run top-16's ECO, hence the 50 ps. The copy takes
+# slack by up to 40 ps in run top-16's ECO, hence the 50 ps (the search
+# takes the SDC's unit, ps). The copy takes
 # the path's signal ahead of its repeaters and each other input from the
 # copy of that signal nearest to it in its buffer tree, and drives every
 # load of the gate that lies nearer to it. The east loads stay on the
@@ -142,7 +250,7 @@ proc eco_nearest_net { net place } {
 # The paths are read first and changed after, since their points do not
 # outlive an edit of the netlist
 set moves {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.050] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 50.0] {
   set pins {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]

@@ -31,50 +31,122 @@ foreach inst [$block getInsts] {
 set registers [llength $work]
 
 # A gate joins once all of its sinks are members and it drives no port
-while { [llength $work] } {
-  set inst [lindex $work end]
-  set work [lrange $work 0 end-1]
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    set gate [$driver getInst]
-    if { [dict exists $members $gate] || [fence_sequential $gate] } {
-      continue
-    }
-    set owned 1
-    foreach output [$gate getITerms] {
-      if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+proc fence_fanin { members_name work } {
+  upvar 1 $members_name members
+  while { [llength $work] } {
+    set inst [lindex $work end]
+    set work [lrange $work 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] } {
         continue
       }
-      if { [llength [[$output getNet] getBTerms]] } {
-        set owned 0
-        break
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
       }
-      foreach sink [[$output getNet] getITerms] {
-        if { ![$sink isOutputSignal] && ![dict exists $members [$sink getInst]] } {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" } {
+        continue
+      }
+      set gate [$driver getInst]
+      if { [dict exists $members $gate] || [fence_sequential $gate] } {
+        continue
+      }
+      set owned 1
+      foreach output [$gate getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+          continue
+        }
+        if { [llength [[$output getNet] getBTerms]] } {
           set owned 0
           break
         }
+        foreach sink [[$output getNet] getITerms] {
+          if { ![$sink isOutputSignal] && ![dict exists $members [$sink getInst]] } {
+            set owned 0
+            break
+          }
+        }
+        if { !$owned } {
+          break
+        }
       }
-      if { !$owned } {
-        break
+      if { $owned } {
+        dict set members $gate 1
+        lappend work $gate
       }
-    }
-    if { $owned } {
-      dict set members $gate 1
-      lappend work $gate
     }
   }
 }
+fence_fanin members $work
+
+# ----------------------------------------------------------------------------
+# Registers of other units
+# ----------------------------------------------------------------------------
+
+# A register of another unit whose every load is a member joins too, with
+# the gates that feed it alone, so that only its inputs cross the die. The
+# configuration's offer register, left in the east region, read its own
+# land input from the strip and sent the offer back to it, two crossings in
+# two cycles, and decided the top's setup slack in run top-24 (-1.5 ps at
+# SS).
+proc fence_loads { inst } {
+  set loads {}
+  foreach output [$inst getITerms] {
+    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+      continue
+    }
+    if { [llength [[$output getNet] getBTerms]] } {
+      return {}
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if { [$sink isOutputSignal] } {
+        continue
+      }
+      if { [regexp {^(BUF|INV|HB)} [[[$sink getInst] getMaster] getName]] } {
+        set more [fence_loads [$sink getInst]]
+        if { ![llength $more] } {
+          return {}
+        }
+        lappend loads {*}$more
+      } else {
+        lappend loads [$sink getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+# Synchronizer stages and the ring's registers stay where their own
+# clock and crossing constraints want them.
+set joined {}
+foreach inst [$block getInsts] {
+  if { [dict exists $members $inst] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  if { [string match {u_ring.*} [$inst getName]] || [string match {*sync*} [$inst getName]] } {
+    continue
+  }
+  set loads [fence_loads $inst]
+  if { ![llength $loads] } {
+    continue
+  }
+  set inside 1
+  foreach load $loads {
+    if { ![dict exists $members $load] } {
+      set inside 0
+      break
+    }
+  }
+  if { $inside } {
+    lappend joined $inst
+  }
+}
+foreach inst $joined {
+  dict set members $inst 1
+}
+fence_fanin members $joined
+utl::info FLW 952 "ingress: [llength $joined] registers of other units joined: [lmap inst $joined { $inst getName }]"
 
 # A gate that only members drive joins as well, even where it also feeds
 # the east region. Synthesis shares such gates (an inverted apply chunk bit,
@@ -112,67 +184,6 @@ while { [llength $work] } {
     }
   }
 }
-
-# ----------------------------------------------------------------------------
-# Registers of other units
-# ----------------------------------------------------------------------------
-
-# A register of another unit whose every load is a member joins too, so
-# that only its inputs cross the die. The configuration's offer register,
-# left in the east region, read its own land input from the strip and sent
-# the offer back to it, two crossings in two cycles, and decided the top's
-# setup slack in run top-24 (-1.5 ps at SS).
-proc fence_loads { inst } {
-  set loads {}
-  foreach output [$inst getITerms] {
-    if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
-      continue
-    }
-    if { [llength [[$output getNet] getBTerms]] } {
-      return {}
-    }
-    foreach sink [[$output getNet] getITerms] {
-      if { [$sink isOutputSignal] } {
-        continue
-      }
-      if { [regexp {^(BUF|INV|HB)} [[[$sink getInst] getMaster] getName]] } {
-        set more [fence_loads [$sink getInst]]
-        if { ![llength $more] } {
-          return {}
-        }
-        lappend loads {*}$more
-      } else {
-        lappend loads [$sink getInst]
-      }
-    }
-  }
-  return $loads
-}
-
-set joined {}
-foreach inst [$block getInsts] {
-  if { [dict exists $members $inst] || ![[$inst getMaster] isSequential] } {
-    continue
-  }
-  set loads [fence_loads $inst]
-  if { ![llength $loads] } {
-    continue
-  }
-  set inside 1
-  foreach load $loads {
-    if { ![dict exists $members $load] } {
-      set inside 0
-      break
-    }
-  }
-  if { $inside } {
-    lappend joined $inst
-  }
-}
-foreach inst $joined {
-  dict set members $inst 1
-}
-utl::info FLW 952 "ingress: [llength $joined] registers of other units joined: [lmap inst $joined { $inst getName }]"
 
 # ----------------------------------------------------------------------------
 # Shared gates
