@@ -56,7 +56,9 @@ The scan ports are timed against the clock of the chain that they reach,
 191 ps outside for the ``clk`` chains and 1.6 ns for the ``ring_clk``
 chain. ``rst_n`` has the 191 ps budget and ``ring_rst_n`` the north one, and
 each reaches only its synchronizer, within one period of its clock. In the
-``shift`` mode every port has 2 ns outside, 20% of the 10 ns period.
+``shift`` mode every port has 2 ns outside, 20% of the 10 ns period, and
+``scan_en`` is timed there like any input, for setup and hold at SS and FF
+into every scan flop and clock gate.
 
 Every port is registered inside the block beside its pin, with two
 exceptions. ``out_ready`` selects the hold of the east output registers, and
@@ -164,9 +166,9 @@ Reset           Minimum low time
 At power-up both resets are held low for these times with both clocks
 running, then released in either order. After a core reset, ``in_ready`` and
 ``in_peer_ready`` stay low until the ring has sent the configuration again,
-so the sender needs no timer of its own. The ring master waits for the third
-rising edge of ``ring_clk`` after ``ring_rst_n`` rises before its first
-frame. A ring reset alone does not stop the input. What each reset clears is
+so the sender needs no timer of its own. The first address byte that the
+ring takes after a ring reset is the one sampled at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. A ring reset alone does not stop the input. What each reset clears is
 given in the Damietta-GMU interface specification, section 8.
 
 5 Sender obligations
@@ -185,9 +187,13 @@ The receive pipeline in front of the block must:
   removed peer's chunks before E and none after it (section 7.3).
 
 The sections are those of the Damietta-GMU interface specification. The peers
-may be interleaved in any order that keeps each peer's own order. A sender
-that obeys ``in_peer_ready`` leaves at least 3 of each buffer's 256 words
-free. A sender that ignores it is stalled and not dropped, but it can hold up
+may be interleaved in any order that keeps each peer's own order. The full
+rate of one flit a cycle holds when every peer's flits of a chunk are sent
+before any flit of the next chunk. An order that lets some peers run ahead
+of a late one loses the cycles in which the merge waits for the late peer,
+up to the buffers' depth. A sender that obeys ``in_peer_ready`` leaves at
+least 3 of each buffer's 256 words free, and keeps the input less than 448
+chunks ahead of selection (interface specification, section 4.3). A sender that ignores it is stalled and not dropped, but it can hold up
 the other peers and deadlock the unit.
 
 6 Ring master obligations
@@ -197,15 +203,19 @@ The ring master sends three-byte frames as the Damietta-GMU interface
 specification, section 7.1, sets out, and receives each byte back three
 ``ring_clk`` cycles after it arrived. It must:
 
-* wait for the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises
-  before the first frame, since a frame whose address byte arrives earlier is
-  dropped and not returned,
+* send the first frame's address byte no earlier than the third rising edge
+  of ``ring_clk`` after ``ring_rst_n`` rises, the first edge whose byte is
+  taken, since a frame whose address byte arrives earlier is dropped and not
+  returned,
 * write the shadow registers, then ``COMMIT``, and poll ``COMMIT`` until
   bit 0 reads 0 before the next commit,
 * read bit 1 of ``COMMIT`` to see a refused commit (an all-zero peer mask, or
-  a commit written while one was pending),
-* read ``APPLY_LO`` and ``APPLY_HI`` for the apply chunk E, and have the
-  sender start or stop peers at E.
+  a commit written while an earlier ``COMMIT`` write was pending),
+* read ``APPLY_LO`` and ``APPLY_HI`` for the apply chunk E once bit 0 reads 0,
+  and have the sender start or stop peers at E,
+* after either reset, poll ``COMMIT`` until bit 0 reads 0 and read ``APPLY``
+  for the apply chunk of the ring's own commit, at which the peers that it
+  adds start.
 
 A status bit can show up to three ``ring_clk`` cycles after it was set. A
 frame that is still being returned when a ring reset takes effect is dropped,

@@ -82,7 +82,8 @@ tag          255 : 252          peer number on input, chunk sequence on output
 
 Every other bit is reserved. Reserved bits are ignored on input and driven low
 on output. A slot with valid low and last high is an end-only slot. A slot
-with both low is blank.
+with both low is blank. On output, the index and value of a slot without an
+element are 0.
 
 4 Input
 =======
@@ -105,8 +106,10 @@ chunk.
 
 Each peer has an input chunk number. It is 0 after a core reset and advances
 by one at the end of each of the peer's chunks. When a commit enables a peer
-that was disabled, the peer's input chunk number is set to the commit's apply
-chunk (section 7.3). The sender must interleave the peers' flits in any order
+that is disabled in its own input chunk, the peer's input chunk number is set
+to the commit's apply chunk (section 7.3). A peer that a commit removes keeps
+its input chunk number and sends the chunks before the apply chunk that it
+still owes. The sender must interleave the peers' flits in any order
 that keeps each peer's own order.
 
 4.2 Input checks
@@ -128,7 +131,8 @@ lane            a valid slot whose index[1:0] differs       element dropped (a l
 
 A dropped flit does not change the peer's state. An ignored slot leaves its
 lane's list unfinished. A lane error with last set ends the list without an
-element.
+element. A slot whose element the lane check drops and which carries no last
+writes no word to the buffer.
 
 4.3 Flow control
 ----------------
@@ -140,7 +144,8 @@ only while a lane of the input pipeline may have no room for another flit,
 which happens only when a sender ignores ``in_peer_ready``.
 
 Bit p of ``in_peer_ready`` is registered, and is high while buffer p of every
-lane has at least 16 free words. A sender must stop offering flits of peer p
+lane has at least 16 free words and the chunk window below allows peer p. A
+sender must stop offering flits of peer p
 within four flits of sampling ``in_peer_ready[p]`` low, and may offer peer p
 again once the bit has been sampled high. Up to 12 words a lane can follow the
 cycle in which a buffer's free space falls below 16: three cycles for the news
@@ -148,6 +153,15 @@ to reach the pin, five words in the top's input pipeline and four from the
 sender. A flit that is offered beyond that is not dropped. It waits, with
 ``in_ready`` low, until the buffer has room. Such a stall can hold up the other
 peers, so a sender that ignores ``in_peer_ready`` can deadlock the unit.
+
+Chunk numbers are compared modulo 1,024 (section 1), so the unit keeps the
+chunks that it holds within 512 of each other. Bit p is low while the next
+flit of peer p would begin a chunk and 384 or more chunks have begun whose
+threshold has not been picked. A peer whose next flit belongs to a chunk that
+has already begun is not held by this rule, so the chunks that the merge
+waits for still arrive. A sender that obeys ``in_peer_ready`` keeps
+``begun`` (section 11) less than 448 chunks ahead of the oldest chunk not yet
+picked.
 
 5 Merge
 =======
@@ -249,8 +263,9 @@ an address that is not implemented returns 0.
 
 The ring reset takes effect at the third rising edge of ``ring_clk`` after
 ``ring_rst_n`` falls, through the reset synchronizer, and ends at the third
-rising edge after it rises. A frame whose address byte arrives in that window
-is dropped and is not returned, and so is a frame that is still being returned
+rising edge after it rises. The first address byte taken after the reset is
+the one sampled at that third edge. A frame whose address byte arrives
+earlier in that window is dropped and is not returned, and so is a frame that is still being returned
 when the reset takes effect. A frame whose address byte arrives in the two
 cycles before the reset takes effect can be taken or dropped.
 
@@ -293,23 +308,36 @@ Writes to ``K_LO`` to ``INJECT_PEER`` change shadow registers only. A write to
 ``COMMIT`` sends the whole shadow configuration into the ``clk`` domain in one
 request and acknowledge handshake, so a field that spans two registers never
 takes effect half-written. ``COMMIT`` bit 0 reads 1 from the write until the
-acknowledge has returned. A ``COMMIT`` write while bit 0 is set is ignored and
-sets bit 1. A commit whose peer mask is all zeros is refused by the core, sets
-bit 1 and changes nothing. An accepted commit clears bit 1.
+acknowledge has returned, and also while the ring's own commit after a reset
+(section 8) waits or is in flight. A ``COMMIT`` write while an earlier
+``COMMIT`` write waits or is in flight is ignored and sets bit 1. A ``COMMIT``
+write while only the ring's own commit is pending is accepted and sent after
+it. A commit whose peer mask is all zeros is refused by the core, sets bit 1
+and changes nothing. An accepted commit clears bit 1.
 
 The core takes a commit when the previous one has taken effect everywhere,
 that is when the threshold of the chunk before its apply chunk has been picked,
 or when no flit of the previous apply chunk has arrived yet, in which case the
-new commit replaces the previous one. The core then sets the apply chunk E to
+new commit replaces the previous one. After a core reset the previous apply
+chunk is 0, and it has taken effect at once. A commit that is written after
+the previous one has taken effect is taken as soon as its request reaches the
+core, however far the input runs ahead. A flit of the previous apply chunk
+that is accepted before the ``COMMIT`` frame's third byte is sampled stops the
+replacement, and one accepted from the third ``ring_clk`` edge after that
+byte does not, when bit 0 read 0 before the write. In between the outcome is
+free. The core then sets the apply chunk E to
 1 + the highest input chunk number of any flit that has passed the tag and
 mask checks since the core reset, or 0 if there is none. Chunk E is thus later than every chunk that has begun
 at the input or is buffered. The new configuration (k, chunk size and peer
-mask) applies to every chunk at or after E, in every lane and at the
-selection, and the old one to the chunks before. The injection control in
+mask) applies to every chunk from E until the apply chunk of the next
+commit, in every lane and at the selection, and the old one to the chunks
+before E. The injection control in
 ``INJECT`` and ``INJECT_PEER`` is not part of a chunk's configuration and is
 not tied to E. It is armed when it reaches the lane (section 7.5). E is
 returned with the acknowledge and can be read in ``APPLY_HI`` and
-``APPLY_LO``.
+``APPLY_LO``, which hold the apply chunk of the last commit that the core
+accepted, the ring's own included. A ring reset sets them to 0. The master
+reads them once bit 0 reads 0.
 
 A sender that removes peer p sends p's chunks before E and none after. A
 sender that adds peer p starts it at chunk E.
@@ -321,6 +349,10 @@ The status bits are sticky in the ``clk`` domain and are read through two-flop
 synchronizers, so a read shows a bit up to three ``ring_clk`` cycles after it
 was set. Writing 1 to a bit sends a clear to the ``clk`` domain by handshake.
 If the bit is set again in the cycle in which the clear arrives, it stays set.
+A read whose third byte is sampled four or more ``ring_clk`` cycles after the
+third byte of a W1C frame no longer shows the bits that the frame cleared,
+unless they were set again. When an earlier clear is still in its handshake,
+the bound is nine cycles.
 A parity bit is the OR of that peer's parity errors over the four lanes.
 
 7.5 Error injection
@@ -355,8 +387,11 @@ commit was taken and had not reached its buffer then. Every word of a flit
 accepted after ``COMMIT`` bit 0 reads 0 again is written after the arming.
 
 Every commit that the core takes replaces the injection, and one with bit 7
-clear disarms it. An injection of kind 3 is never made and stays armed until
-then. When the new injection is in the lane of an armed one, its kind and
+clear disarms it and corrupts no word. An injection of kind 3 is never made
+and stays armed until then. So does an injection on a buffer that no word
+reaches (``INJECT_PEER`` not below ``PEERS``, or a peer that the mask
+disables), which never sets ``inject_done``. The commit that replaces such an
+injection does not race it. When the new injection is in the lane of an armed one, its kind and
 peer apply from the third cycle after the commit is taken. A commit taken
 while an injection of kind 0, 1 or 2 is armed, or in the cycle after the
 lane made it, races that injection. Which of the two is made, and whether
@@ -389,14 +424,24 @@ The core reset is long enough for the ring side to see it through its own
 synchronizer, which takes up to three ``ring_clk`` periods. Each side of a
 handshake between the clocks returns to idle while the other side is in reset.
 
-After a core reset alone, the ring sends the last committed configuration
-again, and ``in_ready`` and ``in_peer_ready`` stay low until it has been taken.
+After a core reset alone, the ring sends the last configuration that the
+core accepted again, and ``in_ready`` and ``in_peer_ready`` stay low until it
+has been taken. A ``COMMIT`` write that was waiting or in flight when the
+reset came, or that is written while the core is in reset, is sent after it
+as a commit of its own. ``COMMIT`` bit 0 reads 1 from the reset until these
+have been acknowledged, and ``APPLY`` then holds the apply chunk of the last
+one.
 The sender must restart every peer at chunk 0. An output chunk that the reset
 cut is not completed, and no flit of it follows the reset.
 
 After a ring reset alone, the ring sends the reset values as a commit, which
 takes effect at its apply chunk like any other. Input continues meanwhile
-under the old configuration. ``ring_out_valid`` is low from the third
+under the old configuration. ``COMMIT`` bit 0 reads 1 and ``APPLY`` reads 0
+from the end of the ring reset until that commit has been acknowledged, and
+``APPLY`` then holds its apply chunk. The reset values enable every peer, so a
+peer that was disabled is started at that chunk. A ``COMMIT`` write in that
+time is accepted and sent after the ring's commit. The status bits stay
+clear, and record no event, from the start of a ring reset until it ends. ``ring_out_valid`` is low from the third
 ``ring_clk`` edge after ``ring_rst_n`` falls to the third edge after it rises.
 
 After both, the core waits for the ring's reset values, as after a core reset.
@@ -421,6 +466,10 @@ writer of chunk n+2 and reader of    the writer waits while its word address is 
 chunk n in one bank half             below the reader's, holding its lane's merge
 four histogram updates on one bin    the bin grows by the number of updates
 a commit and a chunk in flight       the chunk keeps the configuration it began with
+a commit that could replace the      the flit stops the replacement when accepted
+previous one and a flit of the       before the ``COMMIT`` frame's third byte, and
+previous apply chunk                 not from the third ``ring_clk`` edge after it,
+                                     and is free in between (section 7.3)
 a status set and its clear in one    the bit stays set
 cycle
 a flit of a peer whose               taken while ``in_ready`` is high (section 4.3)
@@ -434,7 +483,9 @@ two writes to one register           the later one holds
 
 Each lane merges one element a cycle. Back-to-back chunks of 16 flits or more
 run at the full rate of one flit a cycle, which is four input elements a
-cycle. Shorter chunks are accepted at one chunk every 16 cycles without loss.
+cycle, when every peer's flits of a chunk are sent before any flit of the next
+chunk. An order that lets some peers run ahead of a late one can lose the
+cycles in which the merge waits for the late peer, up to the buffers' depth. Shorter chunks are accepted at one chunk every 16 cycles without loss.
 The threshold of a chunk is known within 12 cycles of the chunk's end in the
 last lane. The path from a result bank read to ``out_flit`` is six cycles at
 most. A buffer read takes two cycles.
@@ -485,3 +536,7 @@ final element. The top sets ``cfg_peer_mask`` and ``cfg_mask_chunk`` before any
 word of a chunk at or after ``cfg_mask_chunk`` reaches the partition, and
 ``cfg_chunk_begun`` no later than the words of that chunk. A peer that is
 disabled in chunk c gives an end-only list for chunk c once chunk c has begun.
+``cfg_chunk_begun`` must stay less than 512 chunks ahead of every chunk that
+the partition has not finished merging, and the top keeps it less than 448
+ahead (section 4.3). It is 0 in the last cycle of ``rst_n`` low and stays 0
+until a word of chunk 0 is on its way.

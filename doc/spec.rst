@@ -90,7 +90,10 @@ the last flag, and kinds 0 and 2 flip the parity bit. The input stage arms on
 a rising ``cfg_inject_en`` out of the boundary register, and the head written
 in the next cycle is the first that can be hit. The chunk of the head plays
 no part. While the stage is armed, a new kind and peer apply as soon as they
-leave the boundary register.
+leave the boundary register. An injection needs the enable as it leaves the
+boundary register, in the same cycle as the kind and peer, and a low enable
+disarms the stage. A commit that clears the enable therefore never acts with
+its own kind and peer and the enable of the commit before.
 
 2.3 Per-peer buffers
 --------------------
@@ -279,9 +282,29 @@ register is held, and that no skid buffer overflows.
 
 A commit lands in the ingress, beside the per-peer state that it changes,
 and the configuration unit follows a cycle later. When a commit enables a
-peer that was disabled, the peer's input chunk number is set to the apply
-chunk. A flit in the check stage that may open chunk ``begun`` delays a
-landing, so the apply chunk stays beyond every accepted flit.
+peer that is disabled in its own input chunk, the peer's input chunk number
+is set to the apply chunk. A flit in the check stage that may open chunk
+``begun`` delays a landing, so the apply chunk stays beyond every accepted
+flit.
+
+A commit has taken effect once the threshold of the chunk before its apply
+chunk is picked. The old configuration then becomes the new one (the
+collapse), and the apply chunk is moved up to ``begun`` whenever ``begun`` runs
+256 or more chunks ahead of it (the refresh), because the at-or-after test
+reaches only 511 chunks. A refreshed apply chunk was named by no commit, so
+the ingress keeps a flag from the collapse to the next take that lets a new
+commit be taken at once, whatever the picker's distance from the refreshed
+chunk.
+
+Chunk numbers are compared in ten bits in the ingress, the leaves, the
+threshold picker and the writer, so every chunk in the unit must stay within
+511 chunks of ``begun``. Bit p of ``in_peer_ready`` is also held low while
+peer p is at ``begun``, so that its next flit would begin a chunk, and
+``begun`` is 384 or more chunks ahead of the oldest chunk not picked. A
+peer behind ``begun`` is never held by this, so the chunk that the merge
+waits for still arrives. The flits that can still come after the hold, four
+a peer from the sender and four in the pipeline, leave ``begun`` at most 420
+chunks ahead, and the ingress asserts that it stays below 480.
 
 3.2 Result writer
 -----------------
@@ -388,8 +411,10 @@ Signals cross between the clocks in two ways only:
 * data held stable and qualified by a synchronized four-phase request and
   acknowledge.
 
-A commit is one request. The ``clk`` side captures the configuration, decides
-whether to accept it, sets the apply chunk E to ``begun``, and returns E and
+A commit is one request. ``COMMIT`` bit 0 shows a request of a ``COMMIT``
+write and also the ring's own commit after a reset, while the refusal of a
+second write looks at the first only. The ``clk`` side captures the
+configuration, decides whether to accept it, sets the apply chunk E to ``begun``, and returns E and
 the outcome with the acknowledge. It keeps the old and the new k, chunk size
 and peer mask, and chunk c uses the new ones when c is at or after E. The
 injection control has a single copy, which is driven to the partitions from
@@ -490,7 +515,10 @@ T is known within 12 cycles of chunk n's end and the bank is cleared by then.
 At one flit a cycle, a chunk of 16 flits takes at least 16 cycles at the
 input, so chunk n+1 covers the 12 cycles and chunk n+2 does not wait for
 selection over a run of chunks. Back-to-back chunks of 16 flits or more
-therefore run at the full rate. Shorter chunks are accepted at one chunk
+therefore run at the full rate when every peer's flits of a chunk are sent
+before any flit of the next chunk. An order that lets some peers run ahead
+of a late one can lose the cycles in which the merge waits for the late
+peer, up to the buffers' depth, since no finite buffer can make them up. Shorter chunks are accepted at one chunk
 every 16 cycles without loss (Damietta-GMU interface specification,
 section 10). Short stalls of a lane's merge, when it gets ahead of
 selection, are taken up by the per-peer buffers.
