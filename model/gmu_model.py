@@ -397,18 +397,24 @@ class Model:
         """Take a commit at a barrier and return its apply chunk."""
         if mask & ((1 << self.peers) - 1) == 0:
             raise ValueError('a commit with an empty peer mask is refused')
-        # Kind 3 corrupts nothing and stays armed until the next commit
-        # replaces it. Any other armed kind would race the commit.
-        if self.injection is not None and self.injection.kind != INJECT_NONE:
+        # Kind 3, or an injection on a buffer that no word reaches, corrupts
+        # nothing and stays armed until the next commit replaces it. Any
+        # other armed injection would race the commit.
+        injection = self.injection
+        if injection is not None and injection.kind != INJECT_NONE and injection.peer < self.peers \
+                and self.config(self.peer_chunk[injection.peer]).enabled(injection.peer):
             raise ValueError('a commit arrived while an injection was still armed')
 
         apply = 0 if self.highest is None else self.highest + 1
-        previous = self.commits[-1][1]
+        # A peer counts as disabled when it is disabled in its own input
+        # chunk. A removed peer that still owes chunks before the previous
+        # apply chunk keeps its input chunk number.
+        disabled = [not self.config(self.peer_chunk[peer]).enabled(peer) for peer in range(self.peers)]
         config = Config(k, chunk_log2, mask, inject, inject_peer)
         self.commits.append((apply, config))
 
         for peer in range(self.peers):
-            if config.enabled(peer) and not previous.enabled(peer):
+            if config.enabled(peer) and disabled[peer]:
                 self.peer_chunk[peer] = apply
                 self.finished[peer] = [False] * LANES
 
