@@ -180,27 +180,29 @@ U2    The interface specification applies a       minor     None in the RTL, bec
       chunk before the apply chunk corrupts the             configuration reaches the lane's buffer
       owed word in the RTL and the first word of            write stage (sections 7.3 and 7.5), so
       the apply chunk in the reference model.               the owed word is hit.
-V1    A trim swap of a slew miss to SLVT cures a  serious   Open. The load must be split on extracted   sign-off electrical, next release
-      miss of a few ps only. The net of                     wires in the re-route stage. The trim       run
-      place6098 reads 317.8 ps at SS after the              stage's comment says what the swap can
-      swap but 339.1 ps at FF, since the slew               cure.
-      builds up along the wire.
+V1    A trim swap of a slew miss to SLVT cures a  serious   The re-route stage splits every net of 16   sign-off electrical, next release
+      miss of a few ps only. The net of                     loads or more with a pin within 10% of the  run; eco log lines FLW-0966 and
+      place6098 reads 317.8 ps at SS after the              limit on the extracted wires, at either     FLW-0967
+      swap but 339.1 ps at FF, since the slew               corner: a buffer at the middle of the
+      builds up along the wire.                             farther half of the loads takes that half.
+                                                            The trim swap stays for misses of a few
+                                                            ps.
 
 V2    The reset synchronizer's two stages were    minor     flow/gmu/reset.tcl moves the first stage    a placed top; the path between the
       moved together, but the inverter between              with the repeaters behind it to the middle  stages, next release run
       them stayed at their old place, so 351 ps             of its loads.
       of wire lay between the stages.
 
-V3    The fence rule moves the offer register     minor     Open. The joined registers should enter     timing of land to offer on the
-      into the strip but not the gates ahead of             the fence before its gate sweeps. The       routed top, next release run
-      it, so its input from land crosses the die            design specification states the present
-      twice (-77 ps in one estimate on the                  behaviour.
+V3    The fence rule moves the offer register     minor     The joined registers enter the fence        a placed top (top-26): the offer
+      into the strip but not the gates ahead of             before its fan-in sweep runs again from     register and its input gate stand
+      it, so its input from land crosses the die            them, so the gates that feed only them      at x = 8.4 and 10.8 um; the
+      twice (-77 ps in one estimate on the                  join too.                                   release run's routed top
       placed top).
 
-V4    The fence rule would also take a            minor     Open. No such register exists on the        the fence's log line FLW-0952 in
-      synchronizer's second stage or a ring_clk             current netlist (the rule takes the offer   every build
-      flop that feeds only the ingress, leaving             register and the ingress reset copy).
-      the first stage behind.
+V4    The fence rule would also take a            minor     The rule leaves out every register of the   the fence's log line FLW-0952 in
+      synchronizer's second stage or a ring_clk             ring node and of a synchronizer. It takes   every build
+      flop that feeds only the ingress, leaving             the offer register and the ingress reset
+      the first stage behind.                               copy (top-26).
 
 V5    One hold miss below 2 ps undoes every trim  minor     Open. No pin fails this way in top-24.      trim log, next release run
       swap, the slew swaps with the setup swaps,

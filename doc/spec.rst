@@ -747,12 +747,12 @@ only them, are moved into the ingress strip after global placement and
 legalized there. Left to the placer, its per-peer state and landing logic
 stood in the east region beside the configuration unit, 400 um from the
 flit register. A register of another unit whose every load is ingress
-logic is moved with them. On the current netlist this takes the
-configuration unit's offer register, whose input already reads the
-ingress's land report, and the ingress's own reset copy. The gates ahead
-of the offer register stay in the east region, so its input path from
-``land`` crosses the die twice. The other standard cells are placed freely in
-the east region, the strip and the channels.
+logic is moved with them, together with the gates that feed only it, so
+that only its inputs cross the die. Synchronizer stages and the ring node's
+registers are left out. On the current netlist this takes the
+configuration unit's offer register, whose input reads the ingress's land
+report, and the ingress's own reset copy. The other standard cells are
+placed freely in the east region, the strip and the channels.
 
 9.2 Partition
 -------------
