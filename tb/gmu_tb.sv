@@ -1724,10 +1724,12 @@ module gmu_tb;
   // the merge with it, while peer 1 runs on until in_peer_ready holds it.
   // The commit that adds peer 0 applies at E, and peer 0 sends FAR_CHUNKS
   // chunks from E on as far as in_peer_ready lets it, which the buffers
-  // alone would let run more than 512 chunks past chunk 6. Peers 1 and 2
-  // then send the rest, and every chunk must be merged and sent.
-  localparam int FAR_CHUNKS     = 260;
-  localparam int FAR_FIRST_RUN  = 300;
+  // alone would let run more than 512 chunks past chunk 6. Begun must stay
+  // less than FAR_WINDOW chunks ahead of chunk 6. Peers 1 and 2 then send
+  // the rest, and every chunk must be merged and sent.
+  localparam int FAR_CHUNKS    = 260;
+  localparam int FAR_FIRST_RUN = 300;
+  localparam int FAR_WINDOW    = 448;
 
   task automatic run_far_lead();
     int         apply;
@@ -1776,6 +1778,9 @@ module gmu_tb;
     held_at[0] = apply + peer_accepted[0] - 1;
     $display("far_lead: peer 1 held after chunk %0d, peer 0 added at chunk %0d and %s after chunk %0d",
              held_at[1], apply, held ? "held" : "done", held_at[0]);
+    if (held_at[0] + 1 - 6 >= FAR_WINDOW)
+      fail($sformatf("far_lead: begun is %0d chunks ahead of chunk 6, whose threshold is not picked, limit %0d",
+                     held_at[0] + 1 - 6, FAR_WINDOW));
 
     // peer 2 resumes
     for (int chunk = 6; chunk <= last; chunk++)
@@ -2907,9 +2912,9 @@ module gmu_tb;
 
   // The second C line of the case is the ring's own commit of the reset
   // values after a ring reset alone. It waits for chunk 6, which peer 1
-  // ends with the flit that follows the line. COMMIT must read 01 until
-  // that commit's acknowledge, and APPLY then gives its apply chunk, at
-  // which the added peers start.
+  // ends with the flit that follows the line. COMMIT must read 01 and APPLY
+  // 0 until that commit's acknowledge, and APPLY then gives its apply
+  // chunk, at which the added peers start.
   localparam int RESEND_READS = 6;
 
   task automatic run_ring_resend();
@@ -2937,6 +2942,9 @@ module gmu_tb;
         fail($sformatf("ring_resend: COMMIT read %0d after the ring reset gives %02h while the ring's commit waits for chunk %0d, expected 01",
                        n, value, stim[line + 1].chunk));
     end
+    read_apply(apply);
+    if (apply != 0)
+      fail($sformatf("ring_resend: APPLY reads %0d while the ring's commit waits, expected 0", apply));
 
     queue_flit(stim[line + 1].peer, stim[line + 1].chunk, stim[line + 1].flit);
     wait_input(-1, stopped);
@@ -3342,7 +3350,7 @@ module gmu_tb;
           queue_flit(stim[i].peer, stim[i].chunk, stim[i].flit);
       wait_input(-1, stopped);
 
-      // The resend does not show in COMMIT, so APPLY is polled.
+      // APPLY is polled until the reset values land.
       for (int poll = 0; poll < 40 && apply != chunk + 2; poll++)
         read_apply(apply);
       ring_read(REG_COMMIT, commit_value);
