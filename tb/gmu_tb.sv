@@ -2039,11 +2039,13 @@ module gmu_tb;
   // Once burst_watch is set, the watcher counts the bytes that the ring
   // node samples. The address byte of the COMMIT write is the seventh byte
   // of commit_inject, and burst_offset clk cycles after it the flits of
-  // burst_chunk from flit burst_first on are queued.
+  // burst_chunk from flit burst_first on are queued, with those of the
+  // burst_chunks - 1 chunks after it.
   bit burst_watch  = 1'b0;
   int burst_offset = 0;
   int burst_chunk  = 0;
   int burst_first  = 0;
+  int burst_chunks = 1;
 
   initial forever begin
     int bytes;
@@ -2057,6 +2059,9 @@ module gmu_tb;
     repeat (burst_offset) @(posedge clk);
     #0.3;
     queue_flits(burst_chunk, burst_first, 1 << 30);
+    for (int chunk = burst_chunk + 1; chunk < burst_chunk + burst_chunks; chunk++)
+      queue_flits(chunk, 0, 1 << 30);
+    burst_chunks = 1;
     burst_watch = 1'b0;
   end
 
@@ -2392,26 +2397,31 @@ module gmu_tb;
   // Peer 0 streams a word in every lane in every cycle while a commit with
   // INJECT bit 7 clear is taken. The injection armed before it is one that
   // is never made: kind 3, kinds 0 to 2 on peer 3, which the mask
-  // disables, or peer 9, which has no buffer. The last step is a ring reset
-  // with kind 3 armed in lane 0, under a configuration equal to the reset
-  // values. No word may be corrupted, and STATUS and PARITY stay clear.
+  // disables, or peer 9, which has no buffer. Where the disarming commit's
+  // kind field is 1 or 2 the stream is of one-flit chunks, so that every
+  // word carries last. The last step is a ring reset with kind 3 armed in
+  // lane 0, under a configuration equal to the reset values. No word may be
+  // corrupted, and STATUS and PARITY stay clear.
   localparam int DISARM_STEPS  = 7;
   localparam int DISARM_LENGTH = 240;
-  localparam int DISARM_TABLE[DISARM_STEPS][3] = '{
-    // arm, arm peer, disarm
-    '{'h8D, 0, 'h01},
-    '{'h8D, 0, 'h05},
-    '{'h8D, 0, 'h09},
-    '{'h81, 3, 'h01},
-    '{'h85, 3, 'h01},
-    '{'h89, 3, 'h01},
-    '{'h81, 9, 'h00}
+  localparam int DISARM_CHUNKS = 320;
+  localparam int DISARM_TABLE[DISARM_STEPS][4] = '{
+    // arm, arm peer, disarm, one-flit chunks
+    '{'h8D, 0, 'h01, 0},
+    '{'h8D, 0, 'h05, 1},
+    '{'h8D, 0, 'h09, 1},
+    '{'h81, 3, 'h01, 0},
+    '{'h85, 3, 'h01, 0},
+    '{'h89, 3, 'h01, 0},
+    '{'h81, 9, 'h00, 0}
   };
 
   task automatic run_disarm_stream();
-    int         length[4] = '{DISARM_LENGTH, DISARM_LENGTH, DISARM_LENGTH, DISARM_LENGTH};
+    int         long_lists[4] = '{DISARM_LENGTH, DISARM_LENGTH, DISARM_LENGTH, DISARM_LENGTH};
+    int         one_each[4] = '{1, 1, 1, 1};
     int         empty[4] = '{0, 0, 0, 0};
-    int         chunk;
+    int         chunk = 0;
+    int         count;
     string      where;
     bit         stopped;
     logic [7:0] value;
@@ -2419,27 +2429,34 @@ module gmu_tb;
     stim.delete();
     expect_lines.delete();
     stim.push_back('{kind: "I", k: 1024, chunk_log2: 10, mask: 8'h01, default: 0, flit: '0});
-    for (chunk = 0; chunk <= DISARM_STEPS; chunk++)
-      build_chunk(0, chunk, length);
-    for (int peer = 1; peer < PEERS; peer++)
-      build_chunk(peer, DISARM_STEPS, empty);
     start_case("disarm_stream", 1'b1);
 
-    for (chunk = 0; chunk < DISARM_STEPS; chunk++) begin
-      where = $sformatf("disarm_stream, INJECT %02h on peer %0d, then %02h", DISARM_TABLE[chunk][0],
-                        DISARM_TABLE[chunk][1], DISARM_TABLE[chunk][2]);
-      commit_inject(DISARM_TABLE[chunk][0], DISARM_TABLE[chunk][1], where);
-      expect_all_sent(chunk, chunk + 1);
-      commit_with_burst(DISARM_TABLE[chunk][2], 0, chunk, 0, 2 * chunk, where);
+    for (int step = 0; step < DISARM_STEPS; step++) begin
+      where = $sformatf("disarm_stream, INJECT %02h on peer %0d, then %02h", DISARM_TABLE[step][0],
+                        DISARM_TABLE[step][1], DISARM_TABLE[step][2]);
+      count = DISARM_TABLE[step][3] ? DISARM_CHUNKS : 1;
+      if (DISARM_TABLE[step][3])
+        for (int n = 0; n < count; n++)
+          build_chunk(0, chunk + n, one_each);
+      else
+        build_chunk(0, chunk, long_lists);
+      commit_inject(DISARM_TABLE[step][0], DISARM_TABLE[step][1], where);
+      expect_all_sent(chunk, chunk + count);
+      burst_chunks = count;
+      commit_with_burst(DISARM_TABLE[step][2], 0, chunk, 0, 2 * step, where);
       if (queued_count == 0)
         fail($sformatf("%s: the stream ended before the commit landed", where));
       wait_input(-1, stopped);
       drain_outputs();
       check_status(8'h00, 16'h0000, where);
+      chunk += count;
     end
 
     // ring reset with kind 3 armed, every peer enabled
     where = "disarm_stream, ring reset with INJECT 8C on peer 0";
+    build_chunk(0, chunk, long_lists);
+    for (int peer = 1; peer < PEERS; peer++)
+      build_chunk(peer, chunk, empty);
     commit_expect(1024, 10, 8'hFF, 8'h8C, 0, chunk);
     expect_all_sent(chunk, chunk + 1);
     queue_chunk(chunk);
