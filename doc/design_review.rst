@@ -207,6 +207,40 @@ V4    The fence rule would also take a            minor     The rule leaves out 
 V5    One hold miss below 2 ps undoes every trim  minor     Open. No pin fails this way in top-24.      trim log, next release run
       swap, the slew swaps with the setup swaps,
       on the flow's own timing.
+
+W1    A commit written after the collapse's       serious   The ingress keeps a flag from the collapse  test=kchange (commit_lead)
+      refresh has moved the apply chunk waits               to the next take, beside the test on the
+      for the threshold of the chunk before the             picked chunk, so a commit after the
+      refreshed apply chunk, which no commit                previous one has taken effect is taken at
+      named. With a peer held back for a                    once.
+      removal, the output stops for good.
+
+W2    COMMIT bit 0 reads 0 while the ring's own   serious   Bit 0 also shows the ring's own commit and  test=ring (ring_resend,
+      commit after a ring or core reset waits,              a request in flight. The refusal of a       core_resend)
+      and APPLY reads 0, so a master that                   second write still looks at COMMIT writes
+      follows the integration notes starts added            only.
+      peers at the wrong chunk.
+
+W3    A commit with INJECT bit 7 clear, after an  serious   The lane input stage makes an injection     test=parity (disarm_stream)
+      injection that is never made, corrupts a              only while the enable is high as it leaves
+      word: the old enable acts for a cycle with            the boundary register, and a low enable
+      the new kind and peer.                                disarms it.
+
+W4    With the input 512 or more chunks ahead of  serious   in_peer_ready holds a peer whose next flit  test=lead (far_lead)
+      the merge, the leaves of disabled peers               would begin a chunk while 384 or more
+      never decide the oldest chunk and the unit            chunks have begun ahead of the oldest
+      stops. A sender that obeys in_peer_ready              chunk not picked. The ingress asserts a
+      can reach it with empty chunks.                       lead below 480.
+
+W5    Sign-off timed scan_en in no mode: func     minor     The shift mode of both levels leaves        sign-off slack and corners of the
+      holds it at 0 and shift held it at 1, so              scan_en free, with the port budget of the   shift mode, release run
+      its tree to every SE pin had no setup or              mode (20% at the top, 30% in the
+                                                            partition).
+      hold check on the extracted layout.
+
+W6    The re-route stage's path search took only  minor     The search takes paths under 50 ps, as the  eco log lines FLW-0962, release
+      failing paths (-slack_max 0.050 in ps),               comment says.                               run
+      while its comment took paths under 50 ps.
 ====  ==========================================  ========  ==========================================  ==================================
 
 ``make check-floorplan-lane`` holds the placed partition to its utilization,

@@ -428,9 +428,10 @@ After a core reset alone, the ring sends the last configuration that the
 core accepted again, and ``in_ready`` and ``in_peer_ready`` stay low until it
 has been taken. A ``COMMIT`` write that was waiting or in flight when the
 reset came, or that is written while the core is in reset, is sent after it
-as a commit of its own. ``COMMIT`` bit 0 reads 1 from the reset until these
-have been acknowledged, and ``APPLY`` then holds the apply chunk of the last
-one.
+as a commit of its own. A read whose address byte arrives from the fourth
+rising edge of ``ring_clk`` after ``rst_n`` falls shows ``COMMIT`` bit 0 as 1
+until these have been acknowledged, and ``APPLY`` then holds the apply chunk
+of the last one.
 The sender must restart every peer at chunk 0. An output chunk that the reset
 cut is not completed, and no flit of it follows the reset.
 

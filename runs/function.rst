@@ -618,3 +618,49 @@ The following are open.
   The checks of both sweeps then fail rather than pass without reaching
   the case, and the offsets must be set again from the log.
 - Coverage, mutants and gate simulation were not run on these changes.
+
+11 Faults at the ports
+======================
+
+Four faults were found with legal input at the ports of ``gmu``, and the
+RTL was mended in the ingress, the ring node and the lane input stage. Each
+has a test in an existing run, so the twelve runs stay. Each test was seen
+to fail on the RTL before its mend, built with Verilator and the sign-off
+command's flags in a copy outside the checkout, and each variant with one
+fault put back failed only its own test.
+
+=====================================  =============  =====================================================
+Fault and test                         Run            First failure before the mend
+=====================================  =============  =====================================================
+a commit after a refresh waits for     test=kchange   commit_lead, commit B: ``COMMIT`` reads 01 after 3
+the refreshed apply chunk                             reads, the commit was not taken within its handshake
+(``commit_lead``)                                     (input at chunk 479, output at chunk 210)
+``COMMIT`` bit 0 hides the ring's own  test=ring      ring_resend: ``COMMIT`` read 0 after the ring reset
+commit after a ring reset                             gives 00 while the ring's commit waits for chunk 6,
+(``ring_resend``)                                     expected 01
+the same after a core reset            test=ring      core_resend: ``COMMIT`` reads 00 4 ``ring_clk`` edges
+(``core_resend``)                                     after ``rst_n`` fell, before ``in_ready`` rose
+a commit with ``INJECT`` bit 7 clear   test=parity    disarm_stream: output flit 34 mismatch (the kind
+corrupts a word (``disarm_stream``,                   field 1 step: ``STATUS`` 20, expected 00)
+eight steps)
+input 512 or more chunks ahead of the  test=lead      far_lead: begun is 517 chunks ahead of chunk 6,
+merge stops the unit (``far_lead``)                   whose threshold is not picked, limit 448 (without
+                                                      that check: input stalled with 532 flits waiting)
+=====================================  =============  =====================================================
+
+- ``commit_lead`` keeps peers 3 and 7 sending one-flit chunks across the
+  previous commit's taking effect, so the input runs about 270 chunks ahead
+  of selection and the refresh moves the apply chunk. Cases that stop the
+  input at each commit cannot show the fault.
+- ``disarm_stream`` streams a word in every lane every cycle while the
+  disarming commit lands. A disarming commit of kind field 1 or 2 acts
+  only on a word that carries last, so those steps stream one-flit chunks.
+- ``far_lead`` checks every output flit of chunks 0 to 527 and that
+  ``begun`` stays below 448 chunks ahead of chunk 6. The mended unit held
+  peer 0 at 389 chunks ahead.
+
+The test of the take asks for the commit within three ``COMMIT`` reads
+(about 21 ``ring_clk`` periods), a bound of the testbench's own; the
+mended RTL was taken by the first read. The twelve runs took 21.1 s
+before these tests and 20.9 s after, run one at a time on a loaded
+machine, against the limit of 40 s.
