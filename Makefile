@@ -452,15 +452,17 @@ OWN_CHECKS := scan-sim-lane scan-sim-top scan-sim-fault fourstate fourstate-faul
               flat-timing check-targets-lane check-targets-top check-targets-fault \
               clock-report-lane clock-report-top clock-report-fault
 
-# Steps of make signoff, all unless given
+# Steps of make signoff, all unless given. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv from the run, after a change that moves its figures.
 SIGNOFF_STEPS ?= signoff-lane signoff-top $(OWN_CHECKS)
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-lane signoff-top
 signoff-lane: $(BUILD)/$(LANE)/final.odb
-	$(SIGNOFF) run signoff/gmu_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu_lane
+	$(SIGNOFF) run signoff/gmu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gmu_lane
 
 signoff-top: $(BUILD)/$(TOP)/trim.odb
-	$(SIGNOFF) run signoff/gmu.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/gmu
+	$(SIGNOFF) run signoff/gmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gmu
 
 signoff: $(BUILD)/$(TOP)/trim.odb
 	@mkdir -p $(BUILD)/signoff
