@@ -1,6 +1,6 @@
 ..
    ===========================================================================
-   release.rst : release 1.0.1 of Damietta-GMU, first attempt
+   release_1_0_1.rst : release 1.0.1 of Damietta-GMU, first attempt
    ===========================================================================
 
 ==============================================
