@@ -844,8 +844,8 @@ off its planned edge.
 10 Power grid
 =============
 
-Each partition carries M1 and M2 rails under its rows and M5 and M6 straps at
-a 5.4 um pitch, with its supply pins on the M6 straps. The macros' supply
+Each partition carries M1 and M2 rails under its rows, M5 straps at a 2.7 um
+pitch and M6 straps at a 5.4 um pitch, with its supply pins on the M6 straps. The macros' supply
 rails are M4 stripes, which the M5 straps pick up. The top repeats the rails
 and the M5 and M6 straps outside the partitions, and crosses the partitions
 with M7 straps every 2.7 um that pick up their M6 pins. Its straps are given
