@@ -78,3 +78,10 @@ top-24,gmu,eco (re-route stage; flow timing before repairs -18.6 setup 4.1 hold;
 top-24,gmu,trim (44 gates to SLVT; flow timing before the swaps -1.4),-1.5,,4.3,,,
 top-24,gmu,signoff (release 1.0.1 attempt: SIGNOFF FAIL on slack electrical and record; u_config.offer to apply_chunk[9]; slew 327 ps on place6098),-1.5,-1.5,4.3,,0,6207
 top-25,gmu,grt (fence rule for the offer register on 720f3c2; 4 threads; test build only),5.0,,,,,
+lane-15,gmu_lane,signoff (release 1.1 first layout: built on 2aaff53 and reused by make signoff on 8300bd2; SIGNOFF OPEN with ir open: VDD drop 0.716% at clkbuf_leaf_1_clk between M5 straps 5.4 um apart),15.3,,1.9,,0,
+lane-16,gmu_lane,grt (M5 straps every 2.7 um; test build of the grid only; M5 use 6.6%),,,,0,,
+top-26,gmu,place (fence of a joined register's input gates; 3 threads; test build only; offer register at x = 8.4 um and its input gate at 10.8 um),,,,,,
+top-27,gmu,place (release 1.1 first layout on 8300bd2),-1.4,,,,,
+top-27,gmu,grt (after repairs),6.4,,,0,,
+top-27,gmu,eco (re-route stage; flow timing before repairs -48.8 setup -14.3 hold and one slew miss of 349.6 ps; two nets split by place; after repairs before the route; 274 cells changed),9.5,,8.0,,0,
+top-27,gmu,trim (not finished: the machine stopped during the trim stage's final report; no sign-off run on it),,,,,,
