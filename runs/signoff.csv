@@ -14,15 +14,15 @@ gmu,synth_cells,42322
 gmu,timed_endpoints,29866
 gmu,wire_length_um,381556
 gmu_lane,bench_input_elements_per_cycle,4
-gmu_lane,cell_area_um2,7125.44
+gmu_lane,cell_area_um2,7105.55
 gmu_lane,core_area_um2,24211
 gmu_lane,die_area_um2,24429.1
 gmu_lane,excepted_endpoints,0
 gmu_lane,exceptions,1
-gmu_lane,hold_slack_ns,0.001942
+gmu_lane,hold_slack_ns,0.000172
 gmu_lane,period_ns,0.952
-gmu_lane,power_mw,68.9653
-gmu_lane,setup_slack_ns,0.015318
+gmu_lane,power_mw,69.1323
+gmu_lane,setup_slack_ns,0.0126
 gmu_lane,synth_cells,51069
 gmu_lane,timed_endpoints,40889
-gmu_lane,wire_length_um,331042
+gmu_lane,wire_length_um,331447
