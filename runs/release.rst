@@ -83,7 +83,7 @@ the smallest margin of the release (section 6).
 3 Top
 =====
 
-The top of the second layout (top-28) read -294.7 ps of setup after detailed placement on the flow's estimates, -3.7 ps after global routing with its repairs and no overflow, and was routed with no violation left from 21:24 to 22:51 UTC. The re-route stage read -38.7 ps of setup, +4.2 ps of hold and slews up to 348.3 ps on the extracted wires before its repairs; it split one net by place (102 loads) and reached +8.8 ps and +8.0 ps on its own timing before its route. Its sign-off had not been run when this record was written.
+The top of the second layout (top-28) read -12.8 ps of setup on data paths after placement (the place report's data WNS, against -1.4 ps in top-27), -3.7 ps after global routing with its repairs and no overflow, and was routed with no violation left from 21:24 to 22:51 UTC. The re-route stage read -38.7 ps of setup, +4.2 ps of hold and slews up to 348.3 ps on the extracted wires before its repairs; it split one net by place (102 loads) and reached +8.8 ps and +8.0 ps on its own timing before its route. Its sign-off had not been run when this record was written.
 
 4 Function
 ==========
