@@ -85,3 +85,6 @@ top-27,gmu,place (release 1.1 first layout on 8300bd2),-1.4,,,,,
 top-27,gmu,grt (after repairs),6.4,,,0,,
 top-27,gmu,eco (re-route stage; flow timing before repairs -48.8 setup -14.3 hold and one slew miss of 349.6 ps; two nets split by place; after repairs before the route; 274 cells changed),9.5,,8.0,,0,
 top-27,gmu,trim (not finished: the machine stopped during the trim stage's final report; no sign-off run on it),,,,,,
+lane-17,gmu_lane,signoff (release 1.1 second layout: make signoff in a fresh clone of 39d7f6e; M5 straps every 2.7 um; SIGNOFF PASS 28 checks; drop 0.382% VDD 0.332% VSS),12.6,,0.2,,0,7106
+top-28,gmu,place (release 1.1 second layout on 39d7f6e; data WNS of the place report),-12.8,,,,,
+top-28,gmu,grt (after repairs; 224 hold buffers),-3.7,,,0,,
