@@ -27,8 +27,9 @@ later, outside any review, by working testbench cases through the
 specifications, the reference model and the RTL. The core reset's copies by
 region, the fence rule for registers that feed only the ingress and the
 trim stage's slew swaps were reviewed in the same way, after the release
-1.0.1 attempt, against its built databases, and gave V1 to V5. V1, V3, V4
-and V5 stay open.
+1.0.1 attempt, against its built databases, and gave V1 to V5. V1 to V4
+have fixes in the flow, which the sign-off of release 1.1's top is still
+to judge. V5 stays open.
 
 The table below gives, for each finding, the failing case, its severity, the
 fix or the reason for none, and the run or check that covers it. Runs of the
