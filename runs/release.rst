@@ -20,7 +20,7 @@ top-27 in ``runs/runs.csv``, commit 8300bd2) missed the partition's share
 of the static IR drop on VDD, and the machine stopped while its top was in
 the trim stage (section 5). The second layout (lane-17, top-28, commit
 39d7f6e) differs from it only by the partition's M5 straps, every 2.7 um
-in place of 5.4 um. The partition of the second layout is signed off (section 2). Its top was still being built when this record was written, and has no verdict here.
+in place of 5.4 um. The partition of the second layout is signed off (section 2). Its top was built through the trim stage and has no sign-off run yet (section 3).
 
 1 How the second layout was made
 ================================
@@ -30,20 +30,21 @@ started at 18:44 UTC on 2026-12-27 in a fresh clone of commit 39d7f6e,
 with an empty HOME and an empty build folder, its processes held to eight
 of the machine's fifteen cores. It built the partition and its views
 (18:44 to 20:33) and the top through the trim stage (20:33 to
-a time not yet reached when this record was written). The make was then stopped by a script that waited for the
+about 00:50 UTC on 2026-12-28). The make was then stopped by a script that waited for the
 trim stage's database, before its own sign-off steps, because those run
 one after another and would have taken about 70 minutes more. The same
-steps were run instead on the run's build folder, side by side:
+steps are to run on the run's build folder side by side; the partition's
+has run:
 
 - the partition, ``signoff run signoff/gmu_lane.toml -j 6 --record``, in a
   checkout of commit 39d7f6e, from 21:08 UTC, while the top was being
   routed. It renewed the partition's rows in ``runs/signoff.csv``
-  (commit 9470f4d). Its report was then placed where the top's run reads
+  (commit 9470f4d). Its report is to be placed where the top's run reads
   it;
-- the top, ``signoff run signoff/gmu.toml -j 8 --record``, in the run's
-  clone, not yet run;
+- the top, ``signoff run signoff/gmu.toml --record``, in the run's
+  clone: not run in this session;
 - the project's checks, ``make signoff`` with ``SIGNOFF_STEPS`` set to
-  them alone, in a checkout of commit 39d7f6e, not yet run.
+  them alone, in a checkout of commit 39d7f6e: not run in this session.
 
 An earlier sign-off run of the partition without ``--record`` (20:36 to
 21:07 UTC, 6 jobs) gave the same verdict and figures. Nothing in the run's
@@ -83,7 +84,7 @@ the smallest margin of the release (section 6).
 3 Top
 =====
 
-The top of the second layout (top-28) read -12.8 ps of setup on data paths after placement (the place report's data WNS, against -1.4 ps in top-27), -3.7 ps after global routing with its repairs and no overflow, and was routed with no violation left from 21:24 to 22:51 UTC. The re-route stage read -38.7 ps of setup, +4.2 ps of hold and slews up to 348.3 ps on the extracted wires before its repairs; it split one net by place (102 loads) and reached +8.8 ps and +8.0 ps on its own timing before its route. Its sign-off had not been run when this record was written.
+The top of the second layout (top-28) read -12.8 ps of setup on data paths after placement (the place report's data WNS, against -1.4 ps in top-27), -3.7 ps after global routing with its repairs and no overflow, and was routed with no violation left from 21:24 to 22:51 UTC. The re-route stage read -38.7 ps of setup, +4.2 ps of hold and slews up to 348.3 ps on the extracted wires before its repairs; it split one net by place (102 loads) and reached +8.8 ps and +8.0 ps on its own timing before its route, which took 1 h 19 min and ended with no violation. On the re-routed top the trim stage read -0.6 ps of setup and +4.7 ps of hold, swapped 120 gates to SLVT and read +18.7 ps and +4.7 ps after. The trim stage's database was written at about 00:50 UTC on 2026-12-28, and the top has no sign-off run yet: the make's own sign-off steps were not started, and the separate ones (section 1) were not run in this session.
 
 4 Function
 ==========

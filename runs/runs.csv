@@ -88,3 +88,6 @@ top-27,gmu,trim (not finished: the machine stopped during the trim stage's final
 lane-17,gmu_lane,signoff (release 1.1 second layout: make signoff in a fresh clone of 39d7f6e; M5 straps every 2.7 um; SIGNOFF PASS 28 checks; drop 0.382% VDD 0.332% VSS),12.6,,0.2,,0,7106
 top-28,gmu,place (release 1.1 second layout on 39d7f6e; data WNS of the place report),-12.8,,,,,
 top-28,gmu,grt (after repairs; 224 hold buffers),-3.7,,,0,,
+top-28,gmu,route (detailed route 21:24 to 22:51 UTC at 8 threads),,,,,0,
+top-28,gmu,eco (re-route stage; flow timing before repairs -38.7 setup 4.2 hold and slews to 348.3 ps; one net of 102 loads split; 304 cells changed; after repairs before the route),8.8,,8.0,,0,
+top-28,gmu,trim (flow timing on the re-routed top -0.6 setup 4.7 hold before; 120 gates to SLVT; no sign-off run yet),18.7,,4.7,,,

@@ -11,7 +11,7 @@ refresh of the apply chunk, `COMMIT` bit 0 hiding the ring's own commit
 after a reset, a disarming commit that corrupts a word, and an input more
 than 511 chunks ahead of the merge), times `scan_en` in the shift mode,
 carries the layout fixes that followed the release 1.0.1 attempt and gives
-the partition M5 straps every 2.7 um. The partition is **signed off** on its second layout (lane-17). The top's second layout (top-28) was being built at this commit, so the top and release 1.1 are **not signed off**. Its record is
+the partition M5 straps every 2.7 um. The partition is **signed off** on its second layout (lane-17). The top's second layout (top-28) is built through its trim stage (+18.7 ps setup and +4.7 ps hold on the flow's own timing) but has no sign-off run yet, so the top and release 1.1 are **not signed off**. Its record is
 `runs/release.rst`; the release 1.0.1 attempt's is `runs/release_1_0_1.rst`.
 
 Damietta-GMU is the sparse top-k gradient merge unit of a training-fabric NIC,
@@ -50,34 +50,34 @@ as 0.7% in a partition and 2.3% at the top.
 | Level | `signoff run` | Misses |
 |---|---|---|
 | `gmu_lane` | SIGNOFF PASS, 28 checks (lane-17) | none |
-| `gmu` | not run yet (top-28) | layout in progress |
+| `gmu` | not run yet (top-28) | built through the trim stage; sign-off not run |
 
 The table gives each target against what was measured in lane-17 and
 top-28.
 
 | Target | Specification | `gmu_lane` | `gmu` | State |
 |---|---|---|---|---|
-| Sustained input | 4 elements a cycle | 4.000 (test=workload) | not run | open |
-| Setup at SS, func | slack >= 0 at 952 ps | +12.6 ps | not run | open |
-| Hold, func, all corners | slack >= 0 | +0.17 ps | not run | open |
-| Slew and capacitance | 320 ps | met, worst 303.7 ps | not run | open |
-| Setup at SS, shift | slack >= 0 at 10 ns | +6.45 ns, `scan_en` timed | not run | open |
-| Static IR drop | 0.7% partition, 2.3% top | 0.382% VDD, 0.332% VSS | not run | open |
-| DRC, LVS | the kit's deck, extracted netlist | pass, pass | not run | open |
-| Cells, synthesis | limit 54,000 partition, 84,000 top | 51,069 | not run | open |
-| Die area | goal 24,430 um2 partition, 141,210 um2 top | 24,429 um2 | not run | open |
+| Sustained input | 4 elements a cycle | 4.000 (test=workload) | not run | open at the top |
+| Setup at SS, func | slack >= 0 at 952 ps | +12.6 ps | not run | open at the top |
+| Hold, func, all corners | slack >= 0 | +0.17 ps | not run | open at the top |
+| Slew and capacitance | 320 ps | met, worst 303.7 ps | not run | open at the top |
+| Setup at SS, shift | slack >= 0 at 10 ns | +6.45 ns, `scan_en` timed | not run | open at the top |
+| Static IR drop | 0.7% partition, 2.3% top | 0.382% VDD, 0.332% VSS | not run | open at the top |
+| DRC, LVS | the kit's deck, extracted netlist | pass, pass | not run | open at the top |
+| Cells, synthesis | limit 54,000 partition, 84,000 top | 51,069 | not run | open at the top |
+| Die area | goal 24,430 um2 partition, 141,210 um2 top | 24,429 um2 | not run | open at the top |
 | Power, workload | | 69.13 mW | not run | |
-| Coverage | 90% of lines and branches | 100%, 97.2% | not run | open |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | not run | open |
+| Coverage | 90% of lines and branches | 100%, 97.2% | not run | open at the top |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | not run | open at the top |
 
-The project's own checks have not been run on release 1.1.
+The project's own checks have not been run on release 1.1. `.ci/run` passed in 2,424 s on a fresh clone of commit 39d7f6e with an empty HOME, held to seven cores beside the layout run.
 
 Release 1.0's databases stay signed off under the same limits; its
 figures are in `runs/release_1_0.rst`.
 
 ## Open
 
-- The top of release 1.1 (top-28) has no sign-off run yet.
+- The top of release 1.1 (top-28) is built through the trim stage but has no sign-off run, and the project's own checks have not run on release 1.1.
 - `signoff run --release` at both levels, `make handoff` and a second
   build of the top, which release 1.0 had, were not run on release 1.1.
 - The partition's hold slack at FF is +0.17 ps (lane-17), on a scan input
