@@ -41,8 +41,9 @@ lane-17 of release 1.1, is `runs/pictures/gmu_lane_final.png`.
 Release 1.1 was laid out from commit 39d7f6e by one `make signoff` run in a
 fresh clone with an empty HOME and build folder (lane-17 and top-28 in
 `runs/runs.csv`). The make was stopped once the top's trim stage had
-written its database, and its sign-off steps were run on that build
-folder side by side (`runs/release.rst`, section 1). The limits are those
+written its database, so that its sign-off steps run on that build
+folder side by side (`runs/release.rst`, section 1); the partition's has
+run, the top's and the project's checks have not. The limits are those
 of the Damietta-GMU design specification, section 10, in which each
 macro's power counts once and the static IR drop of 3% a rail is shared
 as 0.7% in a partition and 2.3% at the top.
