@@ -84,7 +84,7 @@ the smallest margin of the release (section 6).
 3 Top
 =====
 
-The top of the second layout (top-28) read -12.8 ps of setup on data paths after placement (the place report's data WNS, against -1.4 ps in top-27), -3.7 ps after global routing with its repairs and no overflow, and was routed with no violation left from 21:24 to 22:51 UTC. The re-route stage read -38.7 ps of setup, +4.2 ps of hold and slews up to 348.3 ps on the extracted wires before its repairs; it split one net by place (102 loads) and reached +8.8 ps and +8.0 ps on its own timing before its route, which took 1 h 19 min and ended with no violation. On the re-routed top the trim stage read -0.6 ps of setup and +4.7 ps of hold, swapped 120 gates to SLVT and read +18.7 ps and +4.7 ps after. The trim stage's database was written at 00:45 UTC on 2026-12-28, and the top has no sign-off run yet: the make's own sign-off steps were not started, and the separate ones (section 1) were not run in this session.
+The top of the second layout (top-28) read -12.8 ps of setup on data paths after placement (the place report's data WNS, against -1.4 ps in top-27), -3.7 ps after global routing with its repairs and no overflow, and was routed with no violation left from 21:24 to 22:51 UTC. The re-route stage read -38.7 ps of setup, +4.2 ps of hold and slews up to 348.3 ps on the extracted wires before its repairs; it split one net by place (102 loads) and reached +8.8 ps and +8.0 ps on its own timing before its route, which took 1 h 19 min and ended with no violation. On the re-routed top the trim stage read -0.6 ps of setup and +4.7 ps of hold, swapped 120 gates to SLVT and read +18.7 ps and +4.7 ps after. The trim stage's database was written at 00:45 UTC on 2026-12-28, and the top has no sign-off run yet: the make was stopped as its first sign-off step began, and the separate ones (section 1) were not run in this session.
 
 4 Function
 ==========
