@@ -507,17 +507,28 @@ module gmu_ingress
 
   // Chunk window
   // Chunks are compared in ten bits, which reach 511 chunks, so begun is
-  // kept within LEAD_LIMIT chunks of the oldest chunk not yet picked. A peer
-  // whose next flit would begin a chunk is held there. The flits that the
-  // sender and the pipeline may still bring, four a peer and four more,
-  // leave the lead below 430.
-  localparam logic [9:0] LEAD_LIMIT = 10'd384;
+  // kept within LEAD_LIMIT chunks of the oldest chunk not yet picked. Every
+  // peer whose input chunk is within LEAD_MARGIN chunks of begun is held,
+  // not only a peer at begun, so that peers cannot release each other in
+  // turn. A held peer can still bring seven flits (one in the check stage,
+  // two at the port while the bit falls and four more from the sender), so
+  // a peer held short of begun never reaches it, and begun moves at most
+  // seven chunks past LEAD_LIMIT.
+  localparam logic [9:0] LEAD_LIMIT  = 10'd384;
+  localparam logic [9:0] LEAD_MARGIN = 10'd16;
 
   logic [9:0]       lead;
+  logic [PEERS-1:0] near_begun;
   logic [PEERS-1:0] lead_hold;
 
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      near_begun[p] = (begun_q - rx_chunk_q[p]) < LEAD_MARGIN;
+    end
+  end
+
   assign lead      = begun_q - picked_q;
-  assign lead_hold = (lead >= LEAD_LIMIT) ? peer_at_begun_q : '0;
+  assign lead_hold = (lead >= LEAD_LIMIT) ? near_begun : '0;
 
   always_ff @(posedge clk) begin
     in_ready_q    <= port_rst_n && rst_n && landed_q && (lane_room_q == 4'hF);
@@ -563,7 +574,7 @@ module gmu_ingress
         else $error("ingress: flit accepted while the flit register is held");
       assert (begun_q == begun_count[9:0])
         else $error("ingress: begun is %0d, expected %0d", begun_q, begun_count);
-      assert (lead < 10'd480)
+      assert (lead <= LEAD_LIMIT + 10'd7)
         else $error("ingress: begun is %0d chunks ahead of the oldest chunk not picked", lead);
       for (int p = 0; p < PEERS; p++) begin
         logic [31:0] count;
