@@ -155,10 +155,11 @@ sender. A flit that is offered beyond that is not dropped. It waits, with
 peers, so a sender that ignores ``in_peer_ready`` can deadlock the unit.
 
 Chunk numbers are compared modulo 1,024 (section 1), so the unit keeps the
-chunks that it holds within 512 of each other. Bit p is low while the next
-flit of peer p would begin a chunk and 384 or more chunks have begun whose
-threshold has not been picked. A peer whose next flit belongs to a chunk that
-has already begun is not held by this rule, so the chunks that the merge
+chunks that it holds within 512 of each other. Bit p is low while the chunk
+that peer p is sending is less than 16 chunks behind ``begun`` (section 11)
+and 384 or more chunks have begun whose threshold has not been picked. Every
+peer near ``begun`` is held, so peers cannot release each other in turn. A
+peer further behind is not held by this rule, so the chunks that the merge
 waits for still arrive. A sender that obeys ``in_peer_ready`` keeps
 ``begun`` (section 11) less than 448 chunks ahead of the oldest chunk not yet
 picked.

@@ -299,12 +299,15 @@ chunk.
 Chunk numbers are compared in ten bits in the ingress, the leaves, the
 threshold picker and the writer, so every chunk in the unit must stay within
 511 chunks of ``begun``. Bit p of ``in_peer_ready`` is also held low while
-peer p is at ``begun``, so that its next flit would begin a chunk, and
+the input chunk of peer p is less than 16 chunks behind ``begun`` and
 ``begun`` is 384 or more chunks ahead of the oldest chunk not picked. A
-peer behind ``begun`` is never held by this, so the chunk that the merge
-waits for still arrives. The flits that can still come after the hold, four
-a peer from the sender and four in the pipeline, leave ``begun`` at most 420
-chunks ahead, and the ingress asserts that it stays below 480.
+hold on the peer at ``begun`` alone would let two peers release each other
+in turn. A held peer can still bring seven flits (one in the check stage, two
+at the port while the bit falls and four from the sender), so a peer that is
+held short of ``begun`` never reaches it, and ``begun`` moves at most seven
+chunks after the hold. It therefore stays at most 391 chunks ahead, and the
+ingress asserts that bound. A peer 16 or more chunks behind ``begun`` is
+never held by this, so the chunk that the merge waits for still arrives.
 
 3.2 Result writer
 -----------------

@@ -1,0 +1,286 @@
+# ============================================================================
+# rtl_eco.tcl : gmu functional patch of the routed top
+# ============================================================================
+
+# The cones that rtl_cone.tcl wrote from the current RTL's netlist are
+# copied into the routed top, onto the same registers, macro pins and
+# ports, and each register's D pin is moved to its new cone. Gates of the
+# old cones that then drive nothing are removed. Only the new gates are
+# legalized, every other cell is locked. The database goes to the fix
+# stage's scripts, which add the planned repeaters and route the top again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_fix_in.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set handle [open $::env(RTL_ECO_CONE)]
+set cone [split [read -nonewline $handle] \n]
+close $handle
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Source nets
+# ----------------------------------------------------------------------------
+
+set nets [dict create]
+set heads {}
+set gates {}
+foreach line $cone {
+  switch [lindex $line 0] {
+    register {
+      lappend heads [lrange $line 1 end]
+    }
+    source {
+      lassign $line - name kind object pin
+      if { $kind == "port" } {
+        set bterm [$block findBTerm $object]
+        if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+          error "rtl_eco: no port $object"
+        }
+        dict set nets $name [$bterm getNet]
+      } else {
+        set inst [$block findInst $object]
+        if { $inst == "NULL" } {
+          error "rtl_eco: no instance $object, which drives $name"
+        }
+        set iterm [$inst findITerm $pin]
+        if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+          error "rtl_eco: $object/$pin is not connected"
+        }
+        dict set nets $name [$iterm getNet]
+      }
+    }
+    gate {
+      lappend gates [lrange $line 1 end]
+    }
+    default {
+      error "rtl_eco: unread line: $line"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# New gates
+# ----------------------------------------------------------------------------
+
+set count 0
+set new_insts {}
+set is_new [dict create]
+foreach gate $gates {
+  lassign $gate name master_name pins
+  set master [$db findMaster $master_name]
+  if { $master == "NULL" } {
+    error "rtl_eco: no master $master_name"
+  }
+  incr count
+  set inst [odb::dbInst_create $block $master eco_rtl_$count]
+  foreach pin $pins {
+    lassign $pin term net_name
+    if { ![dict exists $nets $net_name] } {
+      set net [odb::dbNet_create $block eco_rtl_net_[dict size $nets]]
+      $net setSigType SIGNAL
+      dict set nets $net_name $net
+    }
+    set iterm [$inst findITerm $term]
+    if { $iterm == "NULL" } {
+      error "rtl_eco: $master_name has no pin $term"
+    }
+    $iterm connect [dict get $nets $net_name]
+  }
+  lappend new_insts $inst
+  dict set is_new [$inst getName] 1
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Registers onto their new cones
+# ----------------------------------------------------------------------------
+
+set old_nets {}
+set sinks [dict create]
+foreach head $heads {
+  lassign $head register_name net_name
+  set register [$block findInst $register_name]
+  if { $register == "NULL" } {
+    error "rtl_eco: no register $register_name in the routed top"
+  }
+  if { ![dict exists $nets $net_name] } {
+    error "rtl_eco: the cone of $register_name has no net $net_name"
+  }
+  set iterm [$register findITerm D]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [dict get $nets $net_name]
+  utl::info FLW 991 "rtl_eco: $register_name/D moved to [[dict get $nets $net_name] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+
+proc eco_is_gate { inst } {
+  set master [$inst getMaster]
+  if { [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} } {
+    return 0
+  }
+  return [expr { ![regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|TAP|FILL|DECAP)} [$master getName]] }]
+}
+
+# Nets are kept by name, since a net may be met again after its removal
+set removed 0
+set pending [lmap net $old_nets { $net getName }]
+while { [llength $pending] } {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] } {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  if { $loads } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    odb::dbNet_destroy $net
+    continue
+  }
+  set inst [$driver getInst]
+  if { ![eco_is_gate $inst] || [dict exists $is_new [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend pending [[$iterm getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+utl::info FLW 992 "rtl_eco: $count gates copied, $removed gates of the old cones removed"
+
+# ----------------------------------------------------------------------------
+# Places of the new gates
+# ----------------------------------------------------------------------------
+
+# Each gate starts at the mean of the placed pins on its nets, and gates
+# that reach only other new gates take the mean of those, over a few rounds
+proc eco_pin_place { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if { !$found } {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+set places [dict create]
+for { set round 0 } { $round < 12 } { incr round } {
+  set next [dict create]
+  foreach inst $new_insts {
+    set sum_x 0
+    set sum_y 0
+    set known 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst == $inst } {
+          continue
+        }
+        if { [dict exists $is_new [$other_inst getName]] } {
+          if { [dict exists $places [$other_inst getName]] } {
+            lassign [dict get $places [$other_inst getName]] x y
+          } else {
+            continue
+          }
+        } else {
+          lassign [eco_pin_place $other] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr known
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if { $found } {
+          incr sum_x $x
+          incr sum_y $y
+          incr known
+        }
+      }
+    }
+    if { $known } {
+      dict set next [$inst getName] [list [expr { $sum_x / $known }] [expr { $sum_y / $known }]]
+    }
+  }
+  set places $next
+}
+foreach inst $new_insts {
+  if { ![dict exists $places [$inst getName]] } {
+    error "rtl_eco: no place found for [$inst getName]"
+  }
+  lassign [dict get $places [$inst getName]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $is_new [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] != [$inst getLocation] } {
+    utl::warn FLW 993 "rtl_eco: $name moved in legalization"
+    incr moved
+  }
+}
+if { $moved } {
+  error "rtl_eco: $moved cells that were routed moved in legalization"
+}
+set displacement 0.0
+foreach inst $new_insts {
+  lassign [dict get $places [$inst getName]] x0 y0
+  lassign [$inst getLocation] x y
+  set displacement [expr { max($displacement, [ord::dbu_to_microns [expr { abs($x - $x0) + abs($y - $y0) }]]) }]
+}
+utl::info FLW 994 [format "rtl_eco: new gates legalized, %.1f um from their start at the most" $displacement]
+
+# ----------------------------------------------------------------------------
+# Timing of the patched cones
+# ----------------------------------------------------------------------------
+
+read_sdc $::env(GMU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach head $heads {
+  set pin [get_pins [lindex $head 0]/D]
+  report_checks -path_delay max -to $pin -format end -digits 1
+  report_checks -path_delay min -to $pin -format end -digits 1
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_fix_in.odb
