@@ -283,9 +283,14 @@ register is held, and that no skid buffer overflows.
 A commit lands in the ingress, beside the per-peer state that it changes,
 and the configuration unit follows a cycle later. When a commit enables a
 peer that is disabled in its own input chunk, the peer's input chunk number
-is set to the apply chunk. A flit in the check stage that may open chunk
-``begun`` delays a landing, so the apply chunk stays beyond every accepted
-flit.
+is set to the apply chunk. A commit is taken in the first cycle in which
+its request is offered and the rules below allow it, whatever the input does
+in that cycle. The apply chunk is ``begun``, or ``begun`` + 1 when a flit
+that opens chunk ``begun`` is taken in the same cycle, so the apply chunk
+stays beyond every accepted flit and that flit stays under the old
+configuration. A replacement is not taken in a cycle in which a flit of the
+previous apply chunk is taken. A flit that may open chunk ``begun`` delays
+only the refresh below.
 
 A commit has taken effect once the threshold of the chunk before its apply
 chunk is picked. The old configuration then becomes the new one (the

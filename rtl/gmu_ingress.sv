@@ -206,6 +206,8 @@ module gmu_ingress
   logic             collapse_q;
   logic             effect_q;
   logic             landing_block;
+  logic             opening;
+  logic [9:0]       begun_after;
   logic             picked_past;
   logic             in_effect;
   logic             take_first;
@@ -217,9 +219,13 @@ module gmu_ingress
   logic [9:0]       begun_distance;
   logic [PEERS-1:0] reenable;
 
-  // A flit in the check stage that may open chunk begun delays a landing,
-  // so the apply chunk stays beyond every accepted flit.
+  // A take in the cycle in which a flit opens chunk begun sets the apply
+  // chunk one past it, so the flit stays under the old configuration and a
+  // stream of such flits cannot hold a commit back. A flit that may open
+  // chunk begun still delays a refresh.
   assign landing_block = flit_valid && tag_ok && at_begun;
+  assign opening       = taken && at_begun;
+  assign begun_after   = begun_q + 10'(opening);
 
   // The previous commit has taken effect once the threshold of the chunk
   // before its apply chunk is picked. If no flit of the apply chunk has come
@@ -230,8 +236,8 @@ module gmu_ingress
   assign picked_past  = at_or_after(picked_q, apply_q);
   assign in_effect    = picked_past || effect_q;
   assign take_first   = offer && !land_q && !landed_q;
-  assign take_normal  = offer && !land_q && landed_q && !landing_block && in_effect;
-  assign take_replace = offer && !land_q && landed_q && !landing_block && !in_effect && begun_q == apply_q;
+  assign take_normal  = offer && !land_q && landed_q && in_effect;
+  assign take_replace = offer && !land_q && landed_q && !opening && !in_effect && begun_q == apply_q;
   assign take         = take_first || take_normal || take_replace;
 
   // Once every chunk before the apply chunk is picked, the old configuration
@@ -279,11 +285,11 @@ module gmu_ingress
       end
       if (take_first) begin
         landed_q   <= 1'b1;
-        apply_q    <= begun_q;
+        apply_q    <= begun_after;
         mask_old_q <= offer_mask;
         mask_new_q <= offer_mask;
       end else if (take_normal) begin
-        apply_q    <= begun_q;
+        apply_q    <= begun_after;
         mask_old_q <= mask_new_q;
         mask_new_q <= offer_mask;
       end else if (take_replace) begin
@@ -361,7 +367,7 @@ module gmu_ingress
     end else begin
       for (int p = 0; p < PEERS; p++) begin
         if (reenable[p]) begin
-          rx_chunk_q[p] <= begun_q;
+          rx_chunk_q[p] <= begun_after;
           ended_q[p]    <= 4'd0;
         end else if (taken && tag == 4'(p)) begin
           if (chunk_end) begin
@@ -557,7 +563,7 @@ module gmu_ingress
     end else begin
       for (int p = 0; p < PEERS; p++) begin
         if (reenable[p]) begin
-          rx_count[p] <= begun_count;
+          rx_count[p] <= begun_count + 32'(opening);
         end else if (taken && tag == 4'(p) && chunk_end) begin
           rx_count[p] <= rx_count[p] + 32'd1;
         end
