@@ -353,8 +353,12 @@ $(TOP_RTL_SYNTH)/synth.v: $(TOP_RTL_SYNTH)/stamps/synth.sum $(RELEASE)
 # (flow/gmu/rtl_eco.tcl), and the fix stage's apply script adds the
 # planned repeaters and routes the top again. The plan's buffers are
 # renamed, since the fix stage's own names stand in its database. The
-# stage's thread count is pinned, so that its routing repeats.
-RTL_ECO_REGISTERS := u_ingress.in_peer_ready*
+# stage's thread count is pinned, so that its routing repeats. The
+# registers are those of the chunk window and of the commit landing, whose
+# next state reads the window hold, a take or a re-enable.
+RTL_ECO_REGISTERS := u_ingress.in_peer_ready* u_ingress.apply_chunk* u_ingress.rx_chunk_q* u_ingress.ended_q* \
+  u_ingress.land* u_ingress.collapse* u_ingress.effect_q* u_ingress.mask_new* u_ingress.mask_old_q* \
+  u_ingress.peer_on_q* u_ingress.peer_at_begun_q*
 RTL_ECO_CORES     := 11
 
 .PHONY: rtl-eco-top

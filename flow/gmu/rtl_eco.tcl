@@ -282,5 +282,6 @@ foreach head $heads {
   report_checks -path_delay max -to $pin -format end -digits 1
   report_checks -path_delay min -to $pin -format end -digits 1
 }
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_fix_in.odb
