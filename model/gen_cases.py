@@ -869,6 +869,41 @@ def case_ring_resend():
     return case
 
 
+def case_turns():
+    """Peers 0 and 4 reach the chunk window together while chunk 6 waits for
+    peer 2. Every list is empty, so each chunk of a peer is one flit of four
+    end-only slots. Peer 1 runs on until its buffer is full, and the commit
+    that removes peer 2 and adds peers 0 and 4 applies at chunk 268. The
+    testbench sends in chunk order with the whole allowance after each fall
+    of in_peer_ready and does not wait for the flits ahead of the pause, so
+    peers 0 and 4 run up to the window and the rest follows the pause."""
+    case = Case('turns', 1024, 10, 0x06)
+
+    def empty(peer):
+        return peer_flits(peer, [[] for _ in range(LANES)])[0]
+
+    for chunk in range(6):
+        case.flit(empty(1))
+        case.flit(empty(2))
+    case.comment('peer 1 alone until in_peer_ready holds it')
+    for chunk in range(6, 268):
+        case.flit(empty(1))
+
+    case.comment('peer 2 leaves owing chunks 6 to 267, peers 0 and 4 join')
+    assert case.commit(1024, 10, 0x13) == 268
+    for chunk in range(268, 528):
+        case.flit(empty(0))
+        case.flit(empty(4))
+    case.pause(3000)
+
+    case.comment('peers 1 and 2 send the rest')
+    for chunk in range(268, 528):
+        case.flit(empty(1))
+    for chunk in range(6, 268):
+        case.flit(empty(2))
+    return case
+
+
 CASE_BUILDERS = [
     case_workload,
     lambda: random_case('random_a', 202, False),
@@ -898,6 +933,7 @@ CASE_BUILDERS = [
     case_inject_move,
     case_rearm,
     case_ring_resend,
+    case_turns,
 ]
 
 

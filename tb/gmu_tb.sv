@@ -41,6 +41,7 @@ module gmu_tb;
   localparam int ORDER_RANDOM      = 1;
   localparam int ORDER_LEAD        = 2;
   localparam int ORDER_ALTERNATE   = 3;
+  localparam int ORDER_CHUNK       = 4;
 
   localparam int ALONE_LANE         = 1;
   localparam int ALONE_PEER         = 5;
@@ -543,6 +544,7 @@ module gmu_tb;
   // peer_allowance moves that limit for fault runs only, and such a run
   // never passes.
   int     allowance_limit    = PEER_ALLOWANCE;
+  bit     allowance_whole    = 1'b0;
   bit     allowance_fault    = 1'b0;
   bit     allowance_required = 1'b0;
   bit     peer_open[TAGS];
@@ -592,7 +594,7 @@ module gmu_tb;
         peer_open[p] = 1'b0;
       end else if (peer_open[p]) begin
         peer_open[p] = 1'b0;
-        peer_allowance[p] = $urandom_range(allowance_limit);
+        peer_allowance[p] = allowance_whole ? allowance_limit : $urandom_range(allowance_limit);
         peer_late_flits[p] = 0;
         peer_streak[p] = stream_peer == p ? stream_length : 0;
         allowance_events++;
@@ -608,6 +610,18 @@ module gmu_tb;
   // back to back behind the flits that crossed its limit.
   function automatic int pick_peer();
     int candidates[$];
+
+    // Chunk order, ties to the lower peer. It goes ahead of the rule below
+    // for late flits, which a sender need not keep.
+    if (send_order == ORDER_CHUNK) begin
+      int chosen = -1;
+      for (int p = 0; p < TAGS; p++)
+        if (peer_queue[p].size() != 0 && peer_may_send(p) &&
+            (chosen < 0 || peer_queue[p][0].chunk < peer_queue[chosen][0].chunk))
+          chosen = p;
+      return chosen;
+    end
+
     for (int step = 0; step < TAGS; step++) begin
       int p = (last_peer + step) % TAGS;
       if (peer_queue[p].size() != 0 && peer_late(p) && peer_allowance[p] > 0)
@@ -670,6 +684,8 @@ module gmu_tb;
       accepted_total++;
       accepted_cycle.push_back(cycle);
       accepted_chunk.push_back(offered.chunk);
+      if (turns_watch)
+        turns_accept(offered.chunk);
       accepted_elements.push_back(slot_count(offered.flit));
       if (offered.chunk > accepted_max_chunk && offered.peer < PEERS)
         accepted_max_chunk = offered.chunk;
@@ -1144,10 +1160,13 @@ module gmu_tb;
   // chunk_limit only. Returns early once stop_at flits are accepted.
   int drive_argument[3];
   int drive_end = -1;
+  bit drive_pause_waits = 1'b1;
   bit drive_stopped;
   bit drive_busy = 1'b0;
 
-  // With drive_end set, the lines from drive_end on are left out.
+  // With drive_end set, the lines from drive_end on are left out. Without
+  // drive_pause_waits a P line starts its count at once, while the flits
+  // before it may still wait.
   task automatic drive_case_body();
     int first_line  = drive_argument[0];
     int chunk_limit = drive_argument[1];
@@ -1162,10 +1181,12 @@ module gmu_tb;
         continue;
       end
 
-      wait_input(stop_at, stopped);
-      drive_stopped = stopped;
-      if (stopped || i == end_line)
-        return;
+      if (i == end_line || stim[i].kind != "P" || drive_pause_waits) begin
+        wait_input(stop_at, stopped);
+        drive_stopped = stopped;
+        if (stopped || i == end_line)
+          return;
+      end
 
       if (stim[i].kind == "C") begin
         if (chunk_limit >= 0)
@@ -1594,6 +1615,7 @@ module gmu_tb;
 
     run_one_lane();
     run_far_lead();
+    run_turns();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1790,6 +1812,72 @@ module gmu_tb;
     check_status(8'h00, 16'h0000, "far_lead");
     $display("far_lead: chunks 0 to %0d merged and sent, %0d chunks past chunk 6 at the most", last,
              held_at[0] - 6);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Peers that take turns at the window
+  // -------------------------------------------------------------------------
+
+  // A chunk that still lacks a flit cannot be picked, so begun less the
+  // lowest such chunk never exceeds the design's own lead. While peer 2
+  // waits, that chunk is chunk 6 and the two are equal. The lead must also
+  // reach the window's threshold, or the case did not test the window.
+  localparam int TURNS_THRESHOLD = 384;
+
+  bit turns_watch = 1'b0;
+  int turns_owed[1024];
+  int turns_oldest;
+  int turns_begun;
+  int turns_lead_max;
+
+  function automatic void turns_accept(input int chunk);
+    int lead;
+    turns_owed[chunk]--;
+    if (chunk + 1 > turns_begun)
+      turns_begun = chunk + 1;
+    while (turns_oldest < 1024 && turns_owed[turns_oldest] == 0)
+      turns_oldest++;
+    lead = turns_begun - turns_oldest;
+    if (lead > turns_lead_max)
+      turns_lead_max = lead;
+    if (lead >= FAR_WINDOW)
+      fail($sformatf("turns: begun is %0d chunks ahead of chunk %0d, which lacks flits and is not picked, limit %0d",
+                     lead, turns_oldest, FAR_WINDOW));
+  endfunction
+
+  // Peers 0 and 4 are sent in chunk order, and each uses its whole
+  // allowance after every fall of in_peer_ready, so each fall of one peer's
+  // bit can release the other.
+  task automatic run_turns();
+    bit     stopped;
+    longint start = cycle;
+
+    start_case("turns");
+    turns_owed = '{default: 0};
+    foreach (stim[i])
+      if (stim[i].kind == "F")
+        turns_owed[stim[i].chunk]++;
+    turns_oldest = 0;
+    turns_begun = 0;
+    turns_lead_max = 0;
+    turns_watch = 1'b1;
+
+    send_order = ORDER_CHUNK;
+    allowance_whole = 1'b1;
+    drive_pause_waits = 1'b0;
+    drive_case(1, -1, -1, stopped);
+    drain_outputs();
+    check_status(expect_status, expect_parity, "turns");
+    turns_watch = 1'b0;
+    send_order = ORDER_ROUND_ROBIN;
+    allowance_whole = 1'b0;
+    drive_pause_waits = 1'b1;
+
+    $display("turns: %0d chunks past chunk 6 at the most, %0d output flits in %0d cycles", turns_lead_max,
+             compared_case, cycle - start);
+    if (turns_lead_max < TURNS_THRESHOLD)
+      fail($sformatf("turns: begun was at most %0d chunks ahead of chunk 6, below the window's %0d",
+                     turns_lead_max, TURNS_THRESHOLD));
   endtask
 
   // A random case has too few flits per peer to fill a buffer, so the lead
@@ -3522,6 +3610,7 @@ module gmu_tb;
       "random_a":   run_random("random_a");
       "random_b":   run_random("random_b");
       "lead":       run_lead();
+      "turns":      run_turns();
       "single":     run_single();
       "crowded":    run_datapath();
       "short":      run_short();
