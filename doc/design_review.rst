@@ -234,11 +234,13 @@ W3    A commit with INJECT bit 7 clear, after an  serious   The lane input stage
       word: the old enable acts for a cycle with            the boundary register, and a low enable
       the new kind and peer.                                disarms it.
 
-W4    With the input 512 or more chunks ahead of  serious   in_peer_ready holds a peer whose next flit  test=lead (far_lead)
-      the merge, the leaves of disabled peers               would begin a chunk while 384 or more
-      never decide the oldest chunk and the unit            chunks have begun ahead of the oldest
-      stops. A sender that obeys in_peer_ready              chunk not picked. The ingress asserts a
-      can reach it with empty chunks.                       lead below 480.
+W4    With the input 512 or more chunks ahead of  serious   in_peer_ready holds every peer within 16    test=lead (far_lead, and the turns
+      the merge, the leaves of disabled peers               chunks of begun while 384 or more chunks    case, in which peers 0 and 4 take
+      never decide the oldest chunk and the unit            have begun ahead of the oldest chunk not    turns at the window)
+      stops. A sender that obeys in_peer_ready              picked. The ingress asserts a lead of at
+      can reach it with empty chunks, also with             most 391.
+      two peers that release each other in turn
+      while only a peer at begun is held.
 
 W5    Sign-off timed scan_en in no mode: func     minor     The shift mode of both levels leaves        sign-off slack and corners of the
       holds it at 0 and shift held it at 1, so              scan_en free, with the port budget of the   shift mode, release run

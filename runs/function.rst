@@ -622,7 +622,7 @@ The following are open.
 11 Faults at the ports
 ======================
 
-Four faults were found with legal input at the ports of ``gmu``, and the
+Five faults were found with legal input at the ports of ``gmu``, and the
 RTL was mended in the ingress, the ring node and the lane input stage. Each
 has a test in an existing run, so the twelve runs stay. Each test was seen
 to fail on the RTL before its mend, built with Verilator and the sign-off
@@ -646,6 +646,11 @@ eight steps)
 input 512 or more chunks ahead of the  test=lead      far_lead: begun is 517 chunks ahead of chunk 6,
 merge stops the unit (``far_lead``)                   whose threshold is not picked, limit 448 (without
                                                       that check: input stalled with 532 flits waiting)
+two peers release each other in turn  test=lead      turns: begun is 448 chunks ahead of chunk 6, which
+at the chunk window (``turns`` case)                  lacks flits and is not picked, limit 448 (without
+                                                      that check: the ingress assertion at 480, and
+                                                      without assertions, input stalled with 278 flits
+                                                      waiting after begun passed 512 ahead)
 =====================================  =============  =====================================================
 
 - ``commit_lead`` keeps peers 3 and 7 sending one-flit chunks across the
@@ -658,6 +663,17 @@ merge stops the unit (``far_lead``)                   whose threshold is not pic
 - ``far_lead`` checks every output flit of chunks 0 to 527 and that
   ``begun`` stays below 448 chunks ahead of chunk 6. The mended unit held
   peer 0 at 389 chunks ahead.
+- ``turns`` follows ``far_lead`` in test=lead. Peer 1 fills its buffer
+  while chunk 6 waits for peer 2, and a commit removes peer 2 and adds
+  peers 0 and 4 at chunk 268. The sender then offers peers 0 and 4 in chunk
+  order and uses all four flits after every fall of ``in_peer_ready``, so
+  the fall of one peer's bit releases the other under a hold on the peer
+  at ``begun`` alone. Peers 1 and 2 send the rest 3,000 cycles later. The
+  run checks every output flit and, at each accepted flit, that ``begun``
+  stays less than 448 chunks ahead of the lowest chunk that still lacks a
+  flit, and that it reached the window's 384. The mended unit held peers 0
+  and 4 at 389 chunks ahead of chunk 6. Run alone, test=lead took 1.5 to
+  2.2 s against 1.4 s before.
 
 The test of the take asks for the commit within three ``COMMIT`` reads
 (about 21 ``ring_clk`` periods), a bound of the testbench's own; the
