@@ -491,6 +491,58 @@ def case_replace_chain():
     return case
 
 
+# Chunks of the streamed commit. The testbench writes the commit while the
+# stream runs and reads its apply chunk, which the C line cannot know. Every
+# chunk below STREAM_FULL is empty and sends the same output under either k,
+# so the expected output holds wherever the take falls below it.
+STREAM_FULL = 224
+STREAM_END = 384
+
+
+def stream_chunks(case, rng, peer, chunks):
+    """One flit a chunk: every list empty, or one element in every lane."""
+    for chunk in chunks:
+        full = chunk >= STREAM_FULL
+        lists = [random_lane(rng, lane, 1024, 1, chunk << 12) if full else [] for lane in range(LANES)]
+        case.send_chunk({peer: lists})
+
+
+def case_stream_commit():
+    """Peer 0 alone, k from 1 to 100 under a stream of one-flit chunks.
+    Commit A is taken with nothing in flight once chunk 39 has left, so it
+    has taken effect before peer 0 streams from chunk 40. A commit held
+    until in_peer_ready stops the stream keeps k = 1 for the full chunks."""
+    rng = random.Random(3131)
+    case = Case('stream_commit', 1024, 10, 0x01)
+    stream_chunks(case, rng, 0, range(40))
+    case.pause(1000)
+    case.comment('commit A, k = 1')
+    assert case.commit(1, 10, 0x01) == 40
+    stream_chunks(case, rng, 0, range(40, 150))
+    case.comment('k = 100, written while peer 0 streams')
+    case.commit(100, 10, 0x01)
+    stream_chunks(case, rng, 0, range(150, STREAM_END))
+    return case
+
+
+def case_stream_commit_reset():
+    """The same after a core reset alone, which the testbench makes before
+    it plays the case. Peers 1, 2, 5 and 7 are enabled, and the ring's
+    resend of this configuration is the previous commit. Peer 2 streams
+    alone, and peers 1, 5 and 7 send their empty chunks once the commit is
+    read."""
+    rng = random.Random(3232)
+    case = Case('stream_commit_reset', 1, 10, 0xA6)
+    stream_chunks(case, rng, 2, range(110))
+    case.comment('k = 100, written while peer 2 streams')
+    case.commit(100, 10, 0xA6)
+    stream_chunks(case, rng, 2, range(110, STREAM_END))
+    empty = [[] for _ in range(LANES)]
+    case.send({peer: [flit for _ in range(STREAM_END) for flit in peer_flits(peer, empty)]
+               for peer in (1, 5, 7)})
+    return case
+
+
 def one_flit_chunks(case, rng, chunks, peers):
     """Chunks in which each peer sends one flit, with at most one element a lane."""
     for chunk in chunks:
@@ -924,6 +976,8 @@ CASE_BUILDERS = [
     case_edges,
     case_replace,
     case_replace_chain,
+    case_stream_commit,
+    case_stream_commit_reset,
     case_wrap,
     case_wrap_masked,
     case_disarm,

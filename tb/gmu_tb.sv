@@ -2597,6 +2597,7 @@ module gmu_tb;
     run_case("replace");
     run_case("replace_chain");
     run_commit_lead();
+    run_stream_commit();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2812,6 +2813,205 @@ module gmu_tb;
     wait_input(-1, stopped);
     drain_outputs();
     check_status(8'h00, 16'h0000, "commit_lead");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Commit against a stream of one-flit chunks
+  // -------------------------------------------------------------------------
+
+  // One peer sends one-flit chunks back to back, and the COMMIT write of the
+  // case's last C line arrives while they stream, after the previous commit
+  // has taken effect. Its request reaches the core at most STREAM_LAUNCH
+  // ring_clk periods and STREAM_SYNC clk cycles after the ring samples the
+  // write's third byte (request register, two-flop synchronizer, capture and
+  // offer registers), and must be taken within STREAM_SLACK cycles of that.
+  // With a chunk a cycle the apply chunk marks the take, so it may not pass
+  // 1 + the highest chunk accepted by then. The acknowledge takes two more
+  // clk cycles and about four ring_clk edges back (synchronizer, request
+  // register, returned byte), so every COMMIT read whose data byte returns
+  // STREAM_CLEAR ring_clk cycles or more after that third byte must read 00.
+  localparam int STREAM_LEAD   = 80;
+  localparam int STREAM_LAUNCH = 2;
+  localparam int STREAM_SYNC   = 5;
+  localparam int STREAM_SLACK  = 3;
+  localparam int STREAM_CLEAR  = 10;
+  localparam int STREAM_READS  = 12;
+
+  task automatic stream_commit(input int line, input int first_line);
+    int           peer  = stim[line - 1].peer;
+    int           bound = int'($ceil(STREAM_LAUNCH * RING_PERIOD / clk_period)) + STREAM_SYNC + STREAM_SLACK;
+    int           first_chunk = -1;
+    int           lowest = 0;
+    int           highest = 0;
+    int           streamed = 0;
+    int           apply;
+    int           nominal = stim[line].apply;
+    int           late_read = -1;
+    int           clear_read = -1;
+    longint       write_ring;
+    longint       write_cycle;
+    longint       take_cycle = -1;
+    longint       start;
+    logic [7:0]   value;
+    logic [7:0]   late_value;
+    bit           stopped;
+    queued_flit_t others[$];
+
+    // shadow registers
+    frame_add(1'b1, REG_K_LO, stim[line].k[7:0]);
+    frame_add(1'b1, REG_K_HI, 8'(stim[line].k >> 8));
+    frame_add(1'b1, REG_CHUNK, stim[line].chunk_log2[7:0]);
+    frame_add(1'b1, REG_MASK_LO, stim[line].mask[7:0]);
+    frame_add(1'b1, REG_MASK_HI, 8'(stim[line].mask >> 8));
+    frame_add(1'b1, REG_INJECT, stim[line].inject[7:0]);
+    frame_add(1'b1, REG_INJECT_PEER, stim[line].inject_peer[7:0]);
+    ring_transfer();
+
+    // the streaming peer first, the others once the apply chunk is known
+    for (int i = first_line; i < stim.size(); i++)
+      if (stim[i].kind == "F" && stim[i].peer == peer) begin
+        if (first_chunk < 0)
+          first_chunk = stim[i].chunk;
+        queue_flit(peer, stim[i].chunk, stim[i].flit);
+      end else if (stim[i].kind == "F") begin
+        others.push_back('{stim[i].flit, stim[i].peer, stim[i].chunk});
+      end
+    send_enable = 1'b1;
+
+    start = cycle;
+    while (accepted_max_chunk < first_chunk + STREAM_LEAD) begin
+      @(posedge clk);
+      #0.3;
+      if (cycle - start > 20000)
+        fail($sformatf("%s: peer %0d does not stream", case_name, peer));
+    end
+
+    // COMMIT write with reads of COMMIT right behind it
+    ring_check_quiet("before the streamed commit");
+    ring_sent.delete();
+    ring_send.push_back('{1'b1, {1'b1, REG_COMMIT}});
+    ring_send.push_back('{1'b1, 8'h01});
+    ring_send.push_back('{1'b1, 8'h00});
+    repeat (STREAM_READS) begin
+      ring_send.push_back('{1'b1, {1'b0, REG_COMMIT}});
+      ring_send.push_back('{1'b1, 8'h00});
+      ring_send.push_back('{1'b1, 8'h00});
+    end
+    while (ring_sent.size() < 3 || ring_cycle < ring_sent[2].cycle)
+      ring_tick();
+    write_ring = ring_sent[2].cycle;
+    write_cycle = cycle;
+    while (ring_returned.size() < 3 * (STREAM_READS + 1)) begin
+      ring_tick();
+      if (ring_cycle > write_ring + 3 * STREAM_READS + RING_RETURN + 8)
+        fail($sformatf("%s: %0d of %0d ring bytes returned", case_name, ring_returned.size(),
+                       3 * (STREAM_READS + 1)));
+    end
+
+    for (int n = 0; n <= STREAM_READS; n++)
+      if (ring_returned[3 * n].data !== (n == 0 ? {1'b1, REG_COMMIT} : {1'b0, REG_COMMIT}) ||
+          ring_returned[3 * n + 2].data !== 8'h01)
+        fail($sformatf("%s: frame %0d after the COMMIT write returned %02h %02h %02h", case_name, n,
+                       ring_returned[3 * n].data, ring_returned[3 * n + 1].data, ring_returned[3 * n + 2].data));
+    if (ring_returned[4].data !== 8'h01)
+      fail($sformatf("%s: COMMIT reads %02h right after the write, expected 01", case_name, ring_returned[4].data));
+    for (int n = 1; n <= STREAM_READS; n++)
+      if (late_read < 0 && ring_returned[3 * n + 1].cycle - write_ring >= STREAM_CLEAR &&
+          ring_returned[3 * n + 1].data !== 8'h00) begin
+        late_read = int'(ring_returned[3 * n + 1].cycle - write_ring);
+        late_value = ring_returned[3 * n + 1].data;
+      end
+    for (int n = STREAM_READS; n >= 1; n--)
+      if (ring_returned[3 * n + 1].data === 8'h00)
+        clear_read = int'(ring_returned[3 * n + 1].cycle - write_ring);
+    value = ring_returned[3 * STREAM_READS + 1].data;
+    ring_returned.delete();
+    ring_sent.delete();
+    if (value[0] !== 1'b0)
+      commit_poll(value);
+    read_apply(apply);
+
+    // the take against the stream
+    foreach (accepted_cycle[i]) begin
+      if (accepted_cycle[i] <= write_cycle && accepted_chunk[i] + 1 > lowest)
+        lowest = accepted_chunk[i] + 1;
+      if (accepted_cycle[i] <= write_cycle + bound && accepted_chunk[i] + 1 > highest)
+        highest = accepted_chunk[i] + 1;
+      if (accepted_cycle[i] > write_cycle && accepted_cycle[i] <= write_cycle + bound)
+        streamed++;
+      if (accepted_chunk[i] == apply - 1)
+        take_cycle = accepted_cycle[i];
+    end
+    if (streamed < bound - 2)
+      fail($sformatf("%s: only %0d flits were accepted in the %0d cycles after the COMMIT write, the stream stopped",
+                     case_name, streamed, bound));
+    if (apply > highest)
+      fail($sformatf("%s: the commit was not taken within %0d cycles of the COMMIT write (%0d for its request to reach the core, %0d for the take). It applies at chunk %0d, and chunk %0d was accepted %0d cycles after the write, while the bound allows 1 + chunk %0d",
+                     case_name, bound, bound - STREAM_SLACK, STREAM_SLACK, apply, apply - 1,
+                     take_cycle - write_cycle, highest - 1));
+    if (apply < lowest)
+      fail($sformatf("%s: the commit applies at chunk %0d, below 1 + chunk %0d, which had begun at the COMMIT write",
+                     case_name, apply, lowest - 1));
+    if (late_read >= 0)
+      fail($sformatf("%s: COMMIT reads %02h %0d ring_clk cycles after the COMMIT write, the acknowledge was due within %0d",
+                     case_name, late_value, late_read, STREAM_CLEAR));
+    if (value !== 8'h00)
+      fail($sformatf("%s: COMMIT reads %02h after the streamed commit", case_name, value));
+
+    // The C line stands at one place that the rule allows, and every chunk
+    // between it and the real apply chunk must send the same under either k.
+    foreach (stim[i])
+      if (stim[i].kind == "F" && (stim[i].chunk >= nominal) != (stim[i].chunk >= apply) &&
+          slot_count(stim[i].flit) != 0)
+        fail($sformatf("%s: chunk %0d carries elements and lies between the case's apply chunk %0d and the real one %0d",
+                       case_name, stim[i].chunk, nominal, apply));
+    $display("%s: taken with the input at chunk %0d, %0d cycles after the COMMIT write (bound %0d), applies at chunk %0d in %0d to %0d, COMMIT reads 00 from %0d ring_clk cycles after the write (bound %0d)",
+             case_name, apply - 1, take_cycle - write_cycle, bound, apply, lowest, highest, clear_read, STREAM_CLEAR);
+
+    foreach (others[i])
+      queue_flit(others[i].peer, others[i].chunk, others[i].flit);
+    wait_input(-1, stopped);
+    drain_outputs();
+    check_status(expect_status, expect_parity, case_name);
+  endtask
+
+  // The first case streams after commit A has taken effect, the second
+  // after a core reset alone, whose resend of the configuration has taken
+  // effect at once.
+  task automatic run_stream_commit();
+    string names[2] = '{"stream_commit", "stream_commit_reset"};
+    foreach (names[n]) begin
+      bit         stopped;
+      int         apply;
+      int         line;
+      int         first_line;
+      logic [7:0] value;
+
+      start_case(names[n]);
+      if (n == 0) begin
+        first_line = commit_line(0) + 1;
+        line = commit_line(1);
+        drive_end = first_line;
+        drive_case(1, -1, -1, stopped);
+        drive_end = -1;
+        if (expect_queue.size() != 0 && expect_queue[0].chunk < stim[first_line - 1].apply)
+          fail($sformatf("%s: chunk %0d has not left before the stream, so commit A has not taken effect",
+                         case_name, expect_queue[0].chunk));
+      end else begin
+        first_line = 1;
+        line = commit_line(0);
+        pulse_reset(1'b1, 1'b0, 1'b0, '{default: 0, flit: '0});
+        wait_in_ready("the core reset");
+        commit_poll(value);
+        read_apply(apply);
+        if (value !== 8'h00 || apply != 0)
+          fail($sformatf("%s: COMMIT reads %02h and APPLY %0d after the core reset, expected 00 and 0",
+                         case_name, value, apply));
+        clear_accepted();
+        expect_from_case(0, 1024);
+      end
+      stream_commit(line, first_line);
+    end
   endtask
 
   task automatic run_mask();
