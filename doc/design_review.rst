@@ -251,6 +251,16 @@ W5    Sign-off timed scan_en in no mode: func     minor     The shift mode of bo
 W6    The re-route stage's path search took only  minor     The search takes paths under 50 ps, as the  eco log lines FLW-0962, release
       failing paths (-slack_max 0.050 in ps),               comment says.                               run
       while its comment took paths under 50 ps.
+
+W7    Peer 0 alone sends one-flit chunks back to  serious   A take in a cycle in which a flit opens     test=kchange (stream_commit, and
+      back, and a commit is written after the               chunk ``begun`` sets the apply chunk to     stream_commit_reset after a core
+      previous one has taken effect. The ingress            ``begun`` + 1, so that flit keeps the old   reset alone)
+      took a commit only in a cycle whose check             configuration. Only a replacement still
+      stage held no flit that may open chunk                waits for such a flit.
+      ``begun``. The commit waited about 170
+      cycles, until ``in_peer_ready`` stopped
+      the stream, and applied at chunk 338
+      instead of 169.
 ====  ==========================================  ========  ==========================================  ==================================
 
 ``make check-floorplan-lane`` holds the placed partition to its utilization,

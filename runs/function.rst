@@ -680,3 +680,111 @@ The test of the take asks for the commit within three ``COMMIT`` reads
 mended RTL was taken by the first read. The twelve runs took 21.1 s
 before these tests and 20.9 s after, run one at a time on a loaded
 machine, against the limit of 40 s.
+
+12 Commit against a stream of one-flit chunks
+=============================================
+
+The ingress of commit b03f311 took a commit only in a cycle whose check
+stage held no flit that may open chunk ``begun``. When one peer sends
+one-flit chunks back to back, every cycle holds such a flit, so a commit
+written after the previous one had taken effect waited until
+``in_peer_ready`` stopped the stream (finding W7 of the design review).
+Commit d27c8ac mended the RTL, and two cases of the model's list now cover
+the rule of section 7.3 of the Damietta-GMU interface specification in
+test=kchange, after ``commit_lead``.
+
+- ``stream_commit``: peer 0 alone sends 40 empty chunks, the unit drains,
+  and k = 1 is committed with nothing in flight, at chunk 40. Peer 0 then
+  streams one-flit chunks, k = 100 is written to the shadow registers, and
+  the ``COMMIT`` frame starts once the input has reached chunk 120.
+- ``stream_commit_reset``: the same after a core reset alone, with peers 1,
+  2, 5 and 7 enabled, so the ring's resend of the configuration is the
+  previous commit. Peer 2 streams from chunk 0, the ``COMMIT`` frame
+  starts at chunk 80, and peers 1, 5 and 7 send their empty chunks once E
+  has been read.
+
+Chunks 224 to 383 carry one element in every lane, so k = 1 sends one
+element of each and k = 100 all four. The chunks before them are empty and
+send the same under either k. The model places the commit at chunks 150
+and 110, near the write, because the real take depends on the phase of
+``ring_clk`` against ``clk``. The testbench reads E from ``APPLY`` and fails
+unless all of the following hold:
+
+- E lies between 1 + the highest chunk accepted at the ``COMMIT`` write
+  (the edge that samples its third byte) and 1 + the highest accepted 25
+  cycles later. The 25 cycles are two ``ring_clk`` periods and five ``clk``
+  cycles for the request to reach the core (request register, synchronizer,
+  capture and offer registers) and three for the take. With one chunk a
+  cycle, E marks the take.
+- At least 23 flits were accepted in those 25 cycles, so that the stream
+  ran across the take.
+- ``COMMIT`` reads 01 in the read right behind the write, and 00 in every
+  read whose data byte returns 10 ``ring_clk`` cycles or more after the
+  write's third byte. Twelve reads follow the write back to back.
+- No chunk between the case's apply chunk and E carries an element, so the
+  model's output holds for E.
+
+The output and status must then match the model's. The bounds are the
+testbench's own, counted from the register stages of the crossing, because
+the interface specification gives no time for it.
+
+The cases were seen to fail on the RTL of commit b03f311, whose
+``rtl/gmu_ingress.sv`` replaced the current one in a copy of the sources
+under /var/cache, outside the checkout. The same testbench binary fails
+``stream_commit`` first, so ``stream_commit_reset`` was run from a copy of
+the testbench that skips it.
+
+.. code-block:: text
+
+   BENCH FAIL kchange: stream_commit: the commit was not taken within 25 cycles of the COMMIT write (22 for its request to reach the core, 3 for the take). It applies at chunk 338, and chunk 337 was accepted 188 cycles after the write, while the bound allows 1 + chunk 174 (16366000 ps, cycle 17190)
+   BENCH FAIL kchange: stream_commit_reset: the commit was not taken within 25 cycles of the COMMIT write (22 for its request to reach the core, 3 for the take). It applies at chunk 258, and chunk 257 was accepted 148 cycles after the write, while the bound allows 1 + chunk 134 (15214000 ps, cycle 15980)
+
+With the take check and the ``COMMIT`` check turned into prints in a
+further copy of the testbench, ``stream_commit`` on the same RTL reported
+``COMMIT`` at 01 in the read returned 11 ``ring_clk`` cycles after the
+write, the element check reported chunks 224 to 337, and the output compare
+failed on the first chunk that ran under k = 1:
+
+.. code-block:: text
+
+   stream_commit: output flit 224 of the case (chunk 224) differs
+   BENCH FAIL kchange: stream_commit: output flit 224 mismatch (17834000 ps, cycle 18732)
+
+The table below gives what each case reached on both RTLs. The take is
+counted to the acceptance of chunk E - 1, and the last column gives the
+first read of ``COMMIT`` that returned 00.
+
+=======================  ========  ====  ====================  ====================
+Case                     RTL       E     Take after the write  ``COMMIT`` at 00
+=======================  ========  ====  ====================  ====================
+``stream_commit``        b03f311   338   188 cycles            29 ``ring_clk`` cycles
+``stream_commit``        d27c8ac   169   19 cycles             8 ``ring_clk`` cycles
+``stream_commit_reset``  b03f311   258   148 cycles            23 ``ring_clk`` cycles
+``stream_commit_reset``  d27c8ac   128   19 cycles             8 ``ring_clk`` cycles
+=======================  ========  ====  ====================  ====================
+
+Every run of ``design.json`` and of ``make bench-extra`` passed on the
+current RTL, built with Verilator as sign-off builds it and run four at a
+time on four cores. ``python3 model/gen_cases.py --check`` passed with 30
+cases. The table below gives the figures before and after the two cases.
+
+==================================  ===========  ===========
+Figure                              Before       After
+==================================  ===========  ===========
+runs passed, ``design.json``        12 of 12     12 of 12
+runs passed, ``make bench-extra``   3 of 3       3 of 3
+test=kchange, simulated time        14 us        26 us
+test=kchange, wall time             0.65 s       1.12 s
+twelve runs, sum of wall times      27.5 s       26.1 s
+==================================  ===========  ===========
+
+The following are open.
+
+- The bounds rest on the present register stages of the crossing. A stage
+  added on either side delays the take by a period of its clock and must
+  be counted in ``STREAM_LAUNCH`` or ``STREAM_SYNC`` of the testbench.
+- Each case meets one phase of ``ring_clk`` against ``clk``. The take
+  came 19 cycles after the write in both, against a bound of 25.
+- A replacing commit still waits for a flit that opens its apply chunk,
+  and no case streams one-flit chunks against a replacement.
+- Coverage, mutants and gate simulation were not run on these changes.
