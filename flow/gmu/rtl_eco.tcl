@@ -5,7 +5,8 @@
 # The cones that rtl_cone.tcl wrote from the current RTL's netlist are
 # copied into the routed top, onto the same registers, macro pins and
 # ports, and each register's D pin is moved to its new cone. Gates of the
-# old cones that then drive nothing are removed. Only the new gates are
+# old cones that then drive nothing are removed. The new gates are sized
+# and buffered, and only they and the cells that their repairs resized are
 # legalized, every other cell is locked. The database goes to the fix
 # stage's scripts, which add the planned repeaters and route the top again.
 
@@ -238,23 +239,117 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $is_new [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# ----------------------------------------------------------------------------
+# Repairs of the new cones
+# ----------------------------------------------------------------------------
+
+# The copied gates come from synthesis unsized and unbuffered, and read up
+# to 890 ps of setup and 890 ps of slew over the limit as placed. Every
+# routed cell and net away from the new gates is held dont-touch here, so
+# that the repairs size and buffer only the new gates, their nets and the
+# cells on those nets. Estimated wires are used throughout, since the
+# whole top is routed again after this stage. The slew margin is that of
+# the re-route stage (eco.tcl). Buffers of the repairs and the cells that
+# they resized count as new from then on.
+proc eco_repair { with_design } {
+  global block is_new
+  set present [dict create]
+  set boundary [dict create]
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set reaches_new 0
+    foreach iterm [$net getITerms] {
+      if { [dict exists $is_new [[$iterm getInst] getName]] } {
+        set reaches_new 1
+        break
+      }
+    }
+    if { $reaches_new } {
+      foreach iterm [$net getITerms] {
+        dict set boundary [[$iterm getInst] getName] 1
+      }
+    } elseif { ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] [[$inst getMaster] getName]
+    if { ![dict exists $boundary [$inst getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+
+  estimate_parasitics -placement
+  if { $with_design } {
+    repair_design -slew_margin 30 -cap_margin 10
+  }
+  # Pin swaps and gate cloning are left out, because a pin swap on a cell
+  # beside a held net stopped the session (ODB-0372)
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 8
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $present $name] } {
+      dict set is_new $name 1
+      incr added
+    } elseif { ![dict exists $is_new $name] && [dict get $present $name] != [[$inst getMaster] getName] } {
+      dict set is_new $name 1
+      incr resized
+    }
+  }
+  utl::info FLW 995 "rtl_eco: $added buffers added and $resized routed cells resized by the repairs"
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Only new cells move
+proc eco_legalize { } {
+  global block is_new
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $is_new [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-check_placement -verbose
+
+read_sdc $::env(GMU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+eco_repair 1
+eco_legalize
+
+# Legalization moved new gates by up to 25 um and cost up to 50 ps, so the
+# timing repairs run once more on the legal places
+eco_repair 0
+eco_legalize
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] != [$inst getLocation] } {
+  if { [dict exists $before $name] && ![dict exists $is_new $name] && [dict get $before $name] != [$inst getLocation] } {
     utl::warn FLW 993 "rtl_eco: $name moved in legalization"
     incr moved
   }
@@ -274,8 +369,6 @@ utl::info FLW 994 [format "rtl_eco: new gates legalized, %.1f um from their star
 # Timing of the patched cones
 # ----------------------------------------------------------------------------
 
-read_sdc $::env(GMU_FLOW_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach head $heads {
   set pin [get_pins [lindex $head 0]/D]
