@@ -28,9 +28,10 @@ RELEASE     := $(BUILD)/release/macros.txt
 RTL         := $(sort $(wildcard rtl/*.sv))
 
 # The top's layout was placed and routed from the ingress before its chunk
-# window was mended, and the mend is patched into the routed top (rtl-eco).
-# flow/gmu/eco/gmu_ingress.sv is rtl/gmu_ingress.sv of commit 1a39b5c,
-# written by git show. The partition's RTL is unchanged.
+# window and its commit landing were mended, and the mends are patched into
+# the routed top (rtl-eco). flow/gmu/eco/gmu_ingress.sv is
+# rtl/gmu_ingress.sv of commit 1a39b5c, written by git show. The
+# partition's RTL is unchanged.
 TOP_LAYOUT_RTL := $(patsubst rtl/gmu_ingress.sv,flow/gmu/eco/gmu_ingress.sv,$(RTL))
 
 FORCE:

@@ -230,6 +230,21 @@ for { set round 0 } { $round < 12 } { incr round } {
   }
   set places $next
 }
+# Every new gate feeds only ingress registers, which the flow fences into
+# the west strip (fence.tcl), so each starts inside the strip. Left at the
+# mean of their pins, 196 gates stood in the channels between partitions,
+# and their routes there overflowed global routing. The repairs place
+# their buffers themselves.
+set dbu [$block getDbUnitsPerMicron]
+set strip_east [expr { round(($::env(LANE_COLUMN_X) - 0.5) * $dbu) }]
+
+proc eco_into_strip { inst } {
+  global strip_east
+  lassign [$inst getLocation] x y
+  set x [expr { min($x, $strip_east - [[$inst getMaster] getWidth]) }]
+  $inst setLocation $x $y
+}
+
 foreach inst $new_insts {
   if { ![dict exists $places [$inst getName]] } {
     error "rtl_eco: no place found for [$inst getName]"
@@ -237,6 +252,8 @@ foreach inst $new_insts {
   lassign [dict get $places [$inst getName]] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  eco_into_strip $inst
+  dict set places [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -251,11 +268,20 @@ foreach inst $new_insts {
 # whole top is routed again after this stage. The slew margin is that of
 # the re-route stage (eco.tcl). Buffers of the repairs and the cells that
 # they resized count as new from then on.
-proc eco_repair { with_design } {
+proc eco_repair { scope } {
   global block is_new
   set present [dict create]
   set boundary [dict create]
   set held {}
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] [[$inst getMaster] getName]
+  }
+  if { $scope == "all" } {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    eco_count $present
+    return
+  }
   foreach net [$block getNets] {
     if { [$net isSpecial] } {
       continue
@@ -277,7 +303,6 @@ proc eco_repair { with_design } {
     }
   }
   foreach inst [$block getInsts] {
-    dict set present [$inst getName] [[$inst getMaster] getName]
     if { ![dict exists $boundary [$inst getName]] && ![$inst isDoNotTouch] } {
       $inst setDoNotTouch 1
       lappend held $inst
@@ -285,7 +310,7 @@ proc eco_repair { with_design } {
   }
 
   estimate_parasitics -placement
-  if { $with_design } {
+  if { $scope == "cones" } {
     repair_design -slew_margin 30 -cap_margin 10
   }
   # Pin swaps and gate cloning are left out, because a pin swap on a cell
@@ -295,7 +320,11 @@ proc eco_repair { with_design } {
   foreach object $held {
     $object setDoNotTouch 0
   }
+  eco_count $present
+}
 
+proc eco_count { present } {
+  global block is_new
   set added 0
   set resized 0
   foreach inst [$block getInsts] {
@@ -316,7 +345,10 @@ proc eco_legalize { } {
   global block is_new
   set locked {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $is_new [$inst getName]] } {
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    if { ![dict exists $is_new [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -335,12 +367,19 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-eco_repair 1
+eco_repair cones
 eco_legalize
 
 # Legalization moved new gates by up to 25 um and cost up to 50 ps, so the
 # timing repairs run once more on the legal places
-eco_repair 0
+eco_repair legal
+eco_legalize
+
+# The new cones load registers and gates of the strip that the repairs
+# hold, and left an old path to a skid counter at -2.5 ps on estimated
+# wires. A last setup pass may size any cell, without buffers, and the
+# cells that it resizes are legalized.
+eco_repair all
 eco_legalize
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
