@@ -233,16 +233,20 @@ for { set round 0 } { $round < 12 } { incr round } {
 # Every new gate feeds only ingress registers, which the flow fences into
 # the west strip (fence.tcl), so each starts inside the strip. Left at the
 # mean of their pins, 196 gates stood in the channels between partitions,
-# and their routes there overflowed global routing. The repairs place
-# their buffers themselves.
+# and their routes there overflowed global routing. Moved to the strip's
+# east edge they crowded the partitions' pins and overflowed it again, so
+# a gate east of the strip starts on the strip's middle line. The repairs
+# place their buffers themselves.
 set dbu [$block getDbUnitsPerMicron]
-set strip_east [expr { round(($::env(LANE_COLUMN_X) - 0.5) * $dbu) }]
+set strip_east [expr { round($::env(LANE_COLUMN_X) * $dbu) }]
+set strip_middle [expr { ([[$block getCoreArea] xMin] + $strip_east) / 2 }]
 
 proc eco_into_strip { inst } {
-  global strip_east
+  global strip_east strip_middle
   lassign [$inst getLocation] x y
-  set x [expr { min($x, $strip_east - [[$inst getMaster] getWidth]) }]
-  $inst setLocation $x $y
+  if { $x + [[$inst getMaster] getWidth] > $strip_east } {
+    $inst setLocation $strip_middle $y
+  }
 }
 
 foreach inst $new_insts {
