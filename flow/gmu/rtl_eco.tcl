@@ -232,20 +232,24 @@ for { set round 0 } { $round < 12 } { incr round } {
 }
 # Every new gate feeds only ingress registers, which the flow fences into
 # the west strip (fence.tcl), so each starts inside the strip. Left at the
-# mean of their pins, 196 gates stood in the channels between partitions,
-# and their routes there overflowed global routing. Moved to the strip's
-# east edge they crowded the partitions' pins and overflowed it again, so
-# a gate east of the strip starts on the strip's middle line. The repairs
-# place their buffers themselves.
+# mean of their pins, 196 gates stood in the channels between partitions
+# and overflowed global routing there. Moved onto the strip's east edge
+# they crowded the partitions' pins, and onto its middle line one column
+# of it, and both overflowed again. A gate east of the strip therefore
+# keeps its height and takes one of eight columns across the strip in
+# turn, as the fence does. The repairs place their buffers themselves.
 set dbu [$block getDbUnitsPerMicron]
+set strip_west [expr { [[$block getCoreArea] xMin] + round(0.5 * $dbu) }]
 set strip_east [expr { round($::env(LANE_COLUMN_X) * $dbu) }]
-set strip_middle [expr { ([[$block getCoreArea] xMin] + $strip_east) / 2 }]
+set strip_pitch [expr { ($strip_east - $strip_west - round(2.0 * $dbu)) / 8 }]
+set strip_count 0
 
 proc eco_into_strip { inst } {
-  global strip_east strip_middle
+  global strip_west strip_east strip_pitch strip_count
   lassign [$inst getLocation] x y
   if { $x + [[$inst getMaster] getWidth] > $strip_east } {
-    $inst setLocation $strip_middle $y
+    $inst setLocation [expr { $strip_west + ($strip_count % 8) * $strip_pitch }] $y
+    incr strip_count
   }
 }
 
