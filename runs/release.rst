@@ -7,10 +7,11 @@
 Release 1.1 of Damietta-GMU, layouts
 =====================================
 
-Release 1.1 mends four faults found at the ports (a commit held after the
+Release 1.1 mends six faults found at the ports (a commit held after the
 collapse's refresh, ``COMMIT`` bit 0 hiding the ring's own commit, a
-disarming commit that corrupts a word, and an input more than 511 chunks
-ahead of the merge), times ``scan_en`` in the shift mode at both levels,
+disarming commit that corrupts a word, an input more than 511 chunks
+ahead of the merge, peers that release each other in turn past the chunk
+window, and a commit held back by a stream of one-flit chunks), times ``scan_en`` in the shift mode at both levels,
 and carries the layout fixes that followed the release 1.0.1 attempt: nets
 near the slew limit split on extracted wires, the offer register's input
 gates in the ingress strip, and the re-route stage's path search at 50 ps.
@@ -25,8 +26,13 @@ its top after the trim stage found one slew over the limit and two reset
 crossings unlisted in shift mode; a fix stage after the trim stage and a
 second crossing mode (commits 51b7ddd to f12988c) followed. The top's
 sign-off on the fix stage's database failed on slews at FF on another net,
-which the fix stage's route of the whole top had moved over the limit, so
-the top and release 1.1 are not signed off (section 3).
+which the fix stage's route of the whole top had moved over the limit
+(section 3). The last two mends came after that layout. The RTL patch
+stage that brings them into the routed top overflowed global routing in
+each of its tries, so the top has no routed database with the current
+RTL, and the top and release 1.1 are not signed off (section 3.4). The
+partition was signed off again on the current RTL and testbench
+(section 4).
 
 1 How the second layout was made
 ================================
@@ -194,8 +200,94 @@ the fix stage, and a slew check of its routed result, are the next step
 (section 6).
 
 
+3.4 RTL patch stage
+-------------------
+
+The chunk window (commit c0bf012) and the commit landing (commit d27c8ac)
+of the ingress were mended after top-28 was routed. The top's layout chain
+keeps the ingress of commit 1a39b5c, and the RTL patch stage
+(``make rtl-eco-top``) brings the mends into the fix stage's routed top.
+``flow/gmu/rtl_cone.tcl`` reads the netlist of the current RTL
+(``make synth-rtl-top``, which is also the netlist that sign-off reads)
+and writes the fan-in cones of the 168 ingress registers whose next state
+reads the window hold, a take or a re-enable: 2,132 gates over 239 source
+nets. ``flow/gmu/rtl_eco.tcl`` copies them onto the routed top's registers,
+macro pins and ports, moves each register's D pin onto its new cone and
+removes the 2,123 gates of the old cones that then drive nothing. The fix
+stage's rule, run on the fix stage's routed top first, plans three
+repeaters, one of them a BUFx12f taking 27 loads of ``net6041``, the net
+whose slews failed the fix stage's sign-off. The fix stage's apply script
+then adds them and routes the whole top again at 11 threads.
+
+Each try ran the patch (about 11 min) and the global route (about 15 min)
+at 11 threads, on cores of their own:
+
+====  ========  ============================================  ==============================
+Try   Commit    Patch, on estimated wires                     Global route
+====  ========  ============================================  ==============================
+1     400b6a8   cones unsized and unbuffered: setup -889.9    stopped before it
+                ps at ``peer_on_q[7]``, slews up to 887 ps
+2     837395b   sized and buffered with the rest held         11 gcells over, nets to 196
+                dont-touch, repaired again after              gates left in the channels
+                legalization: setup +13.7 ps, hold +6.9 ps    between partitions
+3     29b2491   gates moved onto the strip's east edge, a     50 gcells over, beside the
+                last sizing pass: +13.7 ps, +6.9 ps           partitions' pins (x = 15 to
+                                                              20 um, y = 116 to 148 um)
+4     e99eac6   gates moved onto the strip's middle line:     18 gcells over, on that line
+                +13.7 ps, +6.9 ps                             and over partition 2's edge
+5     8a33868   gates spread over eight columns of the        97 gcells over, in the strip
+                strip: +12.0 ps, +6.9 ps                      at y = 117 to 144 um
+====  ========  ============================================  ==============================
+
+The copied gates come from synthesis unsized and unbuffered, so the
+first try was stopped before its route. Held dont-touch, the routed cells
+first stopped the repairs: a buffer before a held load (RSZ-3006) and a
+pin swap beside a held net (ODB-0372). The cells on the new gates' nets
+are therefore free to the repairs, pin swaps and gate cloning are left
+out, and legalization, which moved the new gates by up to 25 um and cost
+up to 50 ps, is followed by a second round of repairs. In every try from
+the second the patched D pins read at least +23 ps of setup on estimated
+wires, the top's worst hold was +6.9 ps, and no slew or capacitance
+violator was left.
+
+Each gate starts at the mean of the placed pins on its nets. In the second
+try 196 of them stood east of the ingress strip, most in the 4.3 um
+channels between partitions, and the three nets that reached them from
+the strip overflowed where the channel meets the partitions' edge. In
+the strip the copied cones route worse than the placer's own result,
+since they are placed at the mean of their pins and legalized in the
+gaps of a placed strip; the overflow then fell on the strip beside the
+partitions' pins and on nets of the strip that detour over partition 2's
+edge (``_04447_``, four pins all in the strip). Spread over the strip's
+width, the gates crowded the strip's own rows at the height of the
+per-peer logic, and the overflow grew to 97 gcells. Moving the gates
+only shifts the overflow, so a placement of the copied gates by their
+wiring, or a new run of the top from the current RTL, is the next step;
+neither fitted in the session. The top therefore has no
+routed database with the current RTL and no sign-off run on it.
+
+
 4 Function
 ==========
+
+The chunk window's hold and the commit landing were mended in commits
+c0bf012 and d27c8ac. Each mend has new cases that fail on the RTL before
+it: ``turns`` in test=lead (begun 448 chunks ahead of chunk 6 on the
+ingress of commit 1a39b5c) and ``stream_commit`` and
+``stream_commit_reset`` in test=kchange (the commit taken 188 and 148
+cycles after its write on the ingress of commit b03f311), all listed in
+``runs/function.rst``, sections 11 and 12. On the current RTL and
+testbench the partition's full sign-off gave SIGNOFF PASS with 28 checks
+(``signoff run signoff/gmu_lane.toml -j 4 --record``, commit 837395b, from
+16:41 to 17:29 UTC on 2026-12-28, with the same figures as before), and
+the top's testbench, coverage and mutants passed
+(``signoff run signoff/gmu.toml --only lock,design,bench,coverage,mutants
+-j 4``, commit 837395b): 16 of 16 bench items, 28 of 30 mutants caught
+and 18 of 20 in control. The four survivors are the mutations argued in
+``runs/function.rst``, section 9, drawn here as mutants 3, 8, 102 and
+108. ``.ci/run`` passed in 2,607 s on a fresh
+clone of commit 29b2491 with an empty HOME, held to four cores beside the
+RTL patch stage.
 
 The twelve testbench runs, coverage and mutants passed at both levels on
 the release's RTL and testbench (``runs/function.rst``, section 11, for
@@ -253,12 +345,16 @@ layout has no sign-off run.
 6 Misses and weaknesses that stand
 ==================================
 
-- The top of release 1.1 is not signed off: its sign-off on the fix
-  stage's database (top-28) fails on 17 slews over the 320 ps limit at FF,
-  up to 329.8 ps, on ``net6041`` (section 3.3). The fix stage checks no
-  slew after it routes the top again, and it does not split nets of many
-  loads as the re-route stage does. Both are the next step, followed by
-  another route of the top and another sign-off.
+- The top of release 1.1 is not signed off. The RTL patch stage's global
+  route overflowed in each of its tries (11 to 97 gcells, section 3.4), so
+  the mends of commits c0bf012 and d27c8ac are in no routed top, and the
+  top has no sign-off run on the current RTL. A placement of the copied
+  gates by their wiring, or a new run of the top, comes next.
+- The fix stage's sign-off (top-28) failed on 17 slews over the 320 ps
+  limit at FF, up to 329.8 ps, on ``net6041`` (section 3.3). The RTL patch
+  stage plans a repeater on it by the fix stage's rule, but the fix stage
+  still checks no slew after it routes the top again, and no sign-off has
+  read the repeater's effect.
 - Routing only the changed nets on the routed top stops on DRT-1231 at a
   scan enable pin, here and in the re-route stage's first version, so
   every repair that changes a wire costs a route of the whole top (about

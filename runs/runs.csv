@@ -96,3 +96,9 @@ top-28,gmu,own checks (trim database; make signoff with the project's checks in 
 top-28,gmu,fix (first try on dd85e77: a 2 um halo about the partitions left the channel no place and the repeater went beside the driver; stopped in detailed route),,,,,,
 top-28,gmu,fix (second try on 51b7ddd: repeater at 37.1 um in the channel; only the changed nets routed again; 79 then 30 violations after the first two passes; stopped on DRT-1231 at g_lane[2].u_writer.low_q[4]/SE),,,,,30,
 top-28,gmu,fix (third try on f12988c: repeater eco_fix_1 at 37.1 um in the channel; whole top routed again at 8 threads in 1 h 31 min; 11659 then 1183 violations after the first two passes and none at the end; wire length 363780 um),,,,,0,
+lane-17,gmu_lane,signoff (again on the current RTL and testbench: signoff run -j 4 --record at 837395b; SIGNOFF PASS 28 checks; figures unchanged),12.6,,0.2,,0,7106
+top-28,gmu,rtl patch (first try on 400b6a8: 168 registers' cones copied from the current RTL's netlist; 2132 gates in and 2123 out; unsized; stopped before its route),-889.9,,,,,
+top-28,gmu,rtl patch (second try on 837395b: cones sized and buffered with the rest held; global route overflow in 11 gcells beside 196 gates in the channels),13.7,,6.9,,,
+top-28,gmu,rtl patch (third try on 29b2491: gates on the strip's east edge; global route overflow in 50 gcells beside the partitions' pins),13.7,,6.9,,,
+top-28,gmu,rtl patch (fourth try on e99eac6: gates on the strip's middle line; global route overflow in 18 gcells),13.7,,6.9,,,
+top-28,gmu,rtl patch (fifth try on 8a33868: gates over eight columns of the strip; global route overflow in 97 gcells at y 117 to 144 um),12.0,,6.9,,,

@@ -6,12 +6,18 @@ lane-12 and top-22 in `runs/runs.csv`) gave SIGNOFF PASS for the partition
 `gmu_lane` and the top `gmu`, and `signoff run --release` passed at both
 levels. Its record is `runs/release_1_0.rst`.
 
-Release 1.1 mends four faults found at the ports (a commit held after the
+Release 1.1 mends six faults found at the ports (a commit held after the
 refresh of the apply chunk, `COMMIT` bit 0 hiding the ring's own commit
-after a reset, a disarming commit that corrupts a word, and an input more
-than 511 chunks ahead of the merge), times `scan_en` in the shift mode,
-carries the layout fixes that followed the release 1.0.1 attempt and gives
-the partition M5 straps every 2.7 um. The partition is **signed off** on its second layout (lane-17). The top (top-28, after a fix stage) is **not signed off**: its sign-off fails on slews over the limit at FF on one net of 94 loads, so release 1.1 is not signed off. Its record is
+after a reset, a disarming commit that corrupts a word, an input more than
+511 chunks ahead of the merge, peers that release each other in turn past
+the chunk window, and a commit held back by a stream of one-flit chunks),
+times `scan_en` in the shift mode, carries the layout fixes that followed
+the release 1.0.1 attempt and gives the partition M5 straps every 2.7 um.
+The partition is **signed off** on its second layout (lane-17), on the
+current RTL and testbench. The top is **not signed off**: the last two
+mends are in the RTL but not yet in a routed top, and the top's last
+sign-off (top-28 after its fix stage, on the RTL before them) failed on
+slews at FF. Release 1.1 is therefore not signed off. Its record is
 `runs/release.rst`; the release 1.0.1 attempt's is `runs/release_1_0_1.rst`.
 
 Damietta-GMU is the sparse top-k gradient merge unit of a training-fabric NIC,
@@ -41,25 +47,38 @@ alone, routed in run lane-17, is `runs/pictures/gmu_lane_final.png`.
 Release 1.1 was laid out from commit 39d7f6e by one `make signoff` run in a
 fresh clone with an empty HOME and build folder (lane-17 and top-28 in
 `runs/runs.csv`), which was stopped after the top's trim stage so that
-the sign-off steps could run side by side. Sign-off of that top found one
-slew over the limit and two reset crossings unlisted in shift mode, and
-flat timing read a port path short. The top then took a fix stage (a
-repeater on the slow net and the top routed again, commits 51b7ddd to
-f12988c) on a copy of the run's build folder, in which every earlier
-stage was reused by its content stamps, and the top's sign-off and the
-project's checks ran again from commit f12988c (`runs/release.rst`,
-sections 1 and 3). The limits are those of the Damietta-GMU design
-specification, section 10, in which each macro's power counts once and
-the static IR drop of 3% a rail is shared as 0.7% in a partition and 2.3%
-at the top.
+the sign-off steps could run side by side. The top then took a fix stage
+(commits 51b7ddd to f12988c) on a copy of the run's build folder, in which
+every earlier stage was reused by its content stamps. Its sign-off failed
+on 17 slews at FF on one net (`runs/release.rst`, sections 1 and 3).
+
+The chunk window and the commit landing of the ingress were mended after
+that layout (commits c0bf012 and d27c8ac), with new tests that fail on the
+RTL before each mend. The top's layout chain therefore keeps the ingress
+of commit 1a39b5c (`flow/gmu/eco/gmu_ingress.sv`), and an RTL patch stage
+(`make rtl-eco-top`, `flow/gmu/rtl_cone.tcl` and `flow/gmu/rtl_eco.tcl`,
+as of commit 8a33868) copies the fan-in cones of the 168 ingress
+registers whose logic changed from the current RTL's netlist into the fix
+stage's routed top, sizes and buffers them, adds the repeaters that the
+fix stage's rule plans on that top (one of them on the net that failed)
+and routes the whole top again. Sign-off reads the current RTL's netlist.
+The stage's placement reads +12.0 ps of setup and +6.9 ps of hold on
+estimated wires, but its global route overflowed in each of the four
+tries that reached it (11, 50, 18 and 97 gcells, in and beside the
+ingress strip), so the top has no routed database with the current RTL
+and no sign-off run on it, and `make signoff` stops there
+(`runs/release.rst`, section 3.4). The limits are
+those of the Damietta-GMU design specification, section 10, in which each
+macro's power counts once and the static IR drop of 3% a rail is shared
+as 0.7% in a partition and 2.3% at the top.
 
 | Level | `signoff run` | Misses |
 |---|---|---|
-| `gmu_lane` | SIGNOFF PASS, 28 checks (lane-17) | none |
-| `gmu` | SIGNOFF FAIL, 28 checks passed (top-28 after its fix stage) | electrical: 17 pins of `net6041` over the 320 ps slew limit at FF, up to 329.8 ps |
+| `gmu_lane` | SIGNOFF PASS, 28 checks (lane-17, on the current RTL and testbench) | none |
+| `gmu` | no run on the current RTL; the last, on the RTL of commit f12988c: SIGNOFF FAIL, 28 checks passed (top-28 after its fix stage) | electrical: 17 pins of `net6041` over the 320 ps slew limit at FF, up to 329.8 ps; the mends of commits c0bf012 and d27c8ac are not in a routed top |
 
 The table gives each target against what was measured in lane-17 and in
-top-28 after its fix stage.
+top-28 after its fix stage, whose RTL lacks the last two mends.
 
 | Target | Specification | `gmu_lane` | `gmu` | State |
 |---|---|---|---|---|
@@ -76,21 +95,25 @@ top-28 after its fix stage.
 | Coverage | 90% of lines and branches | 100%, 97.2% | 99.8%, 98.0% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | 93.3%, 90% | met |
 
-The project's own checks (scan shift simulation, four-state reset, flat timing, targets and clock reports, and the fault cases of all but flat timing) all passed on the fix stage's database, run with `make signoff` and `SIGNOFF_STEPS` set to them in a checkout of commit f12988c. `make flat-timing-fault` passed on the same inputs once a TNS bound of its summary was mended (commit 7d72569; `runs/release.rst`, section 7). `.ci/run` passed in 2,653 s on a fresh clone of commit 5fd9fec with an empty HOME; the later commits change the fix stage's scripts, comments and help text of the Makefile, and records.
+The project's own checks (scan shift simulation, four-state reset, flat timing, targets and clock reports, and the fault cases of all but flat timing) all passed on the fix stage's database, run with `make signoff` and `SIGNOFF_STEPS` set to them in a checkout of commit f12988c. On the current RTL and testbench, the top's testbench, coverage and mutants passed (`signoff run signoff/gmu.toml --only lock,design,bench,coverage,mutants`, commit 837395b), as did the partition's full sign-off. `.ci/run` passed in 2,607 s on a fresh clone of commit 29b2491 with an empty HOME; the later commits change the RTL patch stage's placement and records.
 
 Release 1.0's databases stay signed off under the same limits; its
 figures are in `runs/release_1_0.rst`.
 
 ## Open
 
-- **The top of release 1.1 is not signed off.** Its sign-off after the fix
-  stage (top-28) fails on slew at FF: the fix stage's route of the whole
-  top left `net6041` (BUFx10 `place6046`, 94 loads, east region) at up to
-  329.8 ps on 17 of its pins, and no stage reads slews after that route.
-  An SLVT driver reads 327.0 ps. The next step is the re-route stage's
-  split rule in the fix stage and a slew check of its routed result, then
-  another route of the top (about 1 h 30 min) and sign-off
-  (`runs/release.rst`, sections 3.3 and 6).
+- **The top of release 1.1 is not signed off.** The RTL patch stage's
+  global route overflows in the ingress strip (97 gcells in its last try,
+  commit 8a33868, and 11 in its best, commit 837395b), so the mends of the chunk window and the commit
+  landing are in no routed top. The copied cones are placed at the mean
+  of their pins and legalized, which routes worse than the placer's own
+  result in a strip this full. The next step is either a placement of the
+  copied gates that spreads them by their wiring, judged at global route,
+  or a new run of the top from the current RTL (about 6 h through the fix
+  stage), followed by sign-off (`runs/release.rst`, sections 3.4 and 6).
+- The fix stage's last sign-off failed on 17 slews at FF on `net6041`;
+  the RTL patch stage plans a repeater on it by the fix stage's rule, which
+  no sign-off has read yet.
 - `signoff run --release` at both levels, `make handoff` and a second
   build of the top, which release 1.0 had, were not run on release 1.1.
 - The partition's hold slack at FF is +0.17 ps (lane-17), on a scan input
@@ -131,6 +154,7 @@ is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 | `make ci` | the landing checks, in four groups side by side at pinned cores (14 in all): model tests and case check; testbench, coverage and mutants of each level; partition through placement with its checks and the early constraint runs |
 | `make final-lane`, `make abstract-lane` | the partition from synthesis to GDS, and its LEF and slow, typical and fast views |
 | `make final-top`, `make eco-top`, `make trim-top`, `make fix-top` | the top from synthesis to GDS over the partition's views; re-route stage, repairs from the routed top with every signal wire removed and the top routed again; SLVT swaps on paths under 15 ps that change no wire; fix stage, a repeater on the route of each pin left within 5% of the slew limit and the top routed again; each with its GDS again |
+| `make synth-rtl-top`, `make rtl-eco-top` | the top's netlist of the current RTL, which sign-off reads; RTL patch stage, the changed ingress cones copied from it into the fix stage's routed top, with the fix stage's repeaters, and the top routed again |
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks below, with a summary in `build/signoff/summary.txt` |
 | `make scan-sim-lane`, `scan-sim-top`, `scan-sim-fault` | scan shift simulation through every chain, and a broken chain that must be caught |
 | `make fourstate`, `fourstate-fault` | four-state reset simulation in Icarus |
