@@ -100,6 +100,63 @@ foreach gate $gates {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Places of the old cones
+# ----------------------------------------------------------------------------
+
+proc eco_is_gate { inst } {
+  set master [$inst getMaster]
+  if { [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} } {
+    return 0
+  }
+  return [expr { ![regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|TAP|FILL|DECAP)} [$master getName]] }]
+}
+
+# The placer put each register's old cone where its wiring wanted it, and
+# the removal frees that room. The mean place of the old cone's gates in
+# the strip is kept for each register, for the new gates that feed it.
+set strip_limit [expr { round($::env(LANE_COLUMN_X) * [$block getDbUnitsPerMicron]) }]
+set old_place [dict create]
+foreach head $heads {
+  set register [$block findInst [lindex $head 0]]
+  if { $register == "NULL" } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set known 0
+  set seen [dict create]
+  set work [list [[$register findITerm D] getNet]]
+  while { [llength $work] } {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if { $net == "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![eco_is_gate [$driver getInst]] } {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    if { $x >= $strip_limit } {
+      continue
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr known
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend work [$iterm getNet]
+      }
+    }
+  }
+  if { $known } {
+    dict set old_place [lindex $head 0] [list [expr { $sum_x / $known }] [expr { $sum_y / $known }]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Registers onto their new cones
 # ----------------------------------------------------------------------------
 
@@ -124,14 +181,6 @@ foreach head $heads {
 # ----------------------------------------------------------------------------
 # Dead gates
 # ----------------------------------------------------------------------------
-
-proc eco_is_gate { inst } {
-  set master [$inst getMaster]
-  if { [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} } {
-    return 0
-  }
-  return [expr { ![regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|TAP|FILL|DECAP)} [$master getName]] }]
-}
 
 # Nets are kept by name, since a net may be met again after its removal
 set removed 0
@@ -175,7 +224,7 @@ utl::info FLW 992 "rtl_eco: $count gates copied, $removed gates of the old cones
 # Places of the new gates
 # ----------------------------------------------------------------------------
 
-# Each gate starts at the mean of the placed pins on its nets, and gates
+# Each gate first takes the mean of the placed pins on its nets, and gates
 # that reach only other new gates take the mean of those, over a few rounds
 proc eco_pin_place { iterm } {
   lassign [$iterm getAvgXY] found x y
@@ -230,14 +279,52 @@ for { set round 0 } { $round < 12 } { incr round } {
   }
   set places $next
 }
+
+# A gate that feeds registers with an old cone starts at the mean of
+# their old cones' places instead
+set feeds [dict create]
+foreach head $heads {
+  lassign $head register_name net_name
+  if { ![dict exists $old_place $register_name] } {
+    continue
+  }
+  set seen [dict create]
+  set work [list [dict get $nets $net_name]]
+  while { [llength $work] } {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![dict exists $is_new [[$driver getInst] getName]] } {
+      continue
+    }
+    dict lappend feeds [[$driver getInst] getName] $register_name
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend work [$iterm getNet]
+      }
+    }
+  }
+}
+dict for {name registers} $feeds {
+  set sum_x 0
+  set sum_y 0
+  foreach register_name $registers {
+    lassign [dict get $old_place $register_name] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict set places $name [list [expr { $sum_x / [llength $registers] }] [expr { $sum_y / [llength $registers] }]]
+}
+utl::info FLW 997 "rtl_eco: [dict size $feeds] new gates start at their registers' old cones"
 # Every new gate feeds only ingress registers, which the flow fences into
-# the west strip (fence.tcl), so each starts inside the strip. Left at the
-# mean of their pins, 196 gates stood in the channels between partitions
-# and overflowed global routing there. Moved onto the strip's east edge
-# they crowded the partitions' pins, and onto its middle line one column
-# of it, and both overflowed again. A gate east of the strip therefore
-# keeps its height and takes one of eight columns across the strip in
-# turn, as the fence does. The repairs place their buffers themselves.
+# the west strip (fence.tcl), so each starts inside the strip. A gate
+# still east of it keeps its height and takes one of eight columns across
+# the strip in turn, as the fence does, because a single line of them
+# overflows global routing. The repairs place their buffers themselves.
 set dbu [$block getDbUnitsPerMicron]
 set strip_west [expr { [[$block getCoreArea] xMin] + round(0.5 * $dbu) }]
 set strip_east [expr { round($::env(LANE_COLUMN_X) * $dbu) }]
