@@ -28,8 +28,8 @@ second crossing mode (commits 51b7ddd to f12988c) followed. The top's
 sign-off on the fix stage's database failed on slews at FF on another net,
 which the fix stage's route of the whole top had moved over the limit
 (section 3). The last two mends came after that layout. The RTL patch
-stage that brings them into the routed top overflowed global routing in
-each of its tries, so the top has no routed database with the current
+stage that brings them into the routed top overflowed global routing or
+did not converge in each of its tries, so the top has no routed database with the current
 RTL, and the top and release 1.1 are not signed off (section 3.4). The
 partition was signed off again on the current RTL and testbench
 (section 4).
@@ -237,6 +237,10 @@ Try   Commit    Patch, on estimated wires                     Global route
                 +13.7 ps, +6.9 ps                             and over partition 2's edge
 5     8a33868   gates spread over eight columns of the        97 gcells over, in the strip
                 strip: +12.0 ps, +6.9 ps                      at y = 117 to 144 um
+6     9228ec0   each gate at the mean place of its            stopped after 78 min (14 min
+                registers' old cones: +13.7 ps, +6.9 ps       in the others), when it began
+                                                              to drop the clock nets'
+                                                              non-default rules (GRT-0273)
 ====  ========  ============================================  ==============================
 
 The copied gates come from synthesis unsized and unbuffered, so the
@@ -260,10 +264,12 @@ gaps of a placed strip; the overflow then fell on the strip beside the
 partitions' pins and on nets of the strip that detour over partition 2's
 edge (``_04447_``, four pins all in the strip). Spread over the strip's
 width, the gates crowded the strip's own rows at the height of the
-per-peer logic, and the overflow grew to 97 gcells. Moving the gates
-only shifts the overflow, so a placement of the copied gates by their
-wiring, or a new run of the top from the current RTL, is the next step;
-neither fitted in the session. The top therefore has no
+per-peer logic, and the overflow grew to 97 gcells. Started where the
+placer had put the old cones, whose room the removal frees, they did not
+converge either. Moving the gates by rule only shifts the overflow, so an
+incremental placement of the copied gates by their wiring against the
+fixed rest, or a new run of the top from the current RTL, is the next
+step; neither fitted in the session. The top therefore has no
 routed database with the current RTL and no sign-off run on it.
 
 
@@ -346,7 +352,8 @@ layout has no sign-off run.
 ==================================
 
 - The top of release 1.1 is not signed off. The RTL patch stage's global
-  route overflowed in each of its tries (11 to 97 gcells, section 3.4), so
+  route overflowed or did not converge in each of its tries (11 to 97
+  gcells, section 3.4), so
   the mends of commits c0bf012 and d27c8ac are in no routed top, and the
   top has no sign-off run on the current RTL. A placement of the copied
   gates by their wiring, or a new run of the top, comes next.

@@ -102,3 +102,4 @@ top-28,gmu,rtl patch (second try on 837395b: cones sized and buffered with the r
 top-28,gmu,rtl patch (third try on 29b2491: gates on the strip's east edge; global route overflow in 50 gcells beside the partitions' pins),13.7,,6.9,,,
 top-28,gmu,rtl patch (fourth try on e99eac6: gates on the strip's middle line; global route overflow in 18 gcells),13.7,,6.9,,,
 top-28,gmu,rtl patch (fifth try on 8a33868: gates over eight columns of the strip; global route overflow in 97 gcells at y 117 to 144 um),12.0,,6.9,,,
+top-28,gmu,rtl patch (sixth try on 9228ec0: gates at their registers' old cones; global route stopped after 78 min without converging (GRT-0273 on clock nets)),13.7,,6.9,,,

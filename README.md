@@ -57,16 +57,17 @@ that layout (commits c0bf012 and d27c8ac), with new tests that fail on the
 RTL before each mend. The top's layout chain therefore keeps the ingress
 of commit 1a39b5c (`flow/gmu/eco/gmu_ingress.sv`), and an RTL patch stage
 (`make rtl-eco-top`, `flow/gmu/rtl_cone.tcl` and `flow/gmu/rtl_eco.tcl`,
-as of commit 8a33868) copies the fan-in cones of the 168 ingress
+as of commit 9228ec0) copies the fan-in cones of the 168 ingress
 registers whose logic changed from the current RTL's netlist into the fix
 stage's routed top, sizes and buffers them, adds the repeaters that the
 fix stage's rule plans on that top (one of them on the net that failed)
 and routes the whole top again. Sign-off reads the current RTL's netlist.
-The stage's placement reads +12.0 ps of setup and +6.9 ps of hold on
+The stage's placement reads +12.0 to +13.7 ps of setup and +6.9 ps of hold on
 estimated wires, but its global route overflowed in each of the four
-tries that reached it (11, 50, 18 and 97 gcells, in and beside the
-ingress strip), so the top has no routed database with the current RTL
-and no sign-off run on it, and `make signoff` stops there
+tries that finished it (11, 50, 18 and 97 gcells, in and beside the
+ingress strip), and a fifth, with the gates started at the old cones'
+places, was stopped after 78 min without converging, so the top has no routed database with the current RTL
+and no sign-off run on it, and `make signoff` fails at the top's steps
 (`runs/release.rst`, section 3.4). The limits are
 those of the Damietta-GMU design specification, section 10, in which each
 macro's power counts once and the static IR drop of 3% a rail is shared
@@ -103,8 +104,8 @@ figures are in `runs/release_1_0.rst`.
 ## Open
 
 - **The top of release 1.1 is not signed off.** The RTL patch stage's
-  global route overflows in the ingress strip (97 gcells in its last try,
-  commit 8a33868, and 11 in its best, commit 837395b), so the mends of the chunk window and the commit
+  global route overflows in the ingress strip (11 gcells in its best try,
+  commit 837395b; the last, commit 9228ec0, did not converge), so the mends of the chunk window and the commit
   landing are in no routed top. The copied cones are placed at the mean
   of their pins and legalized, which routes worse than the placer's own
   result in a strip this full. The next step is either a placement of the
