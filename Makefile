@@ -27,13 +27,6 @@ BUILD       := build
 RELEASE     := $(BUILD)/release/macros.txt
 RTL         := $(sort $(wildcard rtl/*.sv))
 
-# The top's layout was placed and routed from the ingress before its chunk
-# window and its commit landing were mended, and the mends are patched into
-# the routed top (rtl-eco). flow/gmu/eco/gmu_ingress.sv is
-# rtl/gmu_ingress.sv of commit 1a39b5c, written by git show. The
-# partition's RTL is unchanged.
-TOP_LAYOUT_RTL := $(patsubst rtl/gmu_ingress.sv,flow/gmu/eco/gmu_ingress.sv,$(RTL))
-
 FORCE:
 .PHONY: FORCE
 
@@ -69,10 +62,7 @@ orfs_of      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                NUM_CORES=$(NUM_CORES) \
                DONT_USE_CELLS='$(DONT_USE)' \
                SCAN_CHAIN_LIMIT=$(SCAN_CHAIN_LIMIT_$(1)) \
-               LANE_VIEWS=$(abspath $(BUILD)/$(LANE)/abstract) \
-               $(LAYOUT_VERILOG_$(1))
-
-LAYOUT_VERILOG_gmu = VERILOG_FILES='$(abspath $(filter-out rtl/gmu_lane% rtl/gmu_sram_128x64.sv,$(TOP_LAYOUT_RTL)))'
+               LANE_VIEWS=$(abspath $(BUILD)/$(LANE)/abstract)
 
 results_of   = $(BUILD)/$(1)/results/asap7/$(1)/base
 reports_of   = $(BUILD)/$(1)/reports/asap7/$(1)/base
@@ -119,8 +109,6 @@ help:
 	@echo "  cts-top, grt-top, route-top, final-top   as for the partition"
 	@echo "  eco-top, trim-top   re-route stage; SLVT swaps on the routed top"
 	@echo "  fix-top             repeaters on slews left within 5% of the limit, top routed again"
-	@echo "  synth-rtl-top       Yosys netlist of the current RTL, $(BUILD)/$(TOP)/rtl/synth.v"
-	@echo "  rtl-eco-top         changed registers' cones patched in, fix plan applied, top routed again"
 	@echo ""
 	@echo "  signoff             both levels to GDS, signoff on each, the own checks"
 	@echo "  long-nets           nets of the routed top over a third of the die or four repeaters"
@@ -161,8 +149,7 @@ check-macros-fault: $(RELEASE)
 # Stages of one level
 # ----------------------------------------------------------------------------
 
-# $(1) design, $(2) short name, $(3) views of hardened blocks inside it,
-# $(4) RTL of its layout
+# $(1) design, $(2) short name, $(3) views of hardened blocks inside it
 define level_rules
 
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) report-$(2) check-$(2) clean-$(2)
@@ -172,7 +159,7 @@ place-$(2): $(BUILD)/$(1)/place.odb
 
 # synthesis: RTL to canonical RTLIL, then to the netlist only if that changed
 $(BUILD)/$(1)/stamps/rtl.sum: $(3) FORCE
-	$$(call content_sum,$(4) $(call sdc_of,$(1)) flow/$(1)/config.mk $(3),$(SETTINGS))
+	$$(call content_sum,$(RTL) $(call sdc_of,$(1)) flow/$(1)/config.mk $(3),$(SETTINGS))
 
 $(BUILD)/$(1)/stamps/canon.done: $(BUILD)/$(1)/stamps/rtl.sum
 	$(call orfs_of,$(1)) do-yosys-canonicalize
@@ -297,8 +284,8 @@ endef
 LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE).lef $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE)_typical.lib \
                    $(LANE_VIEWS)/$(LANE)_fast.lib $(LANE_VIEWS)/$(LANE)_slow_insertion.txt
 
-$(eval $(call level_rules,$(LANE),lane,,$(RTL)))
-$(eval $(call level_rules,$(TOP),top,$(LANE_VIEW_FILES),$(TOP_LAYOUT_RTL)))
+$(eval $(call level_rules,$(LANE),lane,))
+$(eval $(call level_rules,$(TOP),top,$(LANE_VIEW_FILES)))
 
 # Last setup misses of the routed top, by threshold swaps that change no
 # wire (flow/gmu/trim.tcl), then the finishing report and the GDS again
@@ -331,58 +318,6 @@ $(BUILD)/$(TOP)/fix.odb: $(BUILD)/$(TOP)/stamps/fix.sum
 	$(call orfs_of,$(TOP),clock_route.mk) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/fix.tcl RUN_LOG_NAME_STEM=6_fix
 	$(call orfs_of,$(TOP),clock_route.mk) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/fix_apply.tcl RUN_LOG_NAME_STEM=6_fix_apply
 	$(call orfs_of,$(TOP),clock_route.mk) do-6_report do-gds
-	cp $(call results_of,$(TOP))/6_final.odb $@
-
-# Netlist of the current RTL, which sign-off reads as the synthesised one
-TOP_RTL_SYNTH := $(BUILD)/$(TOP)/rtl
-
-.PHONY: synth-rtl-top
-synth-rtl-top: $(TOP_RTL_SYNTH)/synth.v
-
-$(TOP_RTL_SYNTH)/stamps/synth.sum: $(LANE_VIEW_FILES) FORCE
-	$(call content_sum,$(RTL) $(call sdc_of,$(TOP)) flow/$(TOP)/config.mk $(LANE_VIEW_FILES),$(SETTINGS))
-
-$(TOP_RTL_SYNTH)/synth.v: $(TOP_RTL_SYNTH)/stamps/synth.sum $(RELEASE)
-	$(call orfs_of,$(TOP)) WORK_HOME=$(abspath $(TOP_RTL_SYNTH)) \
-	  VERILOG_FILES='$(abspath $(filter-out rtl/gmu_lane% rtl/gmu_sram_128x64.sv,$(RTL)))' do-yosys-canonicalize do-yosys
-	cp $(TOP_RTL_SYNTH)/results/asap7/$(TOP)/base/1_2_yosys.v $@
-	$(PYTHON) scripts/check_macros.py --list $(RELEASE) --allow $(LANE) $@
-
-# RTL patch stage: the fix stage's plan is made on the fix stage's routed
-# top, the fan-in cones of the registers whose logic the RTL changed are
-# copied from the current netlist (flow/gmu/rtl_cone.tcl) into it
-# (flow/gmu/rtl_eco.tcl), and the fix stage's apply script adds the
-# planned repeaters and routes the top again. The plan's buffers are
-# renamed, since the fix stage's own names stand in its database. The
-# stage's thread count is pinned, so that its routing repeats. The
-# registers are those of the chunk window and of the commit landing, whose
-# next state reads the window hold, a take or a re-enable.
-RTL_ECO_REGISTERS := u_ingress.in_peer_ready* u_ingress.apply_chunk* u_ingress.rx_chunk_q* u_ingress.ended_q* \
-  u_ingress.land* u_ingress.collapse* u_ingress.effect_q* u_ingress.mask_new* u_ingress.mask_old_q* \
-  u_ingress.peer_on_q* u_ingress.peer_at_begun_q*
-RTL_ECO_CORES     := 11
-
-.PHONY: rtl-eco-top
-rtl-eco-top: $(BUILD)/$(TOP)/rtl_eco.odb
-
-$(BUILD)/$(TOP)/stamps/rtl_eco.sum: $(BUILD)/$(TOP)/fix.odb $(TOP_RTL_SYNTH)/synth.v FORCE
-	$(call content_sum,$(BUILD)/$(TOP)/fix.odb $(TOP_RTL_SYNTH)/synth.v flow/$(TOP)/rtl_cone.tcl flow/$(TOP)/rtl_eco.tcl \
-	  flow/$(TOP)/fix.tcl flow/$(TOP)/fix_apply.tcl flow/$(TOP)/config.mk flow/$(TOP)/clock_route.mk \
-	  flow/$(TOP)/route_layers.tcl flow/$(TOP)/detail_layers.tcl,$(SETTINGS) \
-	  RTL_ECO_REGISTERS=$(RTL_ECO_REGISTERS) RTL_ECO_CORES=$(RTL_ECO_CORES))
-
-RTL_ECO_ORFS = $(call orfs_of,$(TOP),clock_route.mk) NUM_CORES=$(RTL_ECO_CORES)
-RTL_ECO_CONE = $(abspath $(call results_of,$(TOP)))/6_rtl_cone.txt
-
-$(BUILD)/$(TOP)/rtl_eco.odb: $(BUILD)/$(TOP)/stamps/rtl_eco.sum
-	cp $(BUILD)/$(TOP)/fix.odb $(call results_of,$(TOP))/6_fix_in.odb
-	$(RTL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/fix.tcl RUN_LOG_NAME_STEM=6_rtl_eco_plan
-	sed -i 's/ eco_fix_\([0-9]\)/ eco_refix_\1/' $(call results_of,$(TOP))/6_fix_plan.txt
-	$(RTL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/rtl_cone.tcl RUN_LOG_NAME_STEM=6_rtl_cone \
-	  RTL_ECO_NETLIST=$(abspath $(TOP_RTL_SYNTH)/synth.v) 'RTL_ECO_REGISTERS=$(RTL_ECO_REGISTERS)' RTL_ECO_CONE=$(RTL_ECO_CONE)
-	$(RTL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/rtl_eco.tcl RUN_LOG_NAME_STEM=6_rtl_eco RTL_ECO_CONE=$(RTL_ECO_CONE)
-	$(RTL_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/fix_apply.tcl RUN_LOG_NAME_STEM=6_rtl_eco_route
-	$(RTL_ECO_ORFS) do-6_report do-gds
 	cp $(call results_of,$(TOP))/6_final.odb $@
 
 # ----------------------------------------------------------------------------
@@ -526,7 +461,7 @@ pictures: $(PICTURE_LANE_ODB) $(PICTURE_TOP_GDS)
 	$(PYTHON) scripts/gds_picture.py --gds $(PICTURE_TOP_GDS) --png $(PICTURE_DIR)/gmu_final.png \
 	  --width 2000 --lef $(PICTURE_LEFS)
 
-$(call results_of,$(TOP))/6_final.gds: $(BUILD)/$(TOP)/rtl_eco.odb
+$(call results_of,$(TOP))/6_final.gds: $(BUILD)/$(TOP)/fix.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -548,10 +483,10 @@ SIGNOFF_FLAGS ?=
 signoff-lane: $(BUILD)/$(LANE)/final.odb
 	$(SIGNOFF) run signoff/gmu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gmu_lane
 
-signoff-top: $(BUILD)/$(TOP)/rtl_eco.odb
+signoff-top: $(BUILD)/$(TOP)/fix.odb
 	$(SIGNOFF) run signoff/gmu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gmu
 
-signoff: $(BUILD)/$(TOP)/rtl_eco.odb
+signoff: $(BUILD)/$(TOP)/fix.odb
 	@mkdir -p $(BUILD)/signoff
 	@{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with uncommitted changes)')"; \
 	   date -u '+started %Y-%m-%d %H:%M UTC'; } | tee $(BUILD)/signoff/summary.txt

@@ -6,7 +6,7 @@ include = "signoff/gmu.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/gmu/rtl/synth.v"
+synth = "build/gmu/synth.v"
 odb   = "build/gmu/results/asap7/gmu/base/6_final.odb"
 gds   = "build/gmu/results/asap7/gmu/base/6_final.gds"
 

@@ -4,13 +4,15 @@
 
 # Each line of 6_fix_plan.txt (fix.tcl) names a net, a buffer master and
 # name, a place and the load pins that the buffer takes over. Only the
-# new buffers are legalized and every other cell keeps its place. The
-# whole top is then routed again, globally and in detail, as in the
-# re-route stage: routing only the changed nets on the routed top (run
-# top-28) left 30 violations after its second pass, and its next pass
-# stopped on DRT-1231 at a scan enable pin whose net had kept its wires
-# (g_lane[2].u_writer.low_q[4]), as the re-route stage's first version
-# did. Fill is placed again at the end.
+# new buffers are legalized and every other cell keeps its place. Only the
+# changed nets are routed again, so that the wires of every other net, and
+# the slews that the plan was made on, stay as they were: a whole new
+# route of the top (run top-28) moved a net of 94 loads over the limit at
+# FF. A detailed route of a routed top can stop on DRT-1231, a pin
+# without an access point on a net whose wires were kept (run top-28, a
+# flop's scan enable); that net's wires are then removed too and the route
+# is run again, up to four times, after which the whole top is routed
+# again as the re-route stage does. Fill is placed again at the end.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_fix_in.odb 5_1_grt.sdc
@@ -33,6 +35,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+source $::env(GMU_FLOW)/gmu/route_layers.tcl
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -107,23 +111,69 @@ foreach inst $new_insts {
 # Route again
 # ----------------------------------------------------------------------------
 
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
+foreach net $changed_nets {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
-    incr destroyed
   }
 }
-source $::env(GMU_FLOW)/gmu/route_layers.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_fix_congestion.rpt
-utl::info FLW 989 "fix: $destroyed nets routed again"
-
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_fix_congestion.rpt
 source $::env(GMU_FLOW)/gmu/detail_layers.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -verbose 1
+
+set routed 0
+for { set try 1 } { $try <= 4 } { incr try } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -verbose 1 } message] } {
+    set routed 1
+    break
+  }
+  utl::warn FLW 980 "fix: detailed route try $try stopped: $message"
+  if { ![regexp {DRT-1231} $message] } {
+    break
+  }
+  # The pin is named as INSTANCE/TERMINAL in the message
+  set net "NULL"
+  foreach word [regexp -all -inline {[^\s():]+/[^\s():.]+} $message] {
+    set pin [get_pins -quiet $word]
+    if { $pin != "" } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      break
+    }
+  }
+  if { $net == "NULL" } {
+    utl::warn FLW 979 "fix: no net found in the message of try $try"
+    break
+  }
+  utl::info FLW 978 "fix: the wires of [$net getName] are removed and the route is run again"
+  global_route -start_incremental
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_fix_congestion.rpt
+}
+
+if { !$routed } {
+  utl::warn FLW 977 "fix: the changed nets did not route on the routed top, so the whole top is routed again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  source $::env(GMU_FLOW)/gmu/route_layers.tcl
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_fix_congestion.rpt
+  utl::info FLW 989 "fix: $destroyed nets routed again"
+  source $::env(GMU_FLOW)/gmu/detail_layers.tcl
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -verbose 1
+}
+if { [repair_antennas] } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_fix_drc.rpt -verbose 1
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_fix_antennas.log
 if { ![design_is_routed] } {
   error "fix: the design has unrouted nets"
@@ -133,4 +183,4 @@ global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(GMU_FLOW_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 988 "fix: [llength $new_insts] repeaters made, on [llength $changed_nets] changed nets"
+utl::info FLW 988 "fix: [llength $new_insts] repeaters made, on [llength $changed_nets] changed nets, [expr { $routed ? \"only they\" : \"the whole top\" }] routed again"

@@ -54,21 +54,16 @@ on 17 slews at FF on one net (`runs/release.rst`, sections 1 and 3).
 
 The chunk window and the commit landing of the ingress were mended after
 that layout (commits c0bf012 and d27c8ac), with new tests that fail on the
-RTL before each mend. The top's layout chain therefore keeps the ingress
-of commit 1a39b5c (`flow/gmu/eco/gmu_ingress.sv`), and an RTL patch stage
-(`make rtl-eco-top`, `flow/gmu/rtl_cone.tcl` and `flow/gmu/rtl_eco.tcl`,
-as of commit 9228ec0) copies the fan-in cones of the 168 ingress
-registers whose logic changed from the current RTL's netlist into the fix
-stage's routed top, sizes and buffers them, adds the repeaters that the
-fix stage's rule plans on that top (one of them on the net that failed)
-and routes the whole top again. Sign-off reads the current RTL's netlist.
-The stage's placement reads +12.0 to +13.7 ps of setup and +6.9 ps of hold on
-estimated wires, but its global route overflowed in each of the four
-tries that finished it (11, 50, 18 and 97 gcells, in and beside the
-ingress strip), and a fifth, with the gates started at the old cones'
-places, was stopped after 78 min without converging, so the top has no routed database with the current RTL
-and no sign-off run on it, and `make signoff` fails at the top's steps
-(`runs/release.rst`, section 3.4). The limits are
+RTL before each mend, so top-28 does not carry them. The top is now laid
+out from the RTL in `rtl/` by the Makefile's stages, through the fix
+stage, whose repeaters are routed as changed nets only on the routed top.
+No layout of the top from the current RTL has finished yet, so the top
+has no sign-off on the current RTL. The RTL patch stage that tried to
+copy the two mends into top-28's routed database overflowed global
+routing or did not converge in each of its six tries
+(`runs/release.rst`, section 3.4); its scripts and the pre-mend ingress
+are kept outside the build in `flow/gmu/retired/`, which names the
+commit at which they run (6557df7). The limits are
 those of the Damietta-GMU design specification, section 10, in which each
 macro's power counts once and the static IR drop of 3% a rail is shared
 as 0.7% in a partition and 2.3% at the top.
@@ -103,26 +98,23 @@ figures are in `runs/release_1_0.rst`.
 
 ## Open
 
-- **The top of release 1.1 is not signed off.** The RTL patch stage's
-  global route overflows in the ingress strip (11 gcells in its best try,
-  commit 837395b; the last, commit 9228ec0, did not converge), so the mends of the chunk window and the commit
-  landing are in no routed top. The copied cones are placed at the mean
-  of their pins and legalized, which routes worse than the placer's own
-  result in a strip this full. The next step is either a placement of the
-  copied gates that spreads them by their wiring, judged at global route,
-  or a new run of the top from the current RTL (about 6 h through the fix
-  stage), followed by sign-off (`runs/release.rst`, sections 3.4 and 6).
-- The fix stage's last sign-off failed on 17 slews at FF on `net6041`;
-  the RTL patch stage plans a repeater on it by the fix stage's rule, which
-  no sign-off has read yet.
+- **The top of release 1.1 is not signed off.** No layout of the top
+  from the current RTL has finished, so the mends of the chunk window and
+  the commit landing are in no routed top. The last finished layout of
+  the top is top-28 after its fix stage (commit f12988c), which failed
+  sign-off on slews at FF.
+- top-28's fix stage routed the whole top again, which took `net6041`
+  (94 loads) over the slew limit at FF after the stage had planned its
+  repeaters. The stage now routes only the changed nets, and removes the
+  wires of a net on which the detailed route stops with DRT-1231 (as one
+  try at top-28 did), falling back to a whole new route after four such
+  stops; this has not yet run on a finished layout.
 - `signoff run --release` at both levels, `make handoff` and a second
   build of the top, which release 1.0 had, were not run on release 1.1.
 - The partition's hold slack at FF is +0.17 ps (lane-17), on a scan input
   that func mode times through the scan multiplexer. Hold inside a
   partition can read a few ps worse in flat timing than alone.
-- The fix stage routes the whole top again to add its repeaters, since
-  routing only the changed nets on the routed top stopped on DRT-1231
-  (`runs/release.rst`, section 3.2). It leaves ports to the trim stage's
+- The fix stage leaves ports to the trim stage's
   driver swap: `out_flit[31]` and `out_flit[45]` read 330.9 ps and 326.0 ps
   on the flow's own timing and pass at sign-off; the cause of the
   difference was not traced.
@@ -154,8 +146,7 @@ is the project's sign-off. Only SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the landing checks, in four groups side by side at pinned cores (14 in all): model tests and case check; testbench, coverage and mutants of each level; partition through placement with its checks and the early constraint runs |
 | `make final-lane`, `make abstract-lane` | the partition from synthesis to GDS, and its LEF and slow, typical and fast views |
-| `make final-top`, `make eco-top`, `make trim-top`, `make fix-top` | the top from synthesis to GDS over the partition's views; re-route stage, repairs from the routed top with every signal wire removed and the top routed again; SLVT swaps on paths under 15 ps that change no wire; fix stage, a repeater on the route of each pin left within 5% of the slew limit and the top routed again; each with its GDS again |
-| `make synth-rtl-top`, `make rtl-eco-top` | the top's netlist of the current RTL, which sign-off reads; RTL patch stage, the changed ingress cones copied from it into the fix stage's routed top, with the fix stage's repeaters, and the top routed again |
+| `make final-top`, `make eco-top`, `make trim-top`, `make fix-top` | the top from synthesis to GDS over the partition's views; re-route stage, repairs from the routed top with every signal wire removed and the top routed again; SLVT swaps on paths under 15 ps that change no wire; fix stage, a repeater on the route of each pin left within 5% of the slew limit, with only the changed nets routed again; each with its GDS again |
 | `make signoff` | both levels to GDS, `signoff` on each, and the project's own checks below, with a summary in `build/signoff/summary.txt` |
 | `make scan-sim-lane`, `scan-sim-top`, `scan-sim-fault` | scan shift simulation through every chain, and a broken chain that must be caught |
 | `make fourstate`, `fourstate-fault` | four-state reset simulation in Icarus |
