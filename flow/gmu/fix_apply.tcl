@@ -183,4 +183,5 @@ global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(GMU_FLOW_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 988 "fix: [llength $new_insts] repeaters made, on [llength $changed_nets] changed nets, [expr { $routed ? \"only they\" : \"the whole top\" }] routed again"
+set rerouted [expr { $routed ? "only they" : "the whole top" }]
+utl::info FLW 988 "fix: [llength $new_insts] repeaters made, on [llength $changed_nets] changed nets, $rerouted routed again"
