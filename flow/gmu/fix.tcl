@@ -195,5 +195,60 @@ dict for {name loads} $slow_loads {
     [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y] [llength $loads] \
     [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y]]
 }
+
+# ----------------------------------------------------------------------------
+# Hold within 12 ps at the slow corner
+# ----------------------------------------------------------------------------
+
+# Sign-off times hold at SS and TT as well as at FF. On top-29's fix stage
+# the paths from scan_in[0] to scan_in[4] into u_lane0's scan inputs, which
+# the partition's slow view checks with 225 ps of hold, read +2.0 to
+# +11.5 ps here at the slow corner and -2.0 to +7.6 ps at sign-off at SS
+# (down to -0.06 ps at TT): the re-route after the re-route stage's hold
+# repair, made on estimated wires at an 8 ps margin, took them down. A
+# pin with less than 12 ps of hold at the slow corner gets a BUFx2 in front
+# of it, beside its driver, when its setup slack is over 100 ps or no
+# setup path reaches it here (scan enables, whose setup sign-off times in
+# the shift mode); otherwise the stage stops. The fast corner, where the
+# flow's hold repair keeps an 8 ps margin, is left to that repair.
+set hold_margin 12.0
+set hold_master BUFx2_ASAP7_75t_L
+if { [[ord::get_db] findMaster $hold_master] == "NULL" } {
+  error "fix: no master $hold_master"
+}
+set hold_rows {}
+foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $hold_margin] {
+  lappend hold_rows [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+set held 0
+foreach row $hold_rows {
+  lassign $row slack pin_name
+  set pin [get_pins -quiet $pin_name]
+  if { $pin == "" } {
+    error "fix: $pin_name, $slack ps of hold at the slow corner, is not a gate or partition pin"
+  }
+  set setup [find_timing_paths -path_delay max -through $pin -group_path_count 1]
+  if { [llength $setup] && [get_property [lindex $setup 0] slack] <= 100.0 } {
+    error [format "fix: %s has %.1f ps of hold at the slow corner and only %.1f ps of setup" \
+      $pin_name $slack [get_property [lindex $setup 0] slack]]
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" || ![$iterm isInputSignal] } {
+    error "fix: $pin_name, $slack ps of hold at the slow corner, is not a signal input"
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    error "fix: [$net getName] has no driving gate"
+  }
+  lassign [fix_pin_place $driver] x y
+  incr held
+  puts $plan [list [$net getName] $hold_master eco_hold_$held $x $y \
+    [list [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]]
+  utl::info FLW 976 [format "fix: eco_hold_%d (%s) in front of %s, %.1f ps of hold at the slow corner, beside its driver at (%.1f, %.1f) um" \
+    $held $hold_master $pin_name $slack [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 close $plan
-utl::info FLW 984 "fix: $planned repeaters planned"
+utl::info FLW 984 "fix: $planned repeaters and $held hold buffers planned"
