@@ -103,3 +103,10 @@ top-28,gmu,rtl patch (third try on 29b2491: gates on the strip's east edge; glob
 top-28,gmu,rtl patch (fourth try on e99eac6: gates on the strip's middle line; global route overflow in 18 gcells),13.7,,6.9,,,
 top-28,gmu,rtl patch (fifth try on 8a33868: gates over eight columns of the strip; global route overflow in 97 gcells at y 117 to 144 um),12.0,,6.9,,,
 top-28,gmu,rtl patch (sixth try on 9228ec0: gates at their registers' old cones; global route stopped after 78 min without converging (GRT-0273 on clock nets)),13.7,,6.9,,,
+lane-17,gmu_lane,signoff (rebuilt in an empty build folder at 0a950dc: make abstract-lane NUM_CORES=8 from 14:31 to 15:29 UTC on 2026-12-29; signoff run -j 3 --record: SIGNOFF PASS 28 checks with every figure and the layout picture equal to lane-17's),12.6,,0.2,,0,7106
+top-29,gmu,place (release 1.1 third layout: the current RTL on 0a950dc; make fix-top NUM_CORES=12; data WNS of the place report),0.0,,,,,
+top-29,gmu,grt (after repairs; 87 hold buffers),5.5,,8.0,0,,
+top-29,gmu,route (detailed route 15:53 to 16:23 UTC at 12 threads; wire length 373359 um after the re-route),,,,,0,
+top-29,gmu,eco (re-route stage; flow timing before repairs -52.6 setup 5.0 hold and slews to 346.8 ps; two nets split by place (87 and 43 loads); 248 cells changed; after repairs before the route),8.0,,8.0,,0,
+top-29,gmu,trim (flow timing on the re-routed top 4.8 setup 1.9 hold before; 75 gates to SLVT),21.3,,1.9,,,
+top-29,gmu,fix (one repeater eco_fix_1 (BUFx12f) on net7542 for _56910_/A at 308.8 ps; only the changed nets routed again at 12 threads, no DRT-1231, no violation left; wire length 373363 um),,,,,0,

@@ -1,18 +1,18 @@
 name,figure,value
 gmu,bench_input_elements_per_cycle,4
-gmu,cell_area_um2,6229.63
+gmu,cell_area_um2,6264.84
 gmu,core_area_um2,129546
 gmu,die_area_um2,129813
 gmu,excepted_endpoints,444
 gmu,exceptions,25
-gmu,hold_slack_ns,0.004237
+gmu,hold_slack_ns,-0.001996
 gmu,max_delays_ns,18.952
 gmu,period_ns,0.952
-gmu,power_mw,309.058
-gmu,setup_slack_ns,0.01438
-gmu,synth_cells,42220
+gmu,power_mw,308.958
+gmu,setup_slack_ns,0.024079
+gmu,synth_cells,42375
 gmu,timed_endpoints,36735
-gmu,wire_length_um,363781
+gmu,wire_length_um,373360
 gmu_lane,bench_input_elements_per_cycle,4
 gmu_lane,cell_area_um2,7105.55
 gmu_lane,core_area_um2,24211
