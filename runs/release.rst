@@ -16,7 +16,8 @@ and carries the layout fixes that followed the release 1.0.1 attempt: nets
 near the slew limit split on extracted wires, the offer register's input
 gates in the ingress strip, and the re-route stage's path search at 50 ps.
 
-Both levels were laid out twice with all of it. The first layout (lane-15,
+Both levels were laid out twice with all of it but the last two mends, and
+a third time from the current RTL. The first layout (lane-15,
 top-27 in ``runs/runs.csv``, commit 8300bd2) missed the partition's share
 of the static IR drop on VDD, and the machine stopped while its top was in
 the trim stage (section 5). The second layout (lane-17, top-28, commit
@@ -27,44 +28,15 @@ crossings unlisted in shift mode; a fix stage after the trim stage and a
 second crossing mode (commits 51b7ddd to f12988c) followed. The top's
 sign-off on the fix stage's database failed on slews at FF on another net,
 which the fix stage's route of the whole top had moved over the limit
-(section 3). The last two mends came after that layout. The RTL patch
-stage that brings them into the routed top overflowed global routing or
-did not converge in each of its tries, so the top has no routed database with the current
-RTL, and the top and release 1.1 are not signed off (section 3.4). The
-partition was signed off again on the current RTL and testbench
-(section 4).
-
-1 How the second layout was made
-================================
-
-``make signoff NUM_CORES=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record`` was
-started at 18:44 UTC on 2026-12-27 in a fresh clone of commit 39d7f6e,
-with an empty HOME and an empty build folder, its processes held to eight
-of the machine's fifteen cores. It built the partition and its views
-(18:44 to 20:33) and the top through the trim stage (20:33 to 00:45 UTC on
-2026-12-28). A script then stopped the make, which would have run its
-sign-off steps one after another, and they were run on the run's build
-folder side by side:
-
-- the partition, ``signoff run signoff/gmu_lane.toml -j 6 --record``, in a
-  checkout of commit 39d7f6e, from 21:08 UTC, while the top was being
-  routed. It renewed the partition's rows in ``runs/signoff.csv`` (commit
-  9470f4d), and its report was placed where the top's runs read it. An
-  earlier run without ``--record`` (20:36 to 21:07 UTC, 6 jobs) gave the
-  same verdict and figures;
-- the top, ``signoff run signoff/gmu.toml -j 11 --record``, in the run's
-  clone, from 01:21 to 02:21 UTC on 2026-12-28, on the trim stage's
-  database: SIGNOFF FAIL (section 3);
-- the project's checks, ``make signoff NUM_CORES=4`` with ``SIGNOFF_STEPS``
-  set to them alone, in a checkout of commit 39d7f6e, from 01:22 to 02:05
-  UTC: all passed but flat timing (section 3).
-
-The fix stage that followed (``make fix-top``, commits 51b7ddd to f12988c)
-ran in a clone of commit f12988c on a copy of the run's build folder, so
-every earlier stage was taken from the run by its content stamps and only
-the fix stage and its finishing report and GDS were built, at 8 threads.
-Sign-off of the top and the project's checks were then run on it in the
-same way, from commit f12988c (section 3).
+(section 3). The last two mends came after that layout, and the RTL
+patch stage that tried to bring them into top-28's routed database
+overflowed global routing or did not converge in each of its tries
+(section 3.4). Both levels were then built again from the current RTL in
+an empty build folder: the partition repeated lane-17, and the top,
+top-29, was laid out from ``rtl/``. After a second fix stage run that
+added five hold buffers, its sign-off gave SIGNOFF PASS (section 3.5), so
+release 1.1 is signed off at both levels on the current RTL. The release
+bars (``--release``) were not run.
 
 2 Partition
 ===========
@@ -174,7 +146,7 @@ middle. It took three tries:
 
 ``signoff run signoff/gmu.toml -j 11 --record`` ran in the fix stage's
 clone of commit f12988c from 05:22 UTC, beside the project's checks
-(section 7): SIGNOFF FAIL, 28
+(all of which passed): SIGNOFF FAIL, 28
 checks passed and one failed, electrical. Setup at SS was +14.4 ps
 (``u_ingress.apply_chunk[1]`` to ``u_ingress.peer_on_q[2]``), hold +4.24 ps
 at FF (a scan input, ``u_histogram.count_q[1][586]`` to
@@ -204,20 +176,21 @@ the fix stage, and a slew check of its routed result, are the next step
 -------------------
 
 The chunk window (commit c0bf012) and the commit landing (commit d27c8ac)
-of the ingress were mended after top-28 was routed. The top's layout chain
-keeps the ingress of commit 1a39b5c, and the RTL patch stage
-(``make rtl-eco-top``) brings the mends into the fix stage's routed top.
-``flow/gmu/rtl_cone.tcl`` reads the netlist of the current RTL
-(``make synth-rtl-top``, which is also the netlist that sign-off reads)
-and writes the fan-in cones of the 168 ingress registers whose next state
+of the ingress were mended after top-28 was routed. Up to commit 6557df7
+the top's layout chain kept the ingress of commit 1a39b5c, and the RTL
+patch stage (``make rtl-eco-top``) was to bring the mends into the fix
+stage's routed top; its scripts are now in ``flow/gmu/retired/``.
+``rtl_cone.tcl`` read the netlist of the current RTL
+(``make synth-rtl-top`` at that commit, which sign-off then read)
+and wrote the fan-in cones of the 168 ingress registers whose next state
 reads the window hold, a take or a re-enable: 2,132 gates over 239 source
-nets. ``flow/gmu/rtl_eco.tcl`` copies them onto the routed top's registers,
-macro pins and ports, moves each register's D pin onto its new cone and
-removes the 2,123 gates of the old cones that then drive nothing. The fix
-stage's rule, run on the fix stage's routed top first, plans three
+nets. ``rtl_eco.tcl`` copied them onto the routed top's registers,
+macro pins and ports, moved each register's D pin onto its new cone and
+removed the 2,123 gates of the old cones that then drive nothing. The fix
+stage's rule, run on the fix stage's routed top first, planned three
 repeaters, one of them a BUFx12f taking 27 loads of ``net6041``, the net
 whose slews failed the fix stage's sign-off. The fix stage's apply script
-then adds them and routes the whole top again at 11 threads.
+then added them and routed the whole top again at 11 threads.
 
 Each try ran the patch (about 11 min) and the global route (about 15 min)
 at 11 threads, on cores of their own:
@@ -266,12 +239,97 @@ edge (``_04447_``, four pins all in the strip). Spread over the strip's
 width, the gates crowded the strip's own rows at the height of the
 per-peer logic, and the overflow grew to 97 gcells. Started where the
 placer had put the old cones, whose room the removal frees, they did not
-converge either. Moving the gates by rule only shifts the overflow, so an
-incremental placement of the copied gates by their wiring against the
-fixed rest, or a new run of the top from the current RTL, is the next
-step; neither fitted in the session. The top therefore has no
-routed database with the current RTL and no sign-off run on it.
+converge either. Moving the gates by rule only shifted the overflow, and
+the top was laid out again from the current RTL instead (section 3.5).
 
+
+3.5 Top of the current RTL (top-29)
+-----------------------------------
+
+With no build folder left from the earlier session, both levels were
+built again in an empty build folder from commit 0a950dc, which lays the
+top out from ``rtl/`` (the RTL patch stage retired to
+``flow/gmu/retired/``, run at commit 6557df7) and routes only the fix
+stage's changed nets:
+
+- the partition, ``make abstract-lane NUM_CORES=8``, from 14:31 to
+  15:29 UTC on 2026-12-29. It repeated lane-17: its sign-off
+  (``signoff run signoff/gmu_lane.toml -j 3 --record``, from 15:29 UTC)
+  gave SIGNOFF PASS with 28 checks and wrote the same figures to
+  ``runs/signoff.csv``, and its layout picture is the same file, byte
+  for byte;
+- the top, ``make fix-top NUM_CORES=12``, from 15:29 UTC, beside the
+  partition's sign-off.
+
+Its stages, against top-28's (``runs/runs.csv``, run top-29):
+
+==========================  ===================  ===================
+Figure                      top-28               top-29
+==========================  ===================  ===================
+RTL                         commit 39d7f6e,      current (0a950dc)
+                            ingress of 1a39b5c
+synthesis cells             42,220               42,375
+place, data WNS             -12.8 ps             0.0 ps
+global route, setup, hold   -3.7 ps, --          +5.5 ps, +8.0 ps, no
+                                                 overflow
+re-route stage, before      -38.7 ps, +4.2 ps,   -52.6 ps, +5.0 ps,
+its repairs                 slews to 348.3 ps    slews to 346.8 ps
+nets split by place         one (102 loads)      two (87 and 43 loads)
+trim stage, before / after  -0.6 / +18.7 ps      +4.8 / +21.3 ps setup,
+                                                 hold +1.9 ps
+fix stage                   one repeater, whole  see below; only the
+                            top routed again     changed nets routed
+wire length                 363,780 um           373,363 um
+==========================  ===================  ===================
+
+The detailed route took 29 min at 12 threads (15:53 to 16:23 UTC), the
+re-route stage's route about 12 min, and the top reached its fix stage
+at 17:14 UTC.
+
+The fix stage's first run (commit 0a950dc) planned one repeater,
+``eco_fix_1``, a BUFx12f on ``net7542``, for ``_56910_/A`` at 308.8 ps,
+and routed only the two changed nets on the routed top at 12 threads:
+no DRT-1231, no violation left, 17:14 to 17:39 UTC. Its closing log line
+then stopped the stage on a quoting error after the database had been
+written; the line was mended (commit 0de10c3), and the stage's finishing
+report and GDS were run by hand with the Makefile's own targets on the
+written database. Sign-off of that database (``signoff run
+signoff/gmu.toml -j 11 --record``, commit 0de10c3, 17:49 to 18:22 UTC)
+gave SIGNOFF FAIL with 28 checks passed: slack failed on hold from
+``scan_in[4]`` to ``u_lane0/scan_in[4]``, -2.0 ps at SS and -0.06 ps at
+TT in both modes, the path from a port's input buffer into the
+partition's scan input, which the partition's slow view checks with
+225 ps of hold. The flow's own timing read +2.0 ps on it at the slow
+corner, and the four paths from ``scan_in[0]`` to ``scan_in[3]`` read
++4.5 to +7.6 ps at sign-off. Slews passed at every corner (worst
+285.8 ps at FF and 275.0 ps at SS), setup read +24.1 ps, and the static
+IR drop 2.155% on VDD and 1.623% on VSS. The project's checks all passed
+on it (``make signoff NUM_CORES=4`` with ``SIGNOFF_STEPS`` set to them,
+17:49 to 18:14 UTC).
+
+The fix stage now also puts a BUFx2 in front of each pin with under
+12 ps of hold at the slow corner on extracted wires, beside its driver,
+where the pin's setup slack is over 100 ps (commit 9a2ece2). Run again
+by ``make fix-top NUM_CORES=12`` from the trim stage's database, it
+planned the same repeater and five hold buffers, ``eco_hold_1`` to
+``eco_hold_5``, in front of ``u_lane0/scan_in[0]`` to ``scan_in[4]``
+(+1.9 to +11.5 ps at the slow corner on the flow's timing), legalized
+them within 0.4 um with no other cell moved, and routed the 12 changed
+nets only: 22 violations after the first pass and none at the end,
+18:22 to 18:45 UTC.
+
+Sign-off of that database (``signoff run signoff/gmu.toml -j 11
+--record``, commit 9a2ece2, 18:45 to 19:17 UTC) gave **SIGNOFF PASS**
+with 29 checks: setup +24.1 ps at SS, hold +5.6 ps at FF, +9.7 ps at SS
+and +8.4 ps at TT (now on ``scan_in[15]`` into ``u_lane0``), shift setup
++7.02 ns, slews at most 285.8 ps (FF) and 275.0 ps (SS), static IR drop
+2.155% on VDD and 1.623% on VSS, 308.96 mW on the workload, and 42,375
+synthesis cells. The project's checks, ``make signoff NUM_CORES=4`` with
+``SIGNOFF_STEPS`` set to them, passed on it beside that run (commit
+d2bd02c, which differs by records only; section 7). So the top of the
+current RTL, with all six mends of release 1.1, is signed off, and the
+partition is signed off on the same RTL (lane-17). The sign-off steps
+were run as these separate commands, not as one ``make signoff`` run.
 
 4 Function
 ==========
@@ -293,7 +351,12 @@ and 18 of 20 in control. The four survivors are the mutations argued in
 ``runs/function.rst``, section 9, drawn here as mutants 3, 8, 102 and
 108. ``.ci/run`` passed in 2,607 s on a fresh
 clone of commit 29b2491 with an empty HOME, held to four cores beside the
-RTL patch stage.
+RTL patch stage. The full sign-off of top-29 (section 3.5) ran the same
+bench, coverage and mutants on the current RTL with the same results
+(16 of 16 bench items, lines 99.8% and branches 98.0%, 28 of 30 and 18
+of 20 mutants, the same four survivors), and ``.ci/run`` passed in
+1,399 s on a fresh clone of commit 0a950dc with an empty HOME, held to
+seven cores beside the partition's layout.
 
 The twelve testbench runs, coverage and mutants passed at both levels on
 the release's RTL and testbench (``runs/function.rst``, section 11, for
@@ -351,41 +414,37 @@ layout has no sign-off run.
 6 Misses and weaknesses that stand
 ==================================
 
-- The top of release 1.1 is not signed off. The RTL patch stage's global
-  route overflowed or did not converge in each of its tries (11 to 97
-  gcells, section 3.4), so
-  the mends of commits c0bf012 and d27c8ac are in no routed top, and the
-  top has no sign-off run on the current RTL. A placement of the copied
-  gates by their wiring, or a new run of the top, comes next.
-- The fix stage's sign-off (top-28) failed on 17 slews over the 320 ps
-  limit at FF, up to 329.8 ps, on ``net6041`` (section 3.3). The RTL patch
-  stage plans a repeater on it by the fix stage's rule, but the fix stage
-  still checks no slew after it routes the top again, and no sign-off has
-  read the repeater's effect.
-- Routing only the changed nets on the routed top stops on DRT-1231 at a
-  scan enable pin, here and in the re-route stage's first version, so
-  every repair that changes a wire costs a route of the whole top (about
-  1 h 30 min at 8 threads on this machine), which moves other nets.
+- The sign-off steps ran as separate commands side by side on one build
+  folder (section 3.5), not as one ``make signoff`` run, and the two
+  levels were built at different thread counts (8 and 12).
+- The fix stage's handling of DRT-1231 (removing the stopped net's wires
+  and routing again, then a whole new route after four stops) was not
+  exercised: neither of its runs on top-29 met DRT-1231. Whether a
+  detailed route can be run again in the same session after it stops was
+  not tried.
+- The fix stage's hold rule reads the slow corner only, with a 12 ps
+  margin, since the flow read ``u_lane0/scan_in[4]`` 4 ps above sign-off
+  at SS; the flow does not time TT, and the cause of the difference was
+  not traced. The top's worst hold is +5.6 ps at FF, +9.7 ps at SS and
+  +8.4 ps at TT (top-29).
 - The partition's hold slack at FF is +0.17 ps (lane-17), on a scan input.
-  The top's hold slack at FF is +4.24 ps (top-28 after its fix stage), also on a scan input.
-- Flat timing counted the top's port budgets from all registers of the
-  flat die until commit 5fd9fec and read -7.0 ps there on the trim
-  stage's database; it now counts them from the top's own registers, as
-  sign-off does (section 3.1).
+- ``out_flit[76]`` reads 325.8 ps of slew on the flow's timing of top-29
+  and passes at sign-off (worst 285.8 ps); the fix stage leaves ports to
+  the trim stage, and the difference was not traced.
 - ``signoff run --release`` at both levels, ``make handoff`` and a second
   build of the top were not run on release 1.1.
 - The trim stage undoes all its swaps when hold falls below 2 ps (design
-  review, V5), and ``make long-nets`` was not run on top-28.
+  review, V5), and ``make long-nets`` was not run on top-29.
 
-7 Report excerpts of the fix stage's database
-=============================================
+7 Report excerpts of top-29's fix stage database
+=================================================
 
 The project's checks, ``make signoff NUM_CORES=4`` with ``SIGNOFF_STEPS``
-set to them alone, in a checkout of commit f12988c on the fix stage's
-build folder (``build/signoff/summary.txt``)::
+set to them alone, at commit d2bd02c on top-29's build folder
+(``build/signoff/summary.txt``)::
 
-    commit f12988c2bd2a3420d4232fe28c51d13bf10f5df7
-    started 2026-12-28 05:22 UTC
+    commit d2bd02c6520cf1c4040a675a6145b8119bb970d9
+    started 2026-12-29 18:45 UTC
     scan-sim-lane          pass
     scan-sim-top           pass
     scan-sim-fault         pass
@@ -398,31 +457,29 @@ build folder (``build/signoff/summary.txt``)::
     clock-report-lane      pass
     clock-report-top       pass
     clock-report-fault     pass
-    ended 2026-12-28 06:10 UTC
+    ended 2026-12-29 19:10 UTC
 
-Flat timing's summary (``build/flat/base``), with the port budgets counted
-from ``u_egress.fifo_q[919]`` at the slow corner and
-``u_threshold.remaining_q[10]`` at the fast one, in both modes::
+Flat timing's summary (``build/flat/base``), in both modes::
 
-    flat func slow: setup WNS 12.6 ps (TNS 0.0, 0 endpoints), hold WNS 15.6 ps
-        (TNS 0.0, 0 endpoints), boundary setup 198.1 hold 15.6 ps (register to
-        register 198.1 and 57.5), skew setup/hold clk 308.0/-325.2 ps,
-        ring_clk 46.6/-45.1 ps
-    flat func fast: setup WNS 184.4 ps (TNS 0.0, 0 endpoints), hold WNS 0.2 ps
-        (TNS 0.0, 0 endpoints), boundary setup 440.9 hold 11.4 ps (register to
-        register 440.9 and 11.4), skew setup/hold clk 207.6/-214.7 ps,
-        ring_clk 39.5/-29.2 ps
-    flat shift slow: setup WNS 6893.7 ps (TNS 0.0, 0 endpoints), hold WNS 15.6
-        ps (TNS 0.0, 0 endpoints), boundary setup 7176.9 hold 15.6 ps
-        (register to register 9246.1 and 57.5), skew setup/hold clk
-        308.0/-325.2 ps, ring_clk 46.6/-45.1 ps
-    flat shift fast: setup WNS 7235.7 ps (TNS 0.0, 0 endpoints), hold WNS 0.2
-        ps (TNS 0.0, 0 endpoints), boundary setup 7390.1 hold 11.4 ps
-        (register to register 9488.9 and 11.4), skew setup/hold clk
-        207.6/-214.7 ps, ring_clk 39.5/-29.2 ps
+    flat func slow: setup WNS 12.6 ps (TNS 0.0, 0 endpoints), hold WNS 11.8
+        ps (TNS 0.0, 0 endpoints), boundary setup 199.2 hold 11.8 ps
+        (register to register 199.2 and 47.1), skew setup/hold clk
+        304.0/-335.8 ps, ring_clk 44.0/-44.2 ps
+    flat func fast: setup WNS 189.6 ps (TNS 0.0, 0 endpoints), hold WNS 0.2
+        ps (TNS 0.0, 0 endpoints), boundary setup 450.4 hold 10.8 ps
+        (register to register 450.4 and 25.3), skew setup/hold clk
+        202.3/-220.6 ps, ring_clk 38.7/-28.9 ps
+    flat shift slow: setup WNS 7018.2 ps (TNS 0.0, 0 endpoints), hold WNS
+        9.8 ps (TNS 0.0, 0 endpoints), boundary setup 7243.2 hold 11.8 ps
+        (register to register 9247.2 and 47.1), skew setup/hold clk
+        304.0/-335.8 ps, ring_clk 44.0/-44.2 ps
+    flat shift fast: setup WNS 7310.3 ps (TNS 0.0, 0 endpoints), hold WNS
+        0.2 ps (TNS 0.0, 0 endpoints), boundary setup 7389.1 hold 10.8 ps
+        (register to register 9498.4 and 25.3), skew setup/hold clk
+        202.3/-220.6 ps, ring_clk 38.7/-28.9 ps
     flat-timing: PASS
 
-``make flat-timing-fault`` on the same flat inputs first failed its own
+On top-28, ``make flat-timing-fault`` on its flat inputs first failed its own
 expectation: with the clock tightened by 600 ps, func slow read a TNS of
 -10,451,722 ps over 39,902 endpoints, which the summary's single 1e6 ps
 bound took for no time, so the verdict failed as unparsed and not on the
@@ -432,46 +489,42 @@ flagged (setup WNS -587.4 ps at SS and -415.6 ps at FF in func mode), and
 the three spoilt copies were caught as unparsed.
 
 The top's sign-off, ``signoff run signoff/gmu.toml -j 11 --record``
-(``build/signoff/gmu``)::
+at commit 9a2ece2 (``build/signoff/gmu``)::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    PASS  lock         3 of 3 items passed, 1 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 66 s
-    PASS  bench        16 of 16 items passed, 72 s
-    PASS  size         2 of 2 items passed, 74 s
-    PASS  structure    7 of 7 items passed, 122 s
-    PASS  grid         7 of 7 items passed, 156 s
-    PASS  equiv        6 of 6 items passed, 181 s
-    PASS  coverage     5 of 5 items passed, 187 s
-    PASS  macros       11 of 11 items passed, 270 s
-    PASS  parasitics   3 of 3 items passed, 280 s
-    FAIL  electrical   11 of 13 items passed, 281 s
-            fail slew/func/FF: 17 pins over; worst _62276_/B 0.3298 ns (at
-            most 0.32), _62382_/B 0.3297 ns (at most 0.32)
-            fail slew/shift/FF: 17 pins over; worst _62276_/B 0.3298 ns (at
-            most 0.32), _62382_/B 0.3297 ns (at most 0.32)
-    PASS  slack        36 of 36 items passed, 292 s
-    PASS  corners      11 of 11 items passed, 303 s
-    PASS  crossings    9 of 9 items passed, 347 s
-    PASS  power        4 of 4 items passed, 565 s
-    PASS  gatesim      24 of 24 items passed, 875 s
-    PASS  clocks       16 of 16 items passed, 1323 s
-    PASS  exceptions   3 of 3 items passed, 1323 s
-    PASS  constrained  19 of 19 items passed, 1323 s
-    PASS  sdc          21 of 21 items passed, 1326 s
-    PASS  routing      6 of 6 items passed, 1331 s
-    PASS  ir           2 of 2 items passed, 1495 s
-    PASS  mutants      2 of 2 items passed, 1558 s
-    PASS  rtl          6 of 6 items passed, 1670 s
-    PASS  lvs          7 of 7 items passed, 1965 s
-    PASS  drc          3 of 3 items passed, 3905 s
+    PASS  placement    4 of 4 items passed, 28 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    7 of 7 items passed, 56 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  bench        16 of 16 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 90 s
+    PASS  crossings    9 of 9 items passed, 116 s
+    PASS  coverage     5 of 5 items passed, 119 s
+    PASS  macros       11 of 11 items passed, 175 s
+    PASS  parasitics   3 of 3 items passed, 178 s
+    PASS  electrical   13 of 13 items passed, 179 s
+    PASS  slack        36 of 36 items passed, 185 s
+    PASS  corners      11 of 11 items passed, 187 s
+    PASS  power        4 of 4 items passed, 223 s
+    PASS  gatesim      24 of 24 items passed, 389 s
+    PASS  exceptions   3 of 3 items passed, 510 s
+    PASS  constrained  19 of 19 items passed, 510 s
+    PASS  clocks       16 of 16 items passed, 510 s
+    PASS  sdc          21 of 21 items passed, 513 s
+    PASS  ir           2 of 2 items passed, 590 s
+    PASS  routing      6 of 6 items passed, 631 s
+    PASS  lvs          7 of 7 items passed, 771 s
+    PASS  rtl          6 of 6 items passed, 778 s
+    PASS  mutants      2 of 2 items passed, 807 s
+    PASS  drc          3 of 3 items passed, 1758 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       14 figures were written to runs/signoff.csv, not
-            compared
-    SIGNOFF FAIL gmu (not signed off): 28 passed; failed: electrical; not
-            applicable: frozen, antenna, rebuilt, faults, record
+                compared
+    SIGNOFF PASS gmu: 29 passed; not applicable: frozen, antenna,
+                rebuilt, faults, record

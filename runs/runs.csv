@@ -110,3 +110,7 @@ top-29,gmu,route (detailed route 15:53 to 16:23 UTC at 12 threads; wire length 3
 top-29,gmu,eco (re-route stage; flow timing before repairs -52.6 setup 5.0 hold and slews to 346.8 ps; two nets split by place (87 and 43 loads); 248 cells changed; after repairs before the route),8.0,,8.0,,0,
 top-29,gmu,trim (flow timing on the re-routed top 4.8 setup 1.9 hold before; 75 gates to SLVT),21.3,,1.9,,,
 top-29,gmu,fix (one repeater eco_fix_1 (BUFx12f) on net7542 for _56910_/A at 308.8 ps; only the changed nets routed again at 12 threads, no DRT-1231, no violation left; wire length 373363 um),,,,,0,
+top-29,gmu,signoff (first fix stage database; signoff run -j 11 --record at 0de10c3; SIGNOFF FAIL: 28 passed; slack: hold -2.0 ps at SS and -0.06 ps at TT from scan_in[4] to u_lane0/scan_in[4] in both modes; slews worst 285.8 ps FF; drop 2.155% VDD 1.623% VSS),24.1,,-2.0,,0,6265
+top-29,gmu,fix (second run on 9a2ece2 from the trim database: eco_fix_1 again and five BUFx2 hold buffers in front of u_lane0/scan_in[0] to scan_in[4]; 12 changed nets routed at 12 threads; 22 violations after the first pass and none at the end),,,,,0,
+top-29,gmu,signoff (fix stage database; signoff run -j 11 --record at 9a2ece2 from 18:45 to 19:17 UTC; SIGNOFF PASS 29 checks; hold +5.6 ps FF +9.7 ps SS; slews worst 285.8 ps FF; drop 2.155% VDD 1.623% VSS; power 309 mW),24.1,,5.6,,0,6265
+top-29,gmu,own checks (fix stage database; make signoff NUM_CORES=4 with SIGNOFF_STEPS set to the project's checks at d2bd02c from 18:45 to 19:10 UTC; all passed; flat timing setup +12.6 ps SS hold +0.2 ps FF),12.6,,0.2,,,

@@ -1,11 +1,11 @@
 name,figure,value
 gmu,bench_input_elements_per_cycle,4
-gmu,cell_area_um2,6264.84
+gmu,cell_area_um2,6265.2
 gmu,core_area_um2,129546
 gmu,die_area_um2,129813
 gmu,excepted_endpoints,444
 gmu,exceptions,25
-gmu,hold_slack_ns,-0.001996
+gmu,hold_slack_ns,0.005628
 gmu,max_delays_ns,18.952
 gmu,period_ns,0.952
 gmu,power_mw,308.958

@@ -13,11 +13,11 @@ after a reset, a disarming commit that corrupts a word, an input more than
 the chunk window, and a commit held back by a stream of one-flit chunks),
 times `scan_en` in the shift mode, carries the layout fixes that followed
 the release 1.0.1 attempt and gives the partition M5 straps every 2.7 um.
-The partition is **signed off** on its second layout (lane-17), on the
-current RTL and testbench. The top is **not signed off**: the last two
-mends are in the RTL but not yet in a routed top, and the top's last
-sign-off (top-28 after its fix stage, on the RTL before them) failed on
-slews at FF. Release 1.1 is therefore not signed off. Its record is
+Both levels are **signed off** on the current RTL and testbench: the
+partition on its layout lane-17 and the top on its layout top-29 after its
+fix stage, each with SIGNOFF PASS from `signoff run`, built from commit
+9a2ece2 (the figures below come from that build). The release bars
+(`signoff run --release`) were not run on release 1.1. Its record is
 `runs/release.rst`; the release 1.0.1 attempt's is `runs/release_1_0_1.rst`.
 
 Damietta-GMU is the sparse top-k gradient merge unit of a training-fabric NIC,
@@ -33,9 +33,9 @@ keeps exactly k elements and sends them east in BF16. An 8-bit register ring
 on its own clock holds the configuration. The target is ASAP7 at 1.05 GHz
 (952 ps), 68 SRAM macros in all.
 
-![Routed top gmu from its merged GDS, release 1.1 run top-28 after its fix stage](runs/pictures/gmu_final.png)
+![Routed top gmu from its merged GDS, release 1.1 run top-29 after its fix stage](runs/pictures/gmu_final.png)
 
-The picture shows the routed top `gmu` of release 1.1 (top-28, after its
+The picture shows the routed top `gmu` of release 1.1 (top-29, after its
 fix stage), drawn from its merged GDS (`make pictures`, M2 to M7, grid and
 M1 left out): the ingress strip on the west edge, the four partitions
 `u_lane0` to `u_lane3` in a column with their sixteen buffer macros each
@@ -44,89 +44,87 @@ alone, routed in run lane-17, is `runs/pictures/gmu_lane_final.png`.
 
 ## Status
 
-Release 1.1 was laid out from commit 39d7f6e by one `make signoff` run in a
-fresh clone with an empty HOME and build folder (lane-17 and top-28 in
-`runs/runs.csv`), which was stopped after the top's trim stage so that
-the sign-off steps could run side by side. The top then took a fix stage
-(commits 51b7ddd to f12988c) on a copy of the run's build folder, in which
-every earlier stage was reused by its content stamps. Its sign-off failed
-on 17 slews at FF on one net (`runs/release.rst`, sections 1 and 3).
-
-The chunk window and the commit landing of the ingress were mended after
-that layout (commits c0bf012 and d27c8ac), with new tests that fail on the
-RTL before each mend, so top-28 does not carry them. The top is now laid
-out from the RTL in `rtl/` by the Makefile's stages, through the fix
-stage, whose repeaters are routed as changed nets only on the routed top.
-No layout of the top from the current RTL has finished yet, so the top
-has no sign-off on the current RTL. The RTL patch stage that tried to
-copy the two mends into top-28's routed database overflowed global
-routing or did not converge in each of its six tries
-(`runs/release.rst`, section 3.4); its scripts and the pre-mend ingress
-are kept outside the build in `flow/gmu/retired/`, which names the
-commit at which they run (6557df7). The limits are
+Release 1.1 was laid out from the current RTL in an empty build folder
+(runs lane-17 and top-29 in `runs/runs.csv`): the partition by
+`make abstract-lane NUM_CORES=8`, which repeated lane-17 figure for
+figure, and the top by `make fix-top NUM_CORES=12`, through the re-route,
+trim and fix stages. The fix stage adds a repeater on each net left within
+5% of the slew limit and a BUFx2 in front of each pin left with under
+12 ps of hold at the slow corner, and routes only the changed nets. Both
+levels' sign-off and the project's own checks then ran side by side on
+that build folder (`runs/release.rst`, sections 3.5 and 7). The RTL patch
+stage that was tried before this layout is kept outside the build in
+`flow/gmu/retired/`, which names the commit at which it runs (6557df7). The limits are
 those of the Damietta-GMU design specification, section 10, in which each
 macro's power counts once and the static IR drop of 3% a rail is shared
 as 0.7% in a partition and 2.3% at the top.
 
 | Level | `signoff run` | Misses |
 |---|---|---|
-| `gmu_lane` | SIGNOFF PASS, 28 checks (lane-17, on the current RTL and testbench) | none |
-| `gmu` | no run on the current RTL; the last, on the RTL of commit f12988c: SIGNOFF FAIL, 28 checks passed (top-28 after its fix stage) | electrical: 17 pins of `net6041` over the 320 ps slew limit at FF, up to 329.8 ps; the mends of commits c0bf012 and d27c8ac are not in a routed top |
+| `gmu_lane` | SIGNOFF PASS, 28 checks (lane-17, rebuilt from commit 0a950dc; `-j 3 --record`) | none |
+| `gmu` | SIGNOFF PASS, 29 checks (top-29 after its fix stage, commit 9a2ece2; `-j 11 --record`) | none |
 
 The table gives each target against what was measured in lane-17 and in
-top-28 after its fix stage, whose RTL lacks the last two mends.
+top-29 after its fix stage.
 
 | Target | Specification | `gmu_lane` | `gmu` | State |
 |---|---|---|---|---|
 | Sustained input | 4 elements a cycle | 4.000 (test=workload) | 4.000 (test=workload) | met |
-| Setup at SS, func | slack >= 0 at 952 ps | +12.6 ps | +14.4 ps | met |
-| Hold, func, all corners | slack >= 0 | +0.17 ps | +4.2 ps (FF) | met |
-| Slew and capacitance | 320 ps | met, worst 303.7 ps | SS worst 317.3 ps; FF 17 pins over, up to 329.8 ps | **missed at FF** at the top |
-| Setup at SS, shift | slack >= 0 at 10 ns | +6.45 ns, `scan_en` timed | +6.89 ns, `scan_en` timed | met |
-| Static IR drop | 0.7% partition, 2.3% top | 0.382% VDD, 0.332% VSS | 2.154% VDD, 1.620% VSS | met |
+| Setup at SS, func | slack >= 0 at 952 ps | +12.6 ps | +24.1 ps | met |
+| Hold, func, all corners | slack >= 0 | +0.17 ps | +5.6 ps (FF), +9.7 ps (SS), +8.4 ps (TT) | met |
+| Slew and capacitance | 320 ps | met, worst 303.7 ps | met, worst 285.8 ps (FF), 275.0 ps (SS) | met |
+| Setup at SS, shift | slack >= 0 at 10 ns | +6.45 ns, `scan_en` timed | +7.02 ns, `scan_en` timed | met |
+| Static IR drop | 0.7% partition, 2.3% top | 0.382% VDD, 0.332% VSS | 2.155% VDD, 1.623% VSS | met |
 | DRC, LVS | the kit's deck, extracted netlist | pass, pass | pass, pass | met |
-| Cells, synthesis | limit 54,000 partition, 84,000 top | 51,069 | 42,220 | met |
+| Cells, synthesis | limit 54,000 partition, 84,000 top | 51,069 | 42,375 | met |
 | Die area | goal 24,430 um2 partition, 141,210 um2 top | 24,429 um2 | 129,813 um2 | met |
-| Power, workload | | 69.13 mW | 309.06 mW | |
+| Power, workload | | 69.13 mW | 308.96 mW | |
 | Coverage | 90% of lines and branches | 100%, 97.2% | 99.8%, 98.0% | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 85% | 93.3%, 90% | met |
 
-The project's own checks (scan shift simulation, four-state reset, flat timing, targets and clock reports, and the fault cases of all but flat timing) all passed on the fix stage's database, run with `make signoff` and `SIGNOFF_STEPS` set to them in a checkout of commit f12988c. On the current RTL and testbench, the top's testbench, coverage and mutants passed (`signoff run signoff/gmu.toml --only lock,design,bench,coverage,mutants`, commit 837395b), as did the partition's full sign-off. `.ci/run` passed in 2,607 s on a fresh clone of commit 29b2491 with an empty HOME; the later commits change the RTL patch stage's placement and records.
+The project's own checks (scan shift simulation, four-state reset, flat
+timing, targets and clock reports, and the fault cases of all but flat
+timing) all passed on the same build folder, run with `make signoff
+NUM_CORES=4` and `SIGNOFF_STEPS` set to them at commit d2bd02c, which
+differs from 9a2ece2 by records only. Flat timing read +12.6 ps of setup
+at SS and +0.2 ps of hold at FF. `.ci/run` passed in 1,399 s on a fresh
+clone of commit 0a950dc with an empty HOME; the later commits change the
+fix stage, which CI does not run, and records.
 
 Release 1.0's databases stay signed off under the same limits; its
 figures are in `runs/release_1_0.rst`.
 
 ## Open
 
-- **The top of release 1.1 is not signed off.** No layout of the top
-  from the current RTL has finished, so the mends of the chunk window and
-  the commit landing are in no routed top. The last finished layout of
-  the top is top-28 after its fix stage (commit f12988c), which failed
-  sign-off on slews at FF.
-- top-28's fix stage routed the whole top again, which took `net6041`
-  (94 loads) over the slew limit at FF after the stage had planned its
-  repeaters. The stage now routes only the changed nets, and removes the
-  wires of a net on which the detailed route stops with DRT-1231 (as one
-  try at top-28 did), falling back to a whole new route after four such
-  stops; this has not yet run on a finished layout.
+- The sign-off steps of `make signoff` ran as separate commands side by
+  side on one build folder, not as one `make signoff` run, and the top
+  was built at 12 threads and the partition at 8, so a rebuild that is
+  to repeat them byte for byte pins the same counts.
+- The fix stage's first run on top-29 missed hold by 2.0 ps at SS into
+  `u_lane0/scan_in[4]`, where the flow's own timing read +2.0 ps; the
+  hold rule that mended it keeps 12 ps at the slow corner on the flow's
+  timing, and the flow does not time TT.
 - `signoff run --release` at both levels, `make handoff` and a second
   build of the top, which release 1.0 had, were not run on release 1.1.
 - The partition's hold slack at FF is +0.17 ps (lane-17), on a scan input
   that func mode times through the scan multiplexer. Hold inside a
   partition can read a few ps worse in flat timing than alone.
-- The fix stage leaves ports to the trim stage's
-  driver swap: `out_flit[31]` and `out_flit[45]` read 330.9 ps and 326.0 ps
-  on the flow's own timing and pass at sign-off; the cause of the
-  difference was not traced.
+- The fix stage leaves ports to the trim stage's driver swap:
+  `out_flit[76]` reads 325.8 ps on the flow's own timing of top-29 and
+  passes at sign-off, whose worst slew is 285.8 ps; the cause of the
+  difference, seen on `out_flit[31]` in top-28 too, was not traced.
+- The fix stage's handling of DRT-1231 (removing the stopped net's wires
+  and routing again, then a whole new route after four stops) was not
+  exercised: neither of its runs on top-29 met DRT-1231.
 - The trim stage undoes all its swaps when hold falls below 2 ps on the
   flow's own timing, the slew swaps with the setup swaps (design review,
   V5).
 - `u_config.capture_mask_q` crossed the die into ingress logic with
   +18.8 ps in top-24 (`runs/long_nets.rst`, section 3). A copy for the
-  ingress is not made, and `make long-nets` was not run on top-28.
+  ingress is not made, and `make long-nets` was not run on top-29.
 - The top's placement repeated byte for byte through the trim stage in a
   second build of the release 1.0.1 attempt (`runs/repeatability.rst`);
-  release 1.1's top was built once.
+  release 1.1's top (top-29) was built once.
 - Surviving mutants that no test can reach are argued in
   `runs/function.rst`, section 9, and the testbench's open points are
   listed there and in section 10.
