@@ -272,14 +272,14 @@ synthesis cells             42,220               42,375
 place, data WNS             -12.8 ps             0.0 ps
 global route, setup, hold   -3.7 ps, --          +5.5 ps, +8.0 ps, no
                                                  overflow
-re-route stage, before      -38.7 ps, +4.2 ps,   -52.6 ps, +5.0 ps,
-its repairs                 slews to 348.3 ps    slews to 346.8 ps
+re-route, before repairs    -38.7 ps, +4.2 ps,   -52.6 ps, +5.0 ps,
+                            slews to 348.3 ps    slews to 346.8 ps
 nets split by place         one (102 loads)      two (87 and 43 loads)
 trim stage, before / after  -0.6 / +18.7 ps      +4.8 / +21.3 ps setup,
                                                  hold +1.9 ps
 fix stage                   one repeater, whole  see below; only the
                             top routed again     changed nets routed
-wire length                 363,780 um           373,363 um
+wire length at sign-off     363,781 um           373,360 um
 ==========================  ===================  ===================
 
 The detailed route took 29 min at 12 threads (15:53 to 16:23 UTC), the

@@ -15,8 +15,10 @@ times `scan_en` in the shift mode, carries the layout fixes that followed
 the release 1.0.1 attempt and gives the partition M5 straps every 2.7 um.
 Both levels are **signed off** on the current RTL and testbench: the
 partition on its layout lane-17 and the top on its layout top-29 after its
-fix stage, each with SIGNOFF PASS from `signoff run`, built from commit
-9a2ece2 (the figures below come from that build). The release bars
+fix stage, each with SIGNOFF PASS from `signoff run`, on one build folder
+whose stages ran at commits 0a950dc to 9a2ece2, which differ in the fix
+stage only; its last stage and its sign-off ran at commit 9a2ece2, and the
+figures below come from that build. The release bars
 (`signoff run --release`) were not run on release 1.1. Its record is
 `runs/release.rst`; the release 1.0.1 attempt's is `runs/release_1_0_1.rst`.
 
