@@ -3170,6 +3170,27 @@ module gmu_tb;
     ring_tick(8);
     ring_expect(REG_STATUS, 8'h00, "after the final clear");
 
+    // A W1C frame clears once, at its own frame. With a write of ones the
+    // last frame taken, a bit set after its clear has landed (the 9-cycle
+    // bound) stays set however long the ring idles, since no later frame
+    // asks for a clear.
+    ring_write(REG_STATUS, 8'hFF);
+    ring_tick(12);
+    send_flit(15, -1, end_only_flit(15));
+    ring_tick(40);
+    ring_expect(REG_STATUS, STATUS_TAG_ERROR, "tag error set after a W1C frame of ones, ring idle since");
+
+    // A W1C frame clears the bits of its own data byte only, also right
+    // behind a frame whose data byte is all ones.
+    frame_add(1'b0, REG_ID, 8'hFF);
+    frame_add(1'b1, REG_STATUS, 8'h00);
+    ring_transfer();
+    ring_tick(12);
+    ring_expect(REG_STATUS, STATUS_TAG_ERROR, "after a W1C frame of zeros behind a data byte of ones");
+    ring_write(REG_STATUS, STATUS_TAG_ERROR);
+    ring_tick(8);
+    ring_expect(REG_STATUS, 8'h00, "after clearing the tag error set behind the W1C frame");
+
     // A commit waits while chunk 1 lacks peer 1 and chunk 2 has begun, so a
     // second COMMIT write meets it pending.
     send_flit(0, 0, end_only_flit(0));
