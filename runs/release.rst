@@ -358,6 +358,16 @@ of 20 mutants, the same four survivors), and ``.ci/run`` passed in
 1,399 s on a fresh clone of commit 0a950dc with an empty HOME, held to
 seven cores beside the partition's layout.
 
+Commit 7340221 added two checks to test=ring: a W1C frame clears once,
+and only the bits of its own data byte (``runs/function.rst``, section
+13). Both fail on a ring node whose clear is gated by the write bit alone,
+a fault that passed every run before, and the RTL is unchanged. On that
+commit the function checks of both levels passed (``signoff run
+signoff/NAME.toml --only lock,design,bench,coverage,mutants``): 16 of 16
+bench items, lines 99.8% and branches 98.0%, 28 of 30 and 18 of 20
+mutants at the top; 15 of 15 bench items, 100% and 97.2%, 26 of 30 and 17
+of 20 in the partition, with the survivors of before.
+
 The twelve testbench runs, coverage and mutants passed at both levels on
 the release's RTL and testbench (``runs/function.rst``, section 11, for
 the four new tests and their failures before the mends). At the top, 28 of
