@@ -35,7 +35,9 @@ overflowed global routing or did not converge in each of its tries
 an empty build folder: the partition repeated lane-17, and the top,
 top-29, was laid out from ``rtl/``. After a second fix stage run that
 added five hold buffers, its sign-off gave SIGNOFF PASS (section 3.5), so
-release 1.1 is signed off at both levels on the current RTL. The release
+release 1.1 is signed off at both levels on the current RTL. Both levels
+were built once more after the testbench gained its W1C checks, repeated
+every figure, and passed sign-off again (section 3.6). The release
 bars (``--release``) were not run.
 
 2 Partition
@@ -330,6 +332,36 @@ d2bd02c, which differs by records only; section 7). So the top of the
 current RTL, with all six mends of release 1.1, is signed off, and the
 partition is signed off on the same RTL (lane-17). The sign-off steps
 were run as these separate commands, not as one ``make signoff`` run.
+
+3.6 Both levels again on the testbench with the W1C checks
+----------------------------------------------------------
+
+After commit 7340221 added the W1C checks to test=ring (section 4), both
+levels were built once more in an empty build folder, since the earlier
+one was gone. The layout inputs are those of commit 9a2ece2; the commits
+after it change the testbench and records only.
+
+- The partition, ``make abstract-lane NUM_CORES=8`` at commit 7340221,
+  from 03:25 to 04:25 UTC on 2026-12-30. ``signoff run
+  signoff/gmu_lane.toml -j 3 --record`` at commit 3a6c49c, from 04:25 to
+  05:01 UTC: SIGNOFF PASS, 28 checks, with every figure that it writes to
+  ``runs/signoff.csv`` equal to lane-17's.
+- The top, ``make fix-top NUM_CORES=12`` at commit 3a6c49c, from 04:25
+  to 06:39 UTC. Its log gave top-29's figures at every stage: 87 hold
+  buffers after global routing, the two split nets (87 and 43 loads) and
+  248 cells of the re-route stage, 4.8 ps to 21.3 ps of setup with 75 SLVT
+  swaps in the trim stage, and the fix stage's plan of eco_fix_1 and
+  eco_hold_1 to eco_hold_5 with 12 changed nets routed again.
+  ``signoff run signoff/gmu.toml -j 11 --record``, from 06:52 to 07:27
+  UTC: SIGNOFF PASS, 29 checks (16 of 16 bench items, 24 of 24 gate
+  simulation items), with every figure equal to top-29's: setup +24.1 ps,
+  hold +5.6 ps, power 308.96 mW, wire length 373,360 um.
+- The project's own checks (``make signoff NUM_CORES=4`` with
+  ``SIGNOFF_STEPS`` set to the twelve checks of section 7), side by side
+  with the top's sign-off, from 06:52 to 07:22 UTC: all passed, flat
+  timing setup +12.6 ps at SS and hold +0.2 ps at FF, as before.
+- ``make pictures`` drew both pictures byte for byte equal to those in
+  ``runs/pictures/``.
 
 4 Function
 ==========

@@ -114,3 +114,6 @@ top-29,gmu,signoff (first fix stage database; signoff run -j 11 --record at 0de1
 top-29,gmu,fix (second run on 9a2ece2 from the trim database: eco_fix_1 again and five BUFx2 hold buffers in front of u_lane0/scan_in[0] to scan_in[4]; 12 changed nets routed at 12 threads; 22 violations after the first pass and none at the end),,,,,0,
 top-29,gmu,signoff (fix stage database; signoff run -j 11 --record at 9a2ece2 from 18:45 to 19:17 UTC; SIGNOFF PASS 29 checks; hold +5.6 ps FF +9.7 ps SS; slews worst 285.8 ps FF; drop 2.155% VDD 1.623% VSS; power 309 mW),24.1,,5.6,,0,6265
 top-29,gmu,own checks (fix stage database; make signoff NUM_CORES=4 with SIGNOFF_STEPS set to the project's checks at d2bd02c from 18:45 to 19:10 UTC; all passed; flat timing setup +12.6 ps SS hold +0.2 ps FF),12.6,,0.2,,,
+lane-17,gmu_lane,signoff (rebuilt in an empty build folder at 7340221: make abstract-lane NUM_CORES=8 from 03:25 to 04:25 UTC on 2026-12-30; signoff run -j 3 --record from 04:25 to 05:01 UTC on the testbench with the W1C checks: SIGNOFF PASS 28 checks with every figure and the layout picture equal to lane-17's),12.6,,0.2,,0,7106
+top-29,gmu,signoff (rebuilt in an empty build folder at 3a6c49c: make fix-top NUM_CORES=12 from 04:25 to 06:39 UTC on 2026-12-30 with every stage's log figures and fix plan equal to top-29's; signoff run -j 11 --record from 06:52 to 07:27 UTC on the testbench with the W1C checks: SIGNOFF PASS 29 checks with every figure and the layout picture equal to top-29's),24.1,,5.6,,0,6265
+top-29,gmu,own checks (same rebuilt database; make signoff NUM_CORES=4 with SIGNOFF_STEPS set to the project's checks at 3a6c49c from 06:52 to 07:22 UTC; all passed; flat timing setup +12.6 ps SS hold +0.2 ps FF),12.6,,0.2,,,

@@ -15,10 +15,13 @@ times `scan_en` in the shift mode, carries the layout fixes that followed
 the release 1.0.1 attempt and gives the partition M5 straps every 2.7 um.
 Both levels are **signed off** on the current RTL and testbench: the
 partition on its layout lane-17 and the top on its layout top-29 after its
-fix stage, each with SIGNOFF PASS from `signoff run`, on one build folder
-whose stages ran at commits 0a950dc to 9a2ece2, which differ in the fix
-stage only; its last stage and its sign-off ran at commit 9a2ece2, and the
-figures below come from that build. The release bars
+fix stage, each with SIGNOFF PASS from `signoff run`. Both layouts were
+built again in an empty build folder at commits 7340221 (partition) and
+3a6c49c (top), whose layout inputs equal those of commit 9a2ece2 (later
+commits change the testbench and records only), and repeated lane-17 and
+top-29 figure for figure; both sign-off runs then ran on that build at
+commit 3a6c49c, with the testbench's W1C checks, and the figures below
+come from that build. The release bars
 (`signoff run --release`) were not run on release 1.1. Its record is
 `runs/release.rst`; the release 1.0.1 attempt's is `runs/release_1_0_1.rst`.
 
@@ -54,7 +57,11 @@ trim and fix stages. The fix stage adds a repeater on each net left within
 5% of the slew limit and a BUFx2 in front of each pin left with under
 12 ps of hold at the slow corner, and routes only the changed nets. Both
 levels' sign-off and the project's own checks then ran side by side on
-that build folder (`runs/release.rst`, sections 3.5 and 7). The RTL patch
+that build folder (`runs/release.rst`, sections 3.5 and 7). After the
+testbench gained its W1C checks (`runs/function.rst`, section 13), both
+levels were built once more in an empty build folder, repeated every
+stage's figures and both pictures, and passed sign-off and the project's
+own checks again on the new testbench (`runs/release.rst`, section 3.6). The RTL patch
 stage that was tried before this layout is kept outside the build in
 `flow/gmu/retired/`, which names the commit at which it runs (6557df7). The limits are
 those of the Damietta-GMU design specification, section 10, in which each
@@ -63,8 +70,8 @@ as 0.7% in a partition and 2.3% at the top.
 
 | Level | `signoff run` | Misses |
 |---|---|---|
-| `gmu_lane` | SIGNOFF PASS, 28 checks (lane-17, rebuilt from commit 0a950dc; `-j 3 --record`) | none |
-| `gmu` | SIGNOFF PASS, 29 checks (top-29 after its fix stage, commit 9a2ece2; `-j 11 --record`) | none |
+| `gmu_lane` | SIGNOFF PASS, 28 checks (lane-17, rebuilt at commit 7340221; `-j 3 --record`, commit 3a6c49c) | none |
+| `gmu` | SIGNOFF PASS, 29 checks (top-29 after its fix stage, rebuilt at commit 3a6c49c; `-j 11 --record`) | none |
 
 The table gives each target against what was measured in lane-17 and in
 top-29 after its fix stage.
@@ -129,7 +136,8 @@ figures are in `runs/release_1_0.rst`.
   release 1.1's top (top-29) was built once.
 - Surviving mutants that no test can reach are argued in
   `runs/function.rst`, section 9, and the testbench's open points are
-  listed there and in section 10.
+  listed there and in sections 10, 12 and 13; the W1C checks read
+  `STATUS` only, and no run checks a parity bit set behind a W1C frame.
 - The macros have typical views only, so every path through them is an
   estimate at the slow and fast corners.
 
